@@ -1,0 +1,237 @@
+coreopsis-swp integration notes
+===============================
+
+``swp_group`` is a hard block of about 82,000 placed cells and 18 SRAM macros
+in IHP SG13G2, one of three slice groups of the switch. It is delivered as a
+hard macro with four placed copies of the hardened slice ``swp_slice`` inside.
+These notes give what the chip integrator needs to place it, clock it, power
+it, test it and take its views. Port behaviour is given in the interface
+document.
+
+No layout has been completed yet. The outline, insertion delay and IR figures
+below are the plan, and each will be replaced by the measured figure from the
+final run of the block.
+
+Outline and pins
+----------------
+
+The outline is a rectangle of about 3,510 x 1,780 um (plan), with the four
+slices in a row along the south edge and the top strip along the north edge.
+The block uses every metal layer. Its signals route up to TopMetal1 and its
+power grid uses TopMetal2 over the whole block. Nothing of the chip may be
+routed over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Pins
+   * - South
+     - ``rx_a_``, ``rx_b_``, ``tx_a_`` and ``tx_b_`` of slice s below slice s,
+       slice 0 at the west end. In each slice the A-plane pins lie in the
+       southwest gap beside the state SRAM and the B-plane pins in the
+       southeast gap. The chip's PCS for each port pair should sit south of
+       its slice.
+   * - West
+     - ``reg_clk``, ``reg_rst_n`` and the register port, ``rst_n``,
+       ``time_corr`` and ``time_corr_valid``, ``scan_en``, ``scan_mode``,
+       ``scan_in``, ``scan_out``, ``mbist_mode``, ``mbist_start``,
+       ``mbist_done`` and ``mbist_fail``.
+   * - Northwest corner
+     - ``clk``, where the chip's clock spine ends.
+   * - North
+     - Five TopMetal2 taps for each supply rail.
+
+Clock
+-----
+
+``clk`` enters at the northwest corner. Inside, a buffered trunk along the
+crossbar channel feeds an H-tree to the four slices, and the top's own sinks
+are balanced to the same total. The chip's tree should expect these figures at
+the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Plan
+     - Limit
+   * - Insertion, ``clk`` pin to any flop or SRAM
+     - 4.3 ns
+     - 5.1 ns
+   * - Skew across the block
+     - 0.7 ns
+     - 0.7 ns
+
+The chip's tree balances neighbouring blocks to the same register arrival, so
+it must reach this block's pin earlier than theirs by the block's mean
+insertion delay. That figure will be given by the block's Liberty view and in
+these notes once the block's tree is built. ``reg_clk`` has its own small tree
+in the block and needs no balancing to ``clk``, to which it is asynchronous.
+
+Port budgets
+------------
+
+Every budget counts from the mean arrival of the port's clock at the block's
+registers, not from the clock pin. The chip's side of each path therefore has
+the budget below, counted from its own registers when they are balanced to the
+same arrival. Inputs are assumed to be driven by ``sg13g2_buf_4``, and each
+output drives up to 15 fF, a repeater input and about 50 um of wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 25 25
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Period
+   * - ``rx_*``
+     - ``clk``
+     - 3.6 ns input
+     - 7.5 ns
+   * - ``tx_*``
+     - ``clk``
+     - 3.6 ns output
+     - 7.5 ns
+   * - ``time_corr``, ``time_corr_valid``
+     - ``clk``
+     - 2.8 ns output
+     - 7.5 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 18 ns input
+     - 40 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - 18 ns output
+     - 40 ns
+   * - ``scan_in``, ``mbist_start``
+     - ``clk`` (``scan_in[20]`` on ``reg_clk``)
+     - 2.5 ns input
+     - 7.5 ns, 50 ns in shift
+   * - ``scan_out``, ``mbist_done``, ``mbist_fail``
+     - ``clk`` (``scan_out[20]`` on ``reg_clk``)
+     - 2.5 ns output
+     - 7.5 ns, 50 ns in shift
+   * - ``rst_n``, ``reg_rst_n``
+     - none
+     - asynchronous, 7.5 ns from pin to the first flop
+     -
+   * - ``scan_en``, ``scan_mode``, ``mbist_mode``
+     - none
+     - constant in each mode
+     -
+
+Supplies
+--------
+
+Each rail enters at five TopMetal2 taps on the north edge, to be joined to the
+chip's core ring. TopMetal2 straps run east-west over the whole block and feed
+the slices' TopMetal1 supply pins. The block's static IR drop, measured from
+its taps, is held to 1.6% per rail at peak power, which is 2% at 1.25 times
+peak. The drop of the chip's own ring and taps comes on top of that and belongs
+to the chip's budget. Peak load is every link at line rate with 64-byte frames
+and every frame sent to all four slices.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Mode
+     - Pins
+     - Entry
+   * - ``func``
+     - ``mbist_mode`` = 0, ``scan_mode`` = 0, ``scan_en`` = 0
+     - Reset sequence below.
+   * - ``mbist``
+     - ``mbist_mode`` = 1, ``scan_mode`` = 0, ``scan_en`` = 0
+     - Stop traffic, set ``mbist_mode``, pulse ``rst_n``, wait 300 ``clk``
+       cycles, raise ``mbist_start``.
+   * - ``shift``
+     - ``scan_mode`` = 1, ``scan_en`` = 1, ``mbist_mode`` = 0
+     - Hold ``rst_n`` and ``reg_rst_n`` high, run both clocks at 50 ns.
+
+Leaving ``mbist`` or ``shift`` requires a reset by ``rst_n`` before traffic.
+
+Reset sequence
+--------------
+
+1. With both clocks running, hold ``rst_n`` and ``reg_rst_n`` low for at least
+   5 ``reg_clk`` periods (200 ns). They may be released in either order.
+2. Wait until STATUS.init_done reads 1 (about 260 ``clk`` cycles after
+   ``rst_n`` rises). Accesses to the slices' PARAM and STATE entries wait for
+   it by themselves.
+3. Program the top's SYNC_PERIOD, CM_WINDOW and CM_SCHED, and in each slice
+   VL_PREFIX_HI and VL_PREFIX_LO, TICK_DIV, SYNC_PERIOD (the same value as the
+   top's), TT_OFFSET, TT_LENGTH, MAX_DELAY and the PARAM entries of the VLs in
+   use.
+4. Set CONTROL.enable in each slice.
+
+A ``reg_rst_n`` alone resets only the register port and leaves traffic and
+configuration alone. An ``rst_n`` alone empties the buffer and every table, so
+the whole sequence must follow.
+
+MBIST and scan
+--------------
+
+MBIST runs March C- on all 18 macros at 133 MHz and ends within 12,000
+cycles. ``mbist_done`` then stays high and ``mbist_fail`` gives the result,
+with one bit per macro in MBIST_FAIL, readable over the register port until the
+next ``rst_n``.
+
+The block has 21 scan chains: ``scan_in[4s+3:4s]`` and ``scan_out[4s+3:4s]``
+for slice s, bits 16 to 19 for the top's ``clk`` chains and bit 20 for its
+``reg_clk`` chain, which is shifted by ``reg_clk``. Shift runs at 20 MHz with
+``scan_mode`` and ``scan_en`` at 1. The reset synchronisers are bypassed in
+``scan_mode``, so the tester must hold both resets high during shift. The
+chain lengths will be given with the final netlist.
+
+Hand-off views
+--------------
+
+For the block, and for the slice as it is placed in the block, the hand-off
+holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - Filled layout, with the slices' layout merged in the block's
+   * - LEF
+     - Abstract with pins, obstructions on every layer and the TopMetal2 taps
+   * - Liberty
+     - Timing view for the slow, typical and fast corners, each written in a
+       session with that corner alone
+   * - Netlist
+     - Final Verilog netlist with scan chains, spares and hold cells
+   * - SPEF
+     - Extracted parasitics for each corner
+   * - SDC
+     - Constraints for ``func``, ``mbist`` and ``shift``
+   * - Reports
+     - Timing in every mode and corner, IR drop of both levels and their sum,
+       spare cells, and the final-netlist scan shift and MBIST simulations
+
+The Makefile runs the flow for each level through ``flow/flow.mk``.
+``make flow-LEVEL-STEP`` takes a level (``swp_slice`` or ``swp_group``) to an
+OpenROAD-flow-scripts step, and ``make flow-swp_slice-views`` writes the
+slice's LEF and its Liberty for the fast, typical and slow corners, each corner
+in a make call of its own. The top places and times the slice by that
+abstract, so the slice is always built first. ``make signoff`` is to take both
+levels from a clean checkout to the filled GDS and run sign-off on each. Every
+view is written under ``build/`` and none is committed.
+
+None of these views has been built yet. The SDC for the three modes is
+written, but neither level has been taken through placement, so the outline,
+the insertion delay, the IR figures and the Liberty timing above are all still
+the plan. The target that collects the block's own hand-off views (its GDS,
+LEF, Liberty, netlist, SPEF and SDC) and ``make signoff`` are not written yet.
