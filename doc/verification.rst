@@ -1,0 +1,209 @@
+coreopsis-swp block testbench
+=============================
+
+The block testbench ``swp_tb`` drives ``swp_group`` at its ports alone and
+checks every output against a transaction-level reference model written from
+the interface specification. The design stands once, as ``dut``. The bench
+does not look inside it, so the decision bound of 8 cycles at the slice's
+``dec_`` port is checked by the slice bench ``swp_slice_tb`` instead.
+
+The bench is ``tb/swp_tb.sv`` and the model ``tb/swp_ref_model.sv``. Both are
+SystemVerilog for Verilator (``--binary --timing``). The model file holds the
+package ``swp_ref_pkg`` and must be compiled first. Neither uses DPI, file
+output or parameter overrides.
+
+Structure
+---------
+
+The bench object keeps its own copy of every port. At each falling edge of
+``clk`` the module copies the design's outputs into it, lets it check them and
+set the next receive bytes, and drives those onto the pins, so the design
+takes them at the next rising edge. The register port works the same way on
+the falling edge of ``reg_clk``. Resets are applied by the module with exact
+start and length, either at once or a given time after ``reg_req`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Function
+   * - Receive drivers
+     - Eight links, one per slice and plane. Each link has its own phase of
+       the PCS idle (one cycle in 16) and keeps at least 12 idle cycles
+       between frames. At line rate a frame takes 84 byte slots, 64 bytes and
+       20 of gap, which is one frame every 89.6 cycles. A copy can be given an
+       exact cycle for its last byte, a bad FCS or an error bit on one byte.
+   * - Transmit monitors
+     - Frame each slice's transmit stream by the two-idle rule, check that
+       ``tx_a`` and ``tx_b`` carry the same bytes in the same cycles, that the
+       idle phase is 1 in 16 and the same in every slice, that no other idle
+       falls inside a frame, that at least 20 idle cycles separate frames,
+       and that nothing is sent while ``rst_n`` is low.
+   * - Register host
+     - Four-phase handshake on ``reg_clk``. A request is raised only while
+       ``reg_ack`` is low and dropped once it is high. An acknowledge with no
+       request outstanding fails the run, as does ``reg_ack`` high during
+       ``reg_rst_n`` or more than 3 ``reg_clk`` cycles into ``rst_n``.
+   * - Reference model
+     - Validity and counter order, redundancy management, policing with the
+       next-due time per VL and plane, the parameter table, the drop rule,
+       the per-slice and per-class queues, the synchronised phase of each
+       slice and the compression master. Policing time is held as an
+       interval wherever a register write makes its exact value unknown, and
+       an outcome that depends on the unknown part fails the run as a bench
+       fault.
+   * - Scoreboard
+     - Every frame carries a tag. A transmitted frame must be an accepted
+       frame for that slice, seen there once, byte for byte as sent. Frames of
+       one queue leave in decision order. Frames of different source slices
+       decided within 48 cycles of each other may leave in either order.
+   * - Time monitor
+     - Every ``time_corr_valid`` pulse is one cycle long and carries the
+       model's correction, within 64 cycles of the window's close.
+       ``time_corr`` changes only on a pulse and is 0 after ``rst_n``.
+       ``mbist_done`` and ``mbist_fail`` are 0 in ``func`` mode and during
+       ``rst_n``.
+
+The first correction from each slice calibrates the model's copy of that
+slice's phase, because the phase starts counting when SYNC_PERIOD is written,
+a moment the bench knows only to within a register access. Every later
+correction, window and SYNC_PHASE read is then predicted exactly.
+
+Checks at the end of every run
+------------------------------
+
+Once the links are idle, the bench waits until every expected frame has been
+seen and transmit has been quiet for 300 cycles. It then reads the eight
+counters of every slice and DROP_COUNT and compares them with the model (and
+TX_FRAMES with the frames seen), and checks that FREE_CELLS and FREE_DESCS
+read 256 and STATUS reads ``init_done`` (DR-4). A watchdog ends a run that
+exceeds its cycle budget. The last line is ``BENCH PASS`` only if no check
+failed. Otherwise it is ``BENCH FAIL`` with the count and the first failure,
+and every failure is printed with its run, cycle and time.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. ``+seed=N`` (default 1) sets the link
+phases, the phase of ``reg_clk`` and the random choices, so a run repeats
+exactly. ``+period_ns`` sets the ``clk`` period (default 7.5), ``reg_clk``
+runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
+``+trace_register`` the register port, for debugging.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 20 18
+
+   * - Run
+     - Drives and checks
+     - Review cases
+     - Cycles
+   * - workload
+     - Peak load for power: every link at line rate, 64-byte frames, every
+       frame to all four slices (slice 0 RC, slices 1 to 3 BE, DESC_SHARE
+       160). Checks that no frame is duplicated, reordered or truncated, that
+       a kept frame reaches all four slices, that DROP_COUNT equals the frames
+       lost, and at each drop that the descriptors held (from decisions and
+       transmit starts) allow it. Prints ``FIGURE workload_peak_start_ns``
+       and ``workload_peak_end_ns``, the time the receive load runs.
+     - DR-4, DR-5
+     - 8,500
+   * - linerate
+     - All eight links at line rate with 64-byte frames, slice s to slice
+       s+1 (mod 4), no loss. Prints ``FIGURE tx_frame_interval_cycles``, the
+       mean interval between frame starts on the slowest transmit plane over
+       43 frames (the first four are left out).
+     - DR-4, DR-5
+     - 7,000
+   * - redundancy
+     - Copy offsets -2 to +2 between planes, one plane silent, duplicates,
+       window edges d = 1, 127, 128 and 0, a late copy of an older number,
+       sequence wrap, a bad FCS or error bit on one copy (the other wins),
+       both bad, different numbers on the planes one and two cycles apart,
+       and line rate with random offsets.
+     - DR-4
+     - 12,700
+   * - policing
+     - Acceptance at exactly T - J and rejection one tick earlier with T
+       unchanged, per plane; TICK_DIV = 3; a sender at BAG - J for 30 frames,
+       cut to its BAG; POLICE_TIME placed 400 ticks before the wrap; two
+       jumps of a quarter range after which the sweep has cleared the old
+       fields (read in STATE_HI) and silent VLs are accepted, while plane A
+       of the same VL carries traffic and duplicates during the sweep.
+     - DR-7, R2-4, R2-6
+     - 16,900
+   * - errors
+     - FCS error, error bit in the middle and on the last byte, runts of 20,
+       60 and 63 bytes, 64 and 1518 accepted, 1519 and 1530 rejected, a VL
+       limit of 256, prefix mismatch in both prefix registers, a disabled VL
+       and a VL never configured, each on one plane and on both.
+     - DR-4
+     - 10,100
+   * - exhaustion
+     - 1518-byte frames aligned on all eight links at line rate, slice s to
+       s+1, no loss. A BE copy refused a cell below CELL_SHARE while the other
+       plane's copy is stored later and forwarded whole, and an RC copy
+       stored under the share. TT frames held with no window until cells run
+       out: a BE frame refused at the share, an RC frame stored, copies cut
+       when no cell is left. Multicast TT frames held until descriptors run
+       out: a BE frame dropped at DESC_SHARE, a multicast frame that finds
+       three descriptors dropped whole, a frame that finds none dropped.
+       FREE_CELLS and FREE_DESCS are checked exactly at each held state, and
+       every held frame leaves whole once the windows open.
+     - DR-2, DR-3, DR-4, DR-5, R2-3
+     - about 45,000
+   * - schedule
+     - Slice 2 with a 300-cycle window in a 2,000-cycle period. A TT frame
+       waits for its window; an RC frame that fits goes before it; an RC
+       frame too long for the gap waits for the close; a BE frame queued in
+       the window follows it; a TT frame queued in the window starts in it.
+       A correction of +400 cycles opens the window 400 cycles early. The
+       guard is checked 40 cycles either side of its bound, and no RC or BE
+       byte is sent inside a window.
+     - R2-1
+     - 14,400
+   * - registers
+     - Reset value of every register of the top and of all four slices, read
+       and write of every writable field with a pattern and its complement,
+       slice addressing, writes to read-only registers, unmapped addresses in
+       the top, in a slice and above slice 3, back-to-back accesses, a PARAM
+       write swept across the lookup of the same VL (the frame follows
+       exactly one of the two words, the new one if the write was
+       acknowledged before its first byte, the old one if the write began
+       after its last), and STATE_LO after each frame.
+     - DR-4
+     - 22,400
+   * - resets
+     - Both resets together at exactly 200 ns from power-up with an access in
+       the first ``reg_clk`` cycle after; STATUS.init_done 0 during the
+       initialisation pass; a random start state from traffic and register
+       writes; ``reg_rst_n`` alone in traffic during a transfer (traffic and
+       registers carry on); ``rst_n`` alone in traffic with a PARAM write as
+       the first access; both together in traffic; then each reset alone and
+       both swept over a register transfer in steps of one ``clk`` cycle
+       (37 points each), checking that no write is replayed or lands late,
+       that no acknowledge is stale, and that a request still raised is
+       served once; finally reset in traffic and traffic again.
+     - DR-4, DR-6, DR-7, R2-5
+     - 65,000
+   * - sync
+     - Calibration of the four slices' phases, then rounds of 1 to 9
+       masters on both planes and all slices with MAX_DELAY and transparent
+       clock values: faulty masters dropped by the k rule, a second copy of a
+       master and a bad FCS ignored, means of two and of three rounded toward
+       minus infinity, a ninth master ignored, two masters that agree with
+       different path delays giving a correction of exactly 0, saturation in
+       both directions, CM_COUNT, CM_LAST and SYNC_PHASE.
+     - R2-2
+     - 14,400
+   * - mbist
+     - Traffic, then ``mbist_mode`` with ``rst_n``, ``mbist_start``,
+       ``mbist_done`` within 12,000 cycles with ``mbist_fail`` 0, STATUS and
+       MBIST_FAIL read; then ``rst_n`` out of MBIST and traffic with no loss.
+     - DR-4, DR-7
+     - 15,100
+
+Transparent clock values in the sync run are whole multiples of 32,768 ns, at
+which the conversion of the interface specification (TC[47:16] x 8738) is
+exact. The eleven runs take about 7 s together on Verilator.

@@ -1,0 +1,2477 @@
+`timescale 1ns/1ps
+
+import swp_ref_pkg::*;
+
+class swp_bench;
+  localparam bit [39:0] PREFIX = 40'h03_1234_5678;
+  localparam bit [15:0] A_ID = 16'h000;
+  localparam bit [15:0] A_RESERVED = 16'h001;
+  localparam bit [15:0] A_STATUS = 16'h002;
+  localparam bit [15:0] A_MBIST_FAIL = 16'h003;
+  localparam bit [15:0] A_CELL_SHARE = 16'h004;
+  localparam bit [15:0] A_DESC_SHARE = 16'h005;
+  localparam bit [15:0] A_FREE_CELLS = 16'h006;
+  localparam bit [15:0] A_FREE_DESCS = 16'h007;
+  localparam bit [15:0] A_DROP_COUNT = 16'h008;
+  localparam bit [15:0] A_CM_WINDOW = 16'h010;
+  localparam bit [15:0] A_CM_SCHED = 16'h011;
+  localparam bit [15:0] A_CM_SCHED_HI = 16'h015;
+  localparam bit [15:0] A_SYNC_PERIOD = 16'h012;
+  localparam bit [15:0] A_CM_LAST = 16'h013;
+  localparam bit [15:0] A_CM_COUNT = 16'h014;
+  localparam int S_CONTROL = 12'h000;
+  localparam int S_PREFIX_LO = 12'h001;
+  localparam int S_PREFIX_HI = 12'h002;
+  localparam int S_TICK_DIV = 12'h003;
+  localparam int S_POLICE_TIME = 12'h004;
+  localparam int S_SYNC_PERIOD = 12'h005;
+  localparam int S_SYNC_PHASE = 12'h006;
+  localparam int S_TT_OFFSET = 12'h007;
+  localparam int S_TT_LENGTH = 12'h008;
+  localparam int S_MAX_DELAY = 12'h009;
+  localparam int S_COUNTERS = 12'h010;
+  localparam int S_PARAM = 12'h100;
+  localparam int S_STATE_LO = 12'h200;
+  localparam int S_STATE_HI = 12'h300;
+  localparam bit [31:0] ID_VALUE = 32'h5357_5001;
+
+
+  // pins: inputs the bench drives, and the design's outputs as sampled at the last falling edge
+  logic rst_n;
+  logic reg_rst_n;
+  logic [31:0] rx_a_data;
+  logic [3:0] rx_a_valid;
+  logic [3:0] rx_a_error;
+  logic [31:0] rx_b_data;
+  logic [3:0] rx_b_valid;
+  logic [3:0] rx_b_error;
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic scan_en;
+  logic scan_mode;
+  logic [20:0] scan_in;
+  logic mbist_mode;
+  logic mbist_start;
+  logic [31:0] tx_a_data;
+  logic [3:0] tx_a_valid;
+  logic [31:0] tx_b_data;
+  logic [3:0] tx_b_valid;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [31:0] time_corr;
+  logic time_corr_valid;
+  logic mbist_done;
+  logic mbist_fail;
+  event reg_edge;
+
+  // plusargs
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  real reg_phase_ns;
+  longint watchdog_cycles;
+
+  swp_ref_model model;
+
+  // random numbers, seeded from +seed
+  longint unsigned random_state;
+
+  function int unsigned random_word();
+    random_state = random_state ^ (random_state >> 12);
+    random_state = random_state ^ (random_state << 25);
+    random_state = random_state ^ (random_state >> 27);
+    return 32'((random_state * 64'h2545_F491_4F6C_DD1D) >> 32);
+  endfunction
+
+  function int random_range(int lo, int hi);
+    return lo + int'(random_word() % (hi - lo + 1));
+  endfunction
+
+  // failures
+  int error_total;
+  string first_error;
+  bit finished;
+
+  function void finish_bench();
+    if (finished) return;
+    finished = 1;
+    if (error_total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors, first: %s", error_total, first_error);
+    $finish;
+  endfunction
+
+  function void fail(string text);
+    error_total++;
+    if (error_total == 1) first_error = $sformatf("[%s cycle %0d] %s", test_name, cyc, text);
+    if (error_total <= 30) $display("ERROR %s cycle %0d (%0.1f ns): %s", test_name, cyc, $realtime, text);
+    if (error_total >= 30) finish_bench();
+  endfunction
+
+  // receive links: link l is slice l % 4 on plane l / 4 (0 A, 1 B)
+  longint cyc;
+  event cycle_done;
+  swp_copy link_queue[8][$];
+  swp_copy link_current[8];
+  int link_index[8];
+  int link_idle[8];
+  int link_slots[8];
+  int link_phase[8];
+
+  function bit forced_idle(int l, longint c);
+    return ((c + link_phase[l]) & 15) == 15;
+  endfunction
+
+  // the cycle in which a copy of len bytes must start to end in cycle last, or -1
+  function longint start_for_end(int l, longint last, int len);
+    longint t;
+    int n;
+    if (forced_idle(l, last)) return -1;
+    t = last;
+    n = 0;
+    forever begin
+      if (!forced_idle(l, t)) n++;
+      if (n == len) return t;
+      t--;
+    end
+  endfunction
+
+  function longint next_open_cycle(int l, longint t);
+    while (forced_idle(l, t)) t++;
+    return t;
+  endfunction
+
+  function bit link_busy(int l);
+    return link_current[l] != null || link_queue[l].size() != 0;
+  endfunction
+
+  function bit links_busy();
+    for (int l = 0; l < 8; l++) begin
+      if (link_busy(l)) return 1;
+    end
+    return 0;
+  endfunction
+
+  function bit may_start(int l, swp_copy cp, longint c);
+    longint first;
+    if (c < cp.not_before) return 0;
+    if (link_idle[l] < 12 || link_slots[l] < cp.gap_slots) begin
+      if (cp.end_at >= 0 && start_for_end(l, cp.end_at, cp.frame.len) <= c)
+        fail($sformatf("bench: link %0d cannot end %s in cycle %0d (gap)", l, cp.frame.describe(), cp.end_at));
+      return 0;
+    end
+    if (cp.end_at >= 0) begin
+      first = start_for_end(l, cp.end_at, cp.frame.len);
+      if (first < c) begin
+        fail($sformatf("bench: link %0d cannot end %s in cycle %0d (late by %0d)", l, cp.frame.describe(), cp.end_at, c - first));
+        cp.end_at = -1;
+        return 1;
+      end
+      return first == c;
+    end
+    return 1;
+  endfunction
+
+  swp_copy ended[$];
+
+  function void drive_links(longint c);
+    logic [7:0] data;
+    logic valid;
+    logic error;
+    swp_copy cp;
+    ended.delete();
+    for (int l = 0; l < 8; l++) begin
+      data = random_word();
+      valid = 0;
+      error = 0;
+      if (!forced_idle(l, c)) begin
+        if (link_current[l] == null && link_queue[l].size() != 0) begin
+          if (may_start(l, link_queue[l][0], c)) begin
+            link_current[l] = link_queue[l].pop_front();
+            link_index[l] = 0;
+            link_current[l].start_cyc = c;
+          end
+        end
+        if (link_current[l] != null) begin
+          cp = link_current[l];
+          data = cp.byte_at(link_index[l]);
+          valid = 1;
+          error = (link_index[l] == cp.error_at);
+          link_index[l]++;
+          if (link_index[l] == cp.frame.len) begin
+            cp.end_cyc = c;
+            link_current[l] = null;
+            link_idle[l] = 0;
+            link_slots[l] = 0;
+            ended.push_back(cp);
+          end
+        end else begin
+          link_idle[l]++;
+          link_slots[l]++;
+        end
+      end else begin
+        link_idle[l]++;
+      end
+      if (l < 4) begin
+        rx_a_data[8 * l +: 8] = data;
+        rx_a_valid[l] = valid;
+        rx_a_error[l] = error;
+      end else begin
+        rx_b_data[8 * (l - 4) +: 8] = data;
+        rx_b_valid[l - 4] = valid;
+        rx_b_error[l - 4] = error;
+      end
+    end
+    foreach (ended[i]) void'(model.copy_end(ended[i]));
+  endfunction
+
+  // transmit monitors
+  bit tx_in_frame[4];
+  byte unsigned tx_bytes[4][$];
+  longint tx_first[4];
+  longint tx_last[4];
+  int tx_idle_run[4];
+  int tx_gap[4];
+  int tx_phase[4];
+  bit tx_after_frame[4];
+  longint tx_starts[4][$];
+  longint last_tx_activity;
+  int rst_low_cycles;
+
+  int trace_slice;
+  bit trace_register;
+
+  function void monitor_tx(longint c);
+    bit va;
+    bit vb;
+    byte unsigned da;
+    byte unsigned db;
+    for (int s = 0; s < 4; s++) begin
+      va = tx_a_valid[s];
+      vb = tx_b_valid[s];
+      da = tx_a_data[8 * s +: 8];
+      db = tx_b_data[8 * s +: 8];
+      if (s == trace_slice) $display("trace cycle %0d tx %0d: %b %02h", c, s, va, da);
+      if (!rst_n || rst_low_cycles != 0) begin
+        if (rst_low_cycles > 4 && (va || vb)) fail($sformatf("tx slice %0d valid while rst_n is low", s));
+        tx_in_frame[s] = 0;
+        tx_bytes[s].delete();
+        tx_phase[s] = -1;
+        tx_after_frame[s] = 0;
+        tx_gap[s] = 0;
+        tx_idle_run[s] = 0;
+        continue;
+      end
+      if (va !== vb || (va && da !== db)) fail($sformatf("tx slice %0d: plane A (%b %02h) and plane B (%b %02h) differ", s, va, da, vb, db));
+      if (va) last_tx_activity = c;
+      if (tx_phase[s] >= 0 && (c & 15) == tx_phase[s] && va) fail($sformatf("tx slice %0d valid in its idle phase", s));
+      if (va) begin
+        if (!tx_in_frame[s]) begin
+          if (tx_after_frame[s] && tx_gap[s] < 20) fail($sformatf("tx slice %0d: only %0d idle cycles between frames", s, tx_gap[s]));
+          tx_in_frame[s] = 1;
+          tx_first[s] = c;
+          tx_bytes[s].delete();
+          tx_idle_run[s] = 0;
+        end
+        // a single idle followed by a byte lies inside the frame
+        if (tx_in_frame[s] && tx_idle_run[s] == 1) begin
+          if (tx_phase[s] < 0) begin
+            tx_phase[s] = (c - 1) & 15;
+            if (s == trace_slice) $display("trace tx %0d idle phase %0d learned in cycle %0d", s, tx_phase[s], c - 1);
+            for (int o = 0; o < 4; o++) begin
+              if (tx_phase[o] >= 0 && tx_phase[o] != tx_phase[s])
+                fail($sformatf("tx slices %0d and %0d idle in different phases (%0d and %0d) though they left reset together", o, s, tx_phase[o], tx_phase[s]));
+            end
+          end
+          else if (((c - 1) & 15) != tx_phase[s])
+            fail($sformatf("tx slice %0d: idle in cycle %0d inside a frame outside the idle phase (underrun)", s, c - 1));
+        end
+        tx_bytes[s].push_back(da);
+        tx_last[s] = c;
+        tx_idle_run[s] = 0;
+      end else if (tx_in_frame[s]) begin
+        tx_idle_run[s]++;
+        if (tx_idle_run[s] == 2) begin
+          tx_in_frame[s] = 0;
+          tx_after_frame[s] = 1;
+          tx_gap[s] = 2;
+          tx_starts[s].push_back(tx_first[s]);
+          model.tx_frame(s, tx_bytes[s], tx_first[s], tx_last[s]);
+        end
+      end else begin
+        tx_gap[s]++;
+      end
+    end
+  endfunction
+
+  // time output and test outputs
+  bit corr_valid_last;
+  bit [31:0] corr_held;
+  int corr_pulses;
+  int mbist_mode_low;
+
+  function void monitor_misc(longint c);
+    if (!rst_n) begin
+      rst_low_cycles++;
+      if (rst_low_cycles > 4 && (time_corr_valid !== 1'b0 || mbist_done !== 1'b0 || mbist_fail !== 1'b0))
+        fail($sformatf("time_corr_valid %b mbist_done %b mbist_fail %b while rst_n is low", time_corr_valid, mbist_done, mbist_fail));
+    end else if (rst_low_cycles != 0) begin
+      if (rst_low_cycles > 4 && time_corr !== 0) fail($sformatf("time_corr %08h after rst_n, expected 0", time_corr));
+      rst_low_cycles = 0;
+    end
+    if (rst_n && rst_low_cycles == 0) begin
+      if (time_corr_valid) begin
+        if (corr_valid_last) fail("time_corr_valid longer than one cycle");
+        corr_pulses++;
+        corr_held = time_corr;
+        model.correction_seen(c, time_corr);
+      end else if (time_corr !== corr_held) begin
+        fail($sformatf("time_corr changed to %08h without time_corr_valid", time_corr));
+        corr_held = time_corr;
+      end
+    end else begin
+      corr_held = time_corr;
+    end
+    corr_valid_last = time_corr_valid;
+    if (mbist_mode) mbist_mode_low = 0;
+    else if (mbist_mode_low < 100) mbist_mode_low++;
+    if (mbist_mode_low > 4 && rst_n && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
+      fail($sformatf("mbist_done %b mbist_fail %b outside mbist mode", mbist_done, mbist_fail));
+  endfunction
+
+  // called at every falling edge of clk: outputs of the cycle are stable, inputs set now are taken at the next rising edge
+  function void on_clock();
+    if (finished) return;
+    cyc = cyc + 1;
+    monitor_tx(cyc);
+    monitor_misc(cyc);
+    while (model.errors.size() != 0) fail(model.errors.pop_front());
+    if (cyc > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, cyc));
+      finish_bench();
+    end
+    drive_links(cyc);
+    -> cycle_done;
+  endfunction
+
+  task wait_cycles(int n);
+    repeat (n) @(cycle_done);
+  endtask
+
+  task wait_until_cycle(longint t);
+    while (cyc < t) @(cycle_done);
+  endtask
+
+  // register host, four-phase on reg_clk
+  int host_phase;
+  longint xfer_req_cyc;
+  longint xfer_ack_cyc;
+  int reg_reset_cycles;
+  int core_reset_reg_cycles;
+
+  // called at every falling edge of reg_clk
+  function void on_reg_clock();
+    -> reg_edge;
+    reg_edges++;
+    if (trace_register) $display("trace reg edge %0d cycle %0d: req %b write %b addr %04h ack %b rdata %08h rst_n %b reg_rst_n %b",
+                                 reg_edges, cyc, reg_req, reg_write, reg_addr, reg_ack, reg_rdata, rst_n, reg_rst_n);
+    if (!reg_rst_n) reg_reset_cycles++;
+    else reg_reset_cycles = 0;
+    if (!rst_n) core_reset_reg_cycles++;
+    else core_reset_reg_cycles = 0;
+    if (reg_reset_cycles > 1 && reg_ack) fail("reg_ack high while reg_rst_n is low");
+    if (core_reset_reg_cycles > 3 && reg_ack) fail("reg_ack high while rst_n is low");
+    if (reg_rst_n && reg_reset_cycles == 0 && reg_ack && host_phase == 0 && !reg_req)
+      fail("reg_ack high with no request (stale or phantom acknowledge)");
+  endfunction
+
+  longint reg_edges;
+  longint xfer_start_edge;
+  int xfer_reg_cycles;
+
+  task reg_xfer(input bit write, input bit [15:0] addr, input bit [31:0] wdata,
+                          output bit [31:0] rdata, output bit ok);
+    int wait_count;
+    ok = 0;
+    rdata = 0;
+    @(reg_edge);
+    wait_count = 0;
+    while (reg_ack || !reg_rst_n) begin
+      @(reg_edge);
+      wait_count++;
+      if (wait_count > 2000) begin
+        fail($sformatf("register port: reg_ack stuck high before access to %04h", addr));
+        return;
+      end
+    end
+    reg_req = 1;
+    xfer_start_edge = reg_edges;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    host_phase = 1;
+    xfer_req_cyc = cyc;
+    wait_count = 0;
+    do begin
+      @(reg_edge);
+      wait_count++;
+      if (!reg_rst_n) begin
+        host_phase = 0;
+        return;
+      end
+      if (wait_count > 600) begin
+        fail($sformatf("register port: no acknowledge for access (write %0d) to %04h", write, addr));
+        reg_req = 0;
+        host_phase = 0;
+        return;
+      end
+    end while (!reg_ack);
+    rdata = reg_rdata;
+    xfer_ack_cyc = cyc;
+    reg_req = 0;
+    host_phase = 2;
+    wait_count = 0;
+    do begin
+      @(reg_edge);
+      wait_count++;
+      if (!reg_rst_n) begin
+        host_phase = 0;
+        ok = 1;
+        return;
+      end
+      if (wait_count > 600) begin
+        fail($sformatf("register port: reg_ack stays high after access to %04h", addr));
+        host_phase = 0;
+        return;
+      end
+    end while (reg_ack);
+    host_phase = 0;
+    xfer_reg_cycles = int'(reg_edges - xfer_start_edge);
+    ok = 1;
+  endtask
+
+  function bit [15:0] slice_addr(int s, int offset);
+    return 16'(((s + 1) << 12) | offset);
+  endfunction
+
+  // keeps the model's copy of the configuration
+  function void model_written(bit [15:0] addr, bit [31:0] data, longint t_req, longint t_ack);
+    int s;
+    int a;
+    if (addr[15:12] == 0) begin
+      case (addr[11:0])
+        A_DESC_SHARE: model.desc_share = data[8:0];
+        A_DROP_COUNT: begin
+          model.drop_lo = data;
+          model.drop_hi = data;
+        end
+        A_CM_WINDOW: model.cm_window = data[15:0];
+        A_CM_SCHED: model.cm_sched = {model.cm_sched[39:32], data};
+        A_CM_SCHED_HI: model.cm_sched = {data[7:0], model.cm_sched[31:0]};
+        A_SYNC_PERIOD: model.top_sync_period = data[23:0];
+        default: ;
+      endcase
+    end else if (addr[15:12] <= 4) begin
+      s = addr[15:12] - 1;
+      a = addr[11:0];
+      if (a == S_CONTROL) model.slice_enable[s] = data[0];
+      else if (a == S_PREFIX_LO) model.prefix[s][31:0] = data;
+      else if (a == S_PREFIX_HI) model.prefix[s][39:32] = data[7:0];
+      else if (a == S_TICK_DIV) model.tick_div_written(s, data[15:0], t_req, t_ack);
+      else if (a == S_POLICE_TIME) model.police_time_written(s, data[25:0], t_req, t_ack);
+      else if (a == S_SYNC_PERIOD) begin
+        model.sync_period[s] = data[23:0];
+        model.phase_known[s] = 0;
+      end
+      else if (a == S_MAX_DELAY) model.max_delay[s] = data;
+      else if (a >= S_COUNTERS && a < S_COUNTERS + NUM_COUNTERS) begin
+        model.count_lo[s][a - S_COUNTERS] = data;
+        model.count_hi[s][a - S_COUNTERS] = data;
+        if (a - S_COUNTERS == CNT_TX_FRAMES) model.tx_count[s] = data;
+      end
+      else if (a >= S_PARAM && a < S_PARAM + 256) model.param[s][a - S_PARAM] = data;
+    end
+  endfunction
+
+  task reg_wr(input bit [15:0] addr, input bit [31:0] data);
+    bit [31:0] unused;
+    bit ok;
+    reg_xfer(1, addr, data, unused, ok);
+    if (!ok) fail($sformatf("register write of %08h to %04h did not complete", data, addr));
+    else model_written(addr, data, xfer_req_cyc, xfer_ack_cyc);
+  endtask
+
+  task reg_rd(input bit [15:0] addr, output bit [31:0] data);
+    bit ok;
+    reg_xfer(0, addr, 0, data, ok);
+    if (!ok) fail($sformatf("register read of %04h did not complete", addr));
+  endtask
+
+  task expect_reg(input bit [15:0] addr, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    reg_rd(addr, data);
+    if (data !== value) fail($sformatf("%s (register %04h) reads %08h, expected %08h", what, addr, data, value));
+  endtask
+
+  task expect_range(input bit [15:0] addr, input longint lo, input longint hi, input string what);
+    bit [31:0] data;
+    reg_rd(addr, data);
+    if (longint'(data) < lo || longint'(data) > hi)
+      fail($sformatf("%s (register %04h) reads %0d, expected %0d to %0d", what, addr, data, lo, hi));
+  endtask
+
+  // configuration
+  function bit [31:0] param_word(bit enable, int dest, int cls, int max_len, int bag_exp, int jitter);
+    bit [31:0] w;
+    w = 0;
+    w[31] = enable;
+    w[30:27] = dest[3:0];
+    w[26:25] = cls[1:0];
+    w[24:14] = max_len[10:0];
+    w[13:9] = bag_exp[4:0];
+    w[8:0] = jitter[8:0];
+    return w;
+  endfunction
+
+  task set_vl(int s, int vl, int dest, int cls, int max_len, int bag_exp, int jitter);
+    reg_wr(slice_addr(s, S_PARAM + vl), param_word(1, dest, cls, max_len, bag_exp, jitter));
+  endtask
+
+  task wait_init();
+    bit [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      reg_rd(A_STATUS, status);
+      tries++;
+      if (tries > 60) begin
+        fail("STATUS.init_done never rose");
+        return;
+      end
+    end while (!status[0]);
+  endtask
+
+  longint release_cyc;
+
+  // resets are applied by the module with exact timing; kind 0: rst_n alone, 1: reg_rst_n alone, 2: both
+  bit reset_request;
+  int reset_kind;
+  real reset_delay_ns;
+  real reset_length_ns;
+  bit reset_after_request;
+  bit reset_active;
+  int resets_done;
+  real reset_release_ns;
+
+  function void reset_asserted(int kind);
+    reset_active = 1;
+    if (kind != 1) model.reset_start();
+    if (kind != 0) begin
+      reg_req = 0;
+      host_phase = 0;
+    end
+  endfunction
+
+  function void reset_released(int kind);
+    reset_active = 0;
+    reset_release_ns = $realtime;
+    if (kind != 1) begin
+      release_cyc = cyc;
+      model.reset_core(cyc);
+    end
+    resets_done++;
+  endfunction
+
+  int request_rises;
+  real request_rise_ns;
+  int reset_rise_base;
+
+  // asks for a reset; with after_request it starts delay_ns after reg_req next rises
+  function void request_reset(int kind, real length_ns, real delay_ns, bit after_request);
+    reset_rise_base = request_rises;
+    reset_kind = kind;
+    reset_length_ns = length_ns;
+    reset_delay_ns = delay_ns;
+    reset_after_request = after_request;
+    reset_request = 1;
+  endfunction
+
+  task wait_reset(int done_before);
+    int n;
+    n = 0;
+    while (resets_done == done_before) begin
+      @(cycle_done);
+      n++;
+      if (n > 20000) begin
+        fail("bench: a requested reset never happened");
+        return;
+      end
+    end
+  endtask
+
+  task pulse_reset(int kind, real length_ns);
+    int done_before;
+    done_before = resets_done;
+    request_reset(kind, length_ns, 0.0, 0);
+    wait_reset(done_before);
+  endtask
+
+  task power_on(real hold_ns);
+    pulse_reset(2, hold_ns);
+    wait_init();
+  endtask
+
+  task basic_config();
+    for (int s = 0; s < 4; s++) begin
+      reg_wr(slice_addr(s, S_PREFIX_LO), PREFIX[31:0]);
+      reg_wr(slice_addr(s, S_PREFIX_HI), {24'd0, PREFIX[39:32]});
+      reg_wr(slice_addr(s, S_CONTROL), 1);
+    end
+  endtask
+
+  // traffic
+  int unsigned next_id;
+
+  function swp_frame new_frame(int s, int vl, int seq, int len);
+    swp_frame f;
+    f = make_frame(next_id, PREFIX, vl, seq, len, s);
+    next_id++;
+    return f;
+  endfunction
+
+  function swp_copy send(int s, int plane, swp_frame f, longint not_before = 0);
+    swp_copy cp;
+    cp = new(f, s, plane);
+    cp.not_before = not_before;
+    link_queue[plane * 4 + s].push_back(cp);
+    return cp;
+  endfunction
+
+  function swp_copy send_end(int s, int plane, swp_frame f, longint last);
+    swp_copy cp;
+    cp = new(f, s, plane);
+    cp.end_at = last;
+    link_queue[plane * 4 + s].push_back(cp);
+    return cp;
+  endfunction
+
+  // first cycle at or after t in which both links can end a frame, the second off cycles later
+  function longint pair_end(int s, longint t, int off);
+    while (forced_idle(s, t) || forced_idle(4 + s, t + off)) t++;
+    return t;
+  endfunction
+
+  task wait_links_idle(int limit);
+    int n;
+    n = 0;
+    while (links_busy()) begin
+      @(cycle_done);
+      n++;
+      if (n > limit) begin
+        fail("bench: receive links still busy");
+        return;
+      end
+    end
+  endtask
+
+  // waits until the links are idle, tx has been quiet and every required frame was seen
+  task drain(int limit);
+    int n;
+    wait_links_idle(limit);
+    n = 0;
+    forever begin
+      @(cycle_done);
+      n++;
+      if (cyc - last_tx_activity > 300 && model.pending_required() == 0) break;
+      if (n > limit) begin
+        fail($sformatf("frames not delivered (%0d):%s", model.pending_required(), model.pending_list(6)));
+        break;
+      end
+    end
+  endtask
+
+  task check_counters();
+    bit [31:0] data;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < NUM_COUNTERS; k++) begin
+        reg_rd(slice_addr(s, S_COUNTERS + k), data);
+        if (k == CNT_TX_FRAMES) begin
+          if (longint'(data) != model.tx_count[s])
+            fail($sformatf("slice %0d TX_FRAMES reads %0d, %0d frames were seen", s, data, model.tx_count[s]));
+        end else if (longint'(data) < model.count_lo[s][k] || longint'(data) > model.count_hi[s][k]) begin
+          if (model.count_lo[s][k] == model.count_hi[s][k])
+            fail($sformatf("slice %0d %s reads %0d, expected %0d", s, counter_name(k), data, model.count_lo[s][k]));
+          else
+            fail($sformatf("slice %0d %s reads %0d, expected %0d to %0d", s, counter_name(k), data, model.count_lo[s][k], model.count_hi[s][k]));
+        end
+      end
+    end
+  endtask
+
+  task check_free_counts();
+    expect_reg(A_FREE_CELLS, 256, "FREE_CELLS after traffic stopped");
+    expect_reg(A_FREE_DESCS, 256, "FREE_DESCS after traffic stopped");
+  endtask
+
+  // end of every run: delivery, counters, drops and the free counts
+  task final_checks(int drain_limit);
+    longint lost;
+    bit [31:0] data;
+    drain(drain_limit);
+    if (model.lossy) begin
+      model.close_lossy(lost);
+      $display("run %s: %0d accepted frames dropped by the drop rule", test_name, lost);
+      model.drop_lo += lost;
+      model.drop_hi += lost;
+    end
+    reg_rd(A_DROP_COUNT, data);
+    if (longint'(data) < model.drop_lo || longint'(data) > model.drop_hi)
+      fail($sformatf("DROP_COUNT reads %0d, expected %0d", data, model.drop_lo));
+    check_counters();
+    check_free_counts();
+    expect_reg(A_STATUS, 1, "STATUS");
+  endtask
+
+  // descriptors held at cycle t, from the decisions and transmit starts seen
+  function int descriptors_held(longint t, swp_frame except);
+    int n;
+    n = 0;
+    foreach (model.frames[id]) begin
+      swp_frame g;
+      g = model.frames[id];
+      if (g == except || !g.accepted || g.seen_mask == 0) continue;
+      if (g.decided > t) continue;
+      for (int d = 0; d < 4; d++) begin
+        if (g.seen_mask[d] && g.tx_start[d] > t) n++;
+      end
+    end
+    return n;
+  endfunction
+
+  // drops only where the rule allows them: estimated free descriptors at each decision
+  function void check_drop_rule(int slack);
+    int held;
+    int need;
+    int free;
+    int drops;
+    int checked;
+    drops = 0;
+    checked = 0;
+    foreach (model.frames[id]) begin
+      swp_frame f;
+      f = model.frames[id];
+      if (!f.accepted || f.dest_mask == 0 || f.optional) continue;
+      held = descriptors_held(f.decided, f);
+      free = 256 - held;
+      need = $countones(f.dest_mask);
+      checked++;
+      if (f.seen_mask == 0) begin
+        drops++;
+        if (f.cls == CLASS_BE && free > model.desc_share + need + slack)
+          fail($sformatf("%s (BE) dropped with about %0d free descriptors (DESC_SHARE %0d)", f.describe(), free, model.desc_share));
+        if (f.cls != CLASS_BE && free > need + slack)
+          fail($sformatf("%s (class %0d) dropped with about %0d free descriptors", f.describe(), f.cls, free));
+      end else begin
+        if (f.cls == CLASS_BE && free + slack < model.desc_share + need)
+          fail($sformatf("%s (BE) kept with about %0d free descriptors (DESC_SHARE %0d)", f.describe(), free, model.desc_share));
+      end
+    end
+    $display("run %s: drop rule checked on %0d frames, %0d drops", test_name, checked, drops);
+  endfunction
+
+  // mean interval between frame starts on the slowest transmit plane
+  function real slowest_interval(int skip, output int intervals);
+    real worst;
+    real mean;
+    int n;
+    worst = 0.0;
+    intervals = 1 << 30;
+    for (int s = 0; s < 4; s++) begin
+      n = tx_starts[s].size();
+      if (n - skip - 1 < intervals) intervals = n - skip - 1;
+      if (n - skip - 1 < 1) continue;
+      mean = real'(tx_starts[s][n - 1] - tx_starts[s][skip]) / real'(n - skip - 1);
+      $display("run %s: slice %0d mean frame interval %0.3f cycles over %0d frames", test_name, s, mean, n - skip - 1);
+      if (mean > worst) worst = mean;
+    end
+    return worst;
+  endfunction
+
+  // runs
+  task run_workload();
+    int frames_per_link;
+    frames_per_link = 40;
+    power_on(400.0);
+    basic_config();
+    set_vl(0, 16, 4'hF, CLASS_RC, 1518, 0, 0);
+    for (int s = 1; s < 4; s++) set_vl(s, 16 + s, 4'hF, CLASS_BE, 1518, 0, 0);
+    reg_wr(A_DESC_SHARE, 160);
+    model.lossy = 1;
+    wait_cycles(20);
+    $display("FIGURE workload_peak_start_ns %0.1f", $realtime);
+    for (int i = 0; i < frames_per_link; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        swp_frame f;
+        f = new_frame(s, 16 + s, i + 1, 64);
+        void'(send(s, 0, f));
+        void'(send(s, 1, f));
+      end
+    end
+    wait_links_idle(frames_per_link * 100 + 1000);
+    $display("FIGURE workload_peak_end_ns %0.1f", $realtime);
+    final_checks(12000);
+    check_drop_rule(16);
+  endtask
+
+  task run_linerate();
+    int frames_per_link;
+    int intervals;
+    real figure;
+    frames_per_link = 48;
+    power_on(400.0);
+    basic_config();
+    for (int s = 0; s < 4; s++) set_vl(s, 32 + s, 1 << ((s + 1) % 4), CLASS_RC, 1518, 0, 0);
+    wait_cycles(20);
+    for (int s = 0; s < 4; s++) tx_starts[s].delete();
+    for (int i = 0; i < frames_per_link; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        swp_frame f;
+        f = new_frame(s, 32 + s, i + 1, 64);
+        void'(send(s, 0, f));
+        void'(send(s, 1, f));
+      end
+    end
+    wait_links_idle(frames_per_link * 100 + 1000);
+    drain(3000);
+    figure = slowest_interval(4, intervals);
+    if (intervals < 20) fail($sformatf("throughput measured over only %0d intervals", intervals));
+    $display("FIGURE tx_frame_interval_cycles %0.2f", figure);
+    if (figure > 89.7) fail($sformatf("slowest transmit plane averages %0.2f cycles a frame, above 89.7", figure));
+    final_checks(3000);
+  endtask
+
+  task run_registers();
+    bit [31:0] data;
+    bit [31:0] masks[$];
+    bit [15:0] addrs[$];
+    longint t_write_req;
+    longint t_write_ack;
+    power_on(400.0);
+
+    // reset values, top
+    expect_reg(A_ID, ID_VALUE, "ID");
+    expect_reg(A_STATUS, 1, "STATUS after init");
+    expect_reg(A_MBIST_FAIL, 0, "MBIST_FAIL reset");
+    expect_reg(A_CELL_SHARE, 16, "CELL_SHARE reset");
+    expect_reg(A_DESC_SHARE, 16, "DESC_SHARE reset");
+    expect_reg(A_FREE_CELLS, 256, "FREE_CELLS after init");
+    expect_reg(A_FREE_DESCS, 256, "FREE_DESCS after init");
+    expect_reg(A_DROP_COUNT, 0, "DROP_COUNT reset");
+    expect_reg(A_CM_WINDOW, 1000, "CM_WINDOW reset");
+    expect_reg(A_CM_SCHED, 0, "CM_SCHED reset");
+    expect_reg(A_CM_SCHED_HI, 0, "CM_SCHED_HI reset");
+    expect_reg(A_SYNC_PERIOD, 0, "top SYNC_PERIOD reset");
+    expect_reg(A_CM_LAST, 0, "CM_LAST reset");
+    expect_reg(A_CM_COUNT, 0, "CM_COUNT reset");
+
+    // reset values, slices
+    for (int s = 0; s < 4; s++) begin
+      expect_reg(slice_addr(s, S_CONTROL), 0, $sformatf("slice %0d CONTROL reset", s));
+      expect_reg(slice_addr(s, S_PREFIX_LO), 0, $sformatf("slice %0d VL_PREFIX_LO reset", s));
+      begin
+        expect_reg(slice_addr(s, S_PREFIX_HI), 0, $sformatf("slice %0d VL_PREFIX_HI reset", s));
+        expect_reg(slice_addr(s, S_TICK_DIV), 0, $sformatf("slice %0d TICK_DIV reset", s));
+        reg_rd(slice_addr(s, S_POLICE_TIME), data);
+        if (longint'(data) + 20 < xfer_req_cyc - release_cyc || longint'(data) > xfer_ack_cyc - release_cyc + 20)
+          fail($sformatf("slice %0d POLICE_TIME reads %0d, %0d to %0d cycles after reset", s, data,
+                         xfer_req_cyc - release_cyc, xfer_ack_cyc - release_cyc));
+        expect_reg(slice_addr(s, S_SYNC_PERIOD), 0, $sformatf("slice %0d SYNC_PERIOD reset", s));
+        expect_reg(slice_addr(s, S_SYNC_PHASE), 0, $sformatf("slice %0d SYNC_PHASE with SYNC_PERIOD 0", s));
+        expect_reg(slice_addr(s, S_TT_OFFSET), 0, $sformatf("slice %0d TT_OFFSET reset", s));
+        expect_reg(slice_addr(s, S_TT_LENGTH), 0, $sformatf("slice %0d TT_LENGTH reset", s));
+        expect_reg(slice_addr(s, S_MAX_DELAY), 0, $sformatf("slice %0d MAX_DELAY reset", s));
+        for (int k = 0; k < NUM_COUNTERS; k++)
+          expect_reg(slice_addr(s, S_COUNTERS + k), 0, $sformatf("slice %0d %s reset", s, counter_name(k)));
+        expect_reg(slice_addr(s, S_PARAM + 0), 0, $sformatf("slice %0d PARAM[0] after init", s));
+        expect_reg(slice_addr(s, S_PARAM + 255), 0, $sformatf("slice %0d PARAM[255] after init", s));
+        reg_rd(slice_addr(s, S_STATE_LO + 7), data);
+        if (data[8]) fail($sformatf("slice %0d STATE_LO[7] %08h: sequence valid after init", s, data));
+        reg_rd(slice_addr(s, S_STATE_HI + 200), data);
+        if (data[3] || data[30]) fail($sformatf("slice %0d STATE_HI[200] %08h: arrival valid after init", s, data));
+      end
+    end
+
+    // read and write, each field with a pattern and its complement
+    addrs = '{A_CELL_SHARE, A_DESC_SHARE, A_DROP_COUNT, A_CM_WINDOW, A_CM_SCHED, A_CM_SCHED_HI, A_SYNC_PERIOD};
+    masks = '{32'h1FF, 32'h1FF, 32'hFFFF_FFFF, 32'hFFFF, 32'hFFFF_FFFF, 32'hFF, 32'hFF_FFFF};
+    foreach (addrs[i]) begin
+      reg_wr(addrs[i], 32'hA5C3_5A3C);
+      expect_reg(addrs[i], 32'hA5C3_5A3C & masks[i], "read back of a pattern");
+      reg_wr(addrs[i], ~32'hA5C3_5A3C);
+      expect_reg(addrs[i], ~32'hA5C3_5A3C & masks[i], "read back of a complement");
+    end
+    for (int s = 0; s < 4; s += 3) begin
+      addrs = '{slice_addr(s, S_CONTROL), slice_addr(s, S_PREFIX_LO), slice_addr(s, S_PREFIX_HI), slice_addr(s, S_TICK_DIV),
+                slice_addr(s, S_SYNC_PERIOD), slice_addr(s, S_TT_OFFSET), slice_addr(s, S_TT_LENGTH), slice_addr(s, S_MAX_DELAY),
+                slice_addr(s, S_PARAM + 0), slice_addr(s, S_PARAM + 255)};
+      masks = '{32'h1, 32'hFFFF_FFFF, 32'hFF, 32'hFFFF, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+      for (int k = 0; k < NUM_COUNTERS; k++) begin
+        addrs.push_back(slice_addr(s, S_COUNTERS + k));
+        masks.push_back(32'hFFFF_FFFF);
+      end
+      foreach (addrs[i]) begin
+        reg_wr(addrs[i], 32'h5A3C_A5C3 ^ i);
+        expect_reg(addrs[i], (32'h5A3C_A5C3 ^ i) & masks[i], $sformatf("slice %0d read back of a pattern", s));
+        reg_wr(addrs[i], ~(32'h5A3C_A5C3 ^ i));
+        expect_reg(addrs[i], ~(32'h5A3C_A5C3 ^ i) & masks[i], $sformatf("slice %0d read back of a complement", s));
+        reg_wr(addrs[i], 0);
+      end
+      reg_wr(slice_addr(s, S_POLICE_TIME), 32'h02AB_CDEF);
+      t_write_req = xfer_req_cyc;
+      t_write_ack = xfer_ack_cyc;
+      reg_rd(slice_addr(s, S_POLICE_TIME), data);
+      if (longint'(data) + 20 < 32'h02AB_CDEF + (xfer_req_cyc - t_write_ack) ||
+          longint'(data) > 32'h02AB_CDEF + (xfer_ack_cyc - t_write_req) + 20)
+        fail($sformatf("slice %0d POLICE_TIME reads %08h, %0d to %0d cycles after writing 02abcdef", s, data,
+                       xfer_req_cyc - t_write_ack, xfer_ack_cyc - t_write_req));
+    end
+
+    // each slice answers at its own addresses
+    for (int s = 0; s < 4; s++) reg_wr(slice_addr(s, S_TT_OFFSET), 32'h0000_0A50 + s);
+    for (int s = 0; s < 4; s++) expect_reg(slice_addr(s, S_TT_OFFSET), 32'h0000_0A50 + s, $sformatf("slice %0d TT_OFFSET among four slices", s));
+    for (int s = 0; s < 4; s++) reg_wr(slice_addr(s, S_TT_OFFSET), 0);
+
+    // read-only registers ignore writes
+    reg_wr(A_ID, 0);
+    reg_wr(A_STATUS, 32'hFFFF_FFFF);
+    reg_wr(A_MBIST_FAIL, 32'hFFFF_FFFF);
+    reg_wr(A_FREE_CELLS, 5);
+    reg_wr(A_FREE_DESCS, 5);
+    reg_wr(A_CM_LAST, 32'h1234);
+    reg_wr(A_CM_COUNT, 7);
+    reg_wr(slice_addr(1, S_SYNC_PHASE), 77);
+    reg_wr(slice_addr(1, S_STATE_LO + 9), 32'hFFFF_FFFF);
+    reg_wr(slice_addr(1, S_STATE_HI + 9), 32'hFFFF_FFFF);
+    expect_reg(A_ID, ID_VALUE, "ID after a write");
+    expect_reg(A_STATUS, 1, "STATUS after a write");
+    expect_reg(A_MBIST_FAIL, 0, "MBIST_FAIL after a write");
+    expect_reg(A_FREE_CELLS, 256, "FREE_CELLS after a write");
+    expect_reg(A_FREE_DESCS, 256, "FREE_DESCS after a write");
+    expect_reg(A_CM_LAST, 0, "CM_LAST after a write");
+    expect_reg(A_CM_COUNT, 0, "CM_COUNT after a write");
+    expect_reg(slice_addr(1, S_SYNC_PHASE), 0, "SYNC_PHASE after a write");
+    reg_rd(slice_addr(1, S_STATE_LO + 9), data);
+    if (data[8]) fail("STATE_LO accepted a write");
+    reg_rd(slice_addr(1, S_STATE_HI + 9), data);
+    if (data[3] || data[30]) fail("STATE_HI accepted a write");
+
+    // unmapped addresses read 0, ignore writes and are acknowledged
+    reg_wr(A_CELL_SHARE, 0);
+    reg_wr(slice_addr(0, S_CONTROL), 0);
+    addrs = '{A_RESERVED, 16'h0009, 16'h000F, 16'h0017, 16'h0FFF, 16'h0801, slice_addr(0, 12'h00A), slice_addr(0, 12'h018),
+              slice_addr(0, 12'h0FF), slice_addr(0, 12'h400), slice_addr(0, 12'h800), slice_addr(0, 12'hFFF),
+              16'h5000, 16'h5001, 16'h9001, 16'hF100};
+    foreach (addrs[i]) reg_wr(addrs[i], 32'hFFFF_FFFF);
+    foreach (addrs[i]) expect_reg(addrs[i], 0, "unmapped address");
+    expect_reg(A_CELL_SHARE, 0, "CELL_SHARE after unmapped writes");
+    expect_reg(slice_addr(0, S_CONTROL), 0, "slice 0 CONTROL after unmapped writes");
+    expect_reg(slice_addr(0, S_TT_LENGTH), 0, "slice 0 TT_LENGTH after unmapped writes");
+    expect_reg(slice_addr(0, S_COUNTERS), 0, "slice 0 FORWARDED after unmapped writes");
+    expect_reg(slice_addr(0, S_PARAM + 0), 0, "slice 0 PARAM[0] after unmapped writes");
+    expect_reg(slice_addr(0, S_PARAM + 255), 0, "slice 0 PARAM[255] after unmapped writes");
+    expect_reg(slice_addr(0, S_PREFIX_HI), 0, "slice 0 VL_PREFIX_HI after unmapped writes");
+
+    // back-to-back accesses
+    for (int v = 0; v < 8; v++) reg_wr(slice_addr(2, S_PARAM + 100 + v), 32'h1357_0000 + v * 32'h0101_0101);
+    for (int v = 0; v < 8; v++) expect_reg(slice_addr(2, S_PARAM + 100 + v), 32'h1357_0000 + v * 32'h0101_0101, "back-to-back PARAM");
+    for (int v = 0; v < 8; v++) reg_wr(slice_addr(2, S_PARAM + 100 + v), 0);
+
+    // restore shares for traffic
+    reg_wr(A_CELL_SHARE, 16);
+    reg_wr(A_DESC_SHARE, 16);
+    reg_wr(A_DROP_COUNT, 0);
+    reg_wr(A_CM_WINDOW, 1000);
+    reg_wr(A_CM_SCHED, 0);
+    reg_wr(A_SYNC_PERIOD, 0);
+    for (int s = 0; s < 4; s++) begin
+      reg_wr(slice_addr(s, S_SYNC_PERIOD), 0);
+      reg_wr(slice_addr(s, S_TICK_DIV), 0);
+    end
+    basic_config();
+    run_param_race();
+    final_checks(4000);
+  endtask
+
+  // a PARAM write swept across the lookup of the same VL: the frame follows exactly one of the two words
+  task run_param_race();
+    swp_frame f;
+    swp_copy cp;
+    bit [31:0] new_word;
+    bit [31:0] data;
+    longint base;
+    int old_dest;
+    int new_dest;
+    int olds;
+    int news;
+    swp_copy race[$];
+    longint write_req[$];
+    longint write_ack[$];
+    int old_of[$];
+    set_vl(0, 40, 4'b0010, CLASS_RC, 1518, 0, 0);
+    set_vl(0, 41, 4'b0001, CLASS_RC, 1518, 0, 0);
+    for (int k = 0; k < 12; k++) begin
+      old_dest = (k % 2 == 0) ? 1 : 2;
+      new_dest = (k % 2 == 0) ? 2 : 1;
+      new_word = param_word(1, 1 << new_dest, CLASS_RC, 1518, 0, 0);
+      f = new_frame(0, 40, k + 1, 64);
+      f.race_mask = (1 << old_dest) | (1 << new_dest);
+      base = cyc + 100;
+      cp = send(0, 0, f, base);
+      void'(send(0, 1, new_frame(0, 41, k + 1, 64), base + (k % 3)));
+      wait_until_cycle(base - 25 + 5 * k);
+      reg_wr(slice_addr(0, S_PARAM + 40), new_word);
+      race.push_back(cp);
+      write_req.push_back(xfer_req_cyc);
+      write_ack.push_back(xfer_ack_cyc);
+      old_of.push_back(old_dest);
+      wait_links_idle(2000);
+      wait_cycles(150);
+      reg_rd(slice_addr(0, S_STATE_LO + 40), data);
+      if (!data[8] || data[7:0] != ((k + 1) & 255))
+        fail($sformatf("STATE_LO[40] reads %08h after sequence %0d was accepted", data, k + 1));
+    end
+    drain(3000);
+    olds = 0;
+    news = 0;
+    foreach (race[i]) begin
+      int where;
+      where = -1;
+      for (int d = 0; d < 4; d++) if (race[i].frame.seen_mask[d]) where = d;
+      if (where < 0) fail($sformatf("%s lost while its PARAM word was written", race[i].frame.describe()));
+      else if (where == old_of[i]) begin
+        olds++;
+        if (write_ack[i] < race[i].start_cyc)
+          fail($sformatf("%s used the old PARAM word though the write was acknowledged in cycle %0d, before its first byte (%0d)",
+                         race[i].frame.describe(), write_ack[i], race[i].start_cyc));
+      end else begin
+        news++;
+        if (write_req[i] > race[i].end_cyc)
+          fail($sformatf("%s used the new PARAM word though the write began in cycle %0d, after its last byte (%0d)",
+                         race[i].frame.describe(), write_req[i], race[i].end_cyc));
+      end
+    end
+    $display("run %s: PARAM race, %0d frames took the old word and %0d the new", test_name, olds, news);
+  endtask
+
+  function swp_frame new_frame_prefix(int s, int vl, int seq, int len, bit [39:0] prefix);
+    swp_frame f;
+    f = make_frame(next_id, prefix, vl, seq, len, s);
+    next_id++;
+    return f;
+  endfunction
+
+  // first cycle at or after t from which every offset is a cycle in which link l can end a frame
+  function longint find_end(int l, longint t, int offsets[$]);
+    bit ok;
+    forever begin
+      ok = 1;
+      foreach (offsets[i]) if (forced_idle(l, t + offsets[i])) ok = 0;
+      if (ok) return t;
+      t++;
+    end
+  endfunction
+
+  function void send_pair_end(int s, swp_frame f, longint t, int off);
+    longint t_b;
+    t_b = t + off;
+    if (forced_idle(s, t)) fail($sformatf("bench: plane A of slice %0d cannot end in cycle %0d", s, t));
+    if (forced_idle(4 + s, t_b)) fail($sformatf("bench: plane B of slice %0d cannot end in cycle %0d", s, t_b));
+    void'(send_end(s, 0, f, t));
+    void'(send_end(s, 1, f, t_b));
+  endfunction
+
+  task run_redundancy();
+    longint t;
+    swp_frame f;
+    swp_copy cp;
+    int seq;
+    int seqs[$];
+    power_on(400.0);
+    basic_config();
+    set_vl(1, 50, 4'b0100, CLASS_RC, 1518, 0, 0);
+    set_vl(1, 51, 4'b1000, CLASS_RC, 1518, 0, 0);
+    set_vl(1, 52, 4'b0001, CLASS_BE, 1518, 0, 0);
+    set_vl(1, 53, 4'b0001, CLASS_BE, 1518, 0, 0);
+    t = cyc + 300;
+
+    // copy offsets -2..+2 between the planes
+    for (int off = -2; off <= 2; off++) begin
+      t = pair_end(1, t + 160, off);
+      send_pair_end(1, new_frame(1, 50, off + 3, 64), t, off);
+    end
+
+    // one plane silent, then the other
+    for (seq = 6; seq <= 8; seq++) begin
+      t = next_open_cycle(1, t + 160);
+      void'(send_end(1, 0, new_frame(1, 50, seq, 64), t));
+    end
+    for (seq = 9; seq <= 11; seq++) begin
+      t = next_open_cycle(5, t + 160);
+      void'(send_end(1, 1, new_frame(1, 50, seq, 64), t));
+    end
+
+    // duplicate of the last number on both planes
+    t = pair_end(1, t + 160, 1);
+    send_pair_end(1, new_frame(1, 50, 11, 64), t, 1);
+
+    // a bad copy leaves the other plane to win
+    t = pair_end(1, t + 160, 3);
+    f = new_frame(1, 50, 12, 80);
+    cp = send_end(1, 0, f, t);
+    cp.bad_crc = 1;
+    void'(send_end(1, 1, f, t + 3));
+    t = pair_end(1, t + 160, 2);
+    f = new_frame(1, 50, 13, 80);
+    void'(send_end(1, 0, f, t));
+    cp = send_end(1, 1, f, t + 2);
+    cp.bad_crc = 1;
+    t = pair_end(1, t + 160, 1);
+    f = new_frame(1, 50, 14, 80);
+    cp = send_end(1, 0, f, t);
+    cp.error_at = 40;
+    void'(send_end(1, 1, f, t + 1));
+    t = pair_end(1, t + 160, 0);
+    f = new_frame(1, 50, 15, 80);
+    cp = send_end(1, 0, f, t);
+    cp.bad_crc = 1;
+    cp = send_end(1, 1, f, t);
+    cp.bad_crc = 1;
+    t = pair_end(1, t + 160, 0);
+    send_pair_end(1, new_frame(1, 50, 16, 64), t, 0);
+
+    // window edges: d = 127, 128, 0, 1
+    seqs = '{143, 15, 143, 144};
+    foreach (seqs[i]) begin
+      t = next_open_cycle(1, t + 160);
+      void'(send_end(1, 0, new_frame(1, 50, seqs[i], 64), t));
+    end
+
+    // a late copy of an older number
+    t = next_open_cycle(1, t + 160);
+    void'(send_end(1, 0, new_frame(1, 50, 150, 64), t));
+    t = next_open_cycle(5, t + 160);
+    void'(send_end(1, 1, new_frame(1, 50, 149, 64), t));
+
+    // sequence wrap
+    seqs = '{200, 254, 255, 0, 1, 128, 0};
+    foreach (seqs[i]) begin
+      t = pair_end(1, t + 160, -1);
+      send_pair_end(1, new_frame(1, 50, seqs[i], 64), t, -1);
+    end
+
+    // different numbers one and two cycles apart on the planes
+    wait_links_idle(20000);
+    t = cyc + 200;
+    for (int k = 0; k < 4; k++) begin
+      int off;
+      off = 1 + (k % 2);
+      t = pair_end(1, t + 160, off);
+      if (k < 2) begin
+        void'(send_end(1, 0, new_frame(1, 51, 10 + 2 * k + 1, 64), t));
+        void'(send_end(1, 1, new_frame(1, 51, 10 + 2 * k, 64), t + off));
+      end else begin
+        void'(send_end(1, 0, new_frame(1, 51, 10 + 2 * k, 64), t));
+        void'(send_end(1, 1, new_frame(1, 51, 10 + 2 * k + 1, 64), t + off));
+      end
+    end
+
+    // line rate on both planes with random offsets, and two VLs interleaved
+    wait_links_idle(20000);
+    t = cyc + 100;
+    for (int k = 0; k < 16; k++) begin
+      int off;
+      off = random_range(-2, 2);
+      f = new_frame(1, 51, 30 + k, 64 + random_range(0, 40));
+      void'(send(1, 0, f, (k == 0) ? t : 0));
+      void'(send(1, 1, f, (k == 0) ? t + off : 0));
+    end
+    wait_links_idle(20000);
+    t = cyc + 100;
+    for (int k = 0; k < 12; k++) begin
+      t = pair_end(1, t + 100, 0);
+      void'(send_end(1, 0, new_frame(1, 52 + (k % 2), k + 1, 64), t));
+      void'(send_end(1, 1, new_frame(1, 53 - (k % 2), k + 1, 64), t));
+    end
+    final_checks(4000);
+  endtask
+
+  task run_policing();
+    longint t;
+    longint e;
+    bit [31:0] data;
+    swp_frame f;
+    swp_frame faulty[$];
+    power_on(400.0);
+    basic_config();
+    set_vl(0, 60, 4'b0010, CLASS_RC, 1518, 8, 20);
+    set_vl(0, 61, 4'b0010, CLASS_RC, 1518, 7, 32);
+    set_vl(0, 63, 4'b0010, CLASS_RC, 1518, 8, 0);
+    set_vl(0, 64, 4'b0010, CLASS_RC, 1518, 0, 0);
+    set_vl(0, 65, 4'b0010, CLASS_RC, 1518, 0, 0);
+    set_vl(2, 62, 4'b1000, CLASS_RC, 1518, 6, 0);
+    reg_wr(slice_addr(2, S_TICK_DIV), 3);
+
+    // exact bounds: accept at T - J, reject one tick earlier, T unchanged by the rejection
+    e = find_end(0, cyc + 200, '{0, 236, 491, 591, 827});
+    e = find_end(4, e, '{1, 237, 541, 592, 828});
+    if (forced_idle(0, e) || forced_idle(0, e + 236) || forced_idle(0, e + 491) || forced_idle(0, e + 591) || forced_idle(0, e + 827))
+      e = find_end(0, e, '{0, 236, 491, 591, 827});
+    f = new_frame(0, 60, 1, 64);
+    void'(send_end(0, 0, f, e));
+    if (!forced_idle(4, e + 1)) void'(send_end(0, 1, f, e + 1));
+    f = new_frame(0, 60, 2, 64);
+    void'(send_end(0, 0, f, e + 236));
+    f = new_frame(0, 60, 3, 64);
+    void'(send_end(0, 0, f, e + 491));
+    if (!forced_idle(4, e + 541)) void'(send_end(0, 1, f, e + 541));
+    f = new_frame(0, 60, 4, 64);
+    void'(send_end(0, 0, f, e + 591));
+    f = new_frame(0, 60, 5, 64);
+    void'(send_end(0, 0, f, e + 827));
+
+    // TICK_DIV: 64 ticks of 4 cycles
+    e = find_end(2, cyc + 300, '{0, 240, 336});
+    void'(send_end(2, 0, new_frame(2, 62, 1, 64), e));
+    void'(send_end(2, 0, new_frame(2, 62, 2, 64), e + 240));
+    void'(send_end(2, 0, new_frame(2, 62, 3, 64), e + 336));
+    wait_links_idle(5000);
+
+    // a sender at BAG - J for ever is cut to its BAG
+    e = find_end(0, cyc + 200, '{0});
+    if (forced_idle(4, e + 2)) e = find_end(0, e + 16, '{0});
+    faulty.delete();
+    for (int k = 0; k < 30; k++) begin
+      f = new_frame(0, 61, k + 1, 64);
+      faulty.push_back(f);
+      void'(send_end(0, 0, f, e + 96 * k));
+      if (!forced_idle(4, e + 96 * k + 2)) void'(send_end(0, 1, f, e + 96 * k + 2));
+    end
+    wait_links_idle(5000);
+    drain(3000);
+    begin
+      int sent;
+      int first;
+      int last;
+      sent = 0;
+      first = -1;
+      foreach (faulty[k]) begin
+        if (faulty[k].seen_mask != 0) begin
+          sent++;
+          if (first < 0) first = k;
+          last = k;
+        end
+      end
+      // over the span of the accepted frames at most one frame per BAG of 128 cycles
+      $display("run %s: faulty sender at BAG - J, %0d of 30 frames forwarded", test_name, sent);
+      if (sent < 2 || (sent - 1) * 128 > (last - first) * 96 + 32)
+        fail($sformatf("faulty sender at BAG - J: %0d frames forwarded between frames %0d and %0d, more than one per BAG", sent, first, last));
+    end
+
+    // the arrival field wraps
+    reg_wr(slice_addr(0, S_POLICE_TIME), (1 << 26) - 400);
+    e = find_end(0, cyc + 100, '{0, 256, 512, 712, 824});
+    void'(send_end(0, 0, new_frame(0, 63, 1, 64), e));
+    void'(send_end(0, 0, new_frame(0, 63, 2, 64), e + 256));
+    void'(send_end(0, 0, new_frame(0, 63, 3, 64), e + 512));
+    void'(send_end(0, 0, new_frame(0, 63, 4, 64), e + 712));
+    void'(send_end(0, 0, new_frame(0, 63, 5, 64), e + 824));
+    wait_links_idle(5000);
+    f = new_frame(0, 64, 1, 64);
+    void'(send(0, 0, f));
+    void'(send(0, 1, f));
+    f = new_frame(0, 65, 1, 64);
+    void'(send(0, 0, f));
+    void'(send(0, 1, f));
+    wait_links_idle(5000);
+    wait_cycles(100);
+
+    // jump a quarter range and more: the sweep clears every arrival field now that old
+    reg_rd(slice_addr(0, S_POLICE_TIME), data);
+    reg_wr(slice_addr(0, S_POLICE_TIME), (data + (1 << 24) + (1 << 22)) & 32'h03FF_FFFF);
+    f = new_frame(0, 64, 2, 64);
+    void'(send(0, 0, f));
+    for (int k = 0; k < 16; k++) begin
+      void'(send(0, 0, new_frame(0, 65, 2 + k, 64)));
+      void'(send(0, 0, new_frame(0, 65, 2 + k, 64)));
+    end
+    wait_links_idle(6000);
+    wait_cycles(2500);
+    model.sweep_settle(0, cyc);
+    reg_rd(slice_addr(0, S_STATE_HI + 63), data);
+    if (data[3] || data[30]) fail($sformatf("STATE_HI[63] %08h: an arrival field older than a quarter range is still valid", data));
+    reg_rd(slice_addr(0, S_STATE_HI + 65), data);
+    if (!data[3]) fail($sformatf("STATE_HI[65] %08h: a recent arrival field was cleared", data));
+    if (data[30]) fail($sformatf("STATE_HI[65] %08h: plane B's old arrival field is still valid", data));
+    reg_rd(slice_addr(0, S_STATE_HI + 60), data);
+    if (data[3] || data[30]) fail($sformatf("STATE_HI[60] %08h: an old arrival field is still valid", data));
+
+    // a second jump puts the old fields past half the range; the silent VLs are accepted
+    reg_rd(slice_addr(0, S_POLICE_TIME), data);
+    reg_wr(slice_addr(0, S_POLICE_TIME), (data + (1 << 24)) & 32'h03FF_FFFF);
+    wait_cycles(2500);
+    model.sweep_settle(0, cyc);
+    void'(send(0, 0, new_frame(0, 63, 6, 64)));
+    void'(send(0, 1, new_frame(0, 65, 30, 64)));
+    void'(send(0, 0, new_frame(0, 60, 6, 64)));
+    final_checks(4000);
+  endtask
+
+  task run_errors();
+    swp_frame f;
+    swp_copy cp;
+    bit [39:0] other;
+    int lens[$];
+    power_on(400.0);
+    basic_config();
+    set_vl(3, 70, 4'b0001, CLASS_RC, 1518, 0, 0);
+    set_vl(3, 71, 4'b0001, CLASS_BE, 256, 0, 0);
+    reg_wr(slice_addr(3, S_PARAM + 72), param_word(0, 4'b0001, CLASS_RC, 1518, 0, 0));
+    other = PREFIX ^ 40'h00_0000_0100;
+
+    // one bad copy, the other plane's copy wins
+    f = new_frame(3, 70, 1, 100);
+    cp = send(3, 0, f);
+    cp.bad_crc = 1;
+    void'(send(3, 1, f, cyc + 40));
+    f = new_frame(3, 70, 2, 100);
+    cp = send(3, 0, f);
+    cp.error_at = 30;
+    void'(send(3, 1, f, cyc + 140));
+    f = new_frame(3, 70, 3, 100);
+    cp = send(3, 1, f);
+    cp.error_at = 99;
+    void'(send(3, 0, f, cyc + 300));
+
+    // both copies bad: lost, and the number stays free
+    f = new_frame(3, 70, 4, 100);
+    cp = send(3, 0, f);
+    cp.bad_crc = 1;
+    cp = send(3, 1, f);
+    cp.bad_crc = 1;
+    f = new_frame(3, 70, 4, 120);
+    void'(send(3, 0, f));
+    void'(send(3, 1, f));
+
+    // runts and the length bounds
+    lens = '{60, 63, 64, 20, 1518, 1519, 1530};
+    foreach (lens[i]) begin
+      f = new_frame(3, 70, 10 + i, lens[i]);
+      void'(send(3, 0, f));
+      if (lens[i] != 20) void'(send(3, 1, f));
+    end
+    lens = '{256, 257, 300};
+    foreach (lens[i]) begin
+      f = new_frame(3, 71, 1 + i, lens[i]);
+      void'(send(3, 0, f));
+      void'(send(3, 1, f));
+    end
+
+    // unknown VLs: prefix mismatch, disabled, never configured
+    f = new_frame_prefix(3, 70, 30, 64, other);
+    void'(send(3, 0, f));
+    void'(send(3, 1, f));
+    f = new_frame_prefix(3, 70, 31, 64, {PREFIX[39:32] ^ 8'h80, PREFIX[31:0]});
+    void'(send(3, 0, f));
+    f = new_frame(3, 72, 1, 64);
+    void'(send(3, 0, f));
+    void'(send(3, 1, f));
+    f = new_frame(3, 73, 1, 64);
+    void'(send(3, 1, f));
+
+    // traffic goes on afterwards
+    for (int k = 0; k < 4; k++) begin
+      f = new_frame(3, 70, 40 + k, 64);
+      void'(send(3, 0, f));
+      void'(send(3, 1, f));
+    end
+    final_checks(20000);
+  endtask
+
+  // cycle in which byte index of a copy starting at start is on the pins of link l
+  function longint byte_cycle(int l, longint start, int index);
+    longint t;
+    int n;
+    t = start;
+    n = 0;
+    forever begin
+      if (!forced_idle(l, t)) begin
+        if (n == index) return t;
+        n++;
+      end
+      t++;
+    end
+  endfunction
+
+  // end cycle of a len-byte copy on link l whose byte 64 falls in [lo, hi]
+  function longint end_for_byte64(int l, int len, longint lo, longint hi);
+    longint e;
+    longint b;
+    e = lo - len;
+    forever begin
+      if (!forced_idle(l, e)) begin
+        b = byte_cycle(l, start_for_end(l, e, len), 64);
+        if (b >= lo && b <= hi) return e;
+        if (b > hi) begin
+          fail("bench: no end cycle places byte 64 in the window");
+          return e;
+        end
+      end
+      e++;
+    end
+  endfunction
+
+  task expect_free(int cells, int descs, string when);
+    int errors_before;
+    errors_before = error_total;
+    expect_reg(A_FREE_CELLS, cells, $sformatf("FREE_CELLS %s", when));
+    expect_reg(A_FREE_DESCS, descs, $sformatf("FREE_DESCS %s", when));
+    if (error_total != errors_before) report_counters();
+  endtask
+
+  // prints every counter beside the model's, to place a failure
+  task report_counters();
+    bit [31:0] data;
+    string line;
+    reg_rd(A_DROP_COUNT, data);
+    $display("run %s: DROP_COUNT %0d (model %0d)", test_name, data, model.drop_lo);
+    for (int s = 0; s < 4; s++) begin
+      line = "";
+      for (int k = 0; k < NUM_COUNTERS; k++) begin
+        reg_rd(slice_addr(s, S_COUNTERS + k), data);
+        line = {line, $sformatf(" %s %0d (%0d)", counter_name(k), data, (k == CNT_TX_FRAMES) ? model.tx_count[s] : model.count_lo[s][k])};
+      end
+      $display("run %s: slice %0d%s", test_name, s, line);
+    end
+  endtask
+
+  // A refused a cell while B is stored (round with a BE frame), and the reserved share for RC
+  task refusal_round(int round);
+    longint y_end;
+    longint a_end;
+    swp_frame y;
+    swp_frame x;
+    swp_frame z;
+    swp_copy cp;
+    y = new_frame(1, 84, round, 1024);
+    y_end = pair_end(1, cyc + 1300, 0);
+    send_pair_end(1, y, y_end, 0);
+    a_end = end_for_byte64(0, 192, y_end - 40, y_end - 8);
+    x = new_frame(0, (round == 1) ? 85 : 86, round, 192);
+    cp = send_end(0, 0, x, a_end);
+    cp.expect_stored = (round == 1) ? 0 : 1;
+    void'(send_end(0, 1, x, next_open_cycle(4, a_end + 1300)));
+    if (round == 2) begin
+      z = new_frame(2, 87, round, 192);
+      cp = send_end(2, 0, z, end_for_byte64(2, 192, y_end - 40, y_end - 8));
+      cp.expect_stored = 0;
+      void'(send_end(2, 1, z, next_open_cycle(6, a_end + 1300)));
+    end
+    wait_links_idle(8000);
+    drain(4000);
+    expect_free(256, 256, $sformatf("after refusal round %0d", round));
+  endtask
+
+  task run_exhaustion();
+    swp_frame f;
+    swp_copy cp;
+    longint t;
+    for (int l = 0; l < 8; l++) link_phase[l] = 5;
+    power_on(400.0);
+    basic_config();
+
+    // 1518-byte frames, aligned on all eight links, at line rate: no loss
+    for (int s = 0; s < 4; s++) set_vl(s, 80 + s, 1 << ((s + 1) % 4), CLASS_BE, 1518, 0, 0);
+    t = cyc + 100;
+    for (int k = 0; k < 3; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        f = new_frame(s, 80 + s, k + 1, 1518);
+        void'(send(s, 0, f, (k == 0) ? t : 0));
+        void'(send(s, 1, f, (k == 0) ? t : 0));
+      end
+    end
+    wait_links_idle(8000);
+    drain(4000);
+    expect_free(256, 256, "after 1518-byte line rate");
+
+    // refusals against the reserved share
+    set_vl(1, 84, 4'b0100, CLASS_RC, 1518, 0, 0);
+    set_vl(0, 85, 4'b1000, CLASS_BE, 1518, 0, 0);
+    set_vl(0, 86, 4'b1000, CLASS_RC, 1518, 0, 0);
+    set_vl(2, 87, 4'b0001, CLASS_BE, 1518, 0, 0);
+    reg_wr(A_CELL_SHARE, 236);
+    refusal_round(1);
+    refusal_round(2);
+    reg_wr(A_CELL_SHARE, 16);
+
+    // cells run out: TT frames stay queued while no window is configured
+    model.tt_held = 1;
+    for (int s = 0; s < 4; s++) begin
+      set_vl(s, 90 + 2 * s, 1 << s, CLASS_TT, 1518, 0, 0);
+      set_vl(s, 91 + 2 * s, 1 << s, CLASS_TT, 1518, 0, 0);
+    end
+    set_vl(2, 110, 4'b1000, CLASS_BE, 1518, 0, 0);
+    set_vl(3, 111, 4'b0001, CLASS_RC, 1518, 0, 0);
+    set_vl(3, 112, 4'b0001, CLASS_TT, 1518, 0, 0);
+    t = cyc + 50;
+    for (int l = 0; l < 8; l++) void'(send(l % 4, l / 4, new_frame(l % 4, 90 + 2 * (l % 4) + l / 4, 1, 1518), t));
+    wait_links_idle(4000);
+    wait_cycles(200);
+    expect_free(64, 248, "with eight TT frames queued");
+    t = cyc + 50;
+    void'(send(0, 0, new_frame(0, 90, 2, 1518), t));
+    void'(send(1, 0, new_frame(1, 92, 2, 1518), t));
+    wait_links_idle(4000);
+    wait_cycles(200);
+    expect_free(16, 246, "with ten TT frames queued");
+    t = cyc + 50;
+    cp = send(2, 0, new_frame(2, 110, 1, 192), t);
+    cp.expect_stored = 0;
+    void'(send(3, 0, new_frame(3, 111, 1, 192), t));
+    wait_links_idle(4000);
+    drain(3000);
+    wait_cycles(100);
+    expect_free(16, 246, "after a BE frame met the share");
+    t = cyc + 50;
+    cp = send(0, 1, new_frame(0, 91, 2, 1518), t);
+    cp.expect_stored = 0;
+    f = new_frame(3, 112, 1, 1518);
+    cp = send(3, 0, f, t);
+    cp.expect_stored = 0;
+    cp = send(3, 1, f, t);
+    cp.expect_stored = 0;
+    wait_links_idle(4000);
+    wait_cycles(200);
+    expect_free(16, 246, "after three copies found no cells");
+
+    // open the windows: the held frames leave whole and every cell returns
+    for (int s = 0; s < 4; s++) begin
+      reg_wr(slice_addr(s, S_SYNC_PERIOD), 4096);
+      reg_wr(slice_addr(s, S_TT_LENGTH), 4096);
+    end
+    model.tt_held = 0;
+    drain(8000);
+    for (int s = 0; s < 4; s++) begin
+      reg_wr(slice_addr(s, S_TT_LENGTH), 0);
+      reg_wr(slice_addr(s, S_SYNC_PERIOD), 0);
+    end
+    expect_free(256, 256, "after the TT frames left");
+
+    // descriptors run out: multicast TT frames held, then the share and the whole-frame rule
+    model.tt_held = 1;
+    for (int l = 0; l < 8; l++) set_vl(l % 4, 120 + l, 4'hF, CLASS_TT, 1518, 0, 0);
+    set_vl(0, 130, 4'b0010, CLASS_BE, 1518, 0, 0);
+    set_vl(1, 131, 4'b0100, CLASS_RC, 1518, 0, 0);
+    set_vl(2, 132, 4'b1000, CLASS_TT, 1518, 0, 0);
+    for (int k = 0; k < 8; k++) begin
+      for (int l = 0; l < 8; l++) begin
+        if (k < 7 || l < 4) void'(send(l % 4, l / 4, new_frame(l % 4, 120 + l, k + 1, 64)));
+      end
+    end
+    wait_links_idle(4000);
+    wait_cycles(200);
+    expect_free(196, 16, "with sixty multicast TT frames queued");
+    f = new_frame(0, 130, 1, 64);
+    f.expect_drop = 1;
+    void'(send(0, 0, f));
+    void'(send(1, 0, new_frame(1, 131, 1, 64)));
+    wait_links_idle(4000);
+    drain(2000);
+    expect_free(196, 16, "after a BE frame met the descriptor share");
+    for (int l = 4; l < 7; l++) void'(send(l % 4, l / 4, new_frame(l % 4, 120 + l, 8, 64)));
+    wait_links_idle(4000);
+    wait_cycles(100);
+    void'(send(2, 0, new_frame(2, 132, 1, 64)));
+    wait_links_idle(4000);
+    wait_cycles(100);
+    expect_free(192, 3, "with three descriptors left");
+    f = new_frame(3, 127, 8, 64);
+    f.expect_drop = 1;
+    void'(send(3, 1, f));
+    wait_links_idle(4000);
+    wait_cycles(100);
+    expect_free(192, 3, "after a multicast frame found three descriptors");
+    for (int k = 0; k < 3; k++) begin
+      void'(send(2, 0, new_frame(2, 132, 2 + k, 64)));
+    end
+    wait_links_idle(4000);
+    wait_cycles(100);
+    expect_free(189, 0, "with every descriptor held");
+    f = new_frame(2, 132, 5, 64);
+    f.expect_drop = 1;
+    void'(send(2, 0, f));
+    wait_links_idle(4000);
+    wait_cycles(100);
+    expect_free(189, 0, "after a TT frame found no descriptor");
+    for (int s = 0; s < 4; s++) begin
+      reg_wr(slice_addr(s, S_SYNC_PERIOD), 4096);
+      reg_wr(slice_addr(s, S_TT_LENGTH), 4096);
+    end
+    model.tt_held = 0;
+    drain(9000);
+    for (int s = 0; s < 4; s++) begin
+      reg_wr(slice_addr(s, S_TT_LENGTH), 0);
+      reg_wr(slice_addr(s, S_SYNC_PERIOD), 0);
+    end
+    final_checks(4000);
+  endtask
+
+  // sync rounds
+  int sync_vl;
+
+  task wait_correction(int pulses_before, int limit);
+    int n;
+    n = 0;
+    while (corr_pulses == pulses_before) begin
+      @(cycle_done);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("no time_corr_valid within %0d cycles of a round's first sync frame", limit));
+        model.round_open = 0;
+        return;
+      end
+    end
+  endtask
+
+  // one sync frame per entry: master, slice, plane, cycle offset, transparent clock, bad CRC
+  task sync_round(int masters[$], int slices[$], int planes[$], int offsets[$], longint tcs[$], int bad[$]);
+    longint base;
+    int pulses_before;
+    swp_frame f;
+    swp_copy cp;
+    pulses_before = corr_pulses;
+    base = cyc + 60;
+    foreach (masters[i]) begin
+      f = make_sync(next_id, PREFIX, sync_vl, masters[i], tcs[i], 2, slices[i]);
+      next_id++;
+      cp = send(slices[i], planes[i], f, base + offsets[i]);
+      cp.bad_crc = bad[i];
+    end
+    wait_correction(pulses_before, model.cm_window + 400);
+    wait_cycles(20);
+  endtask
+
+  task calibrate(int s);
+    int masters[$];
+    int slices[$];
+    int planes[$];
+    int offsets[$];
+    longint tcs[$];
+    int bad[$];
+    masters = '{200 + s};
+    slices = '{s};
+    planes = '{s % 2};
+    offsets = '{0};
+    tcs = '{0};
+    bad = '{0};
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+    if (!model.phase_known[s]) fail($sformatf("slice %0d phase not calibrated", s));
+  endtask
+
+  // SYNC_PHASE must lie between the model's phase at the request and at the acknowledge
+  task check_phase_register(int s);
+    bit [31:0] data;
+    longint lo;
+    longint hi;
+    longint period;
+    reg_rd(slice_addr(s, S_SYNC_PHASE), data);
+    period = model.sync_period[s];
+    lo = model.phase_at(s, xfer_req_cyc) >> 16;
+    hi = model.phase_at(s, xfer_ack_cyc) >> 16;
+    if (pos_mod(longint'(data) - lo, period) > pos_mod(hi - lo, period) + 2)
+      fail($sformatf("slice %0d SYNC_PHASE reads %0d, the phase ran from %0d to %0d during the read", s, data, lo, hi));
+  endtask
+
+  task run_sync();
+    int masters[$];
+    int slices[$];
+    int planes[$];
+    int offsets[$];
+    longint tcs[$];
+    int bad[$];
+    longint t;
+    longint pcf;
+    longint unit;
+    power_on(400.0);
+    basic_config();
+    sync_vl = 140;
+    unit = longint'(32768) << 16;
+    reg_wr(A_SYNC_PERIOD, 10000);
+    reg_wr(A_CM_WINDOW, 300);
+    reg_wr(A_CM_SCHED, 32'h0010_0000);
+    for (int s = 0; s < 4; s++) begin
+      reg_wr(slice_addr(s, S_PARAM + sync_vl), param_word(1, 0, CLASS_RC, 1518, 0, 0));
+      reg_wr(slice_addr(s, S_SYNC_PERIOD), 10000);
+    end
+    reg_wr(slice_addr(0, S_MAX_DELAY), 32'h0064_8000);
+    reg_wr(slice_addr(1, S_MAX_DELAY), 32'h00FA_0000);
+    reg_wr(slice_addr(2, S_MAX_DELAY), 32'h0000_0000);
+    reg_wr(slice_addr(3, S_MAX_DELAY), 32'h0025_4000);
+    for (int s = 0; s < 4; s++) calibrate(s);
+    expect_reg(A_CM_COUNT, 1, "CM_COUNT after one master");
+    expect_reg(A_CM_LAST, 32'(model.last_correction), "CM_LAST");
+    for (int s = 0; s < 4; s++) check_phase_register(s);
+
+    // five masters, two of them faulty; a second copy of one master and a bad CRC are ignored
+    masters = '{2, 3, 4, 5, 6, 2, 7};
+    slices = '{0, 1, 2, 3, 1, 0, 3};
+    planes = '{0, 1, 0, 0, 0, 1, 1};
+    offsets = '{0, 13, 27, 40, 120, 41, 70};
+    tcs = '{0, 0, 0, 18 * unit, 0, 0, 0};
+    bad = '{0, 0, 0, 0, 0, 0, 1};
+    reg_wr(slice_addr(1, S_MAX_DELAY), 32'h0BB8_0000);
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+    expect_reg(A_CM_COUNT, 5, "CM_COUNT with five masters");
+    reg_wr(slice_addr(1, S_MAX_DELAY), 32'h00FA_0000);
+
+    // four masters: the mean of two, with fractions
+    masters = '{8, 9, 10, 11};
+    slices = '{0, 3, 0, 3};
+    planes = '{0, 1, 1, 0};
+    offsets = '{0, 11, 58, 77};
+    tcs = '{0, 0, 0, 0};
+    bad = '{0, 0, 0, 0};
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+
+    // seven masters below the scheduled point: the mean of three rounds toward minus infinity
+    reg_wr(A_CM_SCHED, 32'h0100_0000);
+    masters = '{12, 13, 14, 15, 16, 17, 18};
+    slices = '{0, 1, 2, 3, 0, 1, 3};
+    planes = '{0, 0, 0, 0, 1, 1, 1};
+    offsets = '{0, 5, 9, 14, 19, 33, 60};
+    tcs = '{0, 0, 0, 0, 0, 0, 0};
+    bad = '{0, 0, 0, 0, 0, 0, 0};
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+
+    // nine masters: the ninth is ignored
+    masters = '{21, 22, 23, 24, 25, 26, 27, 28, 29};
+    slices = '{0, 1, 2, 3, 0, 1, 2, 3, 0};
+    planes = '{0, 0, 0, 0, 1, 1, 1, 1, 0};
+    offsets = '{0, 3, 6, 9, 12, 15, 18, 21, 130};
+    tcs = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
+    bad = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+    expect_reg(A_CM_COUNT, 8, "CM_COUNT with nine masters");
+
+    // three masters, one far off
+    masters = '{31, 32, 33};
+    slices = '{2, 2, 1};
+    planes = '{0, 1, 1};
+    offsets = '{0, 4, 150};
+    tcs = '{0, 0, 2 * unit};
+    bad = '{0, 0, 0};
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+
+    // two masters that agree, with different transparent clocks, give no correction
+    reg_wr(A_CM_WINDOW, 5000);
+    t = next_open_cycle(0, cyc + 200);
+    pcf = pos_mod(model.phase_at(0, t + 1) + model.max_delay[0], model.sync_period[0] << 16);
+    reg_wr(A_CM_SCHED, 32'(pcf));
+    if (cyc + 40 > t) fail("bench: CM_SCHED written too late for the agreeing masters");
+    begin
+      int pulses_before;
+      swp_frame f;
+      pulses_before = corr_pulses;
+      f = make_sync(next_id, PREFIX, sync_vl, 41, 0, 2, 0);
+      next_id++;
+      void'(send_end(0, 0, f, t));
+      f = make_sync(next_id, PREFIX, sync_vl, 42, unit, 2, 0);
+      next_id++;
+      void'(send_end(0, 1, f, next_open_cycle(4, t + 4369)));
+      if (forced_idle(4, t + 4369)) fail("bench: the second agreeing master cannot end 4369 cycles later");
+      wait_correction(pulses_before, 5400);
+      if (time_corr !== 0) fail($sformatf("two agreeing masters with different delays give time_corr %08h, expected 0", time_corr));
+    end
+    expect_reg(A_CM_COUNT, 2, "CM_COUNT with two masters");
+    expect_reg(A_CM_LAST, 0, "CM_LAST with two agreeing masters");
+    reg_wr(A_CM_WINDOW, 300);
+
+    // a correction beyond the 32-bit range saturates
+    reg_wr(A_SYNC_PERIOD, 1 << 23);
+    reg_wr(slice_addr(0, S_SYNC_PERIOD), 1 << 23);
+    reg_wr(slice_addr(0, S_MAX_DELAY), 32'hFFFF_0000);
+    reg_wr(A_CM_SCHED, 0);
+    masters = '{50};
+    slices = '{0};
+    planes = '{0};
+    offsets = '{0};
+    tcs = '{0};
+    bad = '{0};
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+    if (time_corr !== 32'h8000_0000) fail($sformatf("a correction below -32768 cycles gives time_corr %08h, expected 80000000", time_corr));
+    reg_wr(slice_addr(0, S_MAX_DELAY), 0);
+    masters = '{51};
+    tcs = '{16 * unit};
+    model.phase_known[0] = 0;
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+    if (time_corr !== 32'h7FFF_FFFF) fail($sformatf("a correction above 32768 cycles gives time_corr %08h, expected 7fffffff", time_corr));
+    final_checks(3000);
+  endtask
+
+  // start of frames on slice 2 and what the schedule allows
+  task check_start(swp_frame f, longint lo, longint hi, string what);
+    $display("run %s: %s, %s starts in cycle %0d (allowed %0d to %0d)", test_name, what, f.describe(), f.tx_start[2], lo, hi);
+    if (f.tx_start[2] < 0) fail($sformatf("%s: %s never sent", what, f.describe()));
+    else if (f.tx_start[2] < lo || f.tx_start[2] > hi)
+      fail($sformatf("%s: %s starts in cycle %0d, expected %0d to %0d", what, f.describe(), f.tx_start[2], lo, hi));
+  endtask
+
+  function longint next_phase(int s, longint from, longint phase);
+    longint now;
+    now = model.phase_at(s, from) >> 16;
+    return from + pos_mod(phase - now, model.sync_period[s]);
+  endfunction
+
+  task run_schedule();
+    localparam int LATENCY = 200;
+    longint open_at;
+    longint close_at;
+    longint t;
+    longint pcf;
+    swp_frame a;
+    swp_frame b;
+    swp_frame c;
+    swp_frame e;
+    swp_frame g;
+    swp_frame h;
+    swp_frame i;
+    swp_frame j;
+    int pulses_before;
+    power_on(400.0);
+    basic_config();
+    sync_vl = 139;
+    reg_wr(A_SYNC_PERIOD, 2000);
+    reg_wr(A_CM_WINDOW, 100);
+    reg_wr(A_CM_SCHED, 0);
+    reg_wr(slice_addr(2, S_SYNC_PERIOD), 2000);
+    reg_wr(slice_addr(2, S_TT_OFFSET), 1000);
+    reg_wr(slice_addr(2, S_TT_LENGTH), 300);
+    reg_wr(slice_addr(2, S_PARAM + sync_vl), param_word(1, 0, CLASS_RC, 1518, 0, 0));
+    set_vl(0, 130, 4'b0100, CLASS_TT, 1518, 0, 0);
+    set_vl(0, 131, 4'b0100, CLASS_RC, 1518, 0, 0);
+    set_vl(0, 132, 4'b0100, CLASS_BE, 1518, 0, 0);
+    set_vl(1, 133, 4'b0100, CLASS_RC, 1518, 0, 0);
+    set_vl(1, 134, 4'b0100, CLASS_RC, 1518, 0, 0);
+    calibrate(2);
+
+    // TT waits for the window, an RC frame that fits goes first, one that does not waits for the close
+    open_at = next_phase(2, cyc + 1200, 1000);
+    close_at = open_at + 300;
+    a = new_frame(0, 130, 1, 64);
+    b = new_frame(0, 131, 1, 200);
+    c = new_frame(1, 133, 1, 400);
+    e = new_frame(0, 132, 1, 64);
+    g = new_frame(0, 130, 2, 64);
+    void'(send_end(0, 0, a, next_open_cycle(0, open_at - 708)));
+    void'(send_end(0, 0, b, next_open_cycle(0, open_at - 337)));
+    void'(send_end(1, 0, c, next_open_cycle(1, open_at - 258)));
+    void'(send_end(0, 0, e, next_open_cycle(0, open_at + 100)));
+    void'(send_end(0, 0, g, next_open_cycle(0, open_at + 250)));
+    wait_until_cycle(close_at + 1200);
+    check_start(a, open_at, open_at + LATENCY, "TT frame queued before its window");
+    check_start(b, b.decided, open_at - 200, "RC frame that fits before the window");
+    if (b.tx_end[2] > open_at + 8) fail($sformatf("RC frame runs into the window, ends in cycle %0d, window opens %0d", b.tx_end[2], open_at));
+    check_start(c, close_at, close_at + LATENCY, "RC frame too long for the gap before the window");
+    check_start(e, c.tx_end[2] + 20, c.tx_end[2] + LATENCY + 40, "BE frame queued inside the window");
+    check_start(g, g.decided, close_at + LATENCY, "TT frame queued inside its window");
+
+    // a correction moves the window: +400 cycles opens it 400 cycles early
+    open_at = next_phase(2, cyc + 1500, 1000);
+    h = new_frame(0, 130, 3, 64);
+    void'(send_end(0, 0, h, next_open_cycle(0, open_at - 900)));
+    t = next_open_cycle(6, open_at - 800);
+    pcf = pos_mod(model.phase_at(2, t + 1) + model.max_delay[2], model.sync_period[2] << 16);
+    reg_wr(A_CM_SCHED, 32'(pos_mod(pcf + (longint'(400) << 16), model.sync_period[2] << 16)));
+    if (cyc + 100 > t) fail("bench: CM_SCHED written too late for the moving correction");
+    begin
+      swp_frame f;
+      pulses_before = corr_pulses;
+      f = make_sync(next_id, PREFIX, sync_vl, 77, 0, 2, 2);
+      next_id++;
+      void'(send_end(2, 1, f, t));
+      wait_until_cycle(t);
+      wait_correction(pulses_before, 600);
+      if (time_corr !== 32'h0190_0000) fail($sformatf("time_corr %08h, expected 01900000 (+400 cycles)", time_corr));
+    end
+    wait_until_cycle(open_at + 800);
+    check_start(h, open_at - 400, open_at - 400 + LATENCY, "TT frame after a +400 correction");
+
+    // the guard rule 40 cycles either side of the bound
+    open_at = next_phase(2, cyc + 1200, 1000);
+    close_at = open_at + 300;
+    i = new_frame(1, 134, 1, 200);
+    j = new_frame(0, 131, 2, 200);
+    void'(send_end(1, 0, i, next_open_cycle(1, open_at - 265 - 40 - DECISION_DELAY)));
+    void'(send_end(0, 0, j, next_open_cycle(0, open_at - 265 + 40 - DECISION_DELAY)));
+    wait_until_cycle(close_at + 800);
+    check_start(i, i.decided, open_at - 200, "RC frame that fits with 40 cycles to spare");
+    check_start(j, close_at, close_at + LATENCY, "RC frame 40 cycles short of fitting");
+
+    // no RC or BE byte inside a window on slice 2
+    foreach (model.frames[id]) begin
+      swp_frame f;
+      f = model.frames[id];
+      if (f.tx_start[2] < 0 || f.cls == CLASS_TT) continue;
+      if ((f.tx_phase_start >= 1008 && f.tx_phase_start < 1300) || (f.tx_phase_end >= 1008 && f.tx_phase_end < 1300))
+        fail($sformatf("%s (class %0d) on the wire inside the TT window (phase %0d to %0d)", f.describe(), f.cls, f.tx_phase_start, f.tx_phase_end));
+    end
+    final_checks(3000);
+  endtask
+
+  // resets
+  bit gen_run;
+  int gen_seq[4];
+
+  task generator();
+    swp_frame f;
+    forever begin
+      @(cycle_done);
+      if (!gen_run) continue;
+      for (int s = 0; s < 4; s++) begin
+        if (link_queue[s].size() == 0 && link_queue[4 + s].size() == 0) begin
+          gen_seq[s] = (gen_seq[s] + 1) & 255;
+          f = new_frame(s, 32 + s, gen_seq[s], 64 + random_range(0, 60));
+          void'(send(s, 0, f));
+          void'(send(s, 1, f));
+        end
+      end
+    end
+  endtask
+
+  task traffic_config();
+    basic_config();
+    for (int s = 0; s < 4; s++) set_vl(s, 32 + s, 1 << ((s + 1) % 4), CLASS_RC, 1518, 0, 0);
+  endtask
+
+  task stop_traffic();
+    gen_run = 0;
+    wait_links_idle(4000);
+  endtask
+
+
+  // one point of the sweep: a reset starting delay_ns after the request of a transfer
+  task sweep_point(int kind, int k, real delay_ns);
+    bit [15:0] r_addr;
+    bit [15:0] t_addr;
+    bit [31:0] r_reset;
+    bit [31:0] t_reset;
+    bit [31:0] mask;
+    bit [31:0] v_old;
+    bit [31:0] v_prev;
+    bit [31:0] v_new;
+    bit [31:0] v_third;
+    bit [31:0] rdata;
+    bit [31:0] data;
+    bit ok;
+    bit is_read;
+    real ack_ns;
+    int s;
+    int done_before;
+    s = k % 4;
+    if (k % 2 == 0) begin
+      r_addr = slice_addr(s, S_TT_OFFSET);
+      t_addr = slice_addr(s, S_MAX_DELAY);
+      r_reset = 0;
+      t_reset = 0;
+      mask = 32'hFF_FFFF;
+    end else begin
+      r_addr = A_CM_WINDOW;
+      t_addr = A_CM_SCHED;
+      r_reset = 1000;
+      t_reset = 0;
+      mask = 32'hFFFF;
+    end
+    v_old = (32'h0000_0310 + k) & mask;
+    v_prev = 32'h0000_5500 + k;
+    v_new = 32'h000A_BC00 + k;
+    v_third = 32'h0000_7700 + k;
+    is_read = (k % 3 == 2);
+    reg_wr(r_addr, v_old);
+    reg_wr(t_addr, v_prev);
+    ack_ns = -1.0;
+    done_before = resets_done;
+    request_reset(kind, 200.0, delay_ns, 1);
+    reg_xfer(is_read ? 0 : 1, is_read ? r_addr : t_addr, v_new, rdata, ok);
+    if (ok) ack_ns = $realtime;
+    wait_reset(done_before);
+
+    // access in the first reg_clk cycle after the reset
+    if (kind == 1) begin
+      reg_wr(t_addr, v_third);
+      expect_reg(t_addr, v_third, $sformatf("reg_rst_n at %0.1f ns into a transfer: register written right after", delay_ns));
+      expect_reg(r_addr, v_old, $sformatf("reg_rst_n at %0.1f ns into a transfer: untouched register", delay_ns));
+      if (ok && is_read && rdata !== v_old) fail($sformatf("reg_rst_n at %0.1f ns into a read: it returned %08h", delay_ns, rdata));
+      wait_cycles(150);
+      expect_reg(t_addr, v_third, $sformatf("reg_rst_n at %0.1f ns into a transfer: a late write landed", delay_ns));
+    end else begin
+      expect_reg(r_addr, r_reset, $sformatf("reset kind %0d at %0.1f ns into a transfer: register after rst_n (phantom write?)", kind, delay_ns));
+      if (kind == 0) begin
+        if (!ok) fail($sformatf("rst_n at %0.1f ns into a transfer: the request was never served", delay_ns));
+        if (is_read) begin
+          data = (ack_ns < reset_release_ns) ? v_old : r_reset;
+          if (rdata !== data) fail($sformatf("rst_n at %0.1f ns into a read: it returned %08h, expected %08h", delay_ns, rdata, data));
+          expect_reg(t_addr, t_reset, $sformatf("rst_n at %0.1f ns into a read: other register", delay_ns));
+        end else begin
+          data = (ack_ns < reset_release_ns) ? t_reset : v_new;
+          expect_reg(t_addr, data, $sformatf("rst_n at %0.1f ns into a write (acknowledged %s the reset)", delay_ns,
+                                            (ack_ns < reset_release_ns) ? "before the end of" : "after"));
+          if (ack_ns >= reset_release_ns) model_written(t_addr, v_new, 0, 0);
+        end
+      end else begin
+        expect_reg(t_addr, t_reset, $sformatf("both resets at %0.1f ns into a transfer: register (replayed write?)", delay_ns));
+      end
+    end
+  endtask
+
+  task run_resets();
+    bit [31:0] data;
+    bit ok;
+    int points;
+
+    // both resets at the minimum length from power-up, then an access in the first cycle after
+    pulse_reset(2, 200.0);
+    expect_reg(A_ID, ID_VALUE, "ID in the first access after power-up");
+    reg_rd(A_STATUS, data);
+    if (xfer_ack_cyc < release_cyc + 256 && data[0]) fail($sformatf("STATUS.init_done set %0d cycles after reset", xfer_ack_cyc - release_cyc));
+    wait_init();
+
+    // a random start state: traffic and register writes for a random time
+    traffic_config();
+    fork generator(); join_none
+    gen_run = 1;
+    for (int k = 0; k < 6; k++) begin
+      reg_wr(slice_addr(random_range(0, 3), S_TT_OFFSET), random_word() & 32'hFF_FFFF);
+      reg_wr(A_CM_SCHED, random_word());
+      wait_cycles(random_range(20, 200));
+    end
+
+    // reg_rst_n alone in mid-traffic, during a transfer: traffic and registers carry on
+    begin
+      bit [31:0] unused;
+      int done_before;
+      done_before = resets_done;
+      request_reset(1, 200.0, real'(random_range(0, 200)), 1);
+      reg_xfer(1, A_CM_WINDOW, 1234, unused, ok);
+      wait_reset(done_before);
+    end
+    expect_reg(slice_addr(0, S_CONTROL), 1, "slice 0 CONTROL after reg_rst_n (first access)");
+    expect_reg(slice_addr(2, S_PARAM + 34), param_word(1, 1 << 3, CLASS_RC, 1518, 0, 0), "PARAM after reg_rst_n");
+    expect_reg(slice_addr(3, S_PREFIX_LO), PREFIX[31:0], "VL_PREFIX_LO after reg_rst_n");
+    wait_cycles(random_range(100, 400));
+
+    // rst_n alone in mid-traffic; the first access is a PARAM write, which waits for the pass
+    wait_cycles(random_range(0, 90));
+    pulse_reset(0, 200.0);
+    reg_wr(slice_addr(1, S_PARAM + 77), 32'h8765_4321);
+    expect_reg(slice_addr(1, S_PARAM + 77), 32'h8765_4321, "PARAM written in the first access after rst_n");
+    expect_reg(slice_addr(0, S_CONTROL), 0, "slice 0 CONTROL after rst_n");
+    expect_reg(slice_addr(0, S_COUNTERS + CNT_FORWARDED), 0, "FORWARDED after rst_n");
+    expect_reg(A_FREE_CELLS, 256, "FREE_CELLS after rst_n in traffic");
+    expect_reg(A_FREE_DESCS, 256, "FREE_DESCS after rst_n in traffic");
+    stop_traffic();
+    traffic_config();
+    gen_run = 1;
+    wait_cycles(1500);
+
+    // both resets together in mid-traffic
+    pulse_reset(2, 200.0);
+    expect_reg(A_ID, ID_VALUE, "ID in the first access after both resets");
+    wait_init();
+    stop_traffic();
+    traffic_config();
+    gen_run = 1;
+    wait_cycles(1500);
+    stop_traffic();
+    drain(3000);
+    check_counters();
+    check_free_counts();
+
+    // sweep each reset over the cycles of a transfer
+    reg_wr(A_CM_WINDOW, 1000);
+    reg_wr(A_CM_SCHED, 0);
+    // one point per clk cycle from the request's rise to two reg_clk cycles past the transfer's end
+    points = int'((real'(xfer_reg_cycles + 2) * 40.0) / period_ns);
+    $display("run %s: a transfer takes %0d reg_clk cycles, sweeping %0d points for each reset", test_name, xfer_reg_cycles, points);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < points; k++) begin
+        sweep_point(kind, k, real'(k) * period_ns + real'(random_word() % 100) / 100.0);
+        if (kind != 1) wait_init();
+      end
+    end
+
+    // reset in traffic, then traffic again
+    traffic_config();
+    gen_run = 1;
+    wait_cycles(800 + random_range(0, 90));
+    pulse_reset(0, 200.0);
+    wait_init();
+    stop_traffic();
+    traffic_config();
+    gen_run = 1;
+    wait_cycles(2000);
+    stop_traffic();
+    final_checks(4000);
+  endtask
+
+  task run_mbist();
+    int n;
+    bit [31:0] data;
+    swp_frame f;
+    power_on(400.0);
+    traffic_config();
+    for (int k = 0; k < 6; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        f = new_frame(s, 32 + s, k + 1, 64);
+        void'(send(s, 0, f));
+        void'(send(s, 1, f));
+      end
+    end
+    drain(4000);
+    check_counters();
+
+    // MBIST entered through rst_n, then rst_n again, then traffic
+    mbist_mode = 1;
+    pulse_reset(0, 200.0);
+    wait_cycles(300);
+    if (mbist_done !== 1'b0) fail("mbist_done high before mbist_start");
+    mbist_start = 1;
+    n = 0;
+    while (mbist_done !== 1'b1) begin
+      @(cycle_done);
+      n++;
+      if (n > 12000) begin
+        fail("mbist_done not raised within 12000 cycles");
+        break;
+      end
+    end
+    $display("run %s: mbist_done after %0d cycles", test_name, n);
+    if (mbist_fail !== 1'b0) fail("mbist_fail raised on fault-free macros");
+    reg_rd(A_STATUS, data);
+    if (data[2:1] !== 2'b01) fail($sformatf("STATUS %08h after MBIST, expected mbist_done 1 and mbist_fail 0", data));
+    expect_reg(A_MBIST_FAIL, 0, "MBIST_FAIL after MBIST");
+    wait_cycles(20);
+    if (mbist_done !== 1'b1) fail("mbist_done did not stay high");
+    begin
+      int done_before;
+      done_before = resets_done;
+      request_reset(0, 200.0, 0.0, 0);
+      while (!reset_active) @(cycle_done);
+      mbist_mode = 0;
+      mbist_start = 0;
+      wait_reset(done_before);
+    end
+    wait_init();
+    traffic_config();
+    for (int k = 0; k < 20; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        f = new_frame(s, 32 + s, k + 1, 64 + (k % 5) * 40);
+        void'(send(s, 0, f));
+        void'(send(s, 1, f));
+      end
+    end
+    final_checks(6000);
+  endtask
+
+  task run();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.5;
+    if (!$value$plusargs("trace=%d", trace_slice)) trace_slice = -1;
+    trace_register = $test$plusargs("trace_register");
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(seed);
+    if (random_state == 0) random_state = 1;
+    void'(random_word());
+    for (int l = 0; l < 8; l++) begin
+      link_phase[l] = random_word() % 16;
+      link_idle[l] = 100;
+      link_slots[l] = 100;
+      link_current[l] = null;
+    end
+    for (int s = 0; s < 4; s++) begin
+      tx_phase[s] = -1;
+      tx_in_frame[s] = 0;
+      tx_idle_run[s] = 0;
+      tx_gap[s] = 0;
+      tx_after_frame[s] = 0;
+      tx_starts[s].delete();
+    end
+    error_total = 0;
+    finished = 0;
+    rst_low_cycles = 0;
+    corr_valid_last = 0;
+    corr_held = 0;
+    corr_pulses = 0;
+    mbist_mode_low = 0;
+    host_phase = 0;
+    reg_reset_cycles = 0;
+    core_reset_reg_cycles = 0;
+    reg_edges = 0;
+    xfer_reg_cycles = 0;
+    request_rises = 0;
+    gen_run = 0;
+    for (int s = 0; s < 4; s++) gen_seq[s] = 0;
+    model = new();
+    cyc = 0;
+    next_id = 1000 + (seed % 1000) * 100000;
+    watchdog_cycles = 200000;
+    last_tx_activity = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+    mbist_mode = 0;
+    mbist_start = 0;
+    rx_a_data = 0;
+    rx_a_valid = 0;
+    rx_a_error = 0;
+    rx_b_data = 0;
+    rx_b_valid = 0;
+    rx_b_error = 0;
+    $display("run %s seed %0d clk %0.3f ns reg_clk phase %0.2f ns", test_name, seed, period_ns, reg_phase_ns);
+    if (crc32('{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39}, 9) != 32'hCBF4_3926)
+      fail("bench: CRC-32 self-test");
+    case (test_name)
+      "workload", "linerate", "errors": watchdog_cycles = 40000;
+      "exhaustion", "resets": watchdog_cycles = 150000;
+      default: watchdog_cycles = 60000;
+    endcase
+    case (test_name)
+      "workload": run_workload();
+      "linerate": run_linerate();
+      "registers": run_registers();
+      "redundancy": run_redundancy();
+      "policing": run_policing();
+      "errors": run_errors();
+      "exhaustion": run_exhaustion();
+      "schedule": run_schedule();
+      "resets": run_resets();
+      "sync": run_sync();
+      "mbist": run_mbist();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    $display("run %s ended at cycle %0d (%0.1f ns)", test_name, cyc, $realtime);
+    finish_bench();
+  endtask
+
+  function new();
+    reset_request = 0;
+    reset_active = 0;
+    resets_done = 0;
+  endfunction
+endclass
+
+module swp_tb;
+  swp_bench bench;
+  real period_ns;
+  real reg_phase_ns;
+  int unsigned seed;
+
+  logic clk;
+  logic rst_n;
+  logic [31:0] rx_a_data;
+  logic [3:0] rx_a_valid;
+  logic [3:0] rx_a_error;
+  logic [31:0] rx_b_data;
+  logic [3:0] rx_b_valid;
+  logic [3:0] rx_b_error;
+  wire [31:0] tx_a_data;
+  wire [3:0] tx_a_valid;
+  wire [31:0] tx_b_data;
+  wire [3:0] tx_b_valid;
+  logic reg_clk;
+  logic reg_rst_n;
+  logic reg_req;
+  wire reg_ack;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire [31:0] reg_rdata;
+  wire [31:0] time_corr;
+  wire time_corr_valid;
+  logic scan_en;
+  logic scan_mode;
+  logic [20:0] scan_in;
+  wire [20:0] scan_out;
+  logic mbist_mode;
+  logic mbist_start;
+  wire mbist_done;
+  wire mbist_fail;
+
+  swp_group dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rx_a_data(rx_a_data),
+    .rx_a_valid(rx_a_valid),
+    .rx_a_error(rx_a_error),
+    .rx_b_data(rx_b_data),
+    .rx_b_valid(rx_b_valid),
+    .rx_b_error(rx_b_error),
+    .tx_a_data(tx_a_data),
+    .tx_a_valid(tx_a_valid),
+    .tx_b_data(tx_b_data),
+    .tx_b_valid(tx_b_valid),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .time_corr(time_corr),
+    .time_corr_valid(time_corr_valid),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .mbist_mode(mbist_mode),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail)
+  );
+
+  // the bench object sees the pins only through these copies
+  function automatic void sample_pins();
+    bench.rst_n = rst_n;
+    bench.reg_rst_n = reg_rst_n;
+    bench.tx_a_data = tx_a_data;
+    bench.tx_a_valid = tx_a_valid;
+    bench.tx_b_data = tx_b_data;
+    bench.tx_b_valid = tx_b_valid;
+    bench.reg_ack = reg_ack;
+    bench.reg_rdata = reg_rdata;
+    bench.time_corr = time_corr;
+    bench.time_corr_valid = time_corr_valid;
+    bench.mbist_done = mbist_done;
+    bench.mbist_fail = mbist_fail;
+  endfunction
+
+  function automatic void drive_pins();
+    reg_req = bench.reg_req;
+    reg_write = bench.reg_write;
+    reg_addr = bench.reg_addr;
+    reg_wdata = bench.reg_wdata;
+    scan_en = bench.scan_en;
+    scan_mode = bench.scan_mode;
+    scan_in = bench.scan_in;
+    mbist_mode = bench.mbist_mode;
+    mbist_start = bench.mbist_start;
+  endfunction
+
+  // reg_clk starts at a phase taken from the seed, so runs differ in how the two clocks meet
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.5;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    reg_phase_ns = 3.0 + real'((seed * 32'd7919 + 32'd1237) % 32'd3000) / 100.0;
+    rst_n = 0;
+    reg_rst_n = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+    mbist_mode = 0;
+    mbist_start = 0;
+    rx_a_data = 0;
+    rx_a_valid = 0;
+    rx_a_error = 0;
+    rx_b_data = 0;
+    rx_b_valid = 0;
+    rx_b_error = 0;
+    bench = new();
+    bench.reg_phase_ns = reg_phase_ns;
+    bench.run();
+  end
+
+  initial begin
+    clk = 0;
+    #0.001;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk = 0;
+    #0.001;
+    #(reg_phase_ns);
+    forever #20.0 reg_clk = ~reg_clk;
+  end
+
+  // outputs are stable at the falling edge; inputs set here are taken at the next rising edge
+  always @(negedge clk) begin
+    if (bench != null) begin
+      sample_pins();
+      bench.on_clock();
+      rx_a_data = bench.rx_a_data;
+      rx_a_valid = bench.rx_a_valid;
+      rx_a_error = bench.rx_a_error;
+      rx_b_data = bench.rx_b_data;
+      rx_b_valid = bench.rx_b_valid;
+      rx_b_error = bench.rx_b_error;
+      #0.5;
+      drive_pins();
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (bench != null) begin
+      sample_pins();
+      bench.on_reg_clock();
+      #1.0;
+      drive_pins();
+    end
+  end
+
+  always @(posedge reg_req) begin
+    bench.request_rises++;
+    bench.request_rise_ns = $realtime;
+  end
+
+  // resets asked for by the bench, with exact start and length
+  initial begin
+    int kind;
+    forever begin
+      @(negedge clk);
+      if (bench != null && bench.reset_request) begin
+        bench.reset_request = 0;
+        kind = bench.reset_kind;
+        if (bench.reset_after_request) begin
+          while (bench.request_rises == bench.reset_rise_base) @(posedge reg_req or negedge clk);
+          if (bench.request_rise_ns + bench.reset_delay_ns > $realtime) #(bench.request_rise_ns + bench.reset_delay_ns - $realtime);
+        end else begin
+          #(bench.reset_delay_ns);
+        end
+        if (kind != 1) rst_n = 0;
+        if (kind != 0) begin
+          reg_rst_n = 0;
+          reg_req = 0;
+        end
+        bench.rst_n = rst_n;
+        bench.reg_rst_n = reg_rst_n;
+        bench.reset_asserted(kind);
+        if (bench.trace_slice >= 0 || bench.trace_register) $display("trace reset kind %0d from cycle %0d", kind, bench.cyc);
+        #(bench.reset_length_ns);
+        rst_n = 1;
+        reg_rst_n = 1;
+        bench.rst_n = 1;
+        bench.reg_rst_n = 1;
+        bench.reset_released(kind);
+        if (bench.trace_slice >= 0 || bench.trace_register) $display("trace reset kind %0d released in cycle %0d", kind, bench.cyc);
+      end
+    end
+  end
+endmodule
