@@ -269,10 +269,10 @@ largest length), NOT_STORED, POLICED. A valid copy is then either forwarded
 (FORWARDED) or discarded as a duplicate (DUPLICATES).
 
 A frame is taken by a slice only if, when its first byte arrives, ``rst_n`` is
-high, the initialisation pass has ended, and both the top's and the slice's
-``CONTROL.enable`` are 1. Otherwise it is ignored entirely. It is counted
-nowhere, produces no decision and changes no state. Clearing either enable
-does not cut a frame that has started.
+high, the initialisation pass has ended, and the slice's ``CONTROL.enable``
+is 1. Otherwise it is ignored entirely. It is counted nowhere, produces no
+decision and changes no state. Clearing the enable does not cut a frame that
+has started.
 
 Sync frames
    A frame with EtherType 0x891D is a sync frame. It needs a correct CRC, a
@@ -396,10 +396,14 @@ enqueued.
 The TT window is open while the integer part of the slice's synchronised phase
 lies in [TT_OFFSET, TT_OFFSET + TT_LENGTH), taken modulo SYNC_PERIOD. Inside
 the window only TT frames start. Outside it RC frames start before BE frames.
-A frame of length L is asked for outside the window only if the cycles until
-the transmitter is free, plus L + (L >> 3) + 24 cycles, plus 16 cycles for the
-read engine's first bytes, are no more than the cycles until the window next
-opens. A frame sent outside a window therefore ends before the window opens.
+A frame of length L is asked for outside the window only if
+L + (L >> 3) + 44 + W cycles are no more than the cycles until the window next
+opens, counted in the cycle of the request. W is the transmitter's backlog,
+B + (B >> 3) + 20 while a frame or its gap is in progress, where B is the
+number of bytes held in the transmit FIFO, and 0 otherwise. The constant covers
+the 20-cycle gap, the read engine's first bytes and the window logic, which
+sees the phase three cycles late. A frame sent outside a window therefore ends
+before the window opens.
 When the RC head frame does not fit in this way, a BE frame that fits may go
 first. A frame that has started is sent whole. TT frames never start outside
 the window.
@@ -518,11 +522,6 @@ Top registers
      - RO
      - 0x53575001
      - [31:0] block identity
-   * - 0x0001
-     - CONTROL
-     - RW
-     - 0
-     - [0] enable, frames accepted by the block
    * - 0x0002
      - STATUS
      - RO
@@ -568,9 +567,8 @@ Top registers
      - CM_SCHED
      - RW
      - 0
-     - [31:16] integer and [15:0] fraction of the scheduled receive point,
-       in cycles of the period, so the point lies in the first 65,536
-       cycles
+     - [31:0] low word of the scheduled receive point, a phase of 24
+       integer and 16 fraction bits in cycles
    * - 0x0012
      - SYNC_PERIOD
      - RW
@@ -586,6 +584,12 @@ Top registers
      - RO
      - 0
      - [3:0] values in the last compression
+   * - 0x0015
+     - CM_SCHED_HI
+     - RW
+     - 0
+     - [7:0] bits 39:32 of the scheduled receive point (its integer bits
+       23:16)
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -783,8 +787,8 @@ handshake levels to 0, and the end of any slice access that was in flight.
        still high once both halves have left reset is served as a new
        request, once. After release the initialisation pass runs for about
        260 cycles, STATUS.init_done is 0 until it ends, and every VL is
-       disabled and never seen. Because both ``CONTROL.enable`` bits reset to
-       0, no frame is taken until software sets them.
+       disabled and never seen. Because every slice's ``CONTROL.enable``
+       resets to 0, no frame is taken until software sets it.
    * - ``reg_rst_n`` alone
      - Both bridge halves are reset and ``reg_ack`` drops. An access that had
        reached a slice runs to its end there and its answer is discarded. The
@@ -930,8 +934,7 @@ the queue region directly over the slice's pin group.
    * - ``rx_a_data``, ``rx_a_valid``, ``rx_a_error``
      - 8, 1, 1
      - in
-     - A-plane receive from the block's pins. The top holds valid low for
-       a frame that starts while its CONTROL.enable is 0.
+     - A-plane receive from the block's pins.
    * - ``rx_b_data``, ``rx_b_valid``, ``rx_b_error``
      - 8, 1, 1
      - in

@@ -236,23 +236,26 @@ table shows a copy that ends alone.
      - Last byte in the input register. The policing counter and the
        synchronised phase are sampled as the copy's arrival time.
    * - 2
-     - First idle in the input register. The state read is issued
-       speculatively, because the VL index has been known since the DA.
+     - First idle in the input register. The state read is requested
+       speculatively, because the VL index has been known since the DA, and
+       the SRAM's address register is loaded at the end of the cycle.
    * - 3
-     - Second idle in the input register confirms the end. A byte here instead
-       means the frame goes on, and the transaction is cancelled. CRC and
-       length verdicts are registered.
+     - The SRAM reads. The second idle in the input register confirms the
+       end. A byte here instead means the frame goes on, and the transaction
+       is cancelled.
    * - 4
-     - State word in the read register. ``fbw_x_refused`` is sampled.
-       Policing, validity and the window compare are evaluated.
+     - ``fbw_x_refused`` is sampled from its input register. CRC, length
+       and policing verdicts are registered.
    * - 5
-     - New state and decision in the write-back register. The write is issued
-       when the port is free.
+     - State word in the read register. The window compare and the select
+       of the new state run in this cycle, and at its end the new state
+       enters the write-back register and the decision the ``dec_`` output
+       registers. The write is issued when the port is free.
    * - 6
      - Decision on ``dec_``.
 
-A second copy that ends in the same cycle reads in cycle 3 and its decision
-leaves in cycle 7. When the two copies end in the same cycle, plane A's read
+A second copy that ends in the same cycle reads one cycle later, samples
+``fbw_x_refused`` in cycle 5 and its decision leaves in cycle 7. When the two copies end in the same cycle, plane A's read
 goes first. The bound of 8 cycles, from the requirements' paragraph on the
 check-and-update, is measured at the slice's ``dec_`` outputs for copy offsets
 of -2 to +2 cycles between the planes and any other port activity.
@@ -265,12 +268,14 @@ that each plane writes only its own T field and the shared redundancy field.
 The port is given in this order:
 
 1. a waiting write whose register the next check result would overwrite
-2. frame reads, plane A before plane B
-3. any other waiting write
-4. the initialisation pass, while it runs
-5. the sweep's write
-6. register reads of the state table
-7. the sweep's read, only while no frame transaction is in the pipeline
+2. a register read of the state table that has waited 8 cycles, which can
+   delay a decision by one cycle, to cycle 7 (8 for a second copy)
+3. frame reads, plane A before plane B
+4. any other waiting write
+5. the initialisation pass, while it runs
+6. the sweep's write
+7. other register reads of the state table
+8. the sweep's read, only while no frame transaction is in the pipeline
 
 Policing needs no forwarding loop, because a plane's T field is written only by
 that plane's copies, which are at least 76 cycles apart, and by the sweep,
@@ -784,12 +789,9 @@ left them open:
 
 * When both copies of one VL end in the same cycle, plane A's read goes first.
 * A frame is taken by a slice only if, when its first byte arrives, the slice
-  has finished its initialisation pass and both the top's and the slice's
-  ``CONTROL.enable`` are 1. Clearing either does not cut a frame that has
-  started, and queued frames are still sent. No slice port carries the top's
-  enable, so the top applies it to each receive plane at the pins, holding
-  the plane's valid low from the start of a frame that arrives while the
-  enable is 0 until that frame ends.
+  has finished its initialisation pass and its ``CONTROL.enable`` is 1.
+  Clearing it does not cut a frame that has started, and queued frames are
+  still sent. The top has no enable of its own.
 * A frame dropped by the descriptor rule still counts in FORWARDED, because
   redundancy management accepted it.
 * A register write and a counter increment in the same cycle load the written

@@ -17,8 +17,8 @@ module swp_egress (
   localparam [1:0]  CLASS_BE = 2'd0;
   localparam [1:0]  CLASS_RC = 2'd1;
   localparam [1:0]  CLASS_TT = 2'd2;
-  // 24 cycles of the guard rule and 16 for the read engine's first bytes
-  localparam [13:0] GUARD_CYCLES = 14'd40;
+  // 40 cycles of gap and read latency, and 4 more because the window distance lags the phase by 3 cycles
+  localparam [13:0] GUARD_CYCLES = 14'd44;
   localparam [3:0]  SETTLE_CYCLES = 4'd8;
 
   reg [2:0]  ready_q;

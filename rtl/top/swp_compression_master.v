@@ -5,7 +5,7 @@ module swp_compression_master (
   input  wire [31:0]  pcf_master,
   input  wire [159:0] pcf_time,
   input  wire [15:0]  window,
-  input  wire [31:0]  schedule,
+  input  wire [39:0]  schedule,
   input  wire [23:0]  sync_period,
   output wire [31:0]  correction,
   output wire         correction_valid,
@@ -268,7 +268,7 @@ module swp_compression_master (
 
   // deviation from the scheduled point, wrapped into [-period/2, period/2)
   assign raw_low_next = {1'b0, serve_time[20:0]} + {1'b0, ~schedule[20:0]} + 22'd1;
-  assign raw_high_next = {1'b0, raw_time_high} + {9'h1ff, ~schedule[31:21]} + {19'd0, raw_carry};
+  assign raw_high_next = {1'b0, raw_time_high} + {1'b1, ~schedule[39:21]} + {19'd0, raw_carry};
 
   // The wrap compares bits 40:15 of the deviation (half cycles) with the period. A negative deviation is
   // compared as its ones' complement, so that one comparator serves both bounds.

@@ -26,7 +26,7 @@ module swp_config_master (
   input  wire         mbist_fail,
   input  wire [17:0]  mbist_fail_macro,
   output wire [15:0]  cm_window,
-  output wire [31:0]  cm_schedule,
+  output wire [39:0]  cm_schedule,
   output wire [23:0]  sync_period,
   input  wire [31:0]  cm_last,
   input  wire [3:0]   cm_count
@@ -50,12 +50,12 @@ module swp_config_master (
   reg          done;
   reg  [31:0]  read_data;
 
-  reg          enable;
   reg  [8:0]   cell_share_value;
   reg  [8:0]   desc_share_value;
   reg          drop_load;
   reg  [15:0]  window_value;
   reg  [31:0]  schedule_value;
+  reg  [7:0]   schedule_high_value;
   reg  [23:0]  period_value;
 
   wire         probing;
@@ -139,22 +139,22 @@ module swp_config_master (
   // top registers
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable <= 1'b0;
       cell_share_value <= 9'd16;
       desc_share_value <= 9'd16;
       drop_load <= 1'b0;
       window_value <= 16'd1000;
       schedule_value <= 32'd0;
+      schedule_high_value <= 8'd0;
       period_value <= 24'd0;
     end else begin
       drop_load <= top_write & (access_address[11:0] == 12'h008);
       if (top_write) begin
         case (access_address[11:0])
-          12'h001: enable <= access_write_data[0];
           12'h004: cell_share_value <= access_write_data[8:0];
           12'h005: desc_share_value <= access_write_data[8:0];
           12'h010: window_value <= access_write_data[15:0];
           12'h011: schedule_value <= access_write_data;
+          12'h015: schedule_high_value <= access_write_data[7:0];
           12'h012: period_value <= access_write_data[23:0];
           default: ;
         endcase
@@ -165,7 +165,6 @@ module swp_config_master (
   always @* begin
     case (access_address[11:0])
       12'h000: top_read_data = IDENTITY;
-      12'h001: top_read_data = {31'd0, enable};
       12'h002: top_read_data = {29'd0, mbist_fail, mbist_done, init_done};
       12'h003: top_read_data = {14'd0, mbist_fail_macro};
       12'h004: top_read_data = {23'd0, cell_share_value};
@@ -175,6 +174,7 @@ module swp_config_master (
       12'h008: top_read_data = drop_count;
       12'h010: top_read_data = {16'd0, window_value};
       12'h011: top_read_data = schedule_value;
+      12'h015: top_read_data = {24'd0, schedule_high_value};
       12'h012: top_read_data = {8'd0, period_value};
       12'h013: top_read_data = cm_last;
       12'h014: top_read_data = {28'd0, cm_count};
@@ -222,7 +222,7 @@ module swp_config_master (
   assign drop_count_load = drop_load;
   assign drop_count_value = access_write_data;
   assign cm_window = window_value;
-  assign cm_schedule = schedule_value;
+  assign cm_schedule = {schedule_high_value, schedule_value};
   assign sync_period = period_value;
 
 endmodule

@@ -102,7 +102,7 @@ module swp_group (
   wire [31:0]  drop_count;
   wire         fabric_init_done;
   wire [15:0]  cm_window;
-  wire [31:0]  cm_schedule;
+  wire [39:0]  cm_schedule;
   wire [23:0]  sync_period;
   wire [3:0]   cm_count;
 
