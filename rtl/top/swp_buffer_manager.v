@@ -1,0 +1,381 @@
+module swp_buffer_manager (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        init_active,
+  input  wire [7:0]  init_address,
+  input  wire        init_done,
+  input  wire [7:0]  refill_request,
+  output wire [7:0]  refill_ack,
+  output reg  [7:0]  refill_valid,
+  output reg  [7:0]  refill_cell,
+  input  wire [7:0]  cell_taken,
+  input  wire [7:0]  link_request,
+  input  wire [63:0] link_cell,
+  input  wire [63:0] link_next,
+  output wire [7:0]  link_ack,
+  input  wire        chain_request,
+  input  wire [7:0]  chain_head,
+  input  wire [7:0]  chain_tail,
+  input  wire [4:0]  chain_count,
+  output wire        chain_ack,
+  input  wire [3:0]  pass_request,
+  input  wire [31:0] pass_cell,
+  input  wire [11:0] pass_readers,
+  output wire [3:0]  pass_ack,
+  output reg  [3:0]  pass_done,
+  output reg  [7:0]  pass_link,
+  input  wire [8:0]  cell_share,
+  output reg         share_ok,
+  output reg  [8:0]  free_cells,
+  input  wire        mbist_mode,
+  input  wire        mbist_start,
+  output wire        mbist_done,
+  output wire        mbist_fail
+);
+
+  // a cell's word: [7:0] link (next cell of its frame or of the free list), [10:8] readers that have passed it
+  localparam [1:0] ALLOCATE = 2'd0;
+  localparam [1:0] PASS     = 2'd1;
+  localparam [1:0] LINK     = 2'd2;
+  localparam [1:0] CHAIN    = 2'd3;
+
+  reg [7:0] free_head;
+  reg [7:0] free_tail;
+  reg [8:0] list_count;
+
+  // pipeline: issue, read, read data, modify and write
+  reg        first_valid;
+  reg        first_read;
+  reg [1:0]  first_type;
+  reg [7:0]  first_address;
+  reg [7:0]  first_value;
+  reg [7:0]  first_tail;
+  reg [4:0]  first_count;
+  reg [2:0]  first_source;
+  reg        second_valid;
+  reg [1:0]  second_type;
+  reg [7:0]  second_address;
+  reg [7:0]  second_value;
+  reg [7:0]  second_tail;
+  reg [4:0]  second_count;
+  reg [2:0]  second_source;
+  reg        third_valid;
+  reg [1:0]  third_type;
+  reg [7:0]  third_address;
+  reg [7:0]  third_value;
+  reg [7:0]  third_tail;
+  reg [4:0]  third_count;
+  reg [2:0]  third_source;
+  reg [10:0] read_word;
+
+  // the write in the port register and the two before it have not reached a read issued with them
+  reg        store_valid;
+  reg [7:0]  store_address;
+  reg [10:0] store_word;
+  reg        prior_valid;
+  reg [7:0]  prior_address;
+  reg [10:0] prior_word;
+  reg        older_valid;
+  reg [7:0]  older_address;
+  reg [10:0] older_word;
+
+  wire [15:0] a_read_data;
+  wire [15:0] b_read_data;
+
+  // selection: passes, chain frees, allocation, links
+  reg [1:0] pass_index;
+  reg [2:0] link_index;
+  reg [2:0] refill_index;
+  integer   index;
+
+  always @(*) begin
+    pass_index = 2'd0;
+    for (index = 3; index >= 0; index = index - 1) begin
+      if (pass_request[index]) begin
+        pass_index = index[1:0];
+      end
+    end
+    link_index = 3'd0;
+    for (index = 7; index >= 0; index = index - 1) begin
+      if (link_request[index]) begin
+        link_index = index[2:0];
+      end
+    end
+    refill_index = 3'd0;
+    for (index = 7; index >= 0; index = index - 1) begin
+      if (refill_request[index]) begin
+        refill_index = index[2:0];
+      end
+    end
+  end
+
+  wire allocating = (first_valid & (first_type == ALLOCATE)) | (second_valid & (second_type == ALLOCATE)) | (third_valid & (third_type == ALLOCATE));
+  wire issue_pass = init_done & (|pass_request);
+  wire issue_chain = init_done & ~issue_pass & chain_request;
+  wire issue_allocate = init_done & ~issue_pass & ~chain_request & (|refill_request) & ~allocating & (list_count != 9'd0);
+  wire issue_link = init_done & ~issue_pass & ~chain_request & ~issue_allocate & (|link_request);
+
+  assign pass_ack = issue_pass ? (4'd1 << pass_index) : 4'd0;
+  assign chain_ack = issue_chain;
+  assign refill_ack = issue_allocate ? (8'd1 << refill_index) : 8'd0;
+  assign link_ack = issue_link ? (8'd1 << link_index) : 8'd0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_valid  <= 1'b0;
+      first_read   <= 1'b0;
+      first_type   <= ALLOCATE;
+      second_valid <= 1'b0;
+      second_type  <= ALLOCATE;
+      third_valid  <= 1'b0;
+      third_type   <= ALLOCATE;
+    end else begin
+      first_valid <= issue_pass | issue_chain | issue_allocate | issue_link;
+      first_read  <= issue_pass | issue_allocate;
+      if (issue_pass) begin
+        first_type <= PASS;
+      end else if (issue_chain) begin
+        first_type <= CHAIN;
+      end else if (issue_allocate) begin
+        first_type <= ALLOCATE;
+      end else begin
+        first_type <= LINK;
+      end
+      second_valid <= first_valid;
+      second_type  <= first_type;
+      third_valid  <= second_valid;
+      third_type   <= second_type;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (issue_pass) begin
+      first_address <= pass_cell[8*pass_index +: 8];
+      first_source  <= {1'b0, pass_index};
+    end else if (issue_allocate) begin
+      first_address <= free_head;
+      first_source  <= refill_index;
+    end else begin
+      first_address <= link_cell[8*link_index +: 8];
+      first_source  <= link_index;
+    end
+    first_value    <= issue_chain ? chain_head : link_next[8*link_index +: 8];
+    first_tail     <= chain_tail;
+    first_count    <= issue_chain ? chain_count : {2'd0, pass_readers[3*pass_index +: 3]};
+    second_address <= first_address;
+    second_value   <= first_value;
+    second_tail    <= first_tail;
+    second_count   <= first_count;
+    second_source  <= first_source;
+    third_address  <= second_address;
+    third_value    <= second_value;
+    third_tail     <= second_tail;
+    third_count    <= second_count;
+    third_source   <= second_source;
+    read_word      <= a_read_data[10:0];
+  end
+
+  // modify
+  wire [10:0] word = (store_valid & (store_address == third_address)) ? store_word :
+                     (prior_valid & (prior_address == third_address)) ? prior_word :
+                     (older_valid & (older_address == third_address)) ? older_word : read_word;
+  wire [2:0]  passes = word[10:8] + 3'd1;
+  wire        last_reader = (passes == third_count[2:0]);
+
+  reg        modify_write;
+  reg [7:0]  modify_address;
+  reg [10:0] modify_word;
+  reg        append;
+  reg [7:0]  append_head;
+  reg [7:0]  append_tail;
+  reg [4:0]  append_count;
+
+  always @(*) begin
+    modify_write   = 1'b0;
+    modify_address = third_address;
+    modify_word    = 11'd0;
+    append         = 1'b0;
+    append_head    = third_value;
+    append_tail    = third_tail;
+    append_count   = third_count;
+    case (third_type)
+      ALLOCATE: begin
+        modify_write = third_valid;
+      end
+      PASS: begin
+        if (last_reader) begin
+          append       = third_valid;
+          append_head  = third_address;
+          append_tail  = third_address;
+          append_count = 5'd1;
+        end else begin
+          modify_write = third_valid;
+          modify_word  = {passes, word[7:0]};
+        end
+      end
+      LINK: begin
+        modify_write = third_valid;
+        modify_word  = {3'd0, third_value};
+      end
+      default: begin
+        append = third_valid;
+      end
+    endcase
+    if (append & (list_count != 9'd0)) begin
+      modify_write   = 1'b1;
+      modify_address = free_tail;
+      modify_word    = {3'd0, append_head};
+    end
+  end
+
+  wire pop = third_valid & (third_type == ALLOCATE);
+  wire [3:0] taken = {3'd0, cell_taken[0]} + {3'd0, cell_taken[1]} + {3'd0, cell_taken[2]} + {3'd0, cell_taken[3]} +
+                     {3'd0, cell_taken[4]} + {3'd0, cell_taken[5]} + {3'd0, cell_taken[6]} + {3'd0, cell_taken[7]};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_head     <= 8'd0;
+      free_tail     <= 8'd255;
+      list_count    <= 9'd256;
+      free_cells    <= 9'd256;
+      share_ok      <= 1'b1;
+      store_valid   <= 1'b0;
+      store_address <= 8'd0;
+      store_word    <= 11'd0;
+      prior_valid   <= 1'b0;
+      prior_address <= 8'd0;
+      prior_word    <= 11'd0;
+      older_valid   <= 1'b0;
+      older_address <= 8'd0;
+      older_word    <= 11'd0;
+      refill_valid  <= 8'd0;
+      refill_cell   <= 8'd0;
+      pass_done     <= 4'd0;
+      pass_link     <= 8'd0;
+    end else begin
+      // free list
+      if (pop) begin
+        if (list_count != 9'd1) begin
+          free_head <= word[7:0];
+        end
+        list_count <= list_count - 9'd1;
+      end else if (append) begin
+        if (list_count == 9'd0) begin
+          free_head <= append_head;
+        end
+        free_tail  <= append_tail;
+        list_count <= list_count + {4'd0, append_count};
+      end
+      free_cells <= free_cells - {5'd0, taken} + (append ? {4'd0, append_count} : 9'd0);
+      share_ok   <= (free_cells > cell_share);
+
+      // write port
+      if (init_active) begin
+        store_valid   <= 1'b1;
+        store_address <= init_address;
+        store_word    <= {3'd0, init_address + 8'd1};
+      end else begin
+        store_valid   <= modify_write;
+        store_address <= modify_address;
+        store_word    <= modify_word;
+      end
+      prior_valid   <= store_valid;
+      prior_address <= store_address;
+      prior_word    <= store_word;
+      older_valid   <= prior_valid;
+      older_address <= prior_address;
+      older_word    <= prior_word;
+
+      // answers
+      refill_valid <= pop ? (8'd1 << third_source) : 8'd0;
+      refill_cell  <= third_address;
+      pass_done    <= (third_valid & (third_type == PASS)) ? (4'd1 << third_source[1:0]) : 4'd0;
+      pass_link    <= word[7:0];
+    end
+  end
+
+  // memory test, port A then port B
+  wire        a_bist_enable;
+  wire        a_bist_memory_enable;
+  wire        a_bist_write;
+  wire        a_bist_read;
+  wire [7:0]  a_bist_address;
+  wire [15:0] a_bist_write_data;
+  wire [15:0] a_bist_write_mask;
+  wire        b_bist_enable;
+  wire        b_bist_memory_enable;
+  wire        b_bist_write;
+  wire        b_bist_read;
+  wire [7:0]  b_bist_address;
+  wire [15:0] b_bist_write_data;
+  wire [15:0] b_bist_write_mask;
+  wire        a_done;
+  wire        a_fail;
+  wire        b_done;
+  wire        b_fail;
+
+  swp_ram_2p256x16 u_ram (
+    .clk                  (clk),
+    .a_enable             (first_read),
+    .a_address            (first_address),
+    .a_read_data          (a_read_data),
+    .b_enable             (store_valid),
+    .b_address            (store_address),
+    .b_write_data         ({5'd0, store_word}),
+    .a_bist_enable        (a_bist_enable),
+    .a_bist_memory_enable (a_bist_memory_enable),
+    .a_bist_write         (a_bist_write),
+    .a_bist_read          (a_bist_read),
+    .a_bist_address       (a_bist_address),
+    .a_bist_write_data    (a_bist_write_data),
+    .a_bist_write_mask    (a_bist_write_mask),
+    .b_read_data          (b_read_data),
+    .b_bist_enable        (b_bist_enable),
+    .b_bist_memory_enable (b_bist_memory_enable),
+    .b_bist_write         (b_bist_write),
+    .b_bist_read          (b_bist_read),
+    .b_bist_address       (b_bist_address),
+    .b_bist_write_data    (b_bist_write_data),
+    .b_bist_write_mask    (b_bist_write_mask)
+  );
+
+  swp_mbist_engine #(
+    .WIDTH (16)
+  ) u_mbist_a (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .start              (mbist_mode & mbist_start),
+    .bist_enable        (a_bist_enable),
+    .bist_memory_enable (a_bist_memory_enable),
+    .bist_write         (a_bist_write),
+    .bist_read          (a_bist_read),
+    .bist_address       (a_bist_address),
+    .bist_write_data    (a_bist_write_data),
+    .bist_write_mask    (a_bist_write_mask),
+    .read_data          (a_read_data),
+    .done               (a_done),
+    .fail               (a_fail)
+  );
+
+  swp_mbist_engine #(
+    .WIDTH (16)
+  ) u_mbist_b (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .start              (mbist_mode & mbist_start & a_done),
+    .bist_enable        (b_bist_enable),
+    .bist_memory_enable (b_bist_memory_enable),
+    .bist_write         (b_bist_write),
+    .bist_read          (b_bist_read),
+    .bist_address       (b_bist_address),
+    .bist_write_data    (b_bist_write_data),
+    .bist_write_mask    (b_bist_write_mask),
+    .read_data          (b_read_data),
+    .done               (b_done),
+    .fail               (b_fail)
+  );
+
+  assign mbist_done = b_done;
+  assign mbist_fail = a_fail | b_fail;
+
+endmodule
