@@ -1,14 +1,29 @@
 {
   "top": "swp_slice",
-  "files": ["rtl/common/*.v", "rtl/slice/*.v"],
+  "files": [
+    "rtl/common/*.v",
+    "rtl/slice/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "swp_tb",
-    "files": ["rtl/top/*.v", "tb/swp_ref_model.sv", "tb/swp_tb.sv"],
+    "files": [
+      "rtl/top/*.v",
+      "tb/swp_ref_model.sv",
+      "tb/swp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
@@ -31,10 +46,23 @@
   "model": "tb/swp_ref_model.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/swp_slice/config.mk", "sdc": ["constraints/swp_slice_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/swp_slice/config.mk",
+    "sdc": [
+      "constraints/swp_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

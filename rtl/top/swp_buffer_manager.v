@@ -1,14 +1,16 @@
 module swp_buffer_manager (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        test_enable,
   input  wire        init_active,
   input  wire [7:0]  init_address,
   input  wire        init_done,
-  input  wire [7:0]  refill_request,
-  output wire [7:0]  refill_ack,
-  output reg  [7:0]  refill_valid,
-  output reg  [7:0]  refill_cell,
-  input  wire [7:0]  cell_taken,
+  input  wire [7:0]  cell_request,
+  input  wire [7:0]  cell_may_share,
+  input  wire [7:0]  cell_waiting,
+  input  wire [7:0]  cell_slot,
+  output wire [7:0]  cell_grant,
+  output wire [7:0]  pool_cell,
   input  wire [7:0]  link_request,
   input  wire [63:0] link_cell,
   input  wire [63:0] link_next,
@@ -25,7 +27,6 @@ module swp_buffer_manager (
   output reg  [3:0]  pass_done,
   output reg  [7:0]  pass_link,
   input  wire [8:0]  cell_share,
-  output reg         share_ok,
   output reg  [8:0]  free_cells,
   input  wire        mbist_mode,
   input  wire        mbist_start,
@@ -43,6 +44,15 @@ module swp_buffer_manager (
   reg [7:0] free_tail;
   reg [8:0] list_count;
 
+  // Cells taken from the list wait in the pool, where they still count as free. A granted request is
+  // given the pool's next cell in the slot before its packer visits bank 0. The initialisation pass puts
+  // cells 0 to 15 in the pool, so the list starts at cell 16.
+  wire [127:0] pool;
+  reg [3:0]    pool_read;
+  reg [3:0]    pool_write;
+  reg [4:0]    pool_count;
+  reg [4:0]    pool_free;
+
   // pipeline: issue, read, read data, modify and write
   reg        first_valid;
   reg        first_read;
@@ -51,21 +61,21 @@ module swp_buffer_manager (
   reg [7:0]  first_value;
   reg [7:0]  first_tail;
   reg [4:0]  first_count;
-  reg [2:0]  first_source;
+  reg [1:0]  first_source;
   reg        second_valid;
   reg [1:0]  second_type;
   reg [7:0]  second_address;
   reg [7:0]  second_value;
   reg [7:0]  second_tail;
   reg [4:0]  second_count;
-  reg [2:0]  second_source;
+  reg [1:0]  second_source;
   reg        third_valid;
   reg [1:0]  third_type;
   reg [7:0]  third_address;
   reg [7:0]  third_value;
   reg [7:0]  third_tail;
   reg [4:0]  third_count;
-  reg [2:0]  third_source;
+  reg [1:0]  third_source;
   reg [10:0] read_word;
 
   // the write in the port register and the two before it have not reached a read issued with them
@@ -82,11 +92,108 @@ module swp_buffer_manager (
   wire [15:0] a_read_data;
   wire [15:0] b_read_data;
 
-  // selection: passes, chain frees, allocation, links
+  // Cell requests of one cycle are judged in a fixed order: those that may use the share first, then
+  // those of best-effort frames, each in packer order against the free count and the pool left by those
+  // before it. Counts are thermometer codes here, bit k set while the count is more than k.
+  function [7:0] sorted;
+    input [7:0] bits;
+    reg [7:0] value;
+    begin
+      value = bits;
+      value = exchange(value, 3'd0, 3'd1);
+      value = exchange(value, 3'd2, 3'd3);
+      value = exchange(value, 3'd4, 3'd5);
+      value = exchange(value, 3'd6, 3'd7);
+      value = exchange(value, 3'd0, 3'd2);
+      value = exchange(value, 3'd1, 3'd3);
+      value = exchange(value, 3'd4, 3'd6);
+      value = exchange(value, 3'd5, 3'd7);
+      value = exchange(value, 3'd1, 3'd2);
+      value = exchange(value, 3'd5, 3'd6);
+      value = exchange(value, 3'd0, 3'd4);
+      value = exchange(value, 3'd1, 3'd5);
+      value = exchange(value, 3'd2, 3'd6);
+      value = exchange(value, 3'd3, 3'd7);
+      value = exchange(value, 3'd2, 3'd4);
+      value = exchange(value, 3'd3, 3'd5);
+      value = exchange(value, 3'd1, 3'd2);
+      value = exchange(value, 3'd3, 3'd4);
+      value = exchange(value, 3'd5, 3'd6);
+      sorted = value;
+    end
+  endfunction
+
+  function [7:0] exchange;
+    input [7:0] value;
+    input [2:0] upper;
+    input [2:0] lower;
+    begin
+      exchange        = value;
+      exchange[upper] = value[upper] | value[lower];
+      exchange[lower] = value[upper] & value[lower];
+    end
+  endfunction
+
+  wire [7:0] share_request = cell_request & cell_may_share;
+  wire [7:0] plain_request = cell_request & ~cell_may_share;
+  wire [9:0] above_share = {1'b0, free_cells} - {1'b0, cell_share};
+  wire [7:0] share_count = sorted(share_request);
+  wire [7:0] request_count = sorted(cell_request);
+  reg  [7:0] pool_room;
+  reg  [7:0] plain_room;
+  reg  [7:0] plain_start;
+  reg  [7:0] share_position;
+  reg  [7:0] plain_position;
+  reg  [7:0] grant;
+  integer    index;
+  integer    shift;
+
+  always @(*) begin
+    for (index = 0; index < 8; index = index + 1) begin
+      pool_room[index]  = (pool_free > index[4:0]);
+      plain_room[index] = pool_room[index] & ~above_share[9] & (above_share > index[9:0]);
+    end
+
+    // best-effort requests start from the room that the share requests leave
+    for (index = 0; index < 8; index = index + 1) begin
+      plain_start[index] = ~share_count[0] & plain_room[index];
+      for (shift = 1; shift < 8 - index; shift = shift + 1) begin
+        plain_start[index] = plain_start[index] | (share_count[shift-1] & ~share_count[shift] & plain_room[index+shift]);
+      end
+    end
+
+    // a request is granted if the room is more than the number of requests of its kind before it
+    share_position = 8'd1;
+    plain_position = 8'd1;
+    for (index = 0; index < 8; index = index + 1) begin
+      grant[index] = (share_request[index] & (|(share_position & pool_room))) |
+                     (plain_request[index] & (|(plain_position & plain_start)));
+      if (share_request[index]) begin
+        share_position = share_position << 1;
+      end
+      if (plain_request[index]) begin
+        plain_position = plain_position << 1;
+      end
+    end
+  end
+
+  assign cell_grant = grant;
+
+  // grants of the cycle, counted from the requests for the free count
+  wire [7:0] granted_count = (share_count & pool_room) | (request_count & plain_room);
+  wire [3:0] granted = {granted_count[7],
+                        granted_count[3] & ~granted_count[7],
+                        (granted_count[1] & ~granted_count[3]) | (granted_count[5] & ~granted_count[7]),
+                        (granted_count[0] & ~granted_count[1]) | (granted_count[2] & ~granted_count[3]) |
+                        (granted_count[4] & ~granted_count[5]) | (granted_count[6] & ~granted_count[7])};
+
+  wire delivered = |(cell_slot & cell_waiting);
+
+  assign pool_cell = pool[8*pool_read +: 8];
+
+  // selection: passes, allocation, chain frees, links
   reg [1:0] pass_index;
   reg [2:0] link_index;
-  reg [2:0] refill_index;
-  integer   index;
 
   always @(*) begin
     pass_index = 2'd0;
@@ -101,23 +208,26 @@ module swp_buffer_manager (
         link_index = index[2:0];
       end
     end
-    refill_index = 3'd0;
-    for (index = 7; index >= 0; index = index - 1) begin
-      if (refill_request[index]) begin
-        refill_index = index[2:0];
-      end
-    end
   end
 
-  wire allocating = (first_valid & (first_type == ALLOCATE)) | (second_valid & (second_type == ALLOCATE)) | (third_valid & (third_type == ALLOCATE));
+  // read data at the modify stage, with the writes still in flight
+  wire [10:0] word = (store_valid & (store_address == third_address)) ? store_word :
+                     (prior_valid & (prior_address == third_address)) ? prior_word :
+                     (older_valid & (older_address == third_address)) ? older_word : read_word;
+
+  // one allocation at a time; the next may issue in the cycle the previous returns, from the head it read
+  wire pop = third_valid & (third_type == ALLOCATE);
+  wire allocating = (first_valid & (first_type == ALLOCATE)) | (second_valid & (second_type == ALLOCATE));
+  wire allocate_free = pop ? (list_count > 9'd1) & (pool_count < 5'd15) : ~allocating & (list_count != 9'd0) & (pool_count != 5'd16);
+  wire pool_load = pop | (init_active & (init_address[7:4] == 4'd0));
+  wire [7:0] pool_input = init_active ? init_address : third_address;
   wire issue_pass = init_done & (|pass_request);
-  wire issue_chain = init_done & ~issue_pass & chain_request;
-  wire issue_allocate = init_done & ~issue_pass & ~chain_request & (|refill_request) & ~allocating & (list_count != 9'd0);
-  wire issue_link = init_done & ~issue_pass & ~chain_request & ~issue_allocate & (|link_request);
+  wire issue_allocate = init_done & ~issue_pass & allocate_free;
+  wire issue_chain = init_done & ~issue_pass & ~issue_allocate & chain_request;
+  wire issue_link = init_done & ~issue_pass & ~issue_allocate & ~chain_request & (|link_request);
 
   assign pass_ack = issue_pass ? (4'd1 << pass_index) : 4'd0;
   assign chain_ack = issue_chain;
-  assign refill_ack = issue_allocate ? (8'd1 << refill_index) : 8'd0;
   assign link_ack = issue_link ? (8'd1 << link_index) : 8'd0;
 
   always @(posedge clk or negedge rst_n) begin
@@ -134,10 +244,10 @@ module swp_buffer_manager (
       first_read  <= issue_pass | issue_allocate;
       if (issue_pass) begin
         first_type <= PASS;
-      end else if (issue_chain) begin
-        first_type <= CHAIN;
       end else if (issue_allocate) begin
         first_type <= ALLOCATE;
+      end else if (issue_chain) begin
+        first_type <= CHAIN;
       end else begin
         first_type <= LINK;
       end
@@ -151,14 +261,12 @@ module swp_buffer_manager (
   always @(posedge clk) begin
     if (issue_pass) begin
       first_address <= pass_cell[8*pass_index +: 8];
-      first_source  <= {1'b0, pass_index};
     end else if (issue_allocate) begin
-      first_address <= free_head;
-      first_source  <= refill_index;
+      first_address <= pop ? word[7:0] : free_head;
     end else begin
       first_address <= link_cell[8*link_index +: 8];
-      first_source  <= link_index;
     end
+    first_source   <= pass_index;
     first_value    <= issue_chain ? chain_head : link_next[8*link_index +: 8];
     first_tail     <= chain_tail;
     first_count    <= issue_chain ? chain_count : {2'd0, pass_readers[3*pass_index +: 3]};
@@ -176,9 +284,6 @@ module swp_buffer_manager (
   end
 
   // modify
-  wire [10:0] word = (store_valid & (store_address == third_address)) ? store_word :
-                     (prior_valid & (prior_address == third_address)) ? prior_word :
-                     (older_valid & (older_address == third_address)) ? older_word : read_word;
   wire [2:0]  passes = word[10:8] + 3'd1;
   wire        last_reader = (passes == third_count[2:0]);
 
@@ -228,17 +333,16 @@ module swp_buffer_manager (
     end
   end
 
-  wire pop = third_valid & (third_type == ALLOCATE);
-  wire [3:0] taken = {3'd0, cell_taken[0]} + {3'd0, cell_taken[1]} + {3'd0, cell_taken[2]} + {3'd0, cell_taken[3]} +
-                     {3'd0, cell_taken[4]} + {3'd0, cell_taken[5]} + {3'd0, cell_taken[6]} + {3'd0, cell_taken[7]};
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      free_head     <= 8'd0;
+      free_head     <= 8'd16;
       free_tail     <= 8'd255;
-      list_count    <= 9'd256;
+      list_count    <= 9'd240;
       free_cells    <= 9'd256;
-      share_ok      <= 1'b1;
+      pool_read     <= 4'd0;
+      pool_write    <= 4'd0;
+      pool_count    <= 5'd0;
+      pool_free     <= 5'd0;
       store_valid   <= 1'b0;
       store_address <= 8'd0;
       store_word    <= 11'd0;
@@ -248,8 +352,6 @@ module swp_buffer_manager (
       older_valid   <= 1'b0;
       older_address <= 8'd0;
       older_word    <= 11'd0;
-      refill_valid  <= 8'd0;
-      refill_cell   <= 8'd0;
       pass_done     <= 4'd0;
       pass_link     <= 8'd0;
     end else begin
@@ -266,8 +368,17 @@ module swp_buffer_manager (
         free_tail  <= append_tail;
         list_count <= list_count + {4'd0, append_count};
       end
-      free_cells <= free_cells - {5'd0, taken} + (append ? {4'd0, append_count} : 9'd0);
-      share_ok   <= (free_cells > cell_share);
+      free_cells <= free_cells - {5'd0, granted} + (append ? {4'd0, append_count} : 9'd0);
+
+      // pool
+      if (pool_load) begin
+        pool_write <= pool_write + 4'd1;
+      end
+      if (delivered) begin
+        pool_read <= pool_read + 4'd1;
+      end
+      pool_count <= pool_count + {4'd0, pool_load} - {4'd0, delivered};
+      pool_free  <= pool_free + {4'd0, pool_load} - {1'b0, granted};
 
       // write port
       if (init_active) begin
@@ -287,12 +398,33 @@ module swp_buffer_manager (
       older_word    <= prior_word;
 
       // answers
-      refill_valid <= pop ? (8'd1 << third_source) : 8'd0;
-      refill_cell  <= third_address;
-      pass_done    <= (third_valid & (third_type == PASS)) ? (4'd1 << third_source[1:0]) : 4'd0;
-      pass_link    <= word[7:0];
+      pass_done <= (third_valid & (third_type == PASS)) ? (4'd1 << third_source) : 4'd0;
+      pass_link <= word[7:0];
     end
   end
+
+  // pool entries, loaded by the initialisation pass and by allocations
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < 16; entry = entry + 1) begin : g_pool
+      wire      entry_clock;
+      reg [7:0] entry_cell;
+
+      swp_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (pool_load & (pool_write == entry)),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clock)
+      );
+
+      always @(posedge entry_clock) begin
+        entry_cell <= pool_input;
+      end
+
+      assign pool[8*entry +: 8] = entry_cell;
+    end
+  endgenerate
 
   // memory test, port A then port B
   wire        a_bist_enable;

@@ -154,20 +154,21 @@ module swp_fabric #(
   assign init_done = init_count[8];
 
   // packers
-  wire                     share_ok;
   wire [8*NUM_BANKS-1:0]   packer_visit;
   wire [63:0]              slot_mask;
   wire [511:0]             slot_data;
   wire [63:0]              slot_cell;
-  wire [7:0]               refill_request;
-  wire [7:0]               refill_ack;
-  wire [7:0]               refill_valid;
-  wire [7:0]               refill_cell;
-  wire [7:0]               cell_taken;
+  wire [7:0]               cell_request;
+  wire [7:0]               cell_may_share;
+  wire [7:0]               cell_grant;
+  wire [7:0]               cell_slot;
+  wire [7:0]               cell_waiting;
+  wire [7:0]               pool_cell;
   wire [7:0]               link_request;
   wire [63:0]              link_cell;
   wire [63:0]              link_next;
   wire [7:0]               link_ack;
+  wire [7:0]               record_ready;
   wire [7:0]               record_valid;
   wire [7:0]               record_keep;
   wire [63:0]              record_first;
@@ -186,6 +187,9 @@ module swp_fabric #(
         assign packer_visit[NUM_BANKS*packer + bank] = phase[(packer + bank) % 12];
       end
 
+      // the cycle before the visit to bank 0
+      assign cell_slot[packer] = phase[(packer + 11) % 12];
+
       swp_packer #(
         .NUM_BANKS (NUM_BANKS)
       ) u_packer (
@@ -199,7 +203,12 @@ module swp_fabric #(
         .stream_end     (stream_end[packer]),
         .stream_class   (stream_class[2*packer +: 2]),
         .refused        (refused[packer]),
-        .share_ok       (share_ok),
+        .cell_request   (cell_request[packer]),
+        .cell_may_share (cell_may_share[packer]),
+        .cell_grant     (cell_grant[packer]),
+        .cell_slot      (cell_slot[packer]),
+        .pool_cell      (pool_cell),
+        .cell_waiting   (cell_waiting[packer]),
         .decision_valid (decision_valid[packer/2] & (decision_plane[packer/2] == PLANE[0])),
         .decision_keep  (decision_keep[packer/2]),
         .decision_dest  (decision_dest[4*(packer/2) +: 4]),
@@ -208,15 +217,11 @@ module swp_fabric #(
         .slot_mask      (slot_mask[8*packer +: 8]),
         .slot_data      (slot_data[64*packer +: 64]),
         .slot_cell      (slot_cell[8*packer +: 8]),
-        .refill_request (refill_request[packer]),
-        .refill_ack     (refill_ack[packer]),
-        .refill_valid   (refill_valid[packer]),
-        .refill_cell    (refill_cell),
-        .cell_taken     (cell_taken[packer]),
         .link_request   (link_request[packer]),
         .link_cell      (link_cell[8*packer +: 8]),
         .link_next      (link_next[8*packer +: 8]),
         .link_ack       (link_ack[packer]),
+        .record_ready   (record_ready[packer]),
         .record_valid   (record_valid[packer]),
         .record_keep    (record_keep[packer]),
         .record_first   (record_first[8*packer +: 8]),
@@ -341,14 +346,16 @@ module swp_fabric #(
   swp_buffer_manager u_buffer_manager (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (scan_mode),
     .init_active    (init_active),
     .init_address   (init_count[7:0]),
     .init_done      (init_done),
-    .refill_request (refill_request),
-    .refill_ack     (refill_ack),
-    .refill_valid   (refill_valid),
-    .refill_cell    (refill_cell),
-    .cell_taken     (cell_taken),
+    .cell_request   (cell_request),
+    .cell_may_share (cell_may_share),
+    .cell_waiting   (cell_waiting),
+    .cell_slot      (cell_slot),
+    .cell_grant     (cell_grant),
+    .pool_cell      (pool_cell),
     .link_request   (link_request),
     .link_cell      (link_cell),
     .link_next      (link_next),
@@ -365,7 +372,6 @@ module swp_fabric #(
     .pass_done      (pass_done),
     .pass_link      (pass_link),
     .cell_share     (cell_share),
-    .share_ok       (share_ok),
     .free_cells     (free_cells),
     .mbist_mode     (mbist_mode),
     .mbist_start    (mbist_start),
@@ -384,6 +390,7 @@ module swp_fabric #(
     .init_active      (init_active),
     .init_address     (init_count[7:0]),
     .init_done        (init_done),
+    .record_ready     (record_ready),
     .record_valid     (record_valid),
     .record_keep      (record_keep),
     .record_first     (record_first),

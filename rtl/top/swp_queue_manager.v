@@ -5,6 +5,7 @@ module swp_queue_manager (
   input  wire        init_active,
   input  wire [7:0]  init_address,
   input  wire        init_done,
+  input  wire [7:0]  record_ready,
   input  wire [7:0]  record_valid,
   input  wire [7:0]  record_keep,
   input  wire [63:0] record_first,
@@ -41,80 +42,76 @@ module swp_queue_manager (
   output wire        mbist_fail
 );
 
-  // descriptor: [7:0] next, [15:8] first cell, [26:16] length, [29:27] readers.
-  // Queue pointers, occupancy and the head's contents are registers. They change when a step issues,
-  // except the new head after a dequeue and the head contents, which come from memory reads.
-  localparam [2:0] DEQUEUE = 3'd0;
-  localparam [2:0] FILL    = 3'd1;
-  localparam [2:0] DATA    = 3'd2;
-  localparam [2:0] LINK    = 3'd3;
-  localparam [2:0] POP     = 3'd4;
-  localparam [2:0] RELEASE = 3'd5;
+  // A queued descriptor's word holds the next descriptor and that descriptor's contents: [7:0] next,
+  // [15:8] first cell, [26:16] length, [29:27] readers. So an enqueue is one write into the old tail and a
+  // dequeue reads the new head with its contents. The head's contents are kept in registers.
+  // Free descriptors are kept in nodes of four: a node's word holds [7:0] the next node and [31:8] three
+  // more free descriptors. Freed descriptors gather in a group of three until the fourth makes a node.
+  localparam [1:0] DEQUEUE = 2'd0;
+  localparam [1:0] RELEASE = 2'd1;
+  localparam [1:0] POP     = 2'd2;
+  localparam [1:0] ENQUEUE = 2'd3;
 
   genvar queue;
   genvar engine;
   integer index;
 
   wire [11:0]  occupied;
-  wire [11:0]  known;
   wire [11:0]  pending;
-  wire [11:0]  fill_wanted;
+  wire [11:0]  known_head;
   wire [95:0]  head;
   wire [95:0]  tail;
   wire [95:0]  head_cell;
   wire [131:0] head_length;
   wire [35:0]  head_readers;
 
-  // free descriptor list and the stash of descriptors taken from it
-  reg [7:0]  list_head;
-  reg [7:0]  list_tail;
-  reg [8:0]  list_count;
-  reg [31:0] stash;
-  reg [1:0]  stash_read;
-  reg [1:0]  stash_write;
-  reg [2:0]  stash_count;
+  // free nodes, the group and the stash of descriptors taken from nodes
+  reg [7:0]  top;
+  reg [6:0]  node_count;
+  reg [23:0] group;
+  reg [1:0]  group_count;
+  reg [63:0] stash;
+  reg [2:0]  stash_read;
+  reg        stash_write;
+  reg [3:0]  stash_count;
 
-  // frame being enqueued; a link to the old tail follows each data write into a non-empty queue
+  // frame being enqueued
   reg        current_valid;
   reg [3:0]  current_dest;
   reg [1:0]  current_class;
   reg [7:0]  current_cell;
   reg [10:0] current_length;
   reg [2:0]  current_readers;
-  reg        link_wanted;
-  reg [7:0]  link_address;
-  reg [7:0]  link_value;
 
   // pipeline: issue, read, read data, modify and write
   reg        first_valid;
   reg        first_read;
-  reg [2:0]  first_type;
+  reg [1:0]  first_type;
   reg [7:0]  first_address;
-  reg [21:0] first_value;
+  reg [29:0] first_value;
   reg [3:0]  first_queue;
   reg        second_valid;
-  reg [2:0]  second_type;
+  reg [1:0]  second_type;
   reg [7:0]  second_address;
-  reg [21:0] second_value;
+  reg [29:0] second_value;
   reg [3:0]  second_queue;
   reg        third_valid;
-  reg [2:0]  third_type;
+  reg [1:0]  third_type;
   reg [7:0]  third_address;
-  reg [21:0] third_value;
+  reg [29:0] third_value;
   reg [3:0]  third_queue;
-  reg [29:0] read_word;
-  reg        pop_busy;
+  reg [31:0] read_word;
 
   // the write in the port register and the two before it have not reached a read issued with them
   reg        store_valid;
   reg [7:0]  store_address;
-  reg [29:0] store_word;
+  reg [31:0] store_word;
   reg        prior_valid;
   reg [7:0]  prior_address;
-  reg [29:0] prior_word;
+  reg [31:0] prior_word;
   reg        older_valid;
   reg [7:0]  older_address;
-  reg [29:0] older_word;
+  reg [31:0] older_word;
 
   wire [31:0] a_read_data;
   wire [31:0] b_read_data;
@@ -144,28 +141,23 @@ module swp_queue_manager (
   endgenerate
 
   // read data at the modify stage, with the writes still in flight
-  wire [29:0] word = (store_valid & (store_address == third_address)) ? store_word :
+  wire [31:0] word = (store_valid & (store_address == third_address)) ? store_word :
                      (prior_valid & (prior_address == third_address)) ? prior_word :
                      (older_valid & (older_address == third_address)) ? older_word : read_word;
   wire        modify_dequeue = third_valid & (third_type == DEQUEUE);
-  wire        modify_fill = third_valid & (third_type == FILL);
+  wire        modify_free = third_valid & ~third_type[1];
   wire        modify_pop = third_valid & (third_type == POP);
-  wire        modify_free = modify_dequeue | (third_valid & (third_type == RELEASE));
+  wire        modify_enqueue = third_valid & (third_type == ENQUEUE);
 
-  // one step a cycle: link, dequeue, free list pop, head fill, enqueue
+  // one step a cycle: dequeue, node pop, enqueue
   reg [3:0] dequeue_queue;
-  reg [3:0] fill_queue;
   reg [1:0] enqueue_slice;
 
   always @(*) begin
     dequeue_queue = 4'd0;
-    fill_queue = 4'd0;
     for (index = 11; index >= 0; index = index - 1) begin
       if (pending[index]) begin
         dequeue_queue = index[3:0];
-      end
-      if (fill_wanted[index]) begin
-        fill_queue = index[3:0];
       end
     end
     enqueue_slice = 2'd0;
@@ -176,57 +168,37 @@ module swp_queue_manager (
     end
   end
 
+  // a node pop must not pass a free that may push a node, since both move the top
+  wire       pop_in_flight = (first_valid & (first_type == POP)) | (second_valid & (second_type == POP)) | modify_pop;
+  wire       free_in_flight = (first_valid & ~first_type[1]) | (second_valid & ~second_type[1]) | modify_free;
+  wire       from_stash = (stash_count != 4'd0);
+  wire       supplied = from_stash | (group_count != 2'd0);
   wire [3:0] enqueue_queue = 4'd3 * {2'd0, enqueue_slice} + {2'd0, current_class};
-  wire       step_link = link_wanted;
-  wire       step_dequeue = ~step_link & (|pending);
-  // a pop may issue in the cycle the previous one returns, from the head it read
-  wire       pop_free = modify_pop ? (list_count > 9'd1) & (stash_count < 3'd3) : ~pop_busy & (list_count != 9'd0) & (stash_count != 3'd4);
-  wire       step_pop = ~step_link & ~step_dequeue & init_done & pop_free;
-  wire       step_fill = ~step_link & ~step_dequeue & ~step_pop & (|fill_wanted);
-  wire       step_enqueue = ~step_link & ~step_dequeue & ~step_pop & ~step_fill & current_valid & (stash_count != 3'd0);
-  wire [3:0] step_queue = step_dequeue ? dequeue_queue : (step_fill ? fill_queue : enqueue_queue);
+  wire       step_dequeue = init_done & (|pending);
+  wire       step_pop = init_done & ~step_dequeue & ~pop_in_flight & ~free_in_flight & (node_count != 7'd0) & (stash_count <= 4'd4);
+  wire       step_enqueue = ~step_dequeue & ~step_pop & current_valid & supplied;
+  wire       take_group = step_enqueue & ~from_stash;
+  wire [3:0] step_queue = step_dequeue ? dequeue_queue : enqueue_queue;
+  wire       finished = step_enqueue & (current_dest == (4'd1 << enqueue_slice));
 
   wire       selected_occupied = occupied[step_queue];
   wire [7:0] selected_head = head[8*step_queue +: 8];
   wire [7:0] selected_tail = tail[8*step_queue +: 8];
   wire       selected_last = (selected_head == selected_tail);
-  wire [7:0] descriptor = stash[8*stash_read +: 8];
-  wire       enqueue_data = step_enqueue & selected_occupied;
+  wire [1:0] group_last = group_count - 2'd1;
+  wire [7:0] descriptor = from_stash ? stash[8*stash_read +: 8] : group[8*group_last +: 8];
+  wire       enqueue_write = step_enqueue & selected_occupied;
 
-  // writes of the modify stage
-  reg        modify_write;
-  reg [7:0]  modify_address;
-  reg [29:0] modify_word;
-
-  always @(*) begin
-    modify_write   = 1'b0;
-    modify_address = third_address;
-    modify_word    = {third_value, 8'd0};
-    case (third_type)
-      DATA: begin
-        modify_write = third_valid;
-      end
-      LINK: begin
-        modify_write = third_valid;
-        modify_word  = {word[29:8], third_value[7:0]};
-      end
-      DEQUEUE, RELEASE: begin
-        modify_write   = third_valid & (list_count != 9'd0);
-        modify_address = list_tail;
-        modify_word    = {22'd0, third_value[7:0]};
-      end
-      default: begin
-        modify_write = 1'b0;
-      end
-    endcase
-  end
+  // a free with a full group writes the node
+  wire        push = modify_free & ~take_group & (group_count == 2'd3);
+  wire        modify_write = modify_enqueue | push;
+  wire [31:0] modify_word = push ? {group, top} : {2'd0, third_value};
 
   generate
     for (queue = 0; queue < 12; queue = queue + 1) begin : g_queue
       reg        queue_occupied;
       reg        queue_known;
       reg        queue_pending;
-      reg        queue_fill;
       reg [7:0]  queue_head;
       reg [7:0]  queue_tail;
       reg [7:0]  queue_cell;
@@ -236,16 +208,13 @@ module swp_queue_manager (
       wire issue_here = (step_queue == queue);
       wire dequeue_here = step_dequeue & issue_here;
       wire enqueue_here = step_enqueue & issue_here;
-      wire fill_here = step_fill & issue_here;
-      wire returned_here = (third_queue == queue);
-      wire cache_fill = modify_fill & returned_here;
+      wire returned_here = modify_dequeue & (third_queue == queue);
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           queue_occupied <= 1'b0;
           queue_known    <= 1'b0;
           queue_pending  <= 1'b0;
-          queue_fill     <= 1'b0;
           queue_head     <= 8'd0;
           queue_tail     <= 8'd0;
         end else begin
@@ -269,38 +238,31 @@ module swp_queue_manager (
             end
           end
 
-          // the new head arrives from the dequeue's read, then its contents from a fill
-          if (modify_dequeue & returned_here) begin
-            queue_head <= word[7:0];
-          end
-          if (fill_here) begin
-            queue_fill <= 1'b0;
-          end else if (modify_dequeue & returned_here) begin
-            queue_fill <= 1'b1;
-          end
-          if (cache_fill) begin
+          // the new head and its contents return from the dequeue's read
+          if (returned_here) begin
+            queue_head  <= word[7:0];
             queue_known <= 1'b1;
           end
         end
       end
 
-      // head contents, from the enqueue into an empty queue or from a fill
-      wire cache_load = (enqueue_here & ~queue_occupied) | cache_fill;
-      wire cache_clock;
+      // head contents, from the enqueue into an empty queue or from a dequeue's read
+      wire contents_load = (enqueue_here & ~queue_occupied) | returned_here;
+      wire contents_clock;
 
-      swp_clock_gate u_cache_gate (
+      swp_clock_gate u_contents_gate (
         .clk         (clk),
-        .enable      (cache_load),
+        .enable      (contents_load),
         .test_enable (test_enable),
-        .gated_clk   (cache_clock)
+        .gated_clk   (contents_clock)
       );
 
-      always @(posedge cache_clock or negedge rst_n) begin
+      always @(posedge contents_clock or negedge rst_n) begin
         if (!rst_n) begin
           queue_cell    <= 8'd0;
           queue_length  <= 11'd0;
           queue_readers <= 3'd0;
-        end else if (cache_fill) begin
+        end else if (returned_here) begin
           queue_cell    <= word[15:8];
           queue_length  <= word[26:16];
           queue_readers <= word[29:27];
@@ -312,14 +274,13 @@ module swp_queue_manager (
       end
 
       assign occupied[queue]             = queue_occupied;
-      assign known[queue]                = queue_known;
       assign pending[queue]              = queue_pending;
-      assign fill_wanted[queue]          = queue_fill;
       assign head[8*queue +: 8]          = queue_head;
       assign tail[8*queue +: 8]          = queue_tail;
       assign head_cell[8*queue +: 8]     = queue_cell;
       assign head_length[11*queue +: 11] = queue_length;
       assign head_readers[3*queue +: 3]  = queue_readers;
+      assign known_head[queue]           = queue_known;
     end
   endgenerate
 
@@ -327,52 +288,66 @@ module swp_queue_manager (
     if (!rst_n) begin
       deq_ready <= 12'd0;
     end else begin
-      deq_ready <= occupied & known & ~pending & ~accept;
+      deq_ready <= occupied & known_head & ~pending & ~accept;
     end
   end
 
-  // frame records from the packers; a discard is taken even while a kept frame is being enqueued
-  reg [2:0] keep_index;
-  reg [2:0] discard_index;
+  // Frame records from the packers are taken in turn, so that none waits for more than seven others. Of
+  // the two planes of a slice the record whose bytes were written first goes first, plane A on a tie,
+  // which is the order of their decisions. The next record is chosen a cycle ahead and held until taken.
+  reg [3:0] later_a;
+  reg [2:0] turn;
+  reg [2:0] chosen;
+  reg [2:0] offset;
+  reg       nominee_valid;
+  reg [2:0] nominee;
+  wire [7:0] offered;
+  wire [3:0] ready_a = {record_ready[6], record_ready[4], record_ready[2], record_ready[0]};
+  wire [3:0] ready_b = {record_ready[7], record_ready[5], record_ready[3], record_ready[1]};
+
+  generate
+    for (engine = 0; engine < 4; engine = engine + 1) begin : g_age
+      assign offered[2*engine]   = record_valid[2*engine] & ~(ready_b[engine] & later_a[engine]);
+      assign offered[2*engine+1] = record_valid[2*engine+1] & ~(ready_a[engine] & ~later_a[engine]);
+    end
+  endgenerate
 
   always @(*) begin
-    keep_index = 3'd0;
-    discard_index = 3'd0;
+    chosen = turn;
     for (index = 7; index >= 0; index = index - 1) begin
-      if (record_valid[index] & record_keep[index]) begin
-        keep_index = index[2:0];
-      end
-      if (record_valid[index] & ~record_keep[index]) begin
-        discard_index = index[2:0];
+      offset = index[2:0];
+      if (offered[turn + offset]) begin
+        chosen = turn + offset;
       end
     end
   end
 
-  wire       take_discard = init_done & ~chain_request & (|(record_valid & ~record_keep));
-  wire       take_keep = init_done & ~take_discard & ~current_valid & ~chain_request & (|(record_valid & record_keep));
-  wire [2:0] record_index = take_discard ? discard_index : keep_index;
-  wire [3:0] taken_dest = record_dest[4*keep_index +: 4];
-  wire [1:0] taken_class = record_class[2*keep_index +: 2];
-  wire [2:0] taken_readers = {2'd0, taken_dest[0]} + {2'd0, taken_dest[1]} + {2'd0, taken_dest[2]} + {2'd0, taken_dest[3]};
-  wire       taken_best_effort = (taken_class == 2'd0) | (taken_class == 2'd3);
-  wire [9:0] needed = {7'd0, taken_readers} + (taken_best_effort ? {1'd0, desc_share} : 10'd0);
-  wire       granted = take_keep & (taken_dest != 4'd0) & ({1'b0, free_descs} >= needed);
-  wire       dropped = take_keep & ~granted;
-  wire       take_record = take_discard | take_keep;
+  wire       nominee_keep = record_keep[nominee];
+  wire [3:0] nominee_dest = record_dest[4*nominee +: 4];
+  wire [1:0] nominee_class = record_class[2*nominee +: 2];
+  wire [2:0] nominee_readers = {2'd0, nominee_dest[0]} + {2'd0, nominee_dest[1]} + {2'd0, nominee_dest[2]} + {2'd0, nominee_dest[3]};
+  wire       nominee_best_effort = (nominee_class == 2'd0) | (nominee_class == 2'd3);
+  wire [9:0] above_share = {1'b0, free_descs} - {1'b0, desc_share};
+  wire       room = nominee_best_effort ? ~above_share[9] & (above_share >= {7'd0, nominee_readers}) : (free_descs >= {6'd0, nominee_readers});
+  wire       grantable = nominee_keep & (nominee_dest != 4'd0) & room;
+  wire       take = nominee_valid & (grantable ? (~current_valid | finished) : (~chain_request | chain_ack));
+  wire       granted = take & grantable;
+  wire       dropped = take & nominee_keep & ~grantable;
 
-  assign record_ack = take_record ? (8'd1 << record_index) : 8'd0;
+  assign record_ack = take ? (8'd1 << nominee) : 8'd0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      turn            <= 3'd0;
+      later_a         <= 4'd0;
+      nominee_valid   <= 1'b0;
+      nominee         <= 3'd0;
       current_valid   <= 1'b0;
       current_dest    <= 4'd0;
       current_class   <= 2'd0;
       current_cell    <= 8'd0;
       current_length  <= 11'd0;
       current_readers <= 3'd0;
-      link_wanted     <= 1'b0;
-      link_address    <= 8'd0;
-      link_value      <= 8'd0;
       chain_request   <= 1'b0;
       chain_head      <= 8'd0;
       chain_tail      <= 8'd0;
@@ -380,30 +355,34 @@ module swp_queue_manager (
       drop_count      <= 32'd0;
       free_descs      <= 9'd256;
     end else begin
+      if (take) begin
+        turn          <= nominee + 3'd1;
+        nominee_valid <= 1'b0;
+      end else if (~nominee_valid & init_done & (|offered)) begin
+        nominee_valid <= 1'b1;
+        nominee       <= chosen;
+      end
+      later_a <= (ready_b & ~ready_a) | (later_a & ready_a & ready_b);
+
       if (granted) begin
         current_valid   <= 1'b1;
-        current_dest    <= taken_dest;
-        current_class   <= (taken_class == 2'd3) ? 2'd0 : taken_class;
-        current_cell    <= record_first[8*keep_index +: 8];
-        current_length  <= record_length[11*keep_index +: 11];
-        current_readers <= taken_readers;
+        current_dest    <= nominee_dest;
+        current_class   <= nominee_best_effort ? 2'd0 : nominee_class;
+        current_cell    <= record_first[8*nominee +: 8];
+        current_length  <= record_length[11*nominee +: 11];
+        current_readers <= nominee_readers;
       end else if (step_enqueue) begin
         current_dest <= current_dest & ~(4'd1 << enqueue_slice);
-        if (current_dest == (4'd1 << enqueue_slice)) begin
+        if (finished) begin
           current_valid <= 1'b0;
         end
       end
 
-      // the link must issue before anything reads the old tail
-      link_wanted  <= enqueue_data;
-      link_address <= selected_tail;
-      link_value   <= descriptor;
-
-      if (take_record & ~granted) begin
+      if (take & ~grantable) begin
         chain_request <= 1'b1;
-        chain_head    <= record_first[8*record_index +: 8];
-        chain_tail    <= record_last[8*record_index +: 8];
-        chain_count   <= record_cells[5*record_index +: 5];
+        chain_head    <= record_first[8*nominee +: 8];
+        chain_tail    <= record_last[8*nominee +: 8];
+        chain_count   <= record_cells[5*nominee +: 5];
       end else if (chain_ack) begin
         chain_request <= 1'b0;
       end
@@ -414,11 +393,11 @@ module swp_queue_manager (
         drop_count <= drop_count + 32'd1;
       end
 
-      free_descs <= free_descs - (granted ? {6'd0, taken_readers} : 9'd0) + {8'd0, step_dequeue};
+      free_descs <= free_descs - (granted ? {6'd0, nominee_readers} : 9'd0) + {8'd0, step_dequeue};
     end
   end
 
-  // pipeline, free list and stash
+  // pipeline, free nodes, group and stash
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid   <= 1'b0;
@@ -428,76 +407,71 @@ module swp_queue_manager (
       second_type   <= DEQUEUE;
       third_valid   <= 1'b0;
       third_type    <= DEQUEUE;
-      pop_busy      <= 1'b0;
-      list_head     <= 8'd0;
-      list_tail     <= 8'd255;
-      list_count    <= 9'd256;
-      stash_read    <= 2'd0;
-      stash_write   <= 2'd0;
-      stash_count   <= 3'd0;
+      top           <= 8'd0;
+      node_count    <= 7'd64;
+      group_count   <= 2'd0;
+      stash_read    <= 3'd0;
+      stash_write   <= 1'b0;
+      stash_count   <= 4'd0;
       store_valid   <= 1'b0;
       store_address <= 8'd0;
-      store_word    <= 30'd0;
+      store_word    <= 32'd0;
       prior_valid   <= 1'b0;
       prior_address <= 8'd0;
-      prior_word    <= 30'd0;
+      prior_word    <= 32'd0;
       older_valid   <= 1'b0;
       older_address <= 8'd0;
-      older_word    <= 30'd0;
+      older_word    <= 32'd0;
     end else begin
-      first_valid <= step_link | step_dequeue | step_fill | enqueue_data | step_pop;
-      first_read  <= step_link | (step_dequeue & ~selected_last) | step_fill | step_pop;
-      if (step_link) begin
-        first_type <= LINK;
-      end else if (step_dequeue) begin
+      first_valid <= step_dequeue | step_pop | enqueue_write;
+      first_read  <= (step_dequeue & ~selected_last) | step_pop;
+      if (step_dequeue) begin
         first_type <= selected_last ? RELEASE : DEQUEUE;
-      end else if (step_fill) begin
-        first_type <= FILL;
-      end else if (step_enqueue) begin
-        first_type <= DATA;
-      end else begin
+      end else if (step_pop) begin
         first_type <= POP;
+      end else begin
+        first_type <= ENQUEUE;
       end
       second_valid <= first_valid;
       second_type  <= first_type;
       third_valid  <= second_valid;
       third_type   <= second_type;
 
-      if (step_pop) begin
-        pop_busy <= 1'b1;
-      end else if (modify_pop) begin
-        pop_busy <= 1'b0;
-      end
-
-      // free list: a dequeue returns the old head, a pop takes the list head into the stash
-      if (modify_free) begin
-        if (list_count == 9'd0) begin
-          list_head <= third_value[7:0];
-        end
-        list_tail  <= third_value[7:0];
-        list_count <= list_count + 9'd1;
-      end else if (modify_pop) begin
-        if (list_count != 9'd1) begin
-          list_head <= word[7:0];
-        end
-        list_count <= list_count - 9'd1;
-      end
-
-      stash_count <= stash_count + {2'd0, modify_pop} - {2'd0, step_enqueue};
+      // a node pop fills a quad of the stash and moves the top on; a push makes the freed descriptor the top
       if (modify_pop) begin
-        stash_write <= stash_write + 2'd1;
-      end
-      if (step_enqueue) begin
-        stash_read <= stash_read + 2'd1;
+        top        <= word[7:0];
+        node_count <= node_count - 7'd1;
+      end else if (push) begin
+        top        <= third_address;
+        node_count <= node_count + 7'd1;
       end
 
+      if (modify_free & take_group) begin
+        group_count <= group_count;
+      end else if (push) begin
+        group_count <= 2'd0;
+      end else if (modify_free) begin
+        group_count <= group_count + 2'd1;
+      end else if (take_group) begin
+        group_count <= group_count - 2'd1;
+      end
+
+      stash_count <= stash_count + (modify_pop ? 4'd4 : 4'd0) - {3'd0, step_enqueue & from_stash};
+      if (modify_pop) begin
+        stash_write <= ~stash_write;
+      end
+      if (step_enqueue & from_stash) begin
+        stash_read <= stash_read + 3'd1;
+      end
+
+      // the initialisation pass makes a node of every fourth descriptor
       if (init_active) begin
         store_valid   <= 1'b1;
         store_address <= init_address;
-        store_word    <= {22'd0, init_address + 8'd1};
+        store_word    <= {init_address + 8'd3, init_address + 8'd2, init_address + 8'd1, init_address + 8'd4};
       end else begin
         store_valid   <= modify_write;
-        store_address <= modify_address;
+        store_address <= third_address;
         store_word    <= modify_word;
       end
       prior_valid   <= store_valid;
@@ -511,21 +485,21 @@ module swp_queue_manager (
 
   always @(posedge clk) begin
     if (modify_pop) begin
-      stash[8*stash_write +: 8] <= third_address;
+      stash[32*stash_write +: 32] <= {word[31:8], third_address};
     end
-    if (step_link) begin
-      first_address <= link_address;
-      first_value   <= {14'd0, link_value};
-    end else if (step_pop) begin
-      first_address <= modify_pop ? word[7:0] : list_head;
-      first_value   <= 22'd0;
-    end else if (step_enqueue) begin
-      first_address <= descriptor;
-      first_value   <= {current_readers, current_length, current_cell};
-    end else begin
+    if (modify_free & take_group) begin
+      group[8*group_last +: 8] <= third_address;
+    end else if (modify_free & (group_count != 2'd3)) begin
+      group[8*group_count +: 8] <= third_address;
+    end
+    if (step_dequeue) begin
       first_address <= selected_head;
-      first_value   <= {14'd0, selected_head};
+    end else if (step_pop) begin
+      first_address <= top;
+    end else begin
+      first_address <= selected_tail;
     end
+    first_value    <= {current_readers, current_length, current_cell, descriptor};
     first_queue    <= step_queue;
     second_address <= first_address;
     second_value   <= first_value;
@@ -533,7 +507,7 @@ module swp_queue_manager (
     third_address  <= second_address;
     third_value    <= second_value;
     third_queue    <= second_queue;
-    read_word      <= a_read_data[29:0];
+    read_word      <= a_read_data;
   end
 
   // memory test, port A then port B
@@ -563,7 +537,7 @@ module swp_queue_manager (
     .a_read_data          (a_read_data),
     .b_enable             (store_valid),
     .b_address            (store_address),
-    .b_write_data         ({2'd0, store_word}),
+    .b_write_data         (store_word),
     .a_bist_enable        (a_bist_enable),
     .a_bist_memory_enable (a_bist_memory_enable),
     .a_bist_write         (a_bist_write),
