@@ -371,7 +371,16 @@ is free, except that requests for cells 1 and on of a BE frame are granted
 only while more than CELL_SHARE cells are free. Cell 0 of any frame may use
 the share, because its class is not yet known, so CELL_SHARE should be set 8
 above what TT and RC traffic needs. A refused request stops the copy from
-being stored, and the copy is invalid (NOT_STORED).
+being stored, and the copy is invalid (NOT_STORED). FREE_CELLS counts the free
+list and the buffer manager's prefetch pool of 16 cells, less the grants of the
+current cycle.
+
+Two further refusals protect the buffer's accounting, and neither occurs at
+line rate with frames of 64 bytes or more. A request is refused while
+FREE_CELLS is above 0 if the prefetch pool has no ungranted cell left, which
+takes more than 16 grants within about 13 cycles. A copy whose first byte
+arrives while its packer still holds an untaken record of the frame before the
+previous one is refused at cell 0 and counts in NOT_STORED.
 
 For a forwarded copy the queue manager enqueues one descriptor for each
 destination slice in the VL's destination mask, in the queue of that slice and
@@ -880,13 +889,20 @@ Where requests meet
    * - Write of a counter or DROP_COUNT and an increment in one cycle
      - The written value is loaded and that cycle's increment is lost.
    * - Concurrent cell requests
-     - The order among requests of one cycle is free. Each is judged against
-       the free count left by those served before it, so with f cells
-       grantable and r requests exactly min(f, r) are granted.
+     - Requests for cell 0 and those of TT and RC frames are judged first,
+       then those of BE frames, each group in packer order (slice 0 plane A,
+       slice 0 plane B, slice 1 plane A, and so on). Each is judged against
+       the exact free count left by those before it, so with f cells
+       grantable and r requests exactly min(f, r) are granted while the
+       prefetch pool holds them. A CELL_SHARE write applies from the next
+       cycle.
    * - Multicast descriptors and the share
-     - A frame takes all its descriptors or none. Decisions of several slices
-       in one cycle are served in a free order, each judged against the free
-       count left by those before it.
+     - A frame takes all its descriptors or none. Finished frames are taken
+       from the eight packers round-robin, each judged against the free count
+       left by those before it. Frames of one source slice are enqueued in
+       decision order, plane A first when both planes decide in one cycle.
+       Frames from different slices may change places within one round of
+       eight.
    * - Cell freeing and allocation
      - A cell freed and a cell allocated in the same cycle never collide. No
        cell is lost or given twice, and FREE_CELLS returns to 256.

@@ -157,8 +157,11 @@ Configuration master
 Packers (eight, one per receive plane)
    Each assembles 64-bit words from the byte stream and writes one word when
    its slot in the crossbar rotation comes round. It requests cell k of a frame
-   when byte 64k arrives. Refused or not, it holds the cells it has until the
-   decision arrives, then has them freed or passes them to the queue manager.
+   when byte 64k arrives. The buffer manager judges every request in the
+   cycle against the exact free count and delivers the cell number from a
+   16-cell prefetch pool just before the packer's next visit to bank 0.
+   Refused or not, the packer holds the cells it has until the decision
+   arrives, then has them freed or passes them to the queue manager.
 
 Crossbar and bank controllers
    The eight packers and four read engines share the ``NUM_BANKS`` banks by a
@@ -187,11 +190,14 @@ Buffer manager (two-port 256x16)
 
 Queue manager (two-port 256x32)
    Twelve linked FIFO queues, one per destination slice and class, and a free
-   descriptor list. A descriptor holds the next descriptor in [7:0], the first
-   cell in [15:8], the length in [26:16] and the reader count in [29:27]. Each
-   queue's head and tail descriptors are held in registers, and the tail is
-   written to memory only when the next descriptor is enqueued, so no write
-   depends on a read. Port A reads, port B writes.
+   descriptor list. A queued descriptor's word holds the next descriptor in
+   [7:0] and that next descriptor's contents: the first cell in [15:8], the
+   length in [26:16] and the reader count in [29:27]. An enqueue is therefore
+   one write into the old tail and a dequeue one read, and each queue's head
+   contents are held in registers. Free descriptors are kept in nodes of
+   four, a node's word holding the next node and three more descriptors, so
+   one read supplies four. Finished frames are taken from the packers
+   round-robin. Port A reads, port B writes.
 
 Read-modify-write pipelines
    Every read-modify-write on the two two-port macros (reader counts, links,
