@@ -105,6 +105,7 @@ module swp_compression_master (
   integer      capture_index;
   integer      push_index;
   integer      order_index;
+  integer      position_index;
   integer      slot_index;
   reg  [3:0]   push;
   reg  [2:0]   push_position [0:3];
@@ -152,7 +153,8 @@ module swp_compression_master (
   wire [43:0]  quotient;
   wire [3:0]   value_count;
 
-  // capture on the slice's pulse
+  // Capture on the slice's pulse, into fixed slices: Yosys reads a part-select write with a variable
+  // offset as a select at a negative offset, which Verilator gets wrong.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_select <= 4'b0000;
@@ -164,8 +166,14 @@ module swp_compression_master (
       for (capture_index = 0; capture_index < 4; capture_index = capture_index + 1) begin
         if (pcf_valid[capture_index]) begin
           entry_select[capture_index] <= ~entry_select[capture_index];
-          entry_master[16*capture_index + 8*entry_select[capture_index] +: 8] <= pcf_master[8*capture_index +: 8];
-          entry_time[80*capture_index + 40*entry_select[capture_index] +: 40] <= pcf_time[40*capture_index +: 40];
+        end
+        if (pcf_valid[capture_index] & ~entry_select[capture_index]) begin
+          entry_master[16*capture_index +: 8] <= pcf_master[8*capture_index +: 8];
+          entry_time[80*capture_index +: 40] <= pcf_time[40*capture_index +: 40];
+        end
+        if (pcf_valid[capture_index] & entry_select[capture_index]) begin
+          entry_master[16*capture_index+8 +: 8] <= pcf_master[8*capture_index +: 8];
+          entry_time[80*capture_index+40 +: 40] <= pcf_time[40*capture_index +: 40];
         end
       end
     end
@@ -218,8 +226,10 @@ module swp_compression_master (
       serve_time <= 40'd0;
     end else begin
       for (order_index = 0; order_index < 4; order_index = order_index + 1) begin
-        if (push[order_index]) begin
-          order_entry[3*push_position[order_index] +: 3] <= {order_index[1:0], ~entry_select[order_index]};
+        for (position_index = 0; position_index < 8; position_index = position_index + 1) begin
+          if (push[order_index] && push_position[order_index] == position_index[2:0]) begin
+            order_entry[3*position_index +: 3] <= {order_index[1:0], ~entry_select[order_index]};
+          end
         end
       end
       order_write <= order_write + push_count;

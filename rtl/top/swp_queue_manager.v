@@ -186,6 +186,7 @@ module swp_queue_manager (
   wire [7:0] selected_tail = tail[8*step_queue +: 8];
   wire       selected_last = (selected_head == selected_tail);
   wire [1:0] group_last = group_count - 2'd1;
+  wire [1:0] group_slot = take_group ? group_last : group_count;
   wire [7:0] descriptor = from_stash ? stash[8*stash_read +: 8] : group[8*group_last +: 8];
   wire       enqueue_write = step_enqueue & selected_occupied;
 
@@ -483,14 +484,23 @@ module swp_queue_manager (
     end
   end
 
+  // Stash and group slots are written by fixed slices. Yosys reads a part-select write with a variable
+  // offset as a select at a negative offset, which Verilator gets wrong.
   always @(posedge clk) begin
-    if (modify_pop) begin
-      stash[32*stash_write +: 32] <= {word[31:8], third_address};
+    if (modify_pop & ~stash_write) begin
+      stash[31:0] <= {word[31:8], third_address};
     end
-    if (modify_free & take_group) begin
-      group[8*group_last +: 8] <= third_address;
-    end else if (modify_free & (group_count != 2'd3)) begin
-      group[8*group_count +: 8] <= third_address;
+    if (modify_pop & stash_write) begin
+      stash[63:32] <= {word[31:8], third_address};
+    end
+    if (modify_free & (group_slot == 2'd0)) begin
+      group[7:0] <= third_address;
+    end
+    if (modify_free & (group_slot == 2'd1)) begin
+      group[15:8] <= third_address;
+    end
+    if (modify_free & (group_slot == 2'd2)) begin
+      group[23:16] <= third_address;
     end
     if (step_dequeue) begin
       first_address <= selected_head;
