@@ -39,12 +39,15 @@ start and length, either at once or a given time after ``reg_req`` rises.
        ``tx_a`` and ``tx_b`` carry the same bytes in the same cycles, that the
        idle phase is 1 in 16 and the same in every slice, that no other idle
        falls inside a frame, that at least 20 idle cycles separate frames,
-       and that nothing is sent while ``rst_n`` is low.
+       and that nothing is sent while ``rst_n`` is low or in its release
+       cycle.
    * - Register host
      - Four-phase handshake on ``reg_clk``. A request is raised only while
-       ``reg_ack`` is low and dropped once it is high. An acknowledge with no
-       request outstanding fails the run, as does ``reg_ack`` high during
-       ``reg_rst_n`` or more than 3 ``reg_clk`` cycles into ``rst_n``.
+       ``reg_ack`` is low and dropped once it is high. A read drives junk on
+       ``reg_wdata``, from a generator of its own so that the seed's other
+       choices stay the same. An acknowledge with no request outstanding
+       fails the run, as does ``reg_ack`` high at any edge during either
+       reset.
    * - Reference model
      - Validity and counter order, redundancy management, policing with the
        next-due time per VL and plane, the parameter table, the drop rule,
@@ -52,7 +55,9 @@ start and length, either at once or a given time after ``reg_req`` rises.
        slice and the compression master. Policing time is held as an
        interval wherever a register write makes its exact value unknown, and
        an outcome that depends on the unknown part fails the run as a bench
-       fault.
+       fault. Within one tick epoch a next-due time is also kept as the tick
+       of the arrival that set it plus an offset, so arrivals k (TICK_DIV+1)
+       cycles apart are exactly k ticks apart whatever the divider's phase.
    * - Scoreboard
      - Every frame carries a tag. A transmitted frame must be an accepted
        frame for that slice, seen there once, byte for byte as sent. Frames of
@@ -61,9 +66,18 @@ start and length, either at once or a given time after ``reg_req`` rises.
    * - Time monitor
      - Every ``time_corr_valid`` pulse is one cycle long and carries the
        model's correction, within 64 cycles of the window's close.
-       ``time_corr`` changes only on a pulse and is 0 after ``rst_n``.
-       ``mbist_done`` and ``mbist_fail`` are 0 in ``func`` mode and during
-       ``rst_n``.
+       ``time_corr`` changes only on a pulse and is 0 during and after
+       ``rst_n``. ``mbist_done`` and ``mbist_fail`` are 0 in ``func`` mode
+       and during ``rst_n``.
+   * - Reset assertion
+     - Both resets assert asynchronously, so 0.2 ns after ``rst_n`` falls,
+       before any clock edge can act, ``tx_valid``, ``time_corr_valid``,
+       ``time_corr``, ``mbist_done``, ``mbist_fail`` and ``reg_ack`` are 0,
+       and 0.2 ns after ``reg_rst_n`` falls ``reg_ack`` is 0. The monitors
+       above then hold these outputs at 0 at every edge of the reset. Only
+       the power-on reset, low from time 0 with no edge, is given 4 ``clk``
+       cycles (and ``reg_ack`` 1 to 3 ``reg_clk`` cycles) to act on a random
+       start state.
 
 The first correction from each slice calibrates the model's copy of that
 slice's phase, because the phase starts counting when SYNC_PERIOD is written,
@@ -126,20 +140,26 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
      - 12,700
    * - policing
      - Acceptance at exactly T - J and rejection one tick earlier with T
-       unchanged, per plane; TICK_DIV = 3; a sender at BAG - J for 30 frames,
+       unchanged, per plane; TICK_DIV = 3; TICK_DIV of 1, 2, 3 and 6 on
+       slices 0 to 3, with acceptance at exactly T - J, rejection one tick
+       earlier and a late arrival on each plane, the arrivals whole ticks
+       apart; a sender at BAG - J for 30 frames,
        cut to its BAG; POLICE_TIME placed 400 ticks before the wrap; two
        jumps of a quarter range after which the sweep has cleared the old
        fields (read in STATE_HI) and silent VLs are accepted, while plane A
        of the same VL carries traffic and duplicates during the sweep.
      - DR-7, R2-4, R2-6
-     - 16,900
+     - 19,300
    * - errors
      - FCS error, error bit in the middle and on the last byte, runts of 20,
        60 and 63 bytes, 64 and 1518 accepted, 1519 and 1530 rejected, a VL
        limit of 256, prefix mismatch in both prefix registers, a disabled VL
-       and a VL never configured, each on one plane and on both.
+       and a VL never configured, each on one plane and on both. On every
+       slice and plane alone: a bad FCS, an error bit, a runt, a copy over
+       the VL's limit, a prefix mismatch and a VL never configured, then a
+       good copy.
      - DR-4
-     - 10,100
+     - 11,100
    * - exhaustion
      - 1518-byte frames aligned on all eight links at line rate, slice s to
        s+1, no loss. A BE copy refused a cell below CELL_SHARE while the other
@@ -150,9 +170,13 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
        out: a BE frame dropped at DESC_SHARE, a multicast frame that finds
        three descriptors dropped whole, a frame that finds none dropped.
        FREE_CELLS and FREE_DESCS are checked exactly at each held state, and
-       every held frame leaves whole once the windows open.
+       every held frame leaves whole once the windows open. On every slice
+       and plane, a BE copy refused its second cell (eight lengths), then at
+       the 12-cycle gap an RC copy on the same plane and one on the other
+       plane three cycles later: both stored, and they leave in decision
+       order.
      - DR-2, DR-3, DR-4, DR-5, R2-3
-     - about 45,000
+     - about 47,500
    * - schedule
      - Slice 2 with a 300-cycle window in a 2,000-cycle period. A TT frame
        waits for its window; an RC frame that fits goes before it; an RC
@@ -160,9 +184,10 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
        the window follows it; a TT frame queued in the window starts in it.
        A correction of +400 cycles opens the window 400 cycles early. The
        guard is checked 40 cycles either side of its bound, and no RC or BE
-       byte is sent inside a window.
+       byte is sent inside a window. Then the same window on every slice,
+       each calibrated, and the guard checked on each.
      - R2-1
-     - 14,400
+     - 29,400
    * - registers
      - Reset value of every register of the top and of all four slices, read
        and write of every writable field with a pattern and its complement,
@@ -171,9 +196,11 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
        write swept across the lookup of the same VL (the frame follows
        exactly one of the two words, the new one if the write was
        acknowledged before its first byte, the old one if the write began
-       after its last), and STATE_LO after each frame.
+       after its last), and STATE_LO after each frame. A distinct value in
+       every RW register of the top and the slices (three PARAM words each),
+       all read once and then all read again: reads write nothing.
      - DR-4
-     - 22,400
+     - 34,800
    * - resets
      - Both resets together at exactly 200 ns from power-up with an access in
        the first ``reg_clk`` cycle after; STATUS.init_done 0 during the
@@ -184,9 +211,11 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
        both swept over a register transfer in steps of one ``clk`` cycle
        (37 points each), checking that no write is replayed or lands late,
        that no acknowledge is stale, and that a request still raised is
-       served once; finally reset in traffic and traffic again.
+       served once; ``rst_n`` in the middle of copies refused their second
+       cell, still arriving at release; finally reset in traffic and traffic
+       again.
      - DR-4, DR-6, DR-7, R2-5
-     - 65,000
+     - 67,100
    * - sync
      - Calibration of the four slices' phases, then rounds of 1 to 9
        masters on both planes and all slices with MAX_DELAY and transparent
@@ -194,16 +223,44 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
        master and a bad FCS ignored, means of two and of three rounded toward
        minus infinity, a ninth master ignored, two masters that agree with
        different path delays giving a correction of exactly 0, saturation in
-       both directions, CM_COUNT, CM_LAST and SYNC_PHASE.
+       both directions, CM_COUNT, CM_LAST and SYNC_PHASE. A second copy of
+       the third master, and master 0 after three others. A period of
+       0x500000 (bit 22 set) from phase 0: a negative correction larger than
+       every phase, so each wraps below 0, then SYNC_PHASE of all slices and
+       a round with a master on each; seven masters whose kept three sum to
+       a value with bit 1 set; seven masters 40,000 cycles late and three
+       40,000 cycles early, both saturating.
      - R2-2
-     - 14,400
+     - 22,300
    * - mbist
-     - Traffic, then ``mbist_mode`` with ``rst_n``, ``mbist_start``,
-       ``mbist_done`` within 12,000 cycles with ``mbist_fail`` 0, STATUS and
-       MBIST_FAIL read; then ``rst_n`` out of MBIST and traffic with no loss.
+     - Traffic, then ``mbist_mode`` with ``rst_n``. Before ``mbist_start``,
+       for 3,000 cycles after the reset, ``mbist_done`` stays 0 and each
+       slice's PARAM and STATE answer as in ``func`` mode. Then
+       ``mbist_start``, ``mbist_done`` within 12,000 cycles with
+       ``mbist_fail`` 0, STATUS and MBIST_FAIL read; ``mbist_done`` drops as
+       ``rst_n`` falls; then ``rst_n`` out of MBIST and traffic with no loss.
      - DR-4, DR-7
-     - 15,100
+     - 17,700
 
 Transparent clock values in the sync run are whole multiples of 32,768 ns, at
 which the conversion of the interface specification (TC[47:16] x 8738) is
 exact. The eleven runs take about 7 s together on Verilator.
+
+Behaviour no port shows
+-----------------------
+
+Some changes inside the block leave every port as it was, so no run can see
+them:
+
+* a macro's read enable held high during writes, where the macro's output is
+  taken only in the cycle after a read;
+* one address bit of a macro inverted at every access;
+* the initialisation pass visiting its 256 addresses in another order;
+* the write clock of the descriptor macro inverted: a write then lands half a
+  cycle early, and every read that could see it is served from the queue
+  manager's forwarding of the three writes in flight;
+* the write enable of a BIST read held high, which writes back the value the
+  march expects, and the fail path of the MBIST controller: the macro models
+  have no faults, and the bench neither forces them nor looks inside;
+* a lost reset of a packer's register that each frame writes before it is
+  read.

@@ -278,12 +278,16 @@ package swp_ref_pkg;
     longint epoch_k_hi[$];
     longint epoch_base_lo[$];
     longint epoch_base_hi[$];
+    longint epoch_steady[$];
     int current_epoch[4];
     bit sweep_pending[4];
     bit next_valid[4][256][2];
     int next_epoch[4][256][2];
     longint next_lo[4][256][2];
     longint next_hi[4][256][2];
+    // T as the tick at a reference arrival cycle plus an offset, while its epoch lasts
+    longint next_ref[4][256][2];
+    longint next_off[4][256][2];
 
     // counters as ranges
     longint count_lo[4][NUM_COUNTERS];
@@ -348,7 +352,10 @@ package swp_ref_pkg;
           param[s][v] = 0;
           seq_valid[s][v] = 0;
           seq_last[s][v] = 0;
-          for (int p = 0; p < 2; p++) next_valid[s][v][p] = 0;
+          for (int p = 0; p < 2; p++) begin
+            next_valid[s][v][p] = 0;
+            next_ref[s][v][p] = -1;
+          end
         end
       end
       round_open = 0;
@@ -371,12 +378,14 @@ package swp_ref_pkg;
       reset_all();
       in_reset = 0;
       for (int s = 0; s < 4; s++) begin
-        e = new_epoch(0, -(release_cycle + 12), -release_cycle, release_cycle, release_cycle + 12);
+        e = new_epoch(0, -(release_cycle + 12), -release_cycle, release_cycle, release_cycle + 12, release_cycle + 12);
         current_epoch[s] = e;
       end
     endfunction
 
-    function int new_epoch(int div, longint k_lo, longint k_hi, longint base_lo, longint base_hi);
+    // ticks come every div + 1 cycles from cycle steady on
+    function int new_epoch(int div, longint k_lo, longint k_hi, longint base_lo, longint base_hi, longint steady);
+      epoch_steady.push_back(steady);
       epoch_div.push_back(div);
       epoch_k_lo.push_back(k_lo);
       epoch_k_hi.push_back(k_hi);
@@ -412,8 +421,8 @@ package swp_ref_pkg;
     function void police_time_written(int s, longint value, longint t_req, longint t_ack);
       int d;
       d = tick_div[s];
-      if (d == 0) current_epoch[s] = new_epoch(0, value - t_ack, value - t_req, t_req, t_ack);
-      else current_epoch[s] = new_epoch(d, value - (t_ack - t_req) / (d + 1) - 1, value, t_req, t_req);
+      if (d == 0) current_epoch[s] = new_epoch(0, value - t_ack, value - t_req, t_req, t_ack, t_ack + 4);
+      else current_epoch[s] = new_epoch(d, value - (t_ack - t_req) / (d + 1) - 1, value, t_req, t_req, t_ack + 4);
       sweep_pending[s] = 1;
     endfunction
 
@@ -429,8 +438,9 @@ package swp_ref_pkg;
       tick_part(e, t_ack, unused, hi_ack);
       v_lo = epoch_k_lo[e] + lo_req;
       v_hi = epoch_k_hi[e] + hi_ack;
-      if (value == 0) current_epoch[s] = new_epoch(0, v_lo - t_ack, v_hi - t_req, t_req, t_ack);
-      else current_epoch[s] = new_epoch(value, v_lo - (t_ack - t_req) / (value + 1) - 1, v_hi, t_req, t_req);
+      if (value == 0) current_epoch[s] = new_epoch(0, v_lo - t_ack, v_hi - t_req, t_req, t_ack, t_ack + 4);
+      else current_epoch[s] = new_epoch(value, v_lo - (t_ack - t_req) / (value + 1) - 1, v_hi, t_req, t_req,
+                                        t_ack + 2 * (value + 1) + 4);
       tick_div[s] = value;
     endfunction
 
@@ -535,6 +545,7 @@ package swp_ref_pkg;
       tick_part(e, c.end_cyc + 1, a_lo, a_hi);
       if (next_valid[s][v][p]) begin
         tick_diff(e, a_lo, a_hi, next_epoch[s][v][p], next_lo[s][v][p], next_hi[s][v][p], x_lo, x_hi);
+        if (next_ref[s][v][p] >= 0 && next_epoch[s][v][p] == e) exact_diff(e, next_ref[s][v][p], c.end_cyc + 1, next_off[s][v][p], x_lo, x_hi);
         r = serial_in(x_lo + jitter, x_hi + jitter, 0, TICK_HALF - 1, TICK_MOD);
         if (r == 2) begin
           error($sformatf("bench: policing of %s plane %0d is not determined", c.frame.describe(), p));
@@ -555,9 +566,11 @@ package swp_ref_pkg;
             next_lo[s][v][p] = next_lo[s][v][p] + epoch_k_lo[next_epoch[s][v][p]] - epoch_k_hi[e];
             next_hi[s][v][p] = next_hi[s][v][p] + epoch_k_hi[next_epoch[s][v][p]] - epoch_k_lo[e];
             next_epoch[s][v][p] = e;
+            next_ref[s][v][p] = -1;
           end
           next_lo[s][v][p] = next_lo[s][v][p] + bag;
           next_hi[s][v][p] = next_hi[s][v][p] + bag;
+          next_off[s][v][p] = next_off[s][v][p] + bag;
           return 1;
         end
       end
@@ -565,7 +578,24 @@ package swp_ref_pkg;
       next_epoch[s][v][p] = e;
       next_lo[s][v][p] = a_lo + bag;
       next_hi[s][v][p] = a_hi + bag;
+      next_ref[s][v][p] = (c.end_cyc + 1 >= epoch_steady[e]) ? c.end_cyc + 1 : -1;
+      next_off[s][v][p] = bag;
       return 1;
+    endfunction
+
+    // x = a - T for T = tick(ref) + off in one epoch: ticks k * (div + 1) cycles apart differ by exactly k
+    function void exact_diff(int e, longint ref_cyc, longint arrival_cyc, longint off, inout longint x_lo, inout longint x_hi);
+      longint period;
+      longint span;
+      longint lo;
+      longint hi;
+      span = arrival_cyc - ref_cyc;
+      if (span < 0 || ref_cyc < epoch_steady[e]) return;
+      period = epoch_div[e] + 1;
+      lo = span / period - off;
+      hi = (span + period - 1) / period - off;
+      if (lo > x_lo) x_lo = lo;
+      if (hi < x_hi) x_hi = hi;
     endfunction
 
     function void accept(swp_copy c, bit [31:0] w);

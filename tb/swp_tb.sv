@@ -254,7 +254,7 @@ class swp_bench;
       db = tx_b_data[8 * s +: 8];
       if (s == trace_slice) $display("trace cycle %0d tx %0d: %b %02h", c, s, va, da);
       if (!rst_n || rst_low_cycles != 0) begin
-        if (rst_low_cycles > 4 && (va || vb)) fail($sformatf("tx slice %0d valid while rst_n is low", s));
+        if ((va || vb) && reset_acted(rst_low_cycles, 4)) fail($sformatf("tx slice %0d valid while rst_n is low or in its release cycle", s));
         tx_in_frame[s] = 0;
         tx_bytes[s].delete();
         tx_phase[s] = -1;
@@ -314,10 +314,11 @@ class swp_bench;
   function void monitor_misc(longint c);
     if (!rst_n) begin
       rst_low_cycles++;
-      if (rst_low_cycles > 4 && (time_corr_valid !== 1'b0 || mbist_done !== 1'b0 || mbist_fail !== 1'b0))
-        fail($sformatf("time_corr_valid %b mbist_done %b mbist_fail %b while rst_n is low", time_corr_valid, mbist_done, mbist_fail));
+      if (reset_acted(rst_low_cycles, 4) && (time_corr_valid !== 1'b0 || mbist_done !== 1'b0 || mbist_fail !== 1'b0 || time_corr !== 0))
+        fail($sformatf("time_corr_valid %b time_corr %08h mbist_done %b mbist_fail %b while rst_n is low",
+                       time_corr_valid, time_corr, mbist_done, mbist_fail));
     end else if (rst_low_cycles != 0) begin
-      if (rst_low_cycles > 4 && time_corr !== 0) fail($sformatf("time_corr %08h after rst_n, expected 0", time_corr));
+      if (time_corr !== 0) fail($sformatf("time_corr %08h after rst_n, expected 0", time_corr));
       rst_low_cycles = 0;
     end
     if (rst_n && rst_low_cycles == 0) begin
@@ -338,6 +339,26 @@ class swp_bench;
     else if (mbist_mode_low < 100) mbist_mode_low++;
     if (mbist_mode_low > 4 && rst_n && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
       fail($sformatf("mbist_done %b mbist_fail %b outside mbist mode", mbist_done, mbist_fail));
+  endfunction
+
+  // Outputs are judged from the first edge of a reset, except in the power-on reset, whose level stands from time 0
+  // and acts with the first clock edges on a random start state.
+  function bit reset_acted(int edges_low, int power_on_edges);
+    return resets_done > 0 || edges_low > power_on_edges;
+  endfunction
+
+  // both resets assert asynchronously: checked just after a reset pin falls, before a clock edge can act
+  int reset_fall_checks;
+
+  function void reset_fell(bit core);
+    reset_fall_checks++;
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack %b just after %s fell", reg_ack, core ? "rst_n" : "reg_rst_n"));
+    if (!core) return;
+    if (tx_a_valid !== 4'd0 || tx_b_valid !== 4'd0)
+      fail($sformatf("tx_a_valid %b tx_b_valid %b just after rst_n fell", tx_a_valid, tx_b_valid));
+    if (time_corr_valid !== 1'b0 || time_corr !== 0 || mbist_done !== 1'b0 || mbist_fail !== 1'b0)
+      fail($sformatf("time_corr_valid %b time_corr %08h mbist_done %b mbist_fail %b just after rst_n fell",
+                     time_corr_valid, time_corr, mbist_done, mbist_fail));
   endfunction
 
   // called at every falling edge of clk: outputs of the cycle are stable, inputs set now are taken at the next rising edge
@@ -380,8 +401,8 @@ class swp_bench;
     else reg_reset_cycles = 0;
     if (!rst_n) core_reset_reg_cycles++;
     else core_reset_reg_cycles = 0;
-    if (reg_reset_cycles > 1 && reg_ack) fail("reg_ack high while reg_rst_n is low");
-    if (core_reset_reg_cycles > 3 && reg_ack) fail("reg_ack high while rst_n is low");
+    if (reg_reset_cycles > 0 && reset_acted(reg_reset_cycles, 1) && reg_ack) fail("reg_ack high while reg_rst_n is low");
+    if (core_reset_reg_cycles > 0 && reset_acted(core_reset_reg_cycles, 3) && reg_ack) fail("reg_ack high while rst_n is low");
     if (reg_rst_n && reg_reset_cycles == 0 && reg_ack && host_phase == 0 && !reg_req)
       fail("reg_ack high with no request (stale or phantom acknowledge)");
   endfunction
@@ -502,9 +523,13 @@ class swp_bench;
     else model_written(addr, data, xfer_req_cyc, xfer_ack_cyc);
   endtask
 
+  // reg_wdata need not be stable for a read, so reads carry junk there; its own generator leaves the seed's choices alone
+  bit [31:0] read_junk;
+
   task reg_rd(input bit [15:0] addr, output bit [31:0] data);
     bit ok;
-    reg_xfer(0, addr, 0, data, ok);
+    read_junk = read_junk * 32'd1664525 + 32'd1013904223;
+    reg_xfer(0, addr, read_junk, data, ok);
     if (!ok) fail($sformatf("register read of %04h did not complete", addr));
   endtask
 
@@ -937,6 +962,39 @@ class swp_bench;
                        xfer_req_cyc - t_write_ack, xfer_ack_cyc - t_write_req));
     end
 
+    // reads write nothing: a distinct value in every RW register, each read once, then all read again
+    addrs = '{A_CELL_SHARE, A_DESC_SHARE, A_DROP_COUNT, A_CM_WINDOW, A_CM_SCHED, A_CM_SCHED_HI, A_SYNC_PERIOD};
+    masks = '{32'h1FF, 32'h1FF, 32'hFFFF_FFFF, 32'hFFFF, 32'hFFFF_FFFF, 32'hFF, 32'hFF_FFFF};
+    for (int s = 0; s < 4; s++) begin
+      int offsets[$];
+      offsets = '{S_CONTROL, S_PREFIX_LO, S_PREFIX_HI, S_TICK_DIV, S_SYNC_PERIOD, S_TT_OFFSET, S_TT_LENGTH, S_MAX_DELAY,
+                  S_PARAM + 0, S_PARAM + 17 + s, S_PARAM + 255};
+      foreach (offsets[i]) addrs.push_back(slice_addr(s, offsets[i]));
+      masks = {masks, '{32'h1, 32'hFFFF_FFFF, 32'hFF, 32'hFFFF, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF, 32'hFFFF_FFFF,
+                        32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF}};
+      for (int k = 0; k < NUM_COUNTERS; k++) begin
+        addrs.push_back(slice_addr(s, S_COUNTERS + k));
+        masks.push_back(32'hFFFF_FFFF);
+      end
+    end
+    begin
+      bit [31:0] values[$];
+      foreach (addrs[i]) begin
+        values.push_back(((32'h2F6B_1D35 * (i + 1)) ^ (32'h0001_0001 << (i % 16))) & masks[i]);
+        if (values[i] == 0) values[i] = masks[i];
+        reg_wr(addrs[i], values[i]);
+      end
+      foreach (addrs[i]) expect_reg(addrs[i], values[i], "first read of a distinct value");
+      foreach (addrs[i]) expect_reg(addrs[i], values[i], "second read, after every register was read once (a read wrote?)");
+      foreach (addrs[i]) begin
+        case (addrs[i])
+          A_CELL_SHARE, A_DESC_SHARE: reg_wr(addrs[i], 16);
+          A_CM_WINDOW: reg_wr(addrs[i], 1000);
+          default: reg_wr(addrs[i], 0);
+        endcase
+      end
+    end
+
     // each slice answers at its own addresses
     for (int s = 0; s < 4; s++) reg_wr(slice_addr(s, S_TT_OFFSET), 32'h0000_0A50 + s);
     for (int s = 0; s < 4; s++) expect_reg(slice_addr(s, S_TT_OFFSET), 32'h0000_0A50 + s, $sformatf("slice %0d TT_OFFSET among four slices", s));
@@ -1246,6 +1304,7 @@ class swp_bench;
     void'(send_end(2, 0, new_frame(2, 62, 2, 64), e + 240));
     void'(send_end(2, 0, new_frame(2, 62, 3, 64), e + 336));
     wait_links_idle(5000);
+    policing_tick_bounds();
 
     // a sender at BAG - J for ever is cut to its BAG
     e = find_end(0, cyc + 200, '{0});
@@ -1327,6 +1386,47 @@ class swp_bench;
     final_checks(4000);
   endtask
 
+  // TICK_DIV on every slice at the exact bound: arrivals k * (TICK_DIV + 1) cycles apart are exactly k ticks apart.
+  // BAG 64 ticks, J 7. Plane A (VL 66): accepted at T - J, rejected a tick before T - J, late, at T - J again.
+  // Plane B (VL 67): rejected a tick early, late, at T - J, a tick early again.
+  task policing_tick_bounds();
+    int divs[4];
+    int steps_a[$];
+    int steps_b[$];
+    int offsets[$];
+    longint ends[8];
+    swp_copy copies[8][$];
+    int expected_a[$];
+    int expected_b[$];
+    divs = '{1, 2, 3, 6};
+    expected_a = '{CNT_FORWARDED, CNT_FORWARDED, CNT_POLICED, CNT_FORWARDED, CNT_FORWARDED};
+    expected_b = '{CNT_FORWARDED, CNT_POLICED, CNT_FORWARDED, CNT_FORWARDED, CNT_POLICED};
+    steps_a = '{0, 57, 120, 185, 242};
+    steps_b = '{0, 56, 121, 178, 241};
+    for (int s = 0; s < 4; s++) begin
+      set_vl(s, 66, 1 << ((s + 2) % 4), CLASS_RC, 1518, 6, 7);
+      set_vl(s, 67, 1 << ((s + 3) % 4), CLASS_RC, 1518, 6, 7);
+      reg_wr(slice_addr(s, S_TICK_DIV), divs[s]);
+    end
+    wait_cycles(40);
+    for (int l = 0; l < 8; l++) begin
+      offsets.delete();
+      foreach (steps_a[i]) offsets.push_back(((l < 4) ? steps_a[i] : steps_b[i]) * (divs[l % 4] + 1));
+      ends[l] = find_end(l, cyc + 100 + 7 * l, offsets);
+      foreach (offsets[i])
+        copies[l].push_back(send_end(l % 4, l / 4, new_frame(l % 4, 66 + l / 4, i + 1, 64), ends[l] + offsets[i]));
+    end
+    wait_links_idle(12000);
+    for (int l = 0; l < 8; l++) begin
+      foreach (copies[l][i]) begin
+        if (copies[l][i].outcome != ((l < 4) ? expected_a[i] : expected_b[i]))
+          fail($sformatf("bench: %s on link %0d was judged %s by the model, the test expects %s", copies[l][i].frame.describe(), l,
+                         counter_name(copies[l][i].outcome), counter_name((l < 4) ? expected_a[i] : expected_b[i])));
+      end
+    end
+    for (int s = 0; s < 4; s++) reg_wr(slice_addr(s, S_TICK_DIV), (s == 2) ? 3 : 0);
+  endtask
+
   task run_errors();
     swp_frame f;
     swp_copy cp;
@@ -1388,6 +1488,32 @@ class swp_bench;
     void'(send(3, 1, f));
     f = new_frame(3, 73, 1, 64);
     void'(send(3, 1, f));
+
+    // malformed copies on one plane alone, on every slice and plane, each followed by a good copy
+    for (int s = 0; s < 4; s++) begin
+      set_vl(s, 75, 1 << ((s + 1) % 4), CLASS_RC, 1518, 0, 0);
+      set_vl(s, 76, 1 << ((s + 1) % 4), CLASS_RC, 256, 0, 0);
+    end
+    for (int l = 0; l < 8; l++) begin
+      int s;
+      int p;
+      int seq;
+      s = l % 4;
+      p = l / 4;
+      seq = 100 + 20 * p;
+      f = new_frame(s, 75, seq, 100);
+      cp = send(s, p, f);
+      cp.bad_crc = 1;
+      f = new_frame(s, 75, seq + 1, 100);
+      cp = send(s, p, f);
+      cp.error_at = 50;
+      void'(send(s, p, new_frame(s, 75, seq + 2, 60)));
+      void'(send(s, p, new_frame(s, 76, seq + 3, 300)));
+      void'(send(s, p, new_frame_prefix(s, 75, seq + 4, 64, other)));
+      void'(send(s, p, new_frame(s, 77, seq + 5, 64)));
+      void'(send(s, p, new_frame(s, 75, seq + 6, 64)));
+    end
+    wait_links_idle(8000);
 
     // traffic goes on afterwards
     for (int k = 0; k < 4; k++) begin
@@ -1482,6 +1608,49 @@ class swp_bench;
     expect_free(256, 256, $sformatf("after refusal round %0d", round));
   endtask
 
+  // On every slice a BE copy refused its second cell, then at the shortest gap a stored RC copy on the same plane, and
+  // one on the other plane ending three cycles later: the two stored copies leave in decision order. The refused
+  // copy's length steps through eight values on each plane.
+  task refusal_order();
+    int len;
+    int p;
+    longint n_end;
+    longint x_start;
+    longint x_end;
+    swp_copy cp;
+    reg_wr(A_CELL_SHARE, 300);
+    for (int s = 0; s < 4; s++) begin
+      set_vl(s, 100, 1 << ((s + 1) % 4), CLASS_BE, 1518, 0, 0);
+      set_vl(s, 101, 1 << ((s + 1) % 4), CLASS_RC, 1518, 0, 0);
+      set_vl(s, 102, 1 << ((s + 1) % 4), CLASS_RC, 1518, 0, 0);
+    end
+    for (int round = 0; round < 16; round++) begin
+      p = round % 2;
+      len = 100 + 2 * (round / 2);
+      for (int s = 0; s < 4; s++) begin
+        int l;
+        int idle;
+        l = 4 * p + s;
+        n_end = next_open_cycle(l, cyc + 250 + 40 * s);
+        cp = send_end(s, p, new_frame(s, 100, round + 1, len), n_end);
+        cp.expect_stored = 0;
+        x_start = n_end + 1;
+        idle = 0;
+        while (idle < 12 || forced_idle(l, x_start)) begin
+          if (!forced_idle(l, x_start)) idle++;
+          x_start++;
+        end
+        x_end = byte_cycle(l, x_start, 63);
+        cp = send_end(s, p, new_frame(s, 101, round + 1, 64), x_end);
+        cp.gap_slots = 12;
+        void'(send_end(s, 1 - p, new_frame(s, 102, round + 1, 64), next_open_cycle(4 * (1 - p) + s, x_end + 3)));
+      end
+      wait_links_idle(4000);
+    end
+    drain(4000);
+    expect_free(256, 256, "after the refusals followed at the shortest gap");
+  endtask
+
   task run_exhaustion();
     swp_frame f;
     swp_copy cp;
@@ -1512,6 +1681,7 @@ class swp_bench;
     reg_wr(A_CELL_SHARE, 236);
     refusal_round(1);
     refusal_round(2);
+    refusal_order();
     reg_wr(A_CELL_SHARE, 16);
 
     // cells run out: TT frames stay queued while no window is configured
@@ -1795,6 +1965,8 @@ class swp_bench;
     expect_reg(A_CM_COUNT, 2, "CM_COUNT with two masters");
     expect_reg(A_CM_LAST, 0, "CM_LAST with two agreeing masters");
     reg_wr(A_CM_WINDOW, 300);
+    sync_third_master();
+    sync_wide_period();
 
     // a correction beyond the 32-bit range saturates
     reg_wr(A_SYNC_PERIOD, 1 << 23);
@@ -1818,12 +1990,163 @@ class swp_bench;
     final_checks(3000);
   endtask
 
-  // start of frames on slice 2 and what the schedule allows
-  task check_start(swp_frame f, longint lo, longint hi, string what);
-    $display("run %s: %s, %s starts in cycle %0d (allowed %0d to %0d)", test_name, what, f.describe(), f.tx_start[2], lo, hi);
-    if (f.tx_start[2] < 0) fail($sformatf("%s: %s never sent", what, f.describe()));
-    else if (f.tx_start[2] < lo || f.tx_start[2] > hi)
-      fail($sformatf("%s: %s starts in cycle %0d, expected %0d to %0d", what, f.describe(), f.tx_start[2], lo, hi));
+  // the third master of a round, copied again later in the round, is taken once; master 0 after three others is taken
+  task sync_third_master();
+    int masters[$];
+    int slices[$];
+    int planes[$];
+    int offsets[$];
+    longint tcs[$];
+    int bad[$];
+    masters = '{60, 61, 62, 63, 62};
+    slices = '{1, 2, 3, 0, 2};
+    planes = '{0, 1, 0, 1, 0};
+    offsets = '{0, 10, 20, 30, 60};
+    tcs = '{0, 0, 0, 0, 0};
+    bad = '{0, 0, 0, 0, 0};
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+    expect_reg(A_CM_COUNT, 4, "CM_COUNT with a second copy of the third master");
+    masters = '{65, 66, 67, 0};
+    slices = '{3, 0, 1, 2};
+    planes = '{1, 0, 1, 0};
+    offsets = '{0, 12, 24, 48};
+    tcs = '{0, 0, 0, 0};
+    bad = '{0, 0, 0, 0};
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+    expect_reg(A_CM_COUNT, 4, "CM_COUNT with master 0 after three others");
+  endtask
+
+  // CM_SCHED and CM_SCHED_HI that put the permanence time of slice s at cycle t (no delay, no transparent clock) dev cycles off
+  task write_sched(int s, longint t, longint dev, int low_bits);
+    longint period;
+    longint sched;
+    period = model.top_sync_period << 16;
+    sched = pos_mod(model.phase_at(s, t + 1) - (dev << 16), period);
+    if (low_bits >= 0) sched = (sched & ~longint'(3)) | longint'(low_bits);
+    reg_wr(A_CM_SCHED_HI, 32'((sched >> 32) & 255));
+    reg_wr(A_CM_SCHED, 32'(sched));
+  endtask
+
+  // a period with bit 22 set: a negative correction wraps every phase below 0, rounds of seven and of three masters
+  // with fractions, and saturation of a mean over several masters in both directions
+  task sync_wide_period();
+    localparam longint WIDE = 64'h50_0000;
+    int masters[$];
+    int slices[$];
+    int planes[$];
+    int offsets[$];
+    longint tcs[$];
+    int bad[$];
+    longint highest;
+    longint fraction;
+    longint corr;
+    bit [31:0] delays[4];
+    delays = '{32'h0064_8000, 32'h00FA_0000, 32'h0000_0000, 32'h0025_4000};
+    for (int s = 0; s < 4; s++) begin
+      reg_wr(slice_addr(s, S_SYNC_PERIOD), 0);
+      reg_wr(slice_addr(s, S_MAX_DELAY), 0);
+    end
+    reg_wr(A_SYNC_PERIOD, WIDE);
+    reg_wr(A_CM_SCHED_HI, 0);
+    reg_wr(A_CM_SCHED, 0);
+    for (int s = 0; s < 4; s++) reg_wr(slice_addr(s, S_SYNC_PERIOD), WIDE);
+    for (int s = 0; s < 4; s++) calibrate(s);
+
+    // the correction is larger than every phase when it lands
+    highest = 0;
+    for (int s = 0; s < 4; s++) begin
+      if ((model.phase_at(s, cyc + 900) >> 16) > highest) highest = model.phase_at(s, cyc + 900) >> 16;
+    end
+    if (highest > 25000) fail($sformatf("bench: phases up to %0d cycles leave no room for a wrapping correction", highest));
+    write_sched(0, cyc + 260, highest + 3000, -1);
+    masters = '{70};
+    slices = '{0};
+    planes = '{0};
+    offsets = '{0};
+    tcs = '{0};
+    bad = '{0};
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+    corr = longint'($signed(time_corr));
+    if (corr > -(highest << 16)) fail($sformatf("bench: correction %08h does not wrap phases of up to %0d cycles", time_corr, highest));
+    for (int s = 0; s < 4; s++) check_phase_register(s);
+
+    // every slice's permanence time after the wrap
+    write_sched(0, cyc + 260, 300, -1);
+    masters = '{71, 72, 73, 74};
+    slices = '{0, 1, 2, 3};
+    planes = '{0, 1, 1, 0};
+    offsets = '{0, 7, 16, 29};
+    tcs = '{0, 0, 0, 0};
+    bad = '{0, 0, 0, 0};
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+    for (int s = 0; s < 4; s++) check_phase_register(s);
+
+    // seven masters: the three kept sum to a value with bit 1 set (all phases share their fraction)
+    fraction = model.phase_at(0, cyc) & 3;
+    for (int s = 1; s < 4; s++) begin
+      if ((model.phase_at(s, cyc) & 3) != fraction) fail("bench: slice phases differ in their fraction");
+    end
+    for (int s = 0; s < 4; s++) reg_wr(slice_addr(s, S_MAX_DELAY), delays[s] & 32'hFFFF_FFFC);
+    write_sched(0, cyc + 260, 500, int'((fraction + 2) & 3));
+    masters = '{80, 81, 82, 83, 84, 85, 86};
+    slices = '{0, 1, 2, 3, 0, 1, 3};
+    planes = '{0, 0, 0, 0, 1, 1, 1};
+    offsets = '{0, 5, 9, 14, 19, 33, 60};
+    tcs = '{0, 0, 0, 0, 0, 0, 0};
+    bad = '{0, 0, 0, 0, 0, 0, 0};
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+    expect_reg(A_CM_COUNT, 7, "CM_COUNT with seven masters");
+    for (int s = 0; s < 4; s++) reg_wr(slice_addr(s, S_MAX_DELAY), 0);
+
+    // seven masters about 40,000 cycles late and three about 40,000 early saturate
+    write_sched(0, cyc + 260, 40000, -1);
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+    if (time_corr !== 32'h8000_0000) fail($sformatf("seven masters 40000 cycles late give time_corr %08h, expected 80000000", time_corr));
+    write_sched(2, cyc + 260, -40000, -1);
+    masters = '{87, 88, 89};
+    slices = '{2, 3, 2};
+    planes = '{0, 1, 1};
+    offsets = '{0, 21, 43};
+    tcs = '{0, 0, 0};
+    bad = '{0, 0, 0};
+    sync_round(masters, slices, planes, offsets, tcs, bad);
+    if (time_corr !== 32'h7FFF_FFFF) fail($sformatf("three masters 40000 cycles early give time_corr %08h, expected 7fffffff", time_corr));
+    for (int s = 0; s < 4; s++) check_phase_register(s);
+
+    // back to the run's period and delays
+    reg_wr(A_SYNC_PERIOD, 10000);
+    reg_wr(A_CM_SCHED_HI, 0);
+    for (int s = 0; s < 4; s++) begin
+      reg_wr(slice_addr(s, S_SYNC_PERIOD), 0);
+      reg_wr(slice_addr(s, S_SYNC_PERIOD), 10000);
+      reg_wr(slice_addr(s, S_MAX_DELAY), delays[s]);
+    end
+  endtask
+
+  // start of frames on slice d and what the schedule allows
+  task check_start(swp_frame f, longint lo, longint hi, string what, int d = 2);
+    $display("run %s: %s, %s starts on slice %0d in cycle %0d (allowed %0d to %0d)", test_name, what, f.describe(), d, f.tx_start[d], lo, hi);
+    if (f.tx_start[d] < 0) fail($sformatf("%s: %s never sent", what, f.describe()));
+    else if (f.tx_start[d] < lo || f.tx_start[d] > hi)
+      fail($sformatf("%s: %s starts on slice %0d in cycle %0d, expected %0d to %0d", what, f.describe(), d, f.tx_start[d], lo, hi));
+  endtask
+
+  // the guard rule on slice d, 40 cycles either side of the bound, with RC frames from two other slices
+  task guard_case(int d, int seq);
+    longint open_at;
+    longint close_at;
+    swp_frame i;
+    swp_frame j;
+    open_at = next_phase(d, cyc + 1200, 1000);
+    close_at = open_at + 300;
+    i = new_frame((d + 1) % 4, 150 + d, seq, 200);
+    j = new_frame((d + 3) % 4, 154 + d, seq, 200);
+    void'(send_end((d + 1) % 4, 0, i, next_open_cycle((d + 1) % 4, open_at - 265 - 40 - DECISION_DELAY)));
+    void'(send_end((d + 3) % 4, 0, j, next_open_cycle((d + 3) % 4, open_at - 265 + 40 - DECISION_DELAY)));
+    wait_until_cycle(close_at + 800);
+    check_start(i, i.decided, open_at - 200, "RC frame that fits with 40 cycles to spare", d);
+    check_start(j, close_at, close_at + 200, "RC frame 40 cycles short of fitting", d);
+    if (i.tx_end[d] > open_at + 8) fail($sformatf("slice %0d: RC frame runs into the window, ends in cycle %0d, window opens %0d", d, i.tx_end[d], open_at));
   endtask
 
   function longint next_phase(int s, longint from, longint phase);
@@ -1922,6 +2245,29 @@ class swp_bench;
       swp_frame f;
       f = model.frames[id];
       if (f.tx_start[2] < 0 || f.cls == CLASS_TT) continue;
+      if ((f.tx_phase_start >= 1008 && f.tx_phase_start < 1300) || (f.tx_phase_end >= 1008 && f.tx_phase_end < 1300))
+        fail($sformatf("%s (class %0d) on the wire inside the TT window (phase %0d to %0d)", f.describe(), f.cls, f.tx_phase_start, f.tx_phase_end));
+    end
+
+    // the same window on every slice, and the guard rule on each
+    for (int d = 0; d < 4; d++) begin
+      if (d != 2) begin
+        reg_wr(slice_addr(d, S_PARAM + sync_vl), param_word(1, 0, CLASS_RC, 1518, 0, 0));
+        reg_wr(slice_addr(d, S_SYNC_PERIOD), 2000);
+        reg_wr(slice_addr(d, S_TT_OFFSET), 1000);
+        reg_wr(slice_addr(d, S_TT_LENGTH), 300);
+      end
+      set_vl((d + 1) % 4, 150 + d, 1 << d, CLASS_RC, 1518, 0, 0);
+      set_vl((d + 3) % 4, 154 + d, 1 << d, CLASS_RC, 1518, 0, 0);
+    end
+    for (int d = 0; d < 4; d++) begin
+      if (d != 2) calibrate(d);
+    end
+    for (int d = 0; d < 4; d++) guard_case(d, 1);
+    foreach (model.frames[id]) begin
+      swp_frame f;
+      f = model.frames[id];
+      if (f.vl < 150 || f.vl > 157) continue;
       if ((f.tx_phase_start >= 1008 && f.tx_phase_start < 1300) || (f.tx_phase_end >= 1008 && f.tx_phase_end < 1300))
         fail($sformatf("%s (class %0d) on the wire inside the TT window (phase %0d to %0d)", f.describe(), f.cls, f.tx_phase_start, f.tx_phase_end));
     end
@@ -2109,7 +2455,23 @@ class swp_bench;
       end
     end
 
+    // rst_n in the middle of copies refused their second cell, which still arrive at release and are ignored
+    traffic_config();
+    reg_wr(A_CELL_SHARE, 300);
+    for (int s = 0; s < 4; s++) set_vl(s, 100, 1 << ((s + 1) % 4), CLASS_BE, 1518, 0, 0);
+    for (int s = 0; s < 4; s++) begin
+      swp_frame f;
+      f = new_frame(s, 100, 1, 1000);
+      void'(send(s, 0, f));
+      void'(send(s, 1, f));
+    end
+    wait_cycles(400);
+    pulse_reset(0, 200.0);
+    wait_links_idle(2000);
+    wait_init();
+
     // reset in traffic, then traffic again
+    if (reset_fall_checks == 0) fail("bench: no reset fell after power-up, so asynchronous assertion went unchecked");
     traffic_config();
     gen_run = 1;
     wait_cycles(800 + random_range(0, 90));
@@ -2144,6 +2506,21 @@ class swp_bench;
     pulse_reset(0, 200.0);
     wait_cycles(300);
     if (mbist_done !== 1'b0) fail("mbist_done high before mbist_start");
+
+    // mbist_mode held without mbist_start: no engine runs, so the tables answer as in func mode and mbist_done stays 0
+    for (int s = 0; s < 4; s++) reg_wr(slice_addr(s, S_PARAM + 9 + s), 32'h8A5A_0F00 + s);
+    for (int s = 0; s < 4; s++) begin
+      expect_reg(slice_addr(s, S_PARAM + 9 + s), 32'h8A5A_0F00 + s, $sformatf("slice %0d PARAM in mbist mode before mbist_start", s));
+      expect_reg(slice_addr(s, S_STATE_LO + 9 + s), 0, $sformatf("slice %0d STATE_LO in mbist mode before mbist_start", s));
+      expect_reg(slice_addr(s, S_STATE_HI + 9 + s), 0, $sformatf("slice %0d STATE_HI in mbist mode before mbist_start", s));
+    end
+    while (cyc < release_cyc + 3000) begin
+      @(cycle_done);
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+        fail($sformatf("mbist_done %b mbist_fail %b in mbist mode before mbist_start", mbist_done, mbist_fail));
+        break;
+      end
+    end
     mbist_start = 1;
     n = 0;
     while (mbist_done !== 1'b1) begin
@@ -2221,6 +2598,7 @@ class swp_bench;
     gen_run = 0;
     for (int s = 0; s < 4; s++) gen_seq[s] = 0;
     model = new();
+    read_junk = 32'h6A09_E667 ^ seed;
     cyc = 0;
     next_id = 1000 + (seed % 1000) * 100000;
     watchdog_cycles = 200000;
@@ -2434,6 +2812,29 @@ module swp_tb;
       #1.0;
       drive_pins();
     end
+  end
+
+  // A reset pin's fall is judged 0.2 ns later, before the next rising clock edge. Verilator with --timing settles an
+  // edge of a net derived from the pin only at its next wake-up, so the wait is split in two.
+  longint rising_edges;
+
+  always @(posedge clk) rising_edges++;
+
+  task automatic reset_fall_check(bit core);
+    longint edges;
+    edges = rising_edges;
+    #0.1;
+    #0.1;
+    sample_pins();
+    if (rising_edges == edges) bench.reset_fell(core);
+  endtask
+
+  always @(negedge rst_n) begin
+    if (bench != null && bench.resets_done > 0) reset_fall_check(1);
+  end
+
+  always @(negedge reg_rst_n) begin
+    if (bench != null && bench.resets_done > 0) reset_fall_check(0);
   end
 
   always @(posedge reg_req) begin
