@@ -274,8 +274,10 @@ that each plane writes only its own T field and the shared redundancy field.
 The port is given in this order:
 
 1. a waiting write whose register the next check result would overwrite
-2. a register read of the state table that has waited 8 cycles, which can
-   delay a decision by one cycle, to cycle 7 (8 for a second copy)
+2. a register read of the state table that has waited 8 cycles. The
+   pipeline model shows that the port is never busy for 8 cycles in a row,
+   so such a read never delays a decision, and every decision leaves by
+   cycle 7.
 3. frame reads, plane A before plane B
 4. any other waiting write
 5. the initialisation pass, while it runs
@@ -286,7 +288,13 @@ The port is given in this order:
 Policing needs no forwarding loop, because a plane's T field is written only by
 that plane's copies, which are at least 76 cycles apart, and by the sweep,
 whose write is cancelled if a frame transaction for the same VL is in flight at
-the sweep's read or starts before the sweep's write.
+the sweep's read or starts before the sweep's write, a dropped speculative
+read included.
+
+The forwarding register holds the last update of any VL, and it is exact only
+because nothing but a frame's update writes S. If the sweep or the register
+port is ever made to write S, the forwarding register must be loaded or
+cleared by that write too.
 
 The state word holds the VL's last accepted sequence number S with its valid
 bit, and each plane's next-due time T with its valid bit. Its layout, and that
@@ -310,9 +318,12 @@ Sweep
    In port cycles that nothing else uses, the sweep visits the VLs in turn and
    clears a plane's T valid bit when (now - T) mod 2^26 lies in
    [2^24, 2^25). A VL that stays silent longer than the counter's wrap is then
-   not judged against a wrapped time. At line rate the port is busy in at most
-   4 cycles of every 76, so a full sweep of 256 VLs takes far fewer than the
-   2^24 ticks in which each T must be visited.
+   not judged against a wrapped time. Each T must be visited within
+   2^24 - J ticks of falling due, since a T visited later can already look
+   as if it lay in the future (the protocol model's case P3). At line rate
+   the port is busy in at most 4 cycles of every 76, and the sweep visits one
+   VL every 4 idle cycles at most, so a full sweep of 256 VLs takes a few
+   thousand cycles, far fewer than 2^24 - 511 ticks.
 
 Buffer and queues
 -----------------
