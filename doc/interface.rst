@@ -808,9 +808,11 @@ handshake levels to 0, and the end of any slice access that was in flight.
      - As ``rst_n`` alone.
 
 No port accepts a transfer while the logic behind it is in reset. ``reg_ack``
-stays 0 while either bridge half is in reset, frames are ignored while
-``rst_n`` is low or the initialisation pass runs, and ``tx_valid``,
-``time_corr_valid``, ``mbist_done`` and ``mbist_fail`` are 0 during ``rst_n``.
+falls as soon as either reset is asserted, before any clock edge, and stays 0
+while either bridge half is in reset. Frames are ignored while ``rst_n`` is low
+or the initialisation pass runs. ``tx_valid``, ``time_corr``,
+``time_corr_valid``, ``mbist_done`` and ``mbist_fail`` are 0 from the moment
+``rst_n`` falls until it is released.
 A request raised in the first ``reg_clk`` cycle after a reset ends is served
 once both halves are out of reset.
 
@@ -821,7 +823,9 @@ MBIST and scan
 --------------
 
 To test the memories, stop traffic, set ``mbist_mode`` to 1, pulse ``rst_n``
-and wait at least 300 ``clk`` cycles, then raise ``mbist_start``. Every
+and wait at least 300 ``clk`` cycles, then raise ``mbist_start``. Until
+``mbist_start`` rises the block behaves as in ``func`` mode, so PARAM and STATE
+answer as usual and ``mbist_done`` stays 0. Every
 engine runs March C- (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; r0) with
 all-zero and all-one words through the macros' BIST ports, all macros at once,
 port A before port B on the two-port macros. ``mbist_done`` rises within
