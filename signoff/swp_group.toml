@@ -3,9 +3,9 @@ design = "designs/swp_group.json"
 patience = 4
 
 [files]
-synth = "build/swp_group/results/ihp-sg13g2/swp_group/base/1_2_yosys.v"
-odb = "build/swp_group/results/ihp-sg13g2/swp_group/base/6_final.odb"
-gds = "build/swp_group/results/ihp-sg13g2/swp_group/base/6_final.gds"
+synth = "build/swp_group/results/1_2_yosys.v"
+odb = "build/swp_group/results/6_final.odb"
+gds = "build/swp_group/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -21,9 +21,47 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "swp_slice"
-lef = "build/swp_slice/abstract/swp_slice.lef"
-gds = "build/swp_slice/results/ihp-sg13g2/swp_slice/base/6_final.gds"
-lib = { slow = "build/swp_slice/abstract/swp_slice_slow.lib", typical = "build/swp_slice/abstract/swp_slice_typ.lib", fast = "build/swp_slice/abstract/swp_slice_fast.lib" }
+lef = "build/swp_slice/results/swp_slice.lef"
+gds = "build/swp_slice/results/6_final.gds"
+lib = { slow = "build/swp_slice/results/swp_slice_slow.lib", typical = "build/swp_slice/results/swp_slice_typ.lib", fast = "build/swp_slice/results/swp_slice_fast.lib" }
+
+# The tester is given a third of the core cycle each way on the test ports.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "mbist_*"
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# in shift mode the locked port entries name no mode, so the block budgets are repeated
+[[timing.port]]
+name = "rx_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "time_*"
+modes = ["shift"]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+# five taps per rail on the northernmost TopMetal2 straps
+[power]
+sources.VDD = [["TopMetal2", 361.8, 1733.78], ["TopMetal2", 1085.5, 1733.78], ["TopMetal2", 1809.1, 1733.78], ["TopMetal2", 2532.8, 1733.78], ["TopMetal2", 3256.4, 1733.78]]
+sources.VSS = [["TopMetal2", 361.8, 1773.78], ["TopMetal2", 1085.5, 1773.78], ["TopMetal2", 1809.1, 1773.78], ["TopMetal2", 2532.8, 1773.78], ["TopMetal2", 3256.4, 1773.78]]
 
 [[mode]]
 name = "func"
@@ -51,5 +89,11 @@ reason = "the host's request level, synchronised into clk"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
+modes = ["func", "mbist"]
 reason = "asynchronous resets, released through a synchroniser in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive during shift, and the synchronisers are bypassed"

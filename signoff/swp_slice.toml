@@ -2,9 +2,9 @@ include = "signoff/swp_slice.limits.toml"
 design = "designs/swp_slice.json"
 
 [files]
-synth = "build/swp_slice/results/ihp-sg13g2/swp_slice/base/1_2_yosys.v"
-odb = "build/swp_slice/results/ihp-sg13g2/swp_slice/base/6_final.odb"
-gds = "build/swp_slice/results/ihp-sg13g2/swp_slice/base/6_final.gds"
+synth = "build/swp_slice/results/1_2_yosys.v"
+odb = "build/swp_slice/results/6_final.odb"
+gds = "build/swp_slice/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -18,6 +18,34 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# Links sit on the block edge and keep the block's budget. The top interface is
+# registered on both sides: the slice keeps 3.0 ns of the cycle and 4.5 ns is left
+# for the top's register, up to 1.5 mm of repeated wire and 0.3 ns of skew. The
+# reset reaches every flop of the slice, so its split is turned round.
+[[timing.port]]
+name = "rx_*"
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "tx_*"
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# fed at the north ends of the TopMetal1 straps, where the top's grid joins them
+[power]
+sources.VDD = [["TopMetal1", 104.8, 993.14], ["TopMetal1", 244.8, 993.14], ["TopMetal1", 384.8, 993.14], ["TopMetal1", 524.8, 993.14], ["TopMetal1", 664.8, 993.14], ["TopMetal1", 804.8, 993.14]]
+sources.VSS = [["TopMetal1", 34.8, 993.14], ["TopMetal1", 174.8, 993.14], ["TopMetal1", 314.8, 993.14], ["TopMetal1", 454.8, 993.14], ["TopMetal1", 594.8, 993.14], ["TopMetal1", 734.8, 993.14], ["TopMetal1", 874.8, 993.14]]
 
 [[mode]]
 name = "func"

@@ -1,0 +1,2 @@
+set ::swp_mode shift
+source constraints/swp_group.sdc

@@ -1,0 +1,2 @@
+set ::swp_mode func
+source constraints/swp_slice.sdc

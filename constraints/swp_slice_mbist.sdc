@@ -1,0 +1,2 @@
+set ::swp_mode mbist
+source constraints/swp_slice.sdc

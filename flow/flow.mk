@@ -1,0 +1,90 @@
+# OpenROAD-flow-scripts for both levels, each built in $(FLOW_BUILD)/LEVEL.
+#   make flow-swp_slice-place        any ORFS target for a level: synth, floorplan, place,
+#   make flow-swp_group-3_3_place_gp  cts, route, a step such as 3_3_place_gp, or do-STEP
+#   make flow-swp_slice-views        the slice's abstract (LEF, Liberty per corner)
+#   make flow-ci                     CI: the slice through placement, held to its constraints
+#   make floorplan-check             CI: that database held to the floorplan and scan targets
+#   make early                       CI: sign-off's early checks on both levels
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= build
+FLOW_CORES ?= 8
+# The top times the slice with its built tree. A view from placement would carry
+# the unbuilt clock net's delay (8.6 ns) as the slice's clock latency.
+SLICE_ABSTRACT_SOURCE ?= 4_cts
+
+# a check's exit status must pass through the tee of ORFS's run target
+checked = SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c"
+
+orfs = nice -n 10 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES) \
+  DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) RESULTS_DIR=$(2)/results LOG_DIR=$(2)/logs \
+  REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects SLICE_VIEWS=$(FLOW_BUILD)/swp_slice/results
+
+.PHONY: flow-swp_slice-views flow-ci floorplan-check early
+
+flow-swp_slice-%:
+	$(call orfs,swp_slice,$(FLOW_BUILD)/swp_slice) $*
+
+flow-swp_group-%:
+	$(call orfs,swp_group,$(FLOW_BUILD)/swp_group) $*
+
+# Each corner's view is written in a session of its own: with several corners
+# loaded, every view would get the slow corner's clock-to-output.
+flow-swp_slice-views:
+	for corner in fast typ slow; do \
+	  $(call orfs,swp_slice,$(FLOW_BUILD)/swp_slice) CORNERS=$$corner \
+	    ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) do-generate_abstract || exit 1; \
+	done
+
+# CI: the slice through global and detailed placement (keep-outs are judged on
+# legal places). The placed database is then held to its constraints in every
+# mode, its macros and its supplies.
+ci_build = $(FLOW_BUILD)/flow-ci/swp_slice
+ci_top_build = $(FLOW_BUILD)/flow-ci/swp_group
+
+flow-ci:
+	$(call orfs,swp_slice,$(ci_build)) place
+	for sdc in flow func mbist shift; do \
+	  $(call orfs,swp_slice,$(ci_build)) $(checked) RUN_SCRIPT=flow/common/check_placed.tcl \
+	    SWP_CHECK_ODB=$(ci_build)/results/3_place.odb SWP_CHECK_SDC=constraints/swp_slice_$$sdc.sdc \
+	    RUN_LOG_NAME_STEM=check_placed_$$sdc run || exit 1; \
+	done
+
+# the CI database held to the floorplan and scan targets, and the check seen to
+# fail on a bad floorplan, for the planted reasons, and on a database it cannot read
+floorplan-check:
+	$(call orfs,swp_slice,$(ci_build)) $(checked) RUN_SCRIPT=scripts/check_floorplan.tcl \
+	  SWP_CHECK_ODB=$(ci_build)/results/3_place.odb RUN_LOG_NAME_STEM=check_floorplan run
+	! $(call orfs,swp_slice,$(ci_build)) $(checked) RUN_SCRIPT=scripts/check_floorplan.tcl \
+	  SWP_CHECK_ODB=$(ci_build)/results/3_place.odb \
+	  SWP_CHECK_CASE=tests/cases/floorplan/unmirrored_state_sram.tcl RUN_LOG_NAME_STEM=check_floorplan_case run
+	grep -q "FAIL state SRAM is R0, not MX" $(ci_build)/logs/check_floorplan_case.log
+	grep -q "FAIL pin rx_a_valid lies on the top edge" $(ci_build)/logs/check_floorplan_case.log
+	! $(call orfs,swp_slice,$(ci_build)) $(checked) RUN_SCRIPT=scripts/check_floorplan.tcl \
+	  SWP_CHECK_ODB=$(ci_build)/results/missing.odb RUN_LOG_NAME_STEM=check_floorplan_missing run
+	grep -q "does not name a readable database" $(ci_build)/logs/check_floorplan_missing.log
+
+# sign-off's early checks: the slice on the CI database, the top on its netlist,
+# synthesised against views of the CI slice (early judges no slack)
+early:
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-swp_slice-views FLOW_BUILD=$(FLOW_BUILD)/flow-ci \
+	  SLICE_ABSTRACT_SOURCE=3_place
+	$(call orfs,swp_group,$(ci_top_build)) SLICE_VIEWS=$(ci_build)/results synth
+	signoff run signoff/swp_slice.toml --early $(ci_build)/results/3_place.odb
+	signoff run signoff/swp_group.toml --early $(ci_top_build)/results/1_2_yosys.v
+
+# the floorplan check on a level's own build
+check-floorplan-%:
+	$(call orfs,$*,$(FLOW_BUILD)/$*) $(checked) RUN_SCRIPT=scripts/check_floorplan.tcl \
+	  SWP_CHECK_ODB=$(FLOW_BUILD)/$*/results/3_place.odb RUN_LOG_NAME_STEM=check_floorplan run
+
+# placed figures and worst paths of a level at the slow corner
+report-placed-%:
+	$(call orfs,$*,$(FLOW_BUILD)/$*) $(checked) CORNERS=slow RUN_SCRIPT=flow/common/report_placed.tcl \
+	  SWP_CHECK_ODB=$(FLOW_BUILD)/$*/results/3_place.odb SWP_CHECK_SDC=constraints/$*_flow.sdc \
+	  RUN_LOG_NAME_STEM=report_placed run
+
+# global route of a level's placement, for its congestion
+congestion-%:
+	$(call orfs,$*,$(FLOW_BUILD)/$*) $(checked) RUN_SCRIPT=flow/common/congestion.tcl \
+	  SWP_CHECK_ODB=$(FLOW_BUILD)/$*/results/3_place.odb RUN_LOG_NAME_STEM=congestion_placed run

@@ -1,0 +1,33 @@
+export DESIGN_NAME = swp_group
+export DESIGN_NICKNAME = swp_group
+
+export VERILOG_FILES = $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard rtl/common/*.v))
+export SDC_FILE = constraints/swp_group_flow.sdc
+
+export SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+
+# the slice as a hardened block, from its abstract
+SLICE_VIEWS ?= build/swp_slice/results
+export BLOCK_LEFS = $(SLICE_VIEWS)/swp_slice.lef
+export BLOCK_SLOW_LIBS = $(SLICE_VIEWS)/swp_slice_slow.lib
+export BLOCK_FAST_LIBS = $(SLICE_VIEWS)/swp_slice_fast.lib
+export BLOCK_TYP_LIBS = $(SLICE_VIEWS)/swp_slice_typ.lib
+
+include flow/common.mk
+
+# floorplan: four slices 29.76 um apart under a 790 um strip of banks and queues
+export SWP_SLICE_GAP = 29.76
+export SWP_STRIP_DEPTH = 790
+export SWP_CORE_MARGIN = 4.8 3.78
+export MACRO_PLACE_HALO = 10 10
+
+# routing up to TopMetal1, TopMetal2 carries power only
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+export PLACE_DENSITY = 0.60
+
+# link ports meet their slice pins directly
+export PRE_GLOBAL_PLACE_TCL = flow/swp_group/link_ports.tcl

@@ -1,0 +1,23 @@
+export DESIGN_NAME = swp_slice
+export DESIGN_NICKNAME = swp_slice
+
+export VERILOG_FILES = $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/common/*.v))
+export SDC_FILE = constraints/swp_slice_flow.sdc
+
+export SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+include flow/common.mk
+
+# floorplan: core = (cell area with scan flops + macro area) / 0.53, 960 tall to 850 wide
+export SWP_UTILIZATION = 0.53
+export SWP_ASPECT_RATIO = 1.13
+export SWP_CORE_MARGIN = 4.8 3.78
+export MACRO_PLACE_HALO = 10 10
+
+# routing on Metal2 to Metal5, supply pins on TopMetal1
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+export PLACE_DENSITY = 0.62
