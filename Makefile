@@ -1,15 +1,16 @@
 SHELL := /bin/bash
 LEVELS := swp_slice swp_group
 
-.PHONY: check bench signoff-function early model docs clean
+.PHONY: check function $(LEVELS:%=function-%) model docs
 
-# landing checks, as run by .ci/run
-check: bench flow-ci early floorplan-check
+# landing checks, as run by .ci/run (make -j3 check)
+check: function early floorplan-check
 
-bench:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
-	done
+function: $(LEVELS:%=function-%)
+
+# the bench on the RTL and its mutants, each level in its own sign-off folder
+function-%:
+	nice signoff run signoff/$*.toml --only lock,design,bench,mutants
 
 model:
 	$(MAKE) -C model
@@ -19,4 +20,7 @@ docs:
 	  python3 -m docutils --halt=warning $$file /dev/null || exit 1; \
 	done
 
--include flow/flow.mk
+include flow/flow.mk
+
+# both read the database that flow-ci places
+early floorplan-check: flow-ci
