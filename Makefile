@@ -9,7 +9,7 @@ check: function early floorplan-check
 function: $(LEVELS:%=function-%)
 
 # the bench on the RTL and its mutants, each level in its own sign-off folder
-function-%:
+$(LEVELS:%=function-%): function-%:
 	nice signoff run signoff/$*.toml --only lock,design,bench,mutants
 
 model:

@@ -16,7 +16,9 @@ SLICE_ABSTRACT_SOURCE ?= 4_cts
 # a check's exit status must pass through the tee of ORFS's run target
 checked = SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c"
 
-orfs = nice -n 10 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES) \
+# ORFS's steps leave some outputs without a rule (2_1_floorplan.sdc), so its make
+# must run serially even when the project's make runs jobs side by side
+orfs = nice -n 10 $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_CORES) \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) RESULTS_DIR=$(2)/results LOG_DIR=$(2)/logs \
   REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects SLICE_VIEWS=$(FLOW_BUILD)/swp_slice/results
 
