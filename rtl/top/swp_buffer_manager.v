@@ -75,6 +75,7 @@ module swp_buffer_manager (
   reg [7:0]  third_value;
   reg [7:0]  third_tail;
   reg [4:0]  third_count;
+  reg [2:0]  third_others;
   reg [1:0]  third_source;
   reg [10:0] read_word;
 
@@ -134,46 +135,38 @@ module swp_buffer_manager (
     end
   endfunction
 
+  // The room above the share is kept as a count of its own, free_cells - CELL_SHARE, moved with the free
+  // count and by each change of the share. The share so takes effect two cycles after it is written.
+  reg  [8:0] share_last;
+  reg  [9:0] share_step;
+  reg  [9:0] share_room;
+
   wire [7:0] share_request = cell_request & cell_may_share;
   wire [7:0] plain_request = cell_request & ~cell_may_share;
-  wire [9:0] above_share = {1'b0, free_cells} - {1'b0, cell_share};
   wire [7:0] share_count = sorted(share_request);
   wire [7:0] request_count = sorted(cell_request);
   reg  [7:0] pool_room;
   reg  [7:0] plain_room;
-  reg  [7:0] plain_start;
-  reg  [7:0] share_position;
-  reg  [7:0] plain_position;
+  reg  [7:0] lower;
+  reg  [7:0] share_ahead;
+  reg  [7:0] plain_ahead;
   reg  [7:0] grant;
   integer    index;
-  integer    shift;
 
+  // A share request is granted if the pool holds more cells than there are share requests before it. A
+  // plain request is granted if the room is more than all share requests and the plain ones before it.
   always @(*) begin
     for (index = 0; index < 8; index = index + 1) begin
       pool_room[index]  = (pool_free > index[4:0]);
-      plain_room[index] = pool_room[index] & ~above_share[9] & (above_share > index[9:0]);
+      plain_room[index] = pool_room[index] & ~share_room[9] & (share_room[8:0] > index[8:0]);
     end
 
-    // best-effort requests start from the room that the share requests leave
     for (index = 0; index < 8; index = index + 1) begin
-      plain_start[index] = ~share_count[0] & plain_room[index];
-      for (shift = 1; shift < 8 - index; shift = shift + 1) begin
-        plain_start[index] = plain_start[index] | (share_count[shift-1] & ~share_count[shift] & plain_room[index+shift]);
-      end
-    end
-
-    // a request is granted if the room is more than the number of requests of its kind before it
-    share_position = 8'd1;
-    plain_position = 8'd1;
-    for (index = 0; index < 8; index = index + 1) begin
-      grant[index] = (share_request[index] & (|(share_position & pool_room))) |
-                     (plain_request[index] & (|(plain_position & plain_start)));
-      if (share_request[index]) begin
-        share_position = share_position << 1;
-      end
-      if (plain_request[index]) begin
-        plain_position = plain_position << 1;
-      end
+      lower        = (8'd1 << index) - 8'd1;
+      share_ahead  = sorted(share_request & lower);
+      plain_ahead  = sorted(share_request | (plain_request & lower));
+      grant[index] = (share_request[index] & (|(~share_ahead & pool_room))) |
+                     (plain_request[index] & (|(~plain_ahead & plain_room)));
     end
   end
 
@@ -210,10 +203,12 @@ module swp_buffer_manager (
     end
   end
 
-  // read data at the modify stage, with the writes still in flight
-  wire [10:0] word = (store_valid & (store_address == third_address)) ? store_word :
-                     (prior_valid & (prior_address == third_address)) ? prior_word :
-                     (older_valid & (older_address == third_address)) ? older_word : read_word;
+  // Read data at the modify stage, with the writes still in flight. Which of them hits is found a stage
+  // early: the write now being made goes to the tail or to the address at the modify stage.
+  reg         store_match;
+  reg         prior_match;
+  reg         older_match;
+  wire [10:0] word = store_match ? store_word : (prior_match ? prior_word : (older_match ? older_word : read_word));
 
   // one allocation at a time; the next may issue in the cycle the previous returns, from the head it read
   wire pop = third_valid & (third_type == ALLOCATE);
@@ -279,13 +274,18 @@ module swp_buffer_manager (
     third_value    <= second_value;
     third_tail     <= second_tail;
     third_count    <= second_count;
+    third_others   <= second_count[2:0] - 3'd1;
     third_source   <= second_source;
     read_word      <= a_read_data[10:0];
   end
 
-  // modify
+  // modify; the last reader's test is made on each source of the word
   wire [2:0]  passes = word[10:8] + 3'd1;
-  wire        last_reader = (passes == third_count[2:0]);
+  wire        store_last = (store_word[10:8] == third_others);
+  wire        prior_last = (prior_word[10:8] == third_others);
+  wire        older_last = (older_word[10:8] == third_others);
+  wire        read_last = (read_word[10:8] == third_others);
+  wire        last_reader = store_match ? store_last : (prior_match ? prior_last : (older_match ? older_last : read_last));
 
   reg        modify_write;
   reg [7:0]  modify_address;
@@ -294,6 +294,13 @@ module swp_buffer_manager (
   reg [7:0]  append_head;
   reg [7:0]  append_tail;
   reg [4:0]  append_count;
+  wire       tail_write = append & (list_count != 9'd0);
+
+  // the next write's hit, for either outcome of the last reader's test, which comes late
+  wire       match_tail = (list_count != 9'd0) & (free_tail == second_address);
+  wire       match_third = (third_address == second_address);
+  wire       match_last = third_valid & (((third_type == PASS) | (third_type == CHAIN)) ? match_tail : match_third);
+  wire       match_other = third_valid & ((third_type == CHAIN) ? match_tail : match_third);
 
   always @(*) begin
     modify_write   = 1'b0;
@@ -326,7 +333,7 @@ module swp_buffer_manager (
         append = third_valid;
       end
     endcase
-    if (append & (list_count != 9'd0)) begin
+    if (tail_write) begin
       modify_write   = 1'b1;
       modify_address = free_tail;
       modify_word    = {3'd0, append_head};
@@ -335,10 +342,42 @@ module swp_buffer_manager (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      store_match <= 1'b0;
+      prior_match <= 1'b0;
+      older_match <= 1'b0;
+    end else begin
+      store_match <= init_active ? (init_address == second_address) : (last_reader ? match_last : match_other);
+      prior_match <= store_valid & (store_address == second_address);
+      older_match <= prior_valid & (prior_address == second_address);
+    end
+  end
+
+  // Cells freed this cycle are added first, by a choice of sums made from registers (a last pass frees
+  // one cell, a chain its count). The grants, which come late, are taken off the low bits, whose borrow
+  // selects the high bits or the high bits less one.
+  wire       freed_pass = third_valid & (third_type == PASS) & last_reader;
+  wire       freed_chain = third_valid & (third_type == CHAIN);
+  wire [8:0] free_pass = free_cells + 9'd1;
+  wire [8:0] free_chain = free_cells + {4'd0, third_count};
+  wire [8:0] free_kept = freed_chain ? free_chain : (freed_pass ? free_pass : free_cells);
+  wire [4:0] free_low = {1'b0, free_kept[3:0]} - {1'b0, granted};
+  wire [8:0] free_next = {free_low[4] ? free_kept[8:4] - 5'd1 : free_kept[8:4], free_low[3:0]};
+  wire [9:0] room_moved = share_room + share_step;
+  wire [9:0] room_pass = room_moved + 10'd1;
+  wire [9:0] room_chain = room_moved + {5'd0, third_count};
+  wire [9:0] room_kept = freed_chain ? room_chain : (freed_pass ? room_pass : room_moved);
+  wire [4:0] room_low = {1'b0, room_kept[3:0]} - {1'b0, granted};
+  wire [9:0] room_next = {room_low[4] ? room_kept[9:4] - 6'd1 : room_kept[9:4], room_low[3:0]};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       free_head     <= 8'd16;
       free_tail     <= 8'd255;
       list_count    <= 9'd240;
       free_cells    <= 9'd256;
+      share_last    <= 9'd0;
+      share_step    <= 10'd0;
+      share_room    <= 10'd256;
       pool_read     <= 4'd0;
       pool_write    <= 4'd0;
       pool_count    <= 5'd0;
@@ -368,7 +407,10 @@ module swp_buffer_manager (
         free_tail  <= append_tail;
         list_count <= list_count + {4'd0, append_count};
       end
-      free_cells <= free_cells - {5'd0, granted} + (append ? {4'd0, append_count} : 9'd0);
+      free_cells <= free_next;
+      share_last <= cell_share;
+      share_step <= {1'b0, share_last} - {1'b0, cell_share};
+      share_room <= room_next;
 
       // pool
       if (pool_load) begin

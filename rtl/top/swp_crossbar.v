@@ -1,7 +1,8 @@
 module swp_crossbar #(
   parameter NUM_BANKS = 8
 ) (
-  input  wire [3:0]              phase,
+  input  wire [4*NUM_BANKS-1:0]  bank_port,
+  input  wire [11:0]             engine_source,
   input  wire [63:0]             packer_mask,
   input  wire [511:0]            packer_data,
   input  wire [63:0]             packer_cell,
@@ -19,13 +20,10 @@ module swp_crossbar #(
   genvar bank;
   genvar engine;
 
-  // in phase t bank b serves port (t - b) mod 12: ports 0-7 are the packers, 8-11 the read engines
+  // ports 0-7 are the packers, 8-11 the read engines
   generate
     for (bank = 0; bank < NUM_BANKS; bank = bank + 1) begin : g_bank
-      localparam [4:0] OFFSET = 12 - bank;
-
-      wire [4:0] sum = {1'b0, phase} + OFFSET;
-      wire [3:0] port = (sum >= 5'd12) ? sum[3:0] - 4'd12 : sum[3:0];
+      wire [3:0] port = bank_port[4*bank +: 4];
       wire [7:0] mask = packer_mask[8*port[2:0] +: 8];
       wire       write = ~port[3] & (|mask);
 
@@ -50,17 +48,12 @@ module swp_crossbar #(
     end
   endgenerate
 
+  // sources 8 to 11 are phases without a bank, in which the engine has fetched nothing
   generate
     for (engine = 0; engine < 4; engine = engine + 1) begin : g_return
-      localparam [4:0] OFFSET = (13 - engine) % 12;
+      wire [2:0] source = engine_source[3*engine +: 3];
 
-      wire [4:0] sum = {1'b0, phase} + OFFSET;
-      // sources 8 to 11 are phases without a bank, in which the engine has fetched nothing
-      // verilator lint_off UNUSEDSIGNAL
-      wire [3:0] source = (sum >= 5'd12) ? sum[3:0] - 4'd12 : sum[3:0];
-      // verilator lint_on UNUSEDSIGNAL
-
-      assign engine_data[64*engine +: 64] = read_data[64*source[2:0] +: 64];
+      assign engine_data[64*engine +: 64] = read_data[64*source +: 64];
     end
   endgenerate
 

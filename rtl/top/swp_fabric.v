@@ -124,20 +124,56 @@ module swp_fabric #(
     stream_data <= stream_data_in;
   end
 
-  // bank rotation: in phase t bank b serves port (t - b) mod 12; ports 0-7 packers, 8-11 read engines.
-  // The one-hot copy gives each port its visits, the count drives the crossbar selects.
+  // Bank rotation: in phase t bank b serves port (t - b) mod 12; ports 0-7 packers, 8-11 read engines.
+  // The one-hot phase gives each port its visits. Each bank and each engine's return keeps its own count
+  // of the port it serves, to spare the crossbar selects a decode and a wide fanout.
   reg [11:0] phase;
-  reg [3:0]  phase_count;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase       <= 12'd1;
-      phase_count <= 4'd0;
+      phase <= 12'd1;
     end else begin
-      phase       <= {phase[10:0], phase[11]};
-      phase_count <= (phase_count == 4'd11) ? 4'd0 : phase_count + 4'd1;
+      phase <= {phase[10:0], phase[11]};
     end
   end
+
+  wire [4*NUM_BANKS-1:0] bank_port;
+  wire [11:0]            engine_source;
+
+  generate
+    for (bank = 0; bank < NUM_BANKS; bank = bank + 1) begin : g_port
+      localparam [3:0] START = (12 - bank) % 12;
+
+      reg [3:0] port;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          port <= START;
+        end else begin
+          port <= (port == 4'd11) ? 4'd0 : port + 4'd1;
+        end
+      end
+
+      assign bank_port[4*bank +: 4] = port;
+    end
+
+    // an engine's read data returns from the bank it visited three cycles before
+    for (engine = 0; engine < 4; engine = engine + 1) begin : g_source
+      localparam [3:0] START = (13 - engine) % 12;
+
+      reg [3:0] source;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          source <= START;
+        end else begin
+          source <= (source == 4'd11) ? 4'd0 : source + 4'd1;
+        end
+      end
+
+      assign engine_source[3*engine +: 3] = source[2:0];
+    end
+  endgenerate
 
   // initialisation pass; it waits while in mbist mode, whose exit requires rst_n
   reg [8:0] init_count;
@@ -265,6 +301,7 @@ module swp_fabric #(
         .rst_n         (rst_n),
         .test_enable   (scan_mode),
         .visit         (engine_visit[NUM_BANKS*engine +: NUM_BANKS]),
+        .visit_ahead   (phase[(engine + 7) % 12]),
         .start         (engine_start[engine]),
         .start_cell    (engine_cell[8*engine +: 8]),
         .start_length  (engine_length[11*engine +: 11]),
@@ -300,7 +337,8 @@ module swp_fabric #(
   swp_crossbar #(
     .NUM_BANKS (NUM_BANKS)
   ) u_crossbar (
-    .phase           (phase_count),
+    .bank_port       (bank_port),
+    .engine_source   (engine_source),
     .packer_mask     (slot_mask),
     .packer_data     (slot_data),
     .packer_cell     (slot_cell),

@@ -50,6 +50,7 @@ module swp_packer #(
   reg [7:0]  current_cell;
   reg [7:0]  previous_cell;
   reg [4:0]  cell_count;
+  reg        cell_none;
   reg [10:0] byte_count;
   reg [3:0]  quiet;
 
@@ -57,6 +58,7 @@ module swp_packer #(
   reg [2:0]           last_lane;
   reg [NUM_BANKS-1:0] last_bank;
   reg                 last_half;
+  reg                 cell_end;
 
   // Two word buffers hold even and odd words. A byte waits at most 13 cycles for its bank, so only the
   // words of the last stored byte (L) and the two before it can have unwritten bytes. L and L - 2 share
@@ -95,8 +97,8 @@ module swp_packer #(
   wire [NUM_BANKS-1:0] byte_bank = stream_first ? {{(NUM_BANKS-1){1'b0}}, 1'b1} :
                                    (word_end ? {last_bank[NUM_BANKS-2:0], last_bank[NUM_BANKS-1]} : last_bank);
   wire                 byte_half = stream_first ? 1'b0 : (last_half ^ word_end);
-  wire                 boundary = stream_valid & (stream_first | (word_end & last_bank[NUM_BANKS-1]));
-  wire                 capture_ready = decided & ~cell_waiting & ((cell_count == 5'd0) | ~closing_valid);
+  wire                 boundary = stream_valid & (stream_first | cell_end);
+  wire                 capture_ready = decided & ~cell_waiting & (cell_none | ~closing_valid);
   wire                 record_busy = ended & ~capture_ready;
   wire                 eligible = stream_first ? init_done & ~record_busy : storing;
   wire                 best_effort = (stream_class == 2'd0) | (stream_class == 2'd3);
@@ -119,12 +121,15 @@ module swp_packer #(
   // waits with it.
   wire deliver = cell_slot & cell_waiting;
 
-  // bank write in this cycle's visit: words L, L - 1 and L - 2 lie in three different banks
-  wire [NUM_BANKS-1:0] bank_before = {last_bank[0], last_bank[NUM_BANKS-1:1]};
-  wire [NUM_BANKS-1:0] bank_two_before = {bank_before[0], bank_before[NUM_BANKS-1:1]};
-  wire                 hit_last = |(visit & last_bank);
-  wire                 hit_before = |(visit & bank_before);
-  wire                 hit_two_before = |(visit & bank_two_before);
+  // Bank write in this cycle's visit: words L, L - 1 and L - 2 lie in three different banks. The hits
+  // are found a cycle ahead from the next visit (the slot is the visit before bank 0) and position.
+  reg                  hit_last;
+  reg                  hit_before;
+  reg                  hit_two_before;
+  wire [NUM_BANKS-1:0] next_visit = {visit[NUM_BANKS-2:0], cell_slot};
+  wire [NUM_BANKS-1:0] next_bank = lane_load ? byte_bank : last_bank;
+  wire [NUM_BANKS-1:0] next_before = {next_bank[0], next_bank[NUM_BANKS-1:1]};
+  wire [NUM_BANKS-1:0] next_two_before = {next_before[0], next_before[NUM_BANKS-1:1]};
   wire [7:0]           last_lanes = {last_lane == 3'd7, last_lane >= 3'd6, last_lane >= 3'd5, last_lane >= 3'd4,
                                      last_lane >= 3'd3, last_lane >= 3'd2, last_lane >= 3'd1, 1'b1};
   wire [7:0]           same_pending = last_half ? odd_pending : even_pending;
@@ -144,7 +149,7 @@ module swp_packer #(
   wire resolved = closing_valid & closing_written & ~closing_link;
   wire handed = resolved & record_ack;
   wire capture = ended & capture_ready;
-  wire record_load = capture & (cell_count != 5'd0);
+  wire record_load = capture & ~cell_none;
 
   assign record_ready  = closing_valid & closing_written;
   assign record_valid  = resolved;
@@ -163,11 +168,16 @@ module swp_packer #(
       storing       <= 1'b0;
       skipped         <= 1'b0;
       cell_waiting  <= 1'b0;
+      hit_last       <= 1'b0;
+      hit_before     <= 1'b0;
+      hit_two_before <= 1'b0;
       waiting_first <= 1'b0;
       last_lane     <= 3'd0;
       last_bank     <= {{(NUM_BANKS-1){1'b0}}, 1'b1};
       last_half     <= 1'b0;
+      cell_end      <= 1'b0;
       cell_count    <= 5'd0;
+      cell_none     <= 1'b1;
       byte_count    <= 11'd0;
       quiet         <= SETTLED;
       link_request  <= 1'b0;
@@ -186,10 +196,15 @@ module swp_packer #(
         byte_count <= stream_first ? 11'd1 : byte_count + 11'd1;
       end
 
+      hit_last       <= |(next_visit & next_bank);
+      hit_before     <= |(next_visit & next_before);
+      hit_two_before <= |(next_visit & next_two_before);
+
       if (lane_load) begin
         last_lane <= byte_lane;
         last_bank <= byte_bank;
         last_half <= byte_half;
+        cell_end  <= (byte_lane == 3'd7) & byte_bank[NUM_BANKS-1];
         quiet     <= 4'd0;
       end else if (quiet != SETTLED) begin
         quiet <= quiet + 4'd1;
@@ -197,8 +212,10 @@ module swp_packer #(
 
       if (grant) begin
         cell_count <= stream_first ? 5'd1 : cell_count + 5'd1;
+        cell_none  <= ~stream_first & (&cell_count);
       end else if (stream_valid & ~skip_byte & stream_first) begin
         cell_count <= 5'd0;
+        cell_none  <= 1'b1;
       end
 
       cell_waiting <= grant | (cell_waiting & ~cell_slot);

@@ -323,17 +323,42 @@ module swp_queue_manager (
     end
   end
 
-  wire       nominee_keep = record_keep[nominee];
-  wire [3:0] nominee_dest = record_dest[4*nominee +: 4];
-  wire [1:0] nominee_class = record_class[2*nominee +: 2];
-  wire [2:0] nominee_readers = {2'd0, nominee_dest[0]} + {2'd0, nominee_dest[1]} + {2'd0, nominee_dest[2]} + {2'd0, nominee_dest[3]};
-  wire       nominee_best_effort = (nominee_class == 2'd0) | (nominee_class == 2'd3);
-  wire [9:0] above_share = {1'b0, free_descs} - {1'b0, desc_share};
-  wire       room = nominee_best_effort ? ~above_share[9] & (above_share >= {7'd0, nominee_readers}) : (free_descs >= {6'd0, nominee_readers});
-  wire       grantable = nominee_keep & (nominee_dest != 4'd0) & room;
+  // The nominee's record stays put until it is taken, so its fields are registered when it is nominated.
+  // The free count above the share is kept beside the free count and follows DESC_SHARE a cycle late.
+  reg        nominee_keep;
+  reg        nominee_any;
+  reg [3:0]  nominee_dest;
+  reg [1:0]  nominee_class;
+  reg [2:0]  nominee_readers;
+  reg        nominee_best_effort;
+  reg [9:0]  descs_above_share;
+
+  wire [3:0] chosen_dest = record_dest[4*chosen +: 4];
+  wire [1:0] chosen_class = record_class[2*chosen +: 2];
+  wire [2:0] chosen_readers = {2'd0, chosen_dest[0]} + {2'd0, chosen_dest[1]} + {2'd0, chosen_dest[2]} + {2'd0, chosen_dest[3]};
+  wire       chosen_best_effort = (chosen_class == 2'd0) | (chosen_class == 2'd3);
+  wire       nominate = ~nominee_valid & init_done & (|offered);
+  wire       room = nominee_best_effort ? ~descs_above_share[9] & (descs_above_share[8:0] >= {6'd0, nominee_readers}) :
+                                          (free_descs >= {6'd0, nominee_readers});
+  wire       grantable = nominee_keep & nominee_any & room;
   wire       take = nominee_valid & (grantable ? (~current_valid | finished) : (~chain_request | chain_ack));
   wire       granted = take & grantable;
   wire       dropped = take & nominee_keep & ~grantable;
+
+  // a grant leaves the free count and a drop reaches the count a cycle later
+  reg        grant_pending;
+  reg [2:0]  grant_readers;
+  reg        drop_pending;
+
+  wire [8:0] descs_next = free_descs - (grant_pending ? {6'd0, grant_readers} : 9'd0) + {8'd0, step_dequeue};
+
+  // drop count incremented in bytes, each carry from the bytes below
+  wire [3:0] drop_byte_full = {&drop_count[31:24], &drop_count[23:16], &drop_count[15:8], &drop_count[7:0]};
+  wire [3:0] drop_byte_carry = {&drop_byte_full[2:0], &drop_byte_full[1:0], drop_byte_full[0], 1'b1};
+  wire [31:0] drop_count_next = {drop_count[31:24] + {7'd0, drop_byte_carry[3]},
+                                 drop_count[23:16] + {7'd0, drop_byte_carry[2]},
+                                 drop_count[15:8] + {7'd0, drop_byte_carry[1]},
+                                 drop_count[7:0] + {7'd0, drop_byte_carry[0]}};
 
   assign record_ack = take ? (8'd1 << nominee) : 8'd0;
 
@@ -343,6 +368,16 @@ module swp_queue_manager (
       later_a         <= 4'd0;
       nominee_valid   <= 1'b0;
       nominee         <= 3'd0;
+      nominee_keep        <= 1'b0;
+      nominee_any         <= 1'b0;
+      nominee_dest        <= 4'd0;
+      nominee_class       <= 2'd0;
+      nominee_readers     <= 3'd0;
+      nominee_best_effort <= 1'b0;
+      descs_above_share   <= 10'd240;
+      grant_pending       <= 1'b0;
+      grant_readers       <= 3'd0;
+      drop_pending        <= 1'b0;
       current_valid   <= 1'b0;
       current_dest    <= 4'd0;
       current_class   <= 2'd0;
@@ -359,9 +394,15 @@ module swp_queue_manager (
       if (take) begin
         turn          <= nominee + 3'd1;
         nominee_valid <= 1'b0;
-      end else if (~nominee_valid & init_done & (|offered)) begin
-        nominee_valid <= 1'b1;
-        nominee       <= chosen;
+      end else if (nominate) begin
+        nominee_valid       <= 1'b1;
+        nominee             <= chosen;
+        nominee_keep        <= record_keep[chosen];
+        nominee_any         <= (chosen_dest != 4'd0);
+        nominee_dest        <= chosen_dest;
+        nominee_class       <= chosen_class;
+        nominee_readers     <= chosen_readers;
+        nominee_best_effort <= chosen_best_effort;
       end
       later_a <= (ready_b & ~ready_a) | (later_a & ready_a & ready_b);
 
@@ -388,13 +429,19 @@ module swp_queue_manager (
         chain_request <= 1'b0;
       end
 
+      // A drop in the cycle of a load is lost, as is one whose increment meets a load.
+      drop_pending <= dropped & ~drop_count_load;
       if (drop_count_load) begin
         drop_count <= drop_count_value;
-      end else if (dropped) begin
-        drop_count <= drop_count + 32'd1;
+      end else if (drop_pending) begin
+        drop_count <= drop_count_next;
       end
 
-      free_descs <= free_descs - (granted ? {6'd0, nominee_readers} : 9'd0) + {8'd0, step_dequeue};
+      // A grant is at least two cycles ahead of the next, so the count is exact when the next is judged.
+      grant_pending <= granted;
+      grant_readers <= nominee_readers;
+      free_descs    <= descs_next;
+      descs_above_share <= {1'b0, descs_next} - {1'b0, desc_share};
     end
   end
 

@@ -5,6 +5,7 @@ module swp_read_engine #(
   input  wire                 rst_n,
   input  wire                 test_enable,
   input  wire [NUM_BANKS-1:0] visit,
+  input  wire                 visit_ahead,
   input  wire                 start,
   input  wire [7:0]           start_cell,
   input  wire [10:0]          start_length,
@@ -38,6 +39,8 @@ module swp_read_engine #(
   // fetch side
   reg [7:0]           fetch_word;
   reg [NUM_BANKS-1:0] fetch_bank;
+  reg                 fetch_hit;
+  reg                 final_word;
   reg [7:0]           frame_cell;
   reg                 cell_known;
   reg                 fetch_done;
@@ -56,7 +59,6 @@ module swp_read_engine #(
   reg [3:0]           full;
   reg [4:0]           send_pointer;
 
-  wire       final_word = (fetch_word == last_word);
   wire       needs_pass = fetch_bank[NUM_BANKS-1] | final_word;
   wire       pass_busy = pass_request | pass_outstanding;
   wire [1:0] send_slot = send_pointer[4:3];
@@ -64,7 +66,12 @@ module swp_read_engine #(
   wire       release_slot = send & ((send_pointer[2:0] == 3'd7) | (remaining == 11'd1));
   wire [7:0] final_index = start_length[10:3] - {7'd0, (start_length[2:0] == 3'd0)};
 
-  assign fetch_valid = active & cell_known & ~fetch_done & (used != 3'd4) & (|(fetch_bank & visit)) & ~(needs_pass & pass_busy);
+  // the visit to the next word's bank is found a cycle ahead (visit_ahead: bank 0 in the next cycle)
+  wire [NUM_BANKS-1:0] next_visit = {visit[NUM_BANKS-2:0], visit_ahead};
+  wire [NUM_BANKS-1:0] next_bank = (start & ~active) ? {{(NUM_BANKS-1){1'b0}}, 1'b1} :
+                                   (fetch_valid ? {fetch_bank[NUM_BANKS-2:0], fetch_bank[NUM_BANKS-1]} : fetch_bank);
+
+  assign fetch_valid = active & cell_known & ~fetch_done & (used != 3'd4) & fetch_hit & ~(needs_pass & pass_busy);
   assign fetch_cell = frame_cell;
   assign busy = active;
 
@@ -77,6 +84,8 @@ module swp_read_engine #(
       delay            <= 4'd0;
       fetch_word       <= 8'd0;
       fetch_bank       <= {{(NUM_BANKS-1){1'b0}}, 1'b1};
+      fetch_hit        <= 1'b0;
+      final_word       <= 1'b1;
       frame_cell       <= 8'd0;
       cell_known       <= 1'b0;
       fetch_done       <= 1'b0;
@@ -98,6 +107,8 @@ module swp_read_engine #(
       read_data        <= 8'd0;
       read_last        <= 1'b0;
     end else begin
+      fetch_hit <= |(next_visit & next_bank);
+
       // frame start
       if (start & ~active) begin
         active       <= 1'b1;
@@ -106,6 +117,7 @@ module swp_read_engine #(
         last_word    <= final_index;
         delay        <= START_DELAY;
         fetch_word   <= 8'd0;
+        final_word   <= (final_index == 8'd0);
         fetch_bank   <= {{(NUM_BANKS-1){1'b0}}, 1'b1};
         frame_cell   <= start_cell;
         cell_known   <= 1'b1;
@@ -124,6 +136,7 @@ module swp_read_engine #(
         end
         if (fetch_valid) begin
           fetch_word <= fetch_word + 8'd1;
+          final_word <= (fetch_word + 8'd1 == last_word);
           fetch_bank <= {fetch_bank[NUM_BANKS-2:0], fetch_bank[NUM_BANKS-1]};
           if (final_word) begin
             fetch_done <= 1'b1;
