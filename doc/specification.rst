@@ -34,9 +34,10 @@ levels:
        spare groups.
 
 Every figure of size, delay and drop in this document is a plan derived from
-the estimates stated with it. No layout has been measured yet. Measured figures
-will be added from the runs in ``runs/`` as they are made, and where one
-differs from the plan the plan is corrected.
+the estimates stated with it, unless it is marked as measured. Measured
+figures come from the placement runs recorded in ``runs/``; no layout has been
+routed yet. Where a measurement differs from the plan, the section Cell budget
+gives both.
 
 Line rate and throughput
 ------------------------
@@ -399,6 +400,13 @@ Number of banks
    224 for eight receptions, which leaves 32. Nine or ten banks put five banks
    in one row, 5 x 784.48 = 3,922 um, wider than the 3,510 um outline. If the
    count is still off at 7 or 8 banks, the planned size is corrected instead.
+
+   At the first synthesis the top came to 44,025 cells at 8 banks, and a
+   synthesis of the datapath alone at 7 banks was only 147 cells smaller
+   (23,204 against 23,351). Neither comes near 14,000, and seven banks would
+   halve the 64 cells left for queued frames while eight receptions of the
+   largest frame are held. ``NUM_BANKS`` therefore stays 8, and the planned
+   size of the top is corrected in the section Cell budget.
 
 Initialisation pass
    After every release of ``rst_n`` every table is written before traffic is
@@ -793,10 +801,26 @@ share.
 Cell budget
 -----------
 
-The estimates are 17,000 cells per slice and 14,000 in the top, so
-4 x 17,000 + 14,000 = 82,000 placed and 31,000 unique. The hold delay cells
-above are within these figures. The crossbar and packers scale with
-``NUM_BANKS``, which moves the top's size most.
+The estimates were 17,000 cells per slice and 14,000 in the top, so
+4 x 17,000 + 14,000 = 82,000 placed and 31,000 unique. The crossbar and
+packers scale with ``NUM_BANKS``, which moves the top's size most.
+
+The first synthesis (measured, without ABC's buffers) gave 18,571 cells for
+the slice and 44,025 for the top, and placement 21,238 and 56,490 cells. The
+slice is 9% over its estimate. The top is three times its estimate: the eight
+packers with their byte buffers, the queue manager with its head registers,
+the twelve MBIST engines and the compression master's sorting are each larger
+than the plan allowed, and none is padding. The corrected plan is therefore
+about 19,000 cells per slice and 45,000 in the top, 121,000 placed and
+64,000 unique before the clock tree, hold repair, spares and decap. The top's
+strip, sized for 14,000 cells, is 67% full after placement, and its global
+route overflows (runs/top_placement.rst); the strip's depth or the top's area
+is the next decision of the floorplan.
+
+The slice's core was sized from its synthesised area, every flop counted as
+the scan flop that replaces it: 870.24 x 986.58 um (measured), against the
+planned 850 x 960 um. The block's core is 3,608.64 x 1,784.16 um with the
+slices 29.76 um apart.
 
 Decisions recorded here
 -----------------------
