@@ -1,11 +1,3 @@
-# OpenROAD-flow-scripts for both levels, each built in $(FLOW_BUILD)/LEVEL.
-#   make flow-swp_slice-place        any ORFS target for a level: synth, floorplan, place,
-#   make flow-swp_group-3_3_place_gp  cts, route, a step such as 3_3_place_gp, or do-STEP
-#   make flow-swp_slice-views        the slice's abstract (LEF, Liberty per corner)
-#   make flow-ci                     CI: the slice through placement, held to its constraints
-#   make floorplan-check             CI: that database held to the floorplan and scan targets
-#   make early                       CI: sign-off's early checks on both levels
-
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build
 FLOW_CORES ?= 8

@@ -1,7 +1,3 @@
-# Holds a placed database and the flow's settings to the floorplan and scan
-# targets: utilisation, keep-outs, pin sides, macro places and orientations,
-# scan chains and routing layers. Run through ORFS's run target (flow/flow.mk),
-# which gives the flow's settings, with SWP_CHECK_ODB naming the database.
 # SWP_CHECK_CASE may name a script that changes the database first: a test case.
 
 source flow/common/query.tcl

@@ -1,7 +1,3 @@
-# Holds a placed database to its constraints, macros and supplies: every endpoint
-# constrained, every name in the SDC matched, every macro legal, every supply pin
-# on its net and every supply net one connected grid. Run by ORFS's run target,
-# with SWP_CHECK_ODB and SWP_CHECK_SDC.
 set failures {}
 proc fail {message} {
   global failures

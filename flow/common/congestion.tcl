@@ -1,6 +1,3 @@
-# Global route of a placed database, for its congestion: the overflow by layer
-# and a report of the congested tiles. Run by ORFS's run target with
-# SWP_CHECK_ODB; writes into REPORTS_DIR.
 if {![info exists ::env(SWP_CHECK_ODB)] || ![file readable $::env(SWP_CHECK_ODB)]} {
   error "congestion: SWP_CHECK_ODB does not name a readable database"
 }

@@ -1,6 +1,3 @@
-# Placed figures of a level at one corner (the slow one from flow.mk): cells, areas, utilisation, setup
-# slack with scan flops, derates and uncertainty, and the worst paths by unit.
-# Run by ORFS's run target with SWP_CHECK_ODB and SWP_CHECK_SDC.
 foreach name {SWP_CHECK_ODB SWP_CHECK_SDC} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     error "report_placed: $name does not name a readable file"

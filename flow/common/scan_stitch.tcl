@@ -1,8 +1,6 @@
-# Scan chains stitched by location. Each chain holds the flops of one clock and
-# runs as a loop out from the edge that holds its ports and back, so that both of
-# its ends lie near those ports. A flop whose output feeds only the data input of
-# the next flop (a synchroniser's first stage, a pipeline) is followed by that flop
-# in its chain, so that no chain ends on a synchroniser's first stage.
+# A flop whose output feeds only the data input of the next flop (a synchroniser's
+# first stage, a pipeline) is followed by that flop in its chain, so that no chain
+# ends on a synchroniser's first stage.
 #
 # Set by the level's hook before this is sourced:
 #   scan_chains  {clock {chain ...} ...}, the chains of each clock by scan port index
