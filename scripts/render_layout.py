@@ -1,34 +1,64 @@
-# renders a DEF with its LEFs (or a GDS) to a PNG for the README
-# usage: klayout -zz -r scripts/render_layout.py -rd layout=FILE -rd lefs=A.lef,B.lef -rd out=FILE.png -rd width=1200
+# renders a placed DEF to a PNG for the README: macros as outlined boxes,
+# standard cells as filled boxes, sizes from the LEFs' SIZE statements
+# usage: klayout -zz -r scripts/render_layout.py -rd layout=FILE.def -rd lefs=A.lef,B.lef -rd out=FILE.png -rd width=900
+import re
 import pya
 
-lef_files = [name for name in lefs.split(",") if name] if "lefs" in globals() else []
-pixels = int(width) if "width" in globals() else 1200
+pixels = int(width) if "width" in globals() else 900
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lef_files
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_cell_outlines = True
-options.lefdef_config.produce_special_routing = False
+sizes = {}
+for lef in lefs.split(","):
+    master = None
+    for line in open(lef):
+        found = re.match(r"\s*MACRO\s+(\S+)", line)
+        if found:
+            master = found.group(1)
+        found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+        if found and master:
+            sizes[master] = (float(found.group(1)), float(found.group(2)))
+
+text = open(layout).read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+
+picture = pya.Layout()
+picture.dbu = 0.001
+canvas = picture.create_cell("placed")
+cell_layer = picture.layer(1, 0)
+macro_layer = picture.layer(2, 0)
+die_layer = picture.layer(3, 0)
+canvas.shapes(die_layer).insert(pya.DBox(*die))
+
+placed = r"-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)"
+for master, x, y, orient in re.findall(placed, components, re.S):
+    if master not in sizes:
+        continue
+    across, up = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        across, up = up, across
+    left = float(x) / units
+    bottom = float(y) / units
+    layer = cell_layer if master.startswith("sg13g2_") else macro_layer
+    canvas.shapes(layer).insert(pya.DBox(left, bottom, left + across, bottom + up))
 
 view = pya.LayoutView()
-view.load_layout(layout, options, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
+index = view.create_layout(True)
+view.active_cellview().layout().assign(picture)
+view.active_cellview().cell_name = "placed"
+styles = {1: ("#5b7db1", 0), 2: ("#c0701e", 1), 3: ("#303030", 1)}
+for layer, (color, hollow) in styles.items():
+    properties = pya.LayerPropertiesNode()
+    properties.source = "%d/0@%d" % (layer, index + 1)
+    properties.fill_color = int(color[1:], 16)
+    properties.frame_color = int(color[1:], 16)
+    properties.dither_pattern = 1 if hollow else 0
+    properties.width = 2 if hollow else 0
+    view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-
-# outlines and obstructions only: the grid and pin shapes would hide the floorplan
-node = view.begin_layers()
-while not node.at_end():
-    properties = node.current()
-    name = properties.source_name if hasattr(properties, "source_name") else properties.source
-    keep = "OUTLINE" in properties.source.upper() or "BLK" in properties.source.upper()
-    properties.visible = keep
-    view.set_layer_properties(node, properties)
-    node.next()
-
-bounds = view.cellview(0).layout().top_cell().dbbox()
+bounds = pya.DBox(*die)
 view.zoom_box(bounds.enlarged(bounds.width() * 0.01, bounds.height() * 0.01))
 height = int(pixels * bounds.height() / bounds.width())
 view.save_image(out, pixels, height)

@@ -1,0 +1,85 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Timing is at the slow
+corner (1.08 V, 125 C) with 5% derates and 0.24 ns of setup uncertainty, scan
+flops in, wires estimated from placement. Cells are placed instances without
+fill; area is their cell area. Nothing has been routed in detail, so no DRC
+count exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 10 10 10 12 12 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - GR overflow
+     - Cells / area (um2)
+     - Record
+   * - slice-1
+     - swp_slice
+     - placement
+     - -0.248
+     - -24.61
+     - not run
+     - not run
+     - 17,806 synthesised
+     - slice_placement.rst
+   * - slice-2
+     - swp_slice
+     - placement
+     - -0.188
+     - -0.31
+     - not run
+     - not run
+     - 20,544 / 332,329
+     - slice_placement.rst
+   * - slice-4
+     - swp_slice
+     - clock tree
+     - +0.083 (+0.080 after the tree)
+     - 0.00
+     - +0.051
+     - 0
+     - 21,238 / 334,169
+     - slice_placement.rst
+   * - top-1
+     - swp_group
+     - placement
+     - -7.65
+     - -4,583
+     - not run
+     - not run
+     - 43,555 synthesised
+     - top_placement.rst
+   * - top-2
+     - swp_group
+     - global route
+     - -4.263
+     - -458.5
+     - not run
+     - 49,374
+     - 55,717 / 1,006,789
+     - top_placement.rst
+   * - top-3
+     - swp_group
+     - placement
+     - -1.156
+     - -107.7
+     - not run
+     - not run
+     - 56,404 / 1,017,917
+     - top_placement.rst
+   * - top-4
+     - swp_group
+     - global route
+     - -1.037
+     - -159.71
+     - not run
+     - 39,421
+     - 56,490 / 1,019,205
+     - top_placement.rst

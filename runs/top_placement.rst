@@ -1,0 +1,83 @@
+Top placement
+=============
+
+The top was placed four times with the slice as a macro, using
+``make -f flow/flow.mk flow-swp_group-place`` and ``report-placed-swp_group``,
+and globally routed twice (``congestion-swp_group``). It has not met 7.5 ns at
+placement, and its global route overflows.
+
+The first run missed by 7.65 ns. The slice's timing view had been written from
+placement and carried the unbuilt clock net's 8.6 ns as the slice's clock
+latency, and a 15-deep chain of ``buf_1`` on the fabric's reset took 9.4 ns.
+The slice's views are now written from its clock tree, and setup is repaired
+at placement.
+
+The second run missed by 4.263 ns on a path of about 45 logic levels from a
+packer's closing record to the queue manager::
+
+    u_fabric.g_packer[6].u_packer.closing_cells[2] -> u_fabric.u_queue_manager.current_length[3]   -4.26
+
+The queue manager was rewritten at the same time for a functional fault found
+by the bench (records lost under multicast), with one descriptor word per step
+and records taken round-robin, and cells are now granted by count. The third
+run, on that RTL, missed by 1.156 ns::
+
+    u_fabric.u_queue_manager.nominee[0] -> u_fabric.u_queue_manager.free_descs[8]     -1.16
+    u_fabric.u_buffer_manager.third_address[1] -> u_fabric.u_buffer_manager.free_cells[7]   -1.09
+
+The fourth run, with a changed top grid, missed by 1.037 ns. Its worst groups
+are one rotation register driving all eight bank controllers across 3.1 mm
+(-1.04, 139 endpoints), the queue manager's grant and counters in one cycle
+(-0.97), the buffer manager's free count (-0.67), packer to packer (-0.62) and
+reset recovery (-0.22), where flat synthesis merged the per-partition reset
+stages into one flop.
+
+Congestion (DR-9)
+-----------------
+
+Global routing of the fourth run ended with 39,421 overflows after 37 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Total Overflow
+    Metal2          382985        243185           63.50%         1605
+    Metal3          443759        387887           87.41%        25432
+    Metal4          383559        149780           39.05%         1502
+    Metal5          517417        312474           60.39%        10574
+    TopMetal1       100230         18190           18.15%          308
+
+The worst tiles lie at x = 0.8 to 1.3 mm across the crossbar channel and the
+queue region, and about 56% of the overflow is on routes pushed over the
+slices, which have no capacity there. The cause is size: the top synthesised
+to 44,025 cells against the 14,000 planned, in a strip sized for the plan
+(60.9% full at synthesis). The remedies are RTL area, ``NUM_BANKS`` = 7 or a
+deeper strip. ``NUM_BANKS`` is still 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed cells
+     - WNS (ns)
+     - TNS (ns)
+     - GR overflow
+   * - top-1
+     - 43,555 synthesised
+     - -7.65
+     - -4,583
+     - not run
+   * - top-2
+     - 55,717
+     - -4.263
+     - -458.5
+     - 49,374
+   * - top-3
+     - 56,404
+     - -1.156
+     - -107.7
+     - not run
+   * - top-4
+     - 56,490
+     - -1.037
+     - -159.71
+     - 39,421
+
+Not yet run: the top's clock tree, hold at the fast corner, detailed routing.
