@@ -127,17 +127,31 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
      - All eight links at line rate with 64-byte frames, slice s to slice
        s+1 (mod 4), no loss. Prints ``FIGURE tx_frame_interval_cycles``, the
        mean interval between frame starts on the slowest transmit plane over
-       43 frames (the first four are left out).
+       43 frames (the first four are left out). Then a frame reaches an empty
+       queue and an idle egress, which takes it at once, and a frame for the
+       same queue ends k cycles after it on the other plane of the same
+       source slice, for k from 0 to the measured latency from last byte in
+       to first byte out less 20. The dequeue comes at least 24 cycles before
+       the first frame's first byte out and the enqueue at least 6 cycles
+       after a last byte in, so the second frame is enqueued in every cycle
+       from before the dequeue to after it. This is done on all four slices
+       with one destination, and with multicast: both frames to all four
+       slices, the first to slice 0 and the second to all four, and the first
+       to all four and the second to slice 3. Both frames leave once, whole
+       and in order, and FREE_DESCS returns to 256.
      - DR-4, DR-5
-     - 7,000
+     - 77,200
    * - redundancy
      - Copy offsets -2 to +2 between planes, one plane silent, duplicates,
        window edges d = 1, 127, 128 and 0, a late copy of an older number,
        sequence wrap, a bad FCS or error bit on one copy (the other wins),
        both bad, different numbers on the planes one and two cycles apart,
-       and line rate with random offsets.
+       and line rate with random offsets. On every slice, copies ending -2 to
+       +2 cycles apart with plane A's last byte in each place after its PCS
+       idle, first with equal numbers (one frame sent), then with consecutive
+       numbers, the lower on the copy that ends first (both sent, in order).
      - DR-4
-     - 12,700
+     - 17,100
    * - policing
      - Acceptance at exactly T - J and rejection one tick earlier with T
        unchanged, per plane; TICK_DIV = 3; TICK_DIV of 1, 2, 3 and 6 on
@@ -242,9 +256,36 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
      - DR-4, DR-7
      - 17,700
 
+The bench cases of the Murphi models document, section Bench cases, are
+placed as follows where a run is built for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Case
+     - Run
+     - Form
+   * - copies_offsets
+     - redundancy
+     - The place of plane A's end after its idle is split over the slices
+       (place p on slice p mod 4). Place 15 is the idle itself, and a place
+       where plane B's end falls on its idle is skipped.
+   * - spec_read_then_end
+     - redundancy
+     - Place 0 of copies_offsets: an idle, one byte, the end.
+   * - dequeue_last_then_enqueue
+     - linerate
+     - The sweep of k after the line-rate part. The descriptor pipeline
+       issues one operation a cycle (section Decisions, Top pipelines), so
+       the nearest enqueue is one cycle after the dequeue.
+   * - dequeue_during_enqueue
+     - linerate
+     - The smaller values of k in the same sweep.
+
 Transparent clock values in the sync run are whole multiples of 32,768 ns, at
 which the conversion of the interface specification (TC[47:16] x 8738) is
-exact. The eleven runs take about 7 s together on Verilator.
+exact. The eleven runs take about 8 s together on Verilator.
 
 Behaviour no port shows
 -----------------------

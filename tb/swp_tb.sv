@@ -102,7 +102,11 @@ class swp_bench;
     $finish;
   endfunction
 
+  // the case under way, named in every failure
+  string case_label;
+
   function void fail(string text);
+    if (case_label != "") text = {case_label, ": ", text};
     error_total++;
     if (error_total == 1) first_error = $sformatf("[%s cycle %0d] %s", test_name, cyc, text);
     if (error_total <= 30) $display("ERROR %s cycle %0d (%0.1f ns): %s", test_name, cyc, $realtime, text);
@@ -849,6 +853,136 @@ class swp_bench;
     check_drop_rule(16);
   endtask
 
+  // waits until every frame of the list was seen on each slice of its mask; a frame still missing fails, and is
+  // then let go, so that the later frames of its queue are judged on their own
+  task wait_sent(swp_frame list[$], int limit, string what);
+    bit all;
+    int n;
+    n = 0;
+    forever begin
+      all = 1;
+      foreach (list[i]) begin
+        if (!list[i].accepted || list[i].dest_mask == 0 || (list[i].seen_mask & list[i].dest_mask) != list[i].dest_mask) all = 0;
+      end
+      if (all) return;
+      if (n > limit) break;
+      @(cycle_done);
+      n++;
+    end
+    foreach (list[i]) begin
+      if (!list[i].accepted || list[i].dest_mask == 0) fail($sformatf("bench: %s: %s was not accepted", what, list[i].describe()));
+      for (int d = 0; d < 4; d++) begin
+        if (list[i].dest_mask[d] && !list[i].seen_mask[d])
+          fail($sformatf("%s: %s not sent on slice %0d within %0d cycles", what, list[i].describe(), d, limit));
+      end
+      list[i].droppable = 1;
+    end
+  endtask
+
+  // one pair of dequeue_last_then_enqueue from slice s: the last frame on vl_p, the new one on vl_n k cycles later
+  task multicast_pair(int s, int vl_p, int vl_n, int k, string what);
+    swp_frame list[$];
+    swp_frame f;
+    longint p_end;
+    case_label = $sformatf("dequeue_last_then_enqueue, multicast, %s, from slice %0d, k %0d", what, s, k);
+    p_end = pair_end(s, cyc + 90, k);
+    f = new_frame(s, vl_p, k + 1, 64);
+    void'(send_end(s, 0, f, p_end));
+    list.push_back(f);
+    f = new_frame(s, vl_n, k + 1, 64);
+    void'(send_end(s, 1, f, p_end + k));
+    list.push_back(f);
+    wait_sent(list, 1500, "new frame after the last");
+  endtask
+
+  // Q1 and Q2 of the pipeline model (dequeue_last_then_enqueue, dequeue_during_enqueue). Frame p finds its queue
+  // empty and the egress idle, so the slice takes it at once and the queue empties. Frame n, for the same queue,
+  // ends k cycles after p on the other plane of the same source slice. The dequeue comes at least 24 cycles
+  // before p's first byte on tx and the enqueue at least 6 cycles after the last byte in, so with k from 0 to
+  // the measured latency less 20, n is enqueued in every cycle from before p's dequeue to 3 cycles after it.
+  task dequeue_meets_enqueue();
+    swp_frame p[4];
+    swp_frame n[4];
+    swp_frame list[$];
+    longint p_end[4];
+    longint latency;
+    longint lo;
+    longint hi;
+    int last_k;
+    int stagger;
+    for (int v = 0; v < 4; v++) begin
+      set_vl(v, 40, 1 << ((v + 1) % 4), CLASS_RC, 1518, 0, 0);
+      set_vl(v, 41, 1 << ((v + 1) % 4), CLASS_RC, 1518, 0, 0);
+      set_vl(v, 42, 4'hF, CLASS_BE, 1518, 0, 0);
+      set_vl(v, 43, 4'hF, CLASS_BE, 1518, 0, 0);
+      set_vl(v, 44, 4'b0001, CLASS_BE, 1518, 0, 0);
+      set_vl(v, 45, 4'hF, CLASS_BE, 1518, 0, 0);
+      set_vl(v, 46, 4'hF, CLASS_BE, 1518, 0, 0);
+      set_vl(v, 47, 4'b1000, CLASS_BE, 1518, 0, 0);
+    end
+    wait_cycles(50);
+
+    // latency from a frame's last byte in to its first byte out, through an empty queue and an idle egress
+    lo = 1 << 30;
+    hi = 0;
+    list.delete();
+    for (int v = 0; v < 4; v++) begin
+      p[v] = new_frame(v, 40, 1, 64);
+      p_end[v] = next_open_cycle(v, cyc + 90 + 60 * v);
+      void'(send_end(v, 0, p[v], p_end[v]));
+      list.push_back(p[v]);
+    end
+    wait_sent(list, 1500, "dequeue_last_then_enqueue, latency probe");
+    for (int v = 0; v < 4; v++) begin
+      latency = p[v].tx_start[(v + 1) % 4] - p_end[v];
+      if (latency < lo) lo = latency;
+      if (latency > hi) hi = latency;
+    end
+    if (hi - lo > 4) fail($sformatf("dequeue_last_then_enqueue: latency through an idle egress varies from %0d to %0d cycles", lo, hi));
+    last_k = int'(hi) - 20;
+    if (last_k < 4 || last_k > 100) begin
+      fail($sformatf("bench: dequeue_last_then_enqueue: latency %0d cycles leaves no sweep", hi));
+      return;
+    end
+    stagger = last_k + 16;
+    while (cyc - last_tx_activity <= 30) @(cycle_done);
+
+    // one destination, all four slices at once, staggered so that their queue operations do not meet
+    for (int k = 0; k <= last_k; k++) begin
+      list.delete();
+      case_label = $sformatf("dequeue_last_then_enqueue, one destination, k %0d", k);
+      for (int v = 0; v < 4; v++) begin
+        p[v] = new_frame(v, 40, k + 2, 64);
+        n[v] = new_frame(v, 41, k + 1, 64);
+        p_end[v] = pair_end(v, cyc + 90 + stagger * v, k);
+        void'(send_end(v, 0, p[v], p_end[v]));
+        void'(send_end(v, 1, n[v], p_end[v] + k));
+        list.push_back(p[v]);
+        list.push_back(n[v]);
+      end
+      wait_sent(list, 1500, "new frame after the last");
+      for (int v = 0; v < 4; v++) begin
+        latency = p[v].tx_start[(v + 1) % 4] - p_end[v];
+        if (latency < lo) lo = latency;
+        if (latency > hi) hi = latency;
+      end
+    end
+
+    // multicast: both frames to all four slices; the old frame to slice 0 alone and the new one to all four, so that
+    // the new frame is enqueued first into the queue just emptied; the old frame to all four and the new one to
+    // slice 3 alone, whose queue empties last
+    for (int k = 0; k <= last_k; k++) begin
+      multicast_pair(k % 4, 42, 43, k, "both to all four slices");
+      multicast_pair((k + 1) % 4, 44, 45, k, "the last to slice 0, the new one to all four");
+      multicast_pair((k + 2) % 4, 46, 47, k, "the last to all four, the new one to slice 3");
+    end
+    case_label = "";
+    $display("run %s: dequeue_last_then_enqueue: latency %0d to %0d cycles, new frame 0 to %0d cycles after the last, %0d pairs",
+             test_name, lo, hi, last_k, 7 * (last_k + 1));
+    drain(3000);
+    expect_free(256, 256, "after dequeue_last_then_enqueue");
+  endtask
+
   task run_linerate();
     int frames_per_link;
     int intervals;
@@ -873,6 +1007,7 @@ class swp_bench;
     if (intervals < 20) fail($sformatf("throughput measured over only %0d intervals", intervals));
     $display("FIGURE tx_frame_interval_cycles %0.2f", figure);
     if (figure > 89.7) fail($sformatf("slowest transmit plane averages %0.2f cycles a frame, above 89.7", figure));
+    dequeue_meets_enqueue();
     final_checks(3000);
   endtask
 
@@ -1149,6 +1284,53 @@ class swp_bench;
     void'(send_end(s, 1, f, t_b));
   endfunction
 
+  // copies_offsets and spec_read_then_end of the pipeline model: on every slice, copies whose planes end -2 to +2
+  // cycles apart, plane A's last byte p cycles after its PCS idle (slice s takes the p with p % 4 = s; at p = 0 the
+  // idle has raised a read that the last byte drops, and p = 15 is the idle itself), first with equal numbers (one
+  // frame sent), then with consecutive numbers, the lower on the copy that ends first (both sent, in order)
+  task copies_offsets();
+    longint t[4];
+    int seq[4];
+    int skipped;
+    int pairs;
+    int first;
+    skipped = 0;
+    pairs = 0;
+    for (int s = 0; s < 4; s++) begin
+      set_vl(s, 60, 1 << ((s + 1) % 4), CLASS_RC, 1518, 0, 0);
+      t[s] = cyc + 120 + 20 * s;
+      seq[s] = 1;
+    end
+    for (int off = -2; off <= 2; off++) begin
+      for (int step = 0; step < 4; step++) begin
+        for (int consecutive = 0; consecutive < 2; consecutive++) begin
+          for (int s = 0; s < 4; s++) begin
+            int place;
+            place = 4 * step + s;
+            t[s] = t[s] + 100;
+            while (((t[s] + link_phase[s]) & 15) != place) t[s]++;
+            if (forced_idle(s, t[s]) || forced_idle(4 + s, t[s] + off)) begin
+              skipped++;
+              continue;
+            end
+            pairs++;
+            if (consecutive == 0) begin
+              send_pair_end(s, new_frame(s, 60, seq[s], 64), t[s], off);
+              seq[s]++;
+            end else begin
+              first = (off >= 0) ? 0 : 1;
+              void'(send_end(s, first, new_frame(s, 60, seq[s], 64), (first == 0) ? t[s] : t[s] + off));
+              void'(send_end(s, 1 - first, new_frame(s, 60, seq[s] + 1, 64), (first == 0) ? t[s] + off : t[s]));
+              seq[s] += 2;
+            end
+          end
+        end
+      end
+    end
+    wait_links_idle(20000);
+    $display("run %s: copies_offsets: %0d pairs, %0d skipped where an end falls on its link's idle", test_name, pairs, skipped);
+  endtask
+
   task run_redundancy();
     longint t;
     swp_frame f;
@@ -1261,6 +1443,8 @@ class swp_bench;
       void'(send_end(1, 0, new_frame(1, 52 + (k % 2), k + 1, 64), t));
       void'(send_end(1, 1, new_frame(1, 53 - (k % 2), k + 1, 64), t));
     end
+    wait_links_idle(20000);
+    copies_offsets();
     final_checks(4000);
   endtask
 
@@ -2622,8 +2806,9 @@ class swp_bench;
     if (crc32('{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39}, 9) != 32'hCBF4_3926)
       fail("bench: CRC-32 self-test");
     case (test_name)
-      "workload", "linerate", "errors": watchdog_cycles = 40000;
+      "workload", "errors": watchdog_cycles = 40000;
       "exhaustion", "resets": watchdog_cycles = 150000;
+      "linerate": watchdog_cycles = 120000;
       default: watchdog_cycles = 60000;
     endcase
     case (test_name)
