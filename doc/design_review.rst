@@ -9,7 +9,8 @@ for the plan, and its fix is in the specification.
 
 Block bench runs are those of ``swp_tb``, slice bench runs those of
 ``swp_slice_tb``, and the pipeline and protocol models are the Murphi models
-run by ``make model``.
+run by ``make model``. Row M-1 was found by the pipeline model in an early
+version of the RTL, not in the plan.
 
 .. list-table::
    :header-rows: 1
@@ -90,21 +91,26 @@ run by ``make model``.
      - high
      - Packers, read engines and crossbar at the centre, byte streams along
        the strip, a 220 um channel with 544 wires at the centre.
-     - Top global route congestion map.
+     - Top global route congestion map (runs/top_placement.rst). It still
+       overflows (39,421, Metal3 87% used) because the top has three times
+       its planned cells in the strip; open.
    * - DR-10
      - At 9 or 10 banks a bank row is 3,922 um against a 3,510 um outline. At
        6 the buffer cannot hold eight receptions.
      - medium
      - ``NUM_BANKS`` within 7 and 8, or the planned size corrected.
-     - First synthesis report of both levels.
+     - First synthesis report of both levels: 18,571 and 44,025 cells at 8
+       banks, 147 fewer at 7; ``NUM_BANKS`` stays 8 and the planned size is
+       corrected (specification, section Cell budget).
    * - DR-11
      - Macro input hold of about 1.0 ns needs 2,600 to 5,100 delay cells,
        10 to 20% of the top's cells, unbudgeted.
      - medium
      - Count them in the budget, repair hold at both corners, optionally
        clock the macros early.
-     - Post-tree hold report at slow and fast with the hold cell count, not
-       reached yet.
+     - Post-tree hold report at slow and fast with the hold cell count. The
+       slice's tree took 165 hold cells (runs/slice_placement.rst); the
+       top's tree is not built yet.
    * - DR-12
      - A slice's current flows down its own TopMetal1 from the north edge, and
        neither level's IR run counts that drop.
@@ -155,3 +161,14 @@ run by ``make model``.
      - Cancel the sweep's write when a frame transaction for the same VL is
        in flight at its read or starts before its write.
      - Slice bench run sweep and the pipeline model.
+   * - M-1
+     - A dequeue that empties a queue, followed within two cycles by an
+       enqueue into it, loads the old tail's unwritten word as the new head,
+       so the new frame is lost and a stale one is sent.
+     - high
+     - A dequeue that empties its queue does not load the head registers.
+     - Pipeline model case Q1, and the block bench run linerate (case
+       dequeue_last_then_enqueue), seen to fail on a queue manager with the
+       fault put back. The queue manager as rewritten issues a dequeue that
+       empties its queue as a release, with no read.
+

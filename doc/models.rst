@@ -375,7 +375,7 @@ them. Each variant was a scratch copy of a model.
      - A queue holds one descriptor. The engine takes it, the dequeue issues
        and empties the queue, and an enqueue into the same queue in the next
        cycle loads the head registers. The dequeue's read then loads the old
-       tail's unwritten word into them, as ``swp_queue_manager`` does today.
+       tail's unwritten word into them.
      - ``read of undefined value in word.link``
      - The enqueued descriptor would be lost and a stale one sent. The
        dequeue that empties its queue must not load the head registers.
