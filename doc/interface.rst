@@ -898,8 +898,9 @@ Where requests meet
        slice 0 plane B, slice 1 plane A, and so on). Each is judged against
        the exact free count left by those before it, so with f cells
        grantable and r requests exactly min(f, r) are granted while the
-       prefetch pool holds them. A CELL_SHARE write applies from the next
-       cycle.
+       prefetch pool holds them. A cell freed in one cycle counts as free
+       from the next. A CELL_SHARE write applies two cycles after it is
+       made, a DESC_SHARE write one cycle after.
    * - Multicast descriptors and the share
      - A frame takes all its descriptors or none. Finished frames are taken
        from the eight packers round-robin, each judged against the free count
@@ -911,7 +912,9 @@ Where requests meet
      - A cell freed and a cell allocated in the same cycle never collide. No
        cell is lost or given twice, and FREE_CELLS returns to 256.
    * - Read of FREE_CELLS, FREE_DESCS or a counter during traffic
-     - The value of one cycle during the access.
+     - The value of one cycle during the access. DROP_COUNT and FREE_DESCS
+       take a drop or a descriptor grant one cycle after the decision, so a
+       read in that cycle returns the value before it.
    * - Permanence times of several slices in one cycle
      - Taken in slice order 0 to 3, so for one master identity the lowest
        slice's value counts. Within a slice, the order of two sync frames that

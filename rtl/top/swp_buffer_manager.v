@@ -352,20 +352,17 @@ module swp_buffer_manager (
     end
   end
 
-  // Cells freed this cycle are added first, by a choice of sums made from registers (a last pass frees
-  // one cell, a chain its count). The grants, which come late, are taken off the low bits, whose borrow
-  // selects the high bits or the high bits less one.
+  // Freed cells count as free a cycle later, so the last reader's test ends at a register. The grants,
+  // which come late, are taken off the low bits, whose borrow selects the high bits or the high bits less one.
+  reg  [4:0] freed_cells;
+
   wire       freed_pass = third_valid & (third_type == PASS) & last_reader;
   wire       freed_chain = third_valid & (third_type == CHAIN);
-  wire [8:0] free_pass = free_cells + 9'd1;
-  wire [8:0] free_chain = free_cells + {4'd0, third_count};
-  wire [8:0] free_kept = freed_chain ? free_chain : (freed_pass ? free_pass : free_cells);
+  wire [4:0] freed_now = freed_chain ? third_count : {4'd0, freed_pass};
+  wire [8:0] free_kept = free_cells + {4'd0, freed_cells};
   wire [4:0] free_low = {1'b0, free_kept[3:0]} - {1'b0, granted};
   wire [8:0] free_next = {free_low[4] ? free_kept[8:4] - 5'd1 : free_kept[8:4], free_low[3:0]};
-  wire [9:0] room_moved = share_room + share_step;
-  wire [9:0] room_pass = room_moved + 10'd1;
-  wire [9:0] room_chain = room_moved + {5'd0, third_count};
-  wire [9:0] room_kept = freed_chain ? room_chain : (freed_pass ? room_pass : room_moved);
+  wire [9:0] room_kept = share_room + share_step + {5'd0, freed_cells};
   wire [4:0] room_low = {1'b0, room_kept[3:0]} - {1'b0, granted};
   wire [9:0] room_next = {room_low[4] ? room_kept[9:4] - 6'd1 : room_kept[9:4], room_low[3:0]};
 
@@ -375,6 +372,7 @@ module swp_buffer_manager (
       free_tail     <= 8'd255;
       list_count    <= 9'd240;
       free_cells    <= 9'd256;
+      freed_cells   <= 5'd0;
       share_last    <= 9'd0;
       share_step    <= 10'd0;
       share_room    <= 10'd256;
@@ -407,6 +405,7 @@ module swp_buffer_manager (
         free_tail  <= append_tail;
         list_count <= list_count + {4'd0, append_count};
       end
+      freed_cells <= freed_now;
       free_cells <= free_next;
       share_last <= cell_share;
       share_step <= {1'b0, share_last} - {1'b0, cell_share};
