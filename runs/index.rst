@@ -83,3 +83,21 @@ count exists yet.
      - 39,421
      - 56,490 / 1,019,205
      - top_placement.rst
+   * - top-5
+     - swp_group
+     - placement
+     - -0.903
+     - -9.73
+     - not run
+     - not run
+     - 57,677 / 1,022,977
+     - top_placement.rst
+   * - top-6
+     - swp_group
+     - placement
+     - -0.595
+     - -2.88
+     - not run
+     - not run
+     - 58,283 / 1,029,540
+     - top_placement.rst

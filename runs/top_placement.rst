@@ -1,7 +1,7 @@
 Top placement
 =============
 
-The top was placed four times with the slice as a macro, using
+The top was placed six times with the slice as a macro, using
 ``make -f flow/flow.mk flow-swp_group-place`` and ``report-placed-swp_group``,
 and globally routed twice (``congestion-swp_group``). It has not met 7.5 ns at
 placement, and its global route overflows.
@@ -31,6 +31,25 @@ are one rotation register driving all eight bank controllers across 3.1 mm
 (-0.97), the buffer manager's free count (-0.67), packer to packer (-0.62) and
 reset recovery (-0.22), where flat synthesis merged the per-partition reset
 stages into one flop.
+
+The fifth run followed four rounds of RTL changes in the top's datapath, each
+judged on a placement of its own: the queue manager registers the nominated
+record and counts drops and descriptor grants a cycle later, the buffer
+manager decides its forwarding a stage early and keeps the room above the
+share as a register, packers and read engines register their bank hits a
+cycle ahead, and each bank and engine return path has its own phase counter.
+It missed by 0.903 ns, with 17 of its 24 failing endpoints on one path of the
+buffer manager::
+
+    older_match -> last-reader test -> freed amount -> free_cells / share_room   -0.90
+
+A freed cell is now counted as free one cycle after it is freed, which ends
+that path at a register. The sixth run missed by 0.595 ns with a TNS of
+-2.88 ns. Its failing endpoints are in a read engine (``delay[0]`` to
+``read_data``, -0.595 ns, through a ``nand3_1`` and a ``nor4_2`` driving 0.08
+and 0.15 pF) and in the packers (``last_half`` to a bank's ``write_data``,
+-0.28 ns). These are the next RTL changes; the target at placement is
+-0.375 ns.
 
 Congestion (DR-9)
 -----------------
@@ -79,5 +98,15 @@ deeper strip. ``NUM_BANKS`` is still 8.
      - -1.037
      - -159.71
      - 39,421
+   * - top-5
+     - 57,677
+     - -0.903
+     - -9.73
+     - not run
+   * - top-6
+     - 58,283
+     - -0.595
+     - -2.88
+     - not run
 
 Not yet run: the top's clock tree, hold at the fast corner, detailed routing.

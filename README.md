@@ -17,18 +17,18 @@ The picture is drawn by `scripts/render_layout.py` from the placed database of r
 
 Figures come from the runs named in the last column; [runs/](runs/) has the records. Bench figures are from the commit
 that this README lands with. The slice's placement figures are from the RTL of commit 5213520, the top's from the
-RTL of commit a5c1fe5. Nothing has been routed yet, so every timing figure is from placement with estimated wires,
+RTL of commit 395fc11 (run top-6) and of earlier commits for runs top-1 to top-5. Nothing has been routed yet, so every timing figure is from placement with estimated wires,
 and the SRAMs are timed by the kit's Liberty views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice WNS +0.083 ns after placement, +0.080 ns after its clock tree; top WNS -0.903 ns, TNS -9.7 ns after placement | slice-4, top (timing round 4) |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice WNS +0.083 ns after placement, +0.080 ns after its clock tree; top WNS -0.595 ns, TNS -2.88 ns after placement | slice-4, top-6 |
 | Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice met; top missed | as above |
 | Hold, fast corner | 0 ns, 50 ps uncertainty | slice +0.051 ns after its tree (165 hold cells); top not run | slice-4 |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
 | Accept decision after the last FCS byte | 8 cycles | 6, and 7 for a second copy (2,335 decisions, offsets -2 to +2) | swp_slice_tb decision |
 | Cells, slice | 17,000 planned (34,000 locked, 1.5x synthesised) | 18,571 synthesised, 21,238 placed | slice-4 |
-| Cells, top without slices | 14,000 planned (28,000 locked, 1.5x synthesised) | 44,025 synthesised (run top-4), 57,677 placed | top-4, top timing round 4 |
+| Cells, top without slices | 14,000 planned (28,000 locked, 1.5x synthesised) | 44,025 synthesised (run top-4), 58,283 placed | top-4, top-6 |
 | Slice utilisation | 53% | 53.2% as sized with scan flops, 55.5% placed | slice-4 |
 | Channels between slices | 30 um | 29.76 um | top-4 |
 | Block outline | about 3,510 x 1,780 um | die 3,618.24 x 1,791.72 um | top-4 |
@@ -53,7 +53,7 @@ The design is not signed off: no level has reached GDS, and `signoff run` has be
 
 Open, with the cause:
 
-- The top misses 7.5 ns at placement by 0.903 ns, on the buffer manager's free-cell count, and its global route
+- The top misses 7.5 ns at placement by 0.595 ns (target -0.375 ns), in a read engine and the packers, and its global route
   overflows because it holds three times its planned cells in a strip sized for the plan.
 - The top's mutant check catches 22 of 30; the eight survivors change nothing that the ports show
   (`signoff/pending`, `doc/verification.rst`).
