@@ -15,9 +15,11 @@ export BLOCK_TYP_LIBS = $(SLICE_VIEWS)/swp_slice_typ.lib
 
 include flow/common.mk
 
-# floorplan: four slices 29.76 um apart under a 790 um strip of banks and queues
+# floorplan: four slices 29.76 um apart under a strip of banks and queues, deeper
+# than planned because the top has three times its planned cells
 export SWP_SLICE_GAP = 29.76
-export SWP_STRIP_DEPTH = 790
+export SWP_STRIP_DEPTH = 950
+export SWP_CHANNEL_DEPTH = 300
 export SWP_CORE_MARGIN = 4.8 3.78
 export MACRO_PLACE_HALO = 10 10
 
@@ -31,3 +33,7 @@ export PLACE_DENSITY = 0.60
 
 # link ports meet their slice pins directly
 export PRE_GLOBAL_PLACE_TCL = flow/swp_group/link_ports.tcl
+
+# clock tree: own trunk and H-tree to the slice pins, the tree builder below
+export PRE_CTS_TCL = flow/swp_group/clock_trunk.tcl
+export POST_CTS_TCL = flow/swp_group/cts.tcl

@@ -42,7 +42,7 @@ set per_row [expr {[llength $banks] / 2}]
 set bank_width [width_of [lindex $banks 0]]
 set bank_height [height_of [lindex $banks 0]]
 set bank_gap [expr {($core_right - $core_left - $per_row * $bank_width) / ($per_row + 1)}]
-set channel 220.0
+set channel $::env(SWP_CHANNEL_DEPTH)
 set row_n [expr {$core_top - $bank_height}]
 set row_m [expr {$row_n - $channel - $bank_height}]
 set index 0

@@ -126,6 +126,7 @@ module swp_packer #(
   reg                  hit_last;
   reg                  hit_before;
   reg                  hit_two_before;
+  reg                  written_odd;
   wire [NUM_BANKS-1:0] next_visit = {visit[NUM_BANKS-2:0], cell_slot};
   wire [NUM_BANKS-1:0] next_bank = lane_load ? byte_bank : last_bank;
   wire [NUM_BANKS-1:0] next_before = {next_bank[0], next_bank[NUM_BANKS-1:1]};
@@ -134,10 +135,8 @@ module swp_packer #(
                                      last_lane >= 3'd3, last_lane >= 3'd2, last_lane >= 3'd1, 1'b1};
   wire [7:0]           same_pending = last_half ? odd_pending : even_pending;
   wire [7:0]           other_pending = last_half ? even_pending : odd_pending;
-  wire                 write_other = hit_before;
   wire [7:0]           visited = hit_last ? (same_pending & last_lanes) :
                                  (hit_before ? other_pending : (hit_two_before ? (same_pending & ~last_lanes) : 8'd0));
-  wire                 written_odd = last_half ^ write_other;
   wire                 current_used = hit_last | ~(last_bank[0] | (hit_two_before & last_bank[1]));
   wire [7:0]           written = (cell_waiting & current_used) ? 8'd0 : visited;
 
@@ -171,6 +170,7 @@ module swp_packer #(
       hit_last       <= 1'b0;
       hit_before     <= 1'b0;
       hit_two_before <= 1'b0;
+      written_odd    <= 1'b0;
       waiting_first <= 1'b0;
       last_lane     <= 3'd0;
       last_bank     <= {{(NUM_BANKS-1){1'b0}}, 1'b1};
@@ -199,6 +199,9 @@ module swp_packer #(
       hit_last       <= |(next_visit & next_bank);
       hit_before     <= |(next_visit & next_before);
       hit_two_before <= |(next_visit & next_two_before);
+
+      // word L - 1 lies in the other buffer; the choice is registered because it steers 64 data bits
+      written_odd    <= (lane_load ? byte_half : last_half) ^ (|(next_visit & next_before));
 
       if (lane_load) begin
         last_lane <= byte_lane;

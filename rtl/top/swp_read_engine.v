@@ -35,6 +35,9 @@ module swp_read_engine #(
   reg [10:0]          remaining;
   reg [7:0]           last_word;
   reg [3:0]           delay;
+  reg                 delay_done;
+  reg                 remaining_some;
+  reg                 remaining_one;
 
   // fetch side
   reg [7:0]           fetch_word;
@@ -62,8 +65,8 @@ module swp_read_engine #(
   wire       needs_pass = fetch_bank[NUM_BANKS-1] | final_word;
   wire       pass_busy = pass_request | pass_outstanding;
   wire [1:0] send_slot = send_pointer[4:3];
-  wire       send = active & ready & (delay == 4'd0) & full[send_slot] & (remaining != 11'd0);
-  wire       release_slot = send & ((send_pointer[2:0] == 3'd7) | (remaining == 11'd1));
+  wire       send = active & ready & delay_done & full[send_slot] & remaining_some;
+  wire       release_slot = send & ((send_pointer[2:0] == 3'd7) | remaining_one);
   wire [7:0] final_index = start_length[10:3] - {7'd0, (start_length[2:0] == 3'd0)};
 
   // the visit to the next word's bank is found a cycle ahead (visit_ahead: bank 0 in the next cycle)
@@ -82,6 +85,9 @@ module swp_read_engine #(
       remaining        <= 11'd0;
       last_word        <= 8'd0;
       delay            <= 4'd0;
+      delay_done       <= 1'b1;
+      remaining_some   <= 1'b0;
+      remaining_one    <= 1'b0;
       fetch_word       <= 8'd0;
       fetch_bank       <= {{(NUM_BANKS-1){1'b0}}, 1'b1};
       fetch_hit        <= 1'b0;
@@ -116,6 +122,9 @@ module swp_read_engine #(
         remaining    <= start_length;
         last_word    <= final_index;
         delay        <= START_DELAY;
+        delay_done   <= 1'b0;
+        remaining_some <= (start_length != 11'd0);
+        remaining_one  <= (start_length == 11'd1);
         fetch_word   <= 8'd0;
         final_word   <= (final_index == 8'd0);
         fetch_bank   <= {{(NUM_BANKS-1){1'b0}}, 1'b1};
@@ -125,12 +134,15 @@ module swp_read_engine #(
         send_pointer <= 5'd0;
       end else begin
         if (delay != 4'd0) begin
-          delay <= delay - 4'd1;
+          delay      <= delay - 4'd1;
+          delay_done <= (delay == 4'd1);
         end
         if (send) begin
-          remaining    <= remaining - 11'd1;
-          send_pointer <= send_pointer + 5'd1;
-          if (remaining == 11'd1) begin
+          remaining      <= remaining - 11'd1;
+          remaining_some <= ~remaining_one;
+          remaining_one  <= (remaining == 11'd2);
+          send_pointer   <= send_pointer + 5'd1;
+          if (remaining_one) begin
             active <= 1'b0;
           end
         end
@@ -177,10 +189,11 @@ module swp_read_engine #(
 
       // byte stream to the slice
       read_valid <= send;
-      read_last  <= send & (remaining == 11'd1);
-      if (send) begin
-        read_data <= buffer[8*send_pointer +: 8];
-      end
+      read_last  <= send & remaining_one;
+
+      // the slice takes the byte only with read_valid, so the byte register has no enable and the
+      // send decision does not reach it
+      read_data <= buffer[8*send_pointer +: 8];
     end
   end
 
