@@ -166,14 +166,15 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
      - 19,300
    * - errors
      - FCS error, error bit in the middle and on the last byte, runts of 20,
-       60 and 63 bytes, 64 and 1518 accepted, 1519 and 1530 rejected, a VL
+       60 and 63 bytes, 64 and 1518 accepted, 1519, 1530 and 2112 rejected
+       (2112 is 64 modulo the 11-bit length count), a VL
        limit of 256, prefix mismatch in both prefix registers, a disabled VL
        and a VL never configured, each on one plane and on both. On every
        slice and plane alone: a bad FCS, an error bit, a runt, a copy over
        the VL's limit, a prefix mismatch and a VL never configured, then a
        good copy.
      - DR-4
-     - 11,100
+     - 13,300
    * - exhaustion
      - 1518-byte frames aligned on all eight links at line rate, slice s to
        s+1, no loss. A BE copy refused a cell below CELL_SHARE while the other
@@ -227,9 +228,11 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
        that no acknowledge is stale, and that a request still raised is
        served once; ``rst_n`` in the middle of copies refused their second
        cell, still arriving at release; finally reset in traffic and traffic
-       again.
+       again, with a STATE read of a VL that carried traffic as the first
+       access, which is answered only after the initialisation pass and
+       reads 0.
      - DR-4, DR-6, DR-7, R2-5
-     - 67,100
+     - 67,400
    * - sync
      - Calibration of the four slices' phases, then rounds of 1 to 9
        masters on both planes and all slices with MAX_DELAY and transparent
@@ -287,21 +290,192 @@ Transparent clock values in the sync run are whole multiples of 32,768 ns, at
 which the conversion of the interface specification (TC[47:16] x 8738) is
 exact. The eleven runs take about 8 s together on Verilator.
 
-Behaviour no port shows
------------------------
+Coverage
+--------
 
-Some changes inside the block leave every port as it was, so no run can see
-them:
+``make function`` measures line and branch coverage with
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``.
+At the block level it counts the eleven runs of the block bench. At the slice
+level it counts the same runs and the four runs of the slice bench. A
+module's instances count as one, so the four slices count as one slice. The
+bar is 90% of lines and of branches at each level.
 
-* a macro's read enable held high during writes, where the macro's output is
-  taken only in the cycle after a read;
-* one address bit of a macro inverted at every access;
-* the initialisation pass visiting its 256 addresses in another order;
-* the write clock of the descriptor macro inverted: a write then lands half a
-  cycle early, and every read that could see it is served from the queue
-  manager's forwarding of the three writes in flight;
-* the write enable of a BIST read held high, which writes back the value the
-  march expects, and the fail path of the MBIST controller: the macro models
-  have no faults, and the bench neither forces them nor looks inside;
-* a lost reset of a packer's register that each frame writes before it is
-  read.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - Lines
+     - Branches
+     - Run
+   * - ``swp_slice``
+     - 99.5% (840 of 844)
+     - 98.7% (392 of 397)
+     - ``make -j3 function``
+   * - ``swp_group``
+     - 99.2% (1,962 of 1,977)
+     - 98.4% (859 of 873)
+     - ``make -j3 function``
+
+The places that no run reaches are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Place
+     - Reason
+   * - MBIST engine, fail compare
+     - The macro models have no faults, and the bench cannot plant one.
+   * - ``scan_mode`` arms of the reset synchroniser and reset pipeline
+     - Scan mode is simulated on the netlist by the scan shift simulation.
+   * - Decision, wait count of a STATE read (``swp_decision.v`` line 194)
+     - At the block level the configuration master holds every slice access
+       until the initialisation pass has ended, and a STATE read then finds
+       the port free at once. The slice bench makes reads wait, but never
+       for the full 8 cycles.
+   * - Receive front end, BAG_EXP of 26 or more
+     - The interface specification allows at most 24.
+   * - Queue manager, dequeue of class 3
+     - The slice maps class 3 to BE before it asks, so only classes 0 to 2
+       arrive.
+   * - PCF unit, SYNC_PERIOD = 0 (block level only)
+     - The slice bench covers it.
+   * - ``swp_packer.v`` lines 219 and 349 (a frame skipped while the record
+       before it waits), ``swp_tx_framer.v`` line 86, ``swp_queue_manager.v``
+       line 497
+     - Not reached by any run.
+
+No part is excluded from the count.
+
+Mutants
+-------
+
+The same command draws 30 mutants over all modules and 20 more in control
+logic at each level (default seed) and runs both benches on each. A mutant is
+caught when a run fails or hangs. ``make -j3 function`` ran both levels in
+17 min 41 s on three cores, of which the block level's mutants took 17 min
+and the slice level's coverage 12 min.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - ``swp_slice``
+     - 27 caught (one more proved equivalent, one set aside)
+     - 17 caught (three more proved equivalent)
+   * - ``swp_group``
+     - 22 caught, 8 survive
+     - 19 caught, 1 survives (one more set aside and redrawn)
+
+The block level misses its bar for all modules. Every survivor there changes
+something that no port shows, so no test at the ports can catch it. The
+command's own analysis would set aside 19, 21 and 25 (an unused read, an
+address bit inverted at every access), but its proofs run out of time on this
+design, so they stay survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 5
+     - Port B BIST engine of the free-list macro: write enable held high
+     - A read of the march also writes the value that the march expects there,
+       so the contents stay the same.
+   * - 6
+     - Packer 6: ``ended_refused`` loses its reset
+     - Every frame end writes it before the record that reads it is formed.
+   * - 19
+     - State macro of slice 1: read enable held high during writes
+     - The write-through changes the macro's output, which the decision takes
+       only in the cycle after a read.
+   * - 21
+     - Bank 0 controller: address bit 1 inverted
+     - Every access to the bank moves the same way, so each read finds what
+       was written.
+   * - 25
+     - Parameter macro of slice 0: read enable held high
+     - As 19, for the lookup.
+   * - 26
+     - Initialisation pass of slice 1: index bit 7 inverted
+     - The pass still writes all 256 entries, in another order.
+   * - 28
+     - MBIST controller: ``mbist_fail`` held at 0
+     - Only a faulty macro raises it, and the models have no faults.
+   * - 29
+     - Descriptor macro: write clock inverted
+     - A write lands half a cycle early. Every read that could see the
+       difference is served from the queue manager's forwarding of the writes
+       in flight, and after ``rst_n`` the pass rewrites every word.
+   * - 108 (control)
+     - Packer 0: ``skipped`` loses its reset
+     - Every first byte writes it before it is read.
+
+Netlist simulations
+-------------------
+
+Three simulations run on each level's final netlist in Icarus, with the kit's
+cell and SRAM models (``make netsim-swp_slice``, ``make netsim-swp_group``).
+Icarus cannot read the kit's ``ifnone`` edge paths, so make writes a copy of
+the cell models without them into the build folder. That copy also gives every
+flop output 0.1 ns, because otherwise a flop behind a deeper clock buffer
+would take its neighbour's new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Simulation
+     - What it checks
+   * - Scan shift
+     - Each chain is traced in the netlist. A 96-bit pattern (alternating
+       bits, a walking one, the chain's index) is shifted through all chains
+       at 50 ns and must come out after exactly the traced length. No chain
+       may end on a synchroniser's first stage.
+   * - Unknown outputs
+     - Flops and memories start unknown. After reset, no control output
+       (valids, ``reg_ack``, ``cfg_ack``, ``fbr_ready``, ``mbist_done``,
+       ``mbist_fail``, ``scan_out``) may be X or Z, through about 400 cycles
+       and several register accesses.
+   * - MBIST
+     - The March C- run through the ports, as in the interface's section on
+       MBIST and scan. ``mbist_done`` must rise within 12,000 cycles, and
+       every macro's fail bit (MBIST_FAIL at the top) must be 0.
+
+``make netsim-LEVEL-bad`` runs each simulation on a planted fault from
+``tests/cases/netsim`` and requires it to fail for that fault: a scan flop with
+its scan enable tied low, an output with no driver, an SRAM model with one
+stuck data bit, and a missing netlist.
+
+The final netlists did not exist when these were last run, so they were run on
+netlists written from the placed databases (the slice after its clock tree,
+the top after placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - swp_slice
+     - swp_group
+   * - Scan shift
+     - pass, chains of 701, 694, 705 and 708 flops
+     - pass, 16 slice chains, four ``clk`` chains of 2,197 to 2,302 flops and
+       one ``reg_clk`` chain of 87
+   * - Unknown outputs
+     - pass, 20 control bits
+     - fail: ``scan_out[18]`` and ``scan_out[19]`` are unknown for 18 and 6
+       cycles after reset, because their chains end on flops without a reset
+       (the buffer manager's pool entries)
+   * - MBIST
+     - pass, both macros, 2,567 cycles
+     - pass, all 18 macros, 5,132 cycles
+
+The top's unknown-output failure is a listed miss. The stitcher is to end each
+chain on a flop with a reset. The synchroniser-end rule has not yet been seen
+to fail on a planted case.

@@ -1654,6 +1654,11 @@ class swp_bench;
       void'(send(3, 0, f));
       if (lens[i] != 20) void'(send(3, 1, f));
     end
+
+    // longer than the 11-bit length count; modulo 2048 its length would be legal
+    f = new_frame(3, 70, 17, 2112);
+    void'(send(3, 0, f));
+    void'(send(3, 1, f));
     lens = '{256, 257, 300};
     foreach (lens[i]) begin
       f = new_frame(3, 71, 1 + i, lens[i]);
@@ -1697,7 +1702,7 @@ class swp_bench;
       void'(send(s, p, new_frame(s, 77, seq + 5, 64)));
       void'(send(s, p, new_frame(s, 75, seq + 6, 64)));
     end
-    wait_links_idle(8000);
+    wait_links_idle(12000);
 
     // traffic goes on afterwards
     for (int k = 0; k < 4; k++) begin
@@ -2657,9 +2662,24 @@ class swp_bench;
     // reset in traffic, then traffic again
     if (reset_fall_checks == 0) fail("bench: no reset fell after power-up, so asynchronous assertion went unchecked");
     traffic_config();
+    set_vl(1, 250, 1 << 2, CLASS_RC, 1518, 0, 0);
+    begin
+      swp_frame f;
+      f = new_frame(1, 250, 9, 64);
+      void'(send(1, 0, f));
+      void'(send(1, 1, f));
+    end
     gen_run = 1;
     wait_cycles(800 + random_range(0, 90));
+    reg_rd(slice_addr(1, S_STATE_LO + 250), data);
+    if (data[8:0] != 9'h109) fail($sformatf("STATE_LO of VL 250 reads %08h before rst_n, expected S 9 and its valid bit", data));
     pulse_reset(0, 200.0);
+
+    // a STATE read as the first access waits for the pass, which clears entry 250 near its end
+    reg_rd(slice_addr(1, S_STATE_LO + 250), data);
+    if (data != 0) fail($sformatf("STATE_LO read during the initialisation pass returns %08h, not the cleared word", data));
+    if (xfer_ack_cyc < release_cyc + 256) fail($sformatf("STATE_LO read answered %0d cycles after rst_n, inside the pass", xfer_ack_cyc - release_cyc));
+    expect_reg(slice_addr(1, S_STATE_HI + 250), 0, "STATE_HI after rst_n");
     wait_init();
     stop_traffic();
     traffic_config();
