@@ -38,6 +38,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/$(DESIGN_NAME)/scan.tcl
 export POST_GLOBAL_PLACE_TCL = flow/common/connect_supplies.tcl
 export POST_RESIZE_TCL = flow/common/repair_placed.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
+# spare groups, where a level's POST_GLOBAL_PLACE_TCL adds them: the
+# architecture's 200 um grid, flops on the core clock
+export SWP_SPARE_PITCH = 200
+export SWP_SPARE_CLOCK = clk
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
@@ -52,6 +56,21 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
 export SWP_SDC = $(SDC_FILE)
+
+# global route: capacities by layer for the router, then antenna diodes with a
+# margin (the stock repair, without one, is turned off)
+export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl
+export SWP_ROUTE_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = flow/common/antennas.tcl
+export SWP_ANTENNA_ITERATIONS = 5
+export SWP_ANTENNA_MARGIN = 30
+
+# detailed route: decap first, in half the free row area
+export PRE_DETAIL_ROUTE_TCL = flow/common/decap.tcl
+export SWP_DECAP_SHARE = 0.5
+export SWP_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export SWP_DECAP_GAP_CELLS = sg13g2_fill_2 sg13g2_fill_1
 
 # fill: the kit's decap cells break Metal1 spacing once placed, so only fillers
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

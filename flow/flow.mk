@@ -1,9 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build
 FLOW_CORES ?= 8
-# The top times the slice with its built tree. A view from placement would carry
+# The top times the slice with its routed tree. A view from placement would carry
 # the unbuilt clock net's delay (8.6 ns) as the slice's clock latency.
-SLICE_ABSTRACT_SOURCE ?= 4_cts
+SLICE_ABSTRACT_SOURCE ?= 6_final
 
 # a check's exit status must pass through the tee of ORFS's run target
 checked = SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c"

@@ -365,7 +365,17 @@ foreach bterm [$block getBTerms] {
 }
 set expected_count [expr {[llength [concat {*}[dict values $expected_chains]]] + ($level eq "swp_group" ? 16 : 0)}]
 check [expr {$chain_count == $expected_count}] "$chain_count scan outputs, not $expected_count"
+# a spare flop has its data tied and drives nothing
+proc spare_flop {inst} {
+  set driver [lindex [upstream [[$inst findITerm D] getNet]] 0]
+  set q [[$inst findITerm Q] getNet]
+  return [expr {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]] &&
+    ($q eq "NULL" || [llength [$q getITerms]] == 1)}]
+}
 foreach inst $cells {
+  if {[scan_flop $inst] && [spare_flop $inst]} {
+    continue
+  }
   if {[scan_flop $inst]} {
     check [dict exists $in_chain [$inst getName]] "scan flop [$inst getName] is in no chain"
     check [expr {![dict exists $in_chain [$inst getName]] || [dict get $in_chain [$inst getName]] == 1}] \

@@ -64,6 +64,12 @@ top = "swp_slice_tb"
 files = ["tb/swp_slice_tb.sv"]
 plusargs = ["+test=decision", "+test=sweep", "+test=egress", "+test=pcf"]
 
+# ports of the interface that the slice's logic has no use for
+[[allow]]
+what = "unread_input"
+names = ["deq_len_tt", "scan_mode"]
+reason = "TT frames start only inside their window, where no fit check applies, so the TT head length is not read; the slice has no clock gate or reset synchroniser for scan_mode to switch"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

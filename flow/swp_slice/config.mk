@@ -21,3 +21,6 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
 export PLACE_DENSITY = 0.62
+
+# spare groups after global placement
+export POST_GLOBAL_PLACE_TCL = flow/common/spares.tcl
