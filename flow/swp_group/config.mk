@@ -37,3 +37,8 @@ export PRE_GLOBAL_PLACE_TCL = flow/swp_group/link_ports.tcl
 # clock tree: own trunk and H-tree to the slice pins, the tree builder below
 export PRE_CTS_TCL = flow/swp_group/clock_trunk.tcl
 export POST_CTS_TCL = flow/swp_group/cts.tcl
+export SWP_MACRO_ADVANCE = 0.25
+
+# routing: layer capacities for the top, the tree's upper nets on Metal5 and
+# TopMetal1, diodes at the slices' edges; antennas repaired after global route
+export PRE_GLOBAL_ROUTE_TCL = flow/swp_group/global_route.tcl

@@ -1,0 +1,173 @@
+Top clock tree
+==============
+
+The top's clock tree was built on the placed database of run top-6 with
+``make -f flow/flow.mk flow-swp_group-do-cts`` (PRE_CTS_TCL
+``flow/swp_group/clock_trunk.tcl``) and measured at the slow corner with
+wires estimated from placement and the clock wire resistance of the platform
+(2.49 ohm/um, well above that of the double-width Metal5 trunk). The trunk
+and H-tree are found by query: the corner pin, the slice clock pins, the two
+bank rows, the channel between them and the gaps of row M::
+
+    clock root at 1840.3 1559.2, drops at 930.7 and 2688.0, branch points at 1076.4 and 2895.6, queue level 1037.9
+    clock path clk_trunk: 2053.3 um, 5 repeaters
+    clock path clk_branch_west: 1576.5 um, 3 repeaters
+    clock path clk_leaf_0: 454.8 um, 1 repeaters
+    top clock sinks moved to the column taps: 6136
+
+The slice pins are not under the gaps, so each pair's branch point lies midway
+between its two pins and is reached through the nearest gap. The root is
+placed where both branches are equally long, 31 um east of the centre gap.
+Each slice pin's driver also feeds a tap for the top's sinks in that slice's
+column. The tree builder then built the trees below the four taps, below each
+of the 196 clock gates and on ``reg_clk`` (201 roots, 11 s).
+
+Detailed placement after the tree failed, so the step did not finish::
+
+    [INFO DPL-0034] Detailed placement failed on the following 22 instances:
+    [INFO DPL-0035]  u_fabric.g_engine\[3\].u_engine.g_slot\[2\].word\[45\]$_DFF_P_
+    [ERROR DPL-0036] Detailed placement failed.
+
+The tree builder had chosen ``sg13g2_buf_16`` for every buffer it added
+(2,697 of them), and the read engine of slice 3 was already the fullest part
+of the queue region. With ``-buf_list {sg13g2_buf_4 sg13g2_buf_8}`` and an
+``sg13g2_buf_8`` root, now in ``clock_trunk.tcl``, the same tree (2,697
+``sg13g2_buf_8``) legalised with a largest move of 147.7 um. That database was
+measured in a session of its own, not by the flow step. The figures are
+before any timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``buf_16`` tree, unlegalised
+     - ``buf_8`` tree, legal
+     - Budget
+   * - Block pin to slice pins (ns)
+     - 2.480 to 2.495
+     - 2.480 to 2.495
+     - 2.5
+   * - Skew between slice pins (ns)
+     - 0.015
+     - 0.015
+     - 0.15
+   * - Top flops on ``clk``, 8,900 (ns)
+     - 3.684 to 5.084, mean 4.038
+     - 3.666 to 5.208, mean 4.062
+     - 4.3, within 0.3 of the slices
+   * - SRAM clock pins, 24 (ns)
+     - 3.200 to 3.619
+     - 3.216 to 3.614
+     - 4.3
+   * - ``reg_clk`` flops, 87 (ns)
+     - 0.465 to 0.483
+     - 0.459 to 0.477
+     -
+   * - Setup WNS / TNS at slow (ns)
+     - -2.83 / -621.75
+     - -2.70 / -231.01
+     -
+   * - Worst hold, both corners (ns)
+     - -0.81
+     - -0.91
+     -
+
+The target for the top's flops is the mean arrival at the slice pins plus the
+slice's own tree from its Liberty view (1.442 to 1.588 ns, mean 1.515), so
+4.002 ns. The slice-pin slew is 0.167 to 0.182 ns at slow.
+
+Clock cells: 27 ``sg13g2_buf_8`` in the trunk and H-tree and 2,697 from the
+tree builder. No hold cells yet, since repair did not run.
+
+The spread of the top's sinks is the main fault. On the ``buf_8`` database
+the latest flops (over 4.5 ns) are 156 gated lane flops of packers 4 to 7 and
+22 of the queue manager, behind their clock gates and the trees under them.
+The earliest (under 3.8 ns) are ungated flops of the same packers and 387 of
+the read engines of slices 2 and 3. Per column of the ``buf_16`` database, the
+least and greatest need against the target were::
+
+    column tap clk_top_0: 2171 units, need -1.005 to 0.217 ns
+    column tap clk_top_1: 589 units, need -0.973 to 0.531 ns
+    column tap clk_top_2: 1771 units, need -0.343 to 0.511 ns
+    column tap clk_top_3: 1605 units, need -0.126 to 0.552 ns
+
+Early branches can be delayed, and ``flow/swp_group/cts.tcl`` does this after
+the tree, per column tap and per leaf group, with SRAM clock pins aimed
+0.25 ns early. On the ``buf_8`` database it added 31 delay chains and left
+the needs at -1.094 to +0.261 ns (mean -0.046), so a branch up to 1.1 ns late
+stays late. The clock gates have to be fed
+from an earlier point of the tree, or get their own taps, before the top can
+meet 4.3 ns and its skew budgets.
+
+The flow's tree step was then run again with the ``buf_8`` list. The tree,
+the balancing and legalisation passed, and repair after the tree started from
+the constraints read again with the built tree::
+
+    after balancing: need -1.094 to 0.261 ns, mean -0.046 ns over 6136 units
+    [INFO RSZ-0094] Found 479 endpoints with setup violations.
+         132* |       0 |      45 |        2 |      0 |     3 |    +0.0% |   -0.957 |      -39.9 |      -59.6 |    479 | u_fabric.u_queue_manager.g_queue\[11\].u_co
+
+The step finished in 8 minutes on 4 threads (``results/4_cts.odb``)::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 1355 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1378 hold buffers.
+        final |       0 |    1378 |            0 |    +0.4% |  -0.007 |  -0.013 | u_slice0/rx_a_data[7]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, after repair
+     - Measured
+   * - Block pin to slice pins
+     - 2.470 to 2.486 ns, skew 0.016 ns, slew 0.161 to 0.171 ns
+   * - Top flops on ``clk`` (8,900)
+     - 3.772 to 5.196 ns, mean 4.062 ns
+   * - SRAM clock pins (24)
+     - 3.478 to 3.772 ns
+   * - Clock cells
+     - 27 trunk and H-tree, 2,697 tree builder (``sg13g2_buf_8``), 31 delay chains (45 cells)
+   * - Hold cells
+     - 1,378
+   * - Setup WNS / TNS at slow
+     - -0.83 / -2.17 ns (-0.595 / -2.88 at placement)
+   * - Worst hold, slow and fast
+     - +0.011 ns (margin 0.05 not met on the link inputs)
+
+The worst setup path ends in read engine 0, the unit that top-6 already
+missed at placement. The latest sinks, 1.2 ns over the slices' mean, break
+the 4.3 ns budget and the 0.3 ns skew between the top and the slices.
+
+The diodes at the slices' edges were tried on the legal ``buf_8`` database,
+through ``global_route.tcl`` in a session of their own. They placed 1,060
+``sg13g2_antennanp`` cells (the slices' top-edge inputs and the gates that the
+slices' outputs drive), and legalisation moved cells by at most 32.2 um.
+
+Congestion
+----------
+
+The placed top-6 database, globally routed with the floorplan's flat
+adjustment of 0.3 (``make congestion-swp_group``, 2 threads, 71 minutes),
+overflowed far more than top-4::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          382985        318613           83.19%             3 / 17 / 36167
+    Metal3          443759        479800          108.12%            32 /  2 / 127085
+    Metal4          383559        241703           63.02%             3 / 18 / 23467
+    Metal5          517417        346209           66.91%            33 /  3 / 51483
+    TopMetal1       100230         48533           48.42%             2 /  4 / 4484
+    Total          1827950       1434858           78.50%            73 / 44 / 242686
+
+Of the first 20,000 congested tiles in the report, 79% of the overflow lies
+between x = 0.8 and 2.4 mm, and 47% lies over the slices, which have no
+capacity for the top's wires; the rest is spread over the queue region (21%),
+the channel (15%) and the two bank rows (17%). The strip is too full for its
+cells, as in top-4.
+
+The top's own layer settings (``flow/swp_group/global_route.tcl``: 0.55 on
+Metal2, 0.25 on Metal3 and Metal4, 0.15 on Metal5, 0.1 on TopMetal1, and the
+tree's upper nets on Metal5 and TopMetal1) have not been routed yet, so
+whether they change the overflow is not known.
+
+Not run: global route with the new settings and the antenna repair after it.
+Every figure here rests on placement parasitics and the slice's abstract.
