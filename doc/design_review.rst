@@ -83,8 +83,9 @@ version of the RTL, not in the plan.
      - medium
      - Bypass the synchronisers in ``scan_mode`` and hold the resets from the
        tester.
-     - Final-netlist scan shift simulation through all 21 chains, not built
-       yet.
+     - Scan shift simulation through all 21 chains (``make netsim-swp_group``),
+       built and passing on the placed netlists; the final top netlist is not
+       built yet.
    * - DR-9
      - Packers beside their slices put about 940 wires through the centre of
        a 180 um channel with 750 to 860 tracks.
@@ -109,15 +110,19 @@ version of the RTL, not in the plan.
      - Count them in the budget, repair hold at both corners, optionally
        clock the macros early.
      - Post-tree hold report at slow and fast with the hold cell count. The
-       slice's tree took 165 hold cells (runs/slice_placement.rst); the
-       top's tree is not built yet.
+       slice's tree took 165 hold cells (runs/slice_placement.rst), and the
+       top's first tree 1,378 (runs/top_clock.rst), with SRAM clocks 0.25 ns
+       early. The routed slice still misses hold by 0.089 ns on four SRAM
+       inputs; open.
    * - DR-12
      - A slice's current flows down its own TopMetal1 from the north edge, and
        neither level's IR run counts that drop.
      - medium
      - Feed the slice's run at the north ends of its straps, widen them to
        about 10 um, split 1.0% top and 0.6% slice, add the levels.
-     - IR at both levels and their sum, not reached yet.
+     - IR at both levels and their sum (``make own-ir``). The routed slice
+       drops 0.667% on VDD against its 0.6% share (runs/slice_routing.rst);
+       the top is not routed; open.
    * - R2-1
      - The voted correction never reaches the slices, so at 50 ppm a 20 us
        TT window drifts its own width in 0.4 s.

@@ -506,8 +506,11 @@ Block
 
 Four slices of 850 um with three channels of 30 um give 4 x 850 + 3 x 30 =
 3,490 um, and with about 10 um of margin on each side the outline is about
-3,510 um wide. The top strip is about 790 um deep (below), so the core is
-960 + 790 = 1,750 um high and the outline about 1,780 um.
+3,510 um wide. The top strip was planned at about 790 um deep, so that the
+core would be 960 + 790 = 1,750 um high and the outline about 1,780 um. The
+top holds three times its planned cells, so the strip is 950 um deep, with a
+300 um crossbar channel, and the outline is 3,618.24 x 1,954.26 um (run top-8),
+still about 2:1.
 
 From north to south the top strip holds:
 
@@ -522,7 +525,7 @@ From north to south the top strip holds:
      - 118.78
      - Banks 0 to 3, R0, flush with the north core edge, pins facing south
    * - Crossbar channel
-     - 220
+     - 300
      - A bank controller under each bank's pin edge, with the crossbar,
        packers and read engines at the centre. The clock trunk runs along it.
    * - Bank row M
@@ -531,22 +534,22 @@ From north to south the top strip holds:
        about 70 um lie over the east ends of the slice pin groups and carry
        the byte streams, the buffer manager's signals and the clock drops.
    * - Queue region
-     - 300
+     - 415
      - Descriptor and free-list SRAMs near the centre with the queue and buffer
        managers, and the slice interface registers over each slice. At the
        west end the register bridge, reset synchronisers, MBIST controller
        and compression master next to their pins.
 
-The rows and regions add up to 757.6 um, and macro halos take the rest of the
-790 um. A row of four banks is 4 x 784.48 = 3,138 um, which leaves
+The rows and regions add up to 952.6 um of the strip, which is 960.1 um once
+the core height is rounded up to whole rows. A row of four banks is 4 x 784.48 = 3,138 um, which leaves
 3,490 - 3,138 = 352 um of the core width for five gaps of about 70 um.
 
 The crossbar channel's worst cut is at its centre. It carries the bank buses of
 four banks, each 64 bits of write data, 64 bits of read data and 8 bits of
 address, so 4 x 136 = 544 wires. The channel runs them east-west on Metal3 and
 Metal5. At the horizontal track pitch of 0.42 um, which the project's track
-file sets to match the layers' pitch, 220 um holds 2 x 524 = 1,048 tracks. The
-544 wires take 52% of them, which leaves room for the clock trunk, the Metal5
+file sets to match the layers' pitch, 220 um would hold 2 x 524 = 1,048 tracks
+and 300 um holds 1,428. The 544 wires take 38% of them, which leaves room for the clock trunk, the Metal5
 straps and the byte streams. Packers beside their slices would instead have put
 about 940 wires of 72-bit buses through the centre.
 
@@ -813,13 +816,13 @@ the twelve MBIST engines and the compression master's sorting are each larger
 than the plan allowed, and none is padding. The corrected plan is therefore
 about 19,000 cells per slice and 45,000 in the top, 121,000 placed and
 64,000 unique before the clock tree, hold repair, spares and decap. The top's
-strip, sized for 14,000 cells, is 67% full after placement, and its global
-route overflows (runs/top_placement.rst); the strip's depth or the top's area
-is the next decision of the floorplan.
+strip, sized for 14,000 cells, was 67% full after placement, and its global
+route overflowed (runs/top_placement.rst). The strip is therefore 950 um deep
+(51.5% of it taken by cells and macros at synthesis, run top-8).
 
 The slice's core was sized from its synthesised area, every flop counted as
 the scan flop that replaces it: 870.24 x 986.58 um (measured), against the
-planned 850 x 960 um. The block's core is 3,608.64 x 1,784.16 um with the
+planned 850 x 960 um. The block's core is 3,608.64 x 1,946.70 um with the
 slices 29.76 um apart.
 
 Decisions recorded here

@@ -3,9 +3,10 @@ Runs
 
 Every run of the flow that decided something, in order. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates and 0.24 ns of setup uncertainty, scan
-flops in, wires estimated from placement. Cells are placed instances without
-fill; area is their cell area. Nothing has been routed in detail, so no DRC
-count exists yet.
+flops in, wires estimated from placement, except slice-6, whose figures are
+sign-off's on the routed and extracted slice. Cells are placed instances
+without fill; area is their cell area. The DRC count is the router's and, for
+slice-6, the kit's deck as sign-off runs it.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +48,24 @@ count exists yet.
      - 0
      - 21,238 / 334,169
      - slice_placement.rst
+   * - slice-5
+     - swp_slice
+     - clock tree, spares in
+     - +0.073
+     - 0.00
+     - +0.051
+     - not run
+     - 22,649 placed
+     - slice_routing.rst
+   * - slice-6
+     - swp_slice
+     - GDS, sign-off (extracted)
+     - +0.318
+     - 0.00
+     - -0.089
+     - 0
+     - 22,904 / 377,891; router 0, deck NW.b 3,060, pSD.b 27, density
+     - slice_routing.rst
    * - top-1
      - swp_group
      - placement
@@ -100,4 +119,31 @@ count exists yet.
      - not run
      - not run
      - 58,283 / 1,029,540
+     - top_placement.rst
+   * - top-6-cts
+     - swp_group
+     - clock tree
+     - -0.83
+     - -2.17
+     - +0.011
+     - 242,686 (placement of top-6)
+     - top-6 with 2,724 clock and 1,378 hold cells
+     - top_clock.rst
+   * - top-7
+     - swp_group
+     - placement
+     - -1.830
+     - -264.75
+     - not run
+     - not run
+     - 59,316 / 1,046,281
+     - top_placement.rst
+   * - top-8
+     - swp_group
+     - placement
+     - -0.280
+     - -8.57
+     - not run
+     - see top_placement.rst
+     - 61,051 / 1,059,359
      - top_placement.rst

@@ -51,6 +51,31 @@ and 0.15 pF) and in the packers (``last_half`` to a bank's ``write_data``,
 -0.28 ns). These are the next RTL changes; the target at placement is
 -0.375 ns.
 
+For the seventh run the read engine keeps its delay and remaining-length
+tests as registers and loads its byte register without the send enable (the
+slice takes the byte only with ``fbr_valid``), and the packer registers which
+word buffer it writes. The strip was deepened from 790 to 950 um, with the
+crossbar channel at 300 um, to relieve the congestion below. The run missed
+by 1.830 ns, on a packer's cell request through the buffer manager's grant and
+back to the packer's pending lanes. Most of it was one ``o21ai_1`` driving
+0.163 pF with a 2.4 ns edge::
+
+    _42152_/Y (sg13g2_o21ai_1)   0.163 pF   slew 2.434   delay 1.860
+
+The kit has a single drive of its complex gates, so repair_design, which only
+resizes within a footprint, cannot mend such a net, and repair_timing left it.
+The flow constraints now cap slew at 1 ns, so repair_design buffers these
+nets. The eighth run, otherwise the same, met the placement target::
+
+    worst slack max -0.280
+    tns max -8.57
+    u_fabric.g_packer[0].u_packer.cell_waiting -> u_fabric.g_bank[7].u_bank.enable       -0.28
+    u_fabric.init_count[8] -> u_fabric.g_packer[2].u_packer.odd_pending[0]               -0.24
+    u_fabric.g_packer[1].u_packer.closing_valid -> u_fabric.g_packer[0].u_packer.odd_pending[0] -0.19
+
+The remaining paths are the packers' bank enables and the cell request and
+grant loop, each crossing the strip in one cycle.
+
 Congestion (DR-9)
 -----------------
 
@@ -108,5 +133,15 @@ deeper strip. ``NUM_BANKS`` is still 8.
      - -0.595
      - -2.88
      - not run
+   * - top-7
+     - 59,316
+     - -1.830
+     - -264.75
+     - not run
+   * - top-8
+     - 61,051
+     - -0.280
+     - -8.57
+     - see above
 
 Not yet run: the top's clock tree, hold at the fast corner, detailed routing.

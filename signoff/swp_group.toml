@@ -60,8 +60,8 @@ output_ns = [0.0, 18.0]
 
 # five taps per rail on the northernmost TopMetal2 straps
 [power]
-sources.VDD = [["TopMetal2", 361.8, 1733.78], ["TopMetal2", 1085.5, 1733.78], ["TopMetal2", 1809.1, 1733.78], ["TopMetal2", 2532.8, 1733.78], ["TopMetal2", 3256.4, 1733.78]]
-sources.VSS = [["TopMetal2", 361.8, 1773.78], ["TopMetal2", 1085.5, 1773.78], ["TopMetal2", 1809.1, 1773.78], ["TopMetal2", 2532.8, 1773.78], ["TopMetal2", 3256.4, 1773.78]]
+sources.VDD = [["TopMetal2", 361.8, 1893.78], ["TopMetal2", 1085.5, 1893.78], ["TopMetal2", 1809.1, 1893.78], ["TopMetal2", 2532.8, 1893.78], ["TopMetal2", 3256.4, 1893.78]]
+sources.VSS = [["TopMetal2", 361.8, 1933.78], ["TopMetal2", 1085.5, 1933.78], ["TopMetal2", 1809.1, 1933.78], ["TopMetal2", 2532.8, 1933.78], ["TopMetal2", 3256.4, 1933.78]]
 
 [[mode]]
 name = "func"
