@@ -93,8 +93,9 @@ version of the RTL, not in the plan.
      - Packers, read engines and crossbar at the centre, byte streams along
        the strip, a 220 um channel with 544 wires at the centre.
      - Top global route congestion map (runs/top_placement.rst). It still
-       overflows (39,421, Metal3 87% used) because the top has three times
-       its planned cells in the strip; open.
+       overflows: 39,421 at top-4, and 50,290 (Metal3 88% used) at top-8
+       with the strip deepened to 950 um, 45% of it beside the queue and
+       buffer managers; open.
    * - DR-10
      - At 9 or 10 banks a bank row is 3,922 um against a 3,510 um outline. At
        6 the buffer cannot hold eight receptions.

@@ -144,6 +144,6 @@ slice-6, the kit's deck as sign-off runs it.
      - -0.280
      - -8.57
      - not run
-     - see top_placement.rst
+     - 50,290
      - 61,051 / 1,059,359
      - top_placement.rst

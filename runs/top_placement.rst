@@ -76,6 +76,26 @@ nets. The eighth run, otherwise the same, met the placement target::
 The remaining paths are the packers' bank enables and the cell request and
 grant loop, each crossing the strip in one cycle.
 
+Global routing of top-8 (``make -f flow/flow.mk congestion-swp_group``, the
+flat 0.3 adjustment of ``flow/common/fastroute.tcl``) ended with 50,290
+overflows after 69 minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          498658        303484           60.86%             1 /  7 / 2724
+    Metal3          568359        497884           87.60%            36 /  1 / 28111
+    Metal4          500539        217250           43.40%             2 / 12 / 4161
+    Metal5          644122        415025           64.43%            16 /  2 / 14100
+    TopMetal1       120911         30005           24.82%             1 /  3 / 1194
+
+The deeper strip did not relieve it. Of the 27,165 overflows that the report
+lists by tile, 45% lie between x = 0.8 and 1.2 mm, where the queue and
+buffer managers sit beside the descriptor SRAM, and 41% are in tiles over the
+slices that have no capacity at all, routes that found no room in the strip.
+Metal3 carries the strip's east-west traffic at 88%. The next floorplan step
+is to spread the queue region's logic (cell padding or a lower density there)
+and to give the east-west buses Metal5 over the bank rows; placement alone
+has not been judged against that yet.
+
 Congestion (DR-9)
 -----------------
 
@@ -142,6 +162,6 @@ deeper strip. ``NUM_BANKS`` is still 8.
      - 61,051
      - -0.280
      - -8.57
-     - see above
+     - 50,290
 
 Not yet run: the top's clock tree, hold at the fast corner, detailed routing.
