@@ -117,13 +117,43 @@ proc chain_order {segments chain_count edge die} {
     set half [expr {[llength $band] / 2}]
     set out [lsort -real -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
     set back [lsort -real -decreasing -index 1 [lrange $band $half end]]
-    set flops {}
+    set band_segments {}
     foreach entry [concat $out $back] {
-      lappend flops {*}[lindex $entry 2]
+      lappend band_segments [lindex $entry 2]
+    }
+    set flops {}
+    foreach segment [end_on_reset $band_segments] {
+      lappend flops {*}$segment
     }
     lappend chains $flops
   }
   return $chains
+}
+
+# A flop without reset has its RESET_B tied high.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [net_driver [$pin getNet]]
+  if {$driver eq "NULL"} {
+    return 1
+  }
+  return [expr {![string match *tiehi* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# The chain's last flop drives scan_out in every mode, so it must have a reset:
+# the nearest segment that ends on one moves to the end.
+proc end_on_reset {segments} {
+  for {set index [expr {[llength $segments] - 1}]} {$index >= 0} {incr index -1} {
+    set segment [lindex $segments $index]
+    if {[has_reset [lindex $segment end]]} {
+      return [concat [lreplace $segments $index $index] [list $segment]]
+    }
+  }
+  puts "scan: no segment of this chain ends on a flop with reset"
+  return $segments
 }
 
 proc remove_dead_drivers {net} {

@@ -30,6 +30,11 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
 export PLACE_DENSITY = 0.60
+# Timing- and routability-driven placement spread the crossbar's cones over the
+# strip: half-perimeter wire 8.6 m against 5.3 m without them (top-8, top-9), and
+# timing after repair was better without (-0.19 against -0.28 ns).
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # link ports meet their slice pins directly
 export PRE_GLOBAL_PLACE_TCL = flow/swp_group/link_ports.tcl
