@@ -147,3 +147,12 @@ slice-6, the kit's deck as sign-off runs it.
      - 50,290
      - 61,051 / 1,059,359
      - top_placement.rst
+   * - top-9
+     - swp_group
+     - global route of the placement
+     - -0.188
+     - -0.5
+     - not run
+     - 110
+     - 58,179 / 1,047,569
+     - top_placement.rst

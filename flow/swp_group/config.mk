@@ -12,6 +12,7 @@ export BLOCK_LEFS = $(SLICE_VIEWS)/swp_slice.lef
 export BLOCK_SLOW_LIBS = $(SLICE_VIEWS)/swp_slice_slow.lib
 export BLOCK_FAST_LIBS = $(SLICE_VIEWS)/swp_slice_fast.lib
 export BLOCK_TYP_LIBS = $(SLICE_VIEWS)/swp_slice_typ.lib
+export BLOCK_GDS = $(SLICE_VIEWS)/6_final.gds
 
 include flow/common.mk
 
