@@ -12,6 +12,12 @@ SystemVerilog for Verilator (``--binary --timing``). The model file holds the
 package ``swp_ref_pkg`` and must be compiled first. Neither uses DPI, file
 output or parameter overrides.
 
+The bench brings its own models of the free-list and parameter macros
+(``tb/swp_macro_faults.sv``, included by the bench). Each wraps the kit's
+behavioural core and differs from it only while the mbist run plants a fault.
+Verilator takes them ahead of the kit's models in every run of the bench, on
+RTL and on netlists. The Icarus netlist simulations use the kit's models.
+
 Structure
 ---------
 
@@ -256,8 +262,12 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
        ``mbist_start``, ``mbist_done`` within 12,000 cycles with
        ``mbist_fail`` 0, STATUS and MBIST_FAIL read; ``mbist_done`` drops as
        ``rst_n`` falls; then ``rst_n`` out of MBIST and traffic with no loss.
+       A first memory test runs with faults planted in the bench's models
+       (free-list port B address bit 2 stuck at 0, bit 5 of every parameter
+       read stuck at 1) and must end with ``mbist_fail``, STATUS 0x6 and
+       MBIST_FAIL 0x0002AA00 held for 20 cycles, then clear at ``rst_n``.
      - DR-4, DR-7
-     - 17,700
+     - 23,200
 
 The bench cases of the Murphi models document, section Bench cases, are
 placed as follows where a run is built for them.
@@ -288,7 +298,7 @@ placed as follows where a run is built for them.
 
 Transparent clock values in the sync run are whole multiples of 32,768 ns, at
 which the conversion of the interface specification (TC[47:16] x 8738) is
-exact. The eleven runs take about 8 s together on Verilator.
+exact. The eleven runs take about 11 s together on Verilator.
 
 Coverage
 --------
@@ -309,13 +319,13 @@ bar is 90% of lines and of branches at each level.
      - Branches
      - Run
    * - ``swp_slice``
-     - 99.5% (840 of 844)
-     - 98.7% (392 of 397)
-     - ``make -j3 function``
+     - 99.8% (842 of 844)
+     - 99.0% (393 of 397)
+     - ``signoff run signoff/swp_slice.toml --only coverage``
    * - ``swp_group``
-     - 99.2% (1,962 of 1,977)
-     - 98.4% (859 of 873)
-     - ``make -j3 function``
+     - 99.3% (1,964 of 1,977)
+     - 98.5% (860 of 873)
+     - ``signoff run signoff/swp_group.toml --only coverage``
 
 The places that no run reaches are these.
 
@@ -325,8 +335,6 @@ The places that no run reaches are these.
 
    * - Place
      - Reason
-   * - MBIST engine, fail compare
-     - The macro models have no faults, and the bench cannot plant one.
    * - ``scan_mode`` arms of the reset synchroniser and reset pipeline
      - Scan mode is simulated on the netlist by the scan shift simulation.
    * - Decision, wait count of a STATE read (``swp_decision.v`` line 194)
@@ -353,9 +361,8 @@ Mutants
 
 The same command draws 30 mutants over all modules and 20 more in control
 logic at each level (default seed) and runs both benches on each. A mutant is
-caught when a run fails or hangs. ``make -j3 function`` ran both levels in
-17 min 41 s on three cores, of which the block level's mutants took 17 min
-and the slice level's coverage 12 min.
+caught when a run fails or hangs. With two jobs (``-j 2``) the block level's
+mutants took 14 min 20 s and the slice level's 9 min 26 s.
 
 .. list-table::
    :header-rows: 1
@@ -365,17 +372,27 @@ and the slice level's coverage 12 min.
      - All modules (bar 26 of 30)
      - Control logic (bar 14 of 20)
    * - ``swp_slice``
-     - 27 caught (one more proved equivalent, one set aside)
-     - 17 caught (three more proved equivalent)
+     - 28 caught, 2 survive (one more proved equivalent, one set aside)
+     - 17 caught, 3 survive (three more proved equivalent)
    * - ``swp_group``
-     - 22 caught, 8 survive
+     - 24 caught, 6 survive
      - 19 caught, 1 survives (one more set aside and redrawn)
 
-The block level misses its bar for all modules. Every survivor there changes
-something that no port shows, so no test at the ports can catch it. The
-command's own analysis would set aside 19, 21 and 25 (an unused read, an
-address bit inverted at every access), but its proofs run out of time on this
-design, so they stay survivors.
+The mbist run plants two faults in the bench's models of the free-list and
+parameter macros before a first memory test, and expects ``mbist_fail`` and
+MBIST_FAIL to name exactly those five macros. Port B of the free list has
+address bit 2 stuck at 0, so two addresses reach one row. Only port B's march
+can see this, and it does so only if its reads do not write. That catches a
+BIST write enable held high on that port (mutant 5), which would rewrite each
+word with the expected value as it is read. The parameter macros return bit 5
+of every read as 1, which raises ``mbist_fail`` and so catches an
+``mbist_fail`` held at 0 (mutant 28).
+
+The block level misses its bar for all modules by two. None of the six
+survivors changes anything that the ports or registers show, so no test at
+the ports can catch them. The command's own analysis would set aside 19, 21
+and 25 (an unused read, an address bit inverted at every access), but its
+proofs run out of time on this design, so they stay survivors.
 
 .. list-table::
    :header-rows: 1
@@ -384,35 +401,35 @@ design, so they stay survivors.
    * - Mutant
      - Change
      - Why no port shows it
-   * - 5
-     - Port B BIST engine of the free-list macro: write enable held high
-     - A read of the march also writes the value that the march expects there,
-       so the contents stay the same.
    * - 6
      - Packer 6: ``ended_refused`` loses its reset
-     - Every frame end writes it before the record that reads it is formed.
+     - It is read only when a record is formed from an ended frame, and the
+       frame end that sets ``ended`` writes it in the same cycle. ``ended``
+       keeps its reset, so a value from before a reset is never read.
    * - 19
      - State macro of slice 1: read enable held high during writes
-     - The write-through changes the macro's output, which the decision takes
-       only in the cycle after a read.
+     - A write then also drives the written word onto the macro's output,
+       which the decision takes only in the cycle after a read. The
+       interface specification sets no rule on a macro's read enable, and
+       power is measured from activity, not bounded per pin.
    * - 21
      - Bank 0 controller: address bit 1 inverted
-     - Every access to the bank moves the same way, so each read finds what
-       was written.
+     - Reads and writes take the address from the same register, so the
+       bank's rows are only renumbered and each read finds what was
+       written. The memory test uses the BIST port.
    * - 25
-     - Parameter macro of slice 0: read enable held high
+     - Parameter macro of slice 0: read enable held high during writes
      - As 19, for the lookup.
    * - 26
      - Initialisation pass of slice 1: index bit 7 inverted
-     - The pass still writes all 256 entries, in another order.
-   * - 28
-     - MBIST controller: ``mbist_fail`` held at 0
-     - Only a faulty macro raises it, and the models have no faults.
+     - The pass still writes the same constant to all 256 entries, in
+       another order, and frames and register accesses wait for its end.
    * - 29
-     - Descriptor macro: write clock inverted
-     - A write lands half a cycle early. Every read that could see the
-       difference is served from the queue manager's forwarding of the writes
-       in flight, and after ``rst_n`` the pass rewrites every word.
+     - Descriptor macro: port B clock inverted
+     - A write lands half a cycle early. Only a read of the same word issued
+       in the write's cycle could see the difference, and the queue manager
+       serves that read from its forwarding registers. After ``rst_n`` the
+       pass rewrites every word before the first read.
    * - 108 (control)
      - Packer 0: ``skipped`` loses its reset
      - Every first byte writes it before it is read.

@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "tb/swp_macro_faults.sv"
+
 import swp_ref_pkg::*;
 
 class swp_bench;
@@ -2689,8 +2691,20 @@ class swp_bench;
     final_checks(4000);
   endtask
 
+  task wait_mbist_done();
+    longint start;
+    start = cyc;
+    while (mbist_done !== 1'b1) begin
+      @(cycle_done);
+      if (cyc - start > 12000) begin
+        fail("mbist_done not raised within 12000 cycles");
+        break;
+      end
+    end
+    $display("run %s: mbist_done after %0d cycles", test_name, cyc - start);
+  endtask
+
   task run_mbist();
-    int n;
     bit [31:0] data;
     swp_frame f;
     power_on(400.0);
@@ -2725,17 +2739,28 @@ class swp_bench;
         break;
       end
     end
+
+    // planted faults: free-list port B address bit 2 stuck at 0, bit 5 of every parameter macro's read data stuck at 1
+    swp_macro_faults::free_list_b_address_stuck = 8'h04;
+    swp_macro_faults::parameter_read_stuck = 32'h0000_0020;
     mbist_start = 1;
-    n = 0;
-    while (mbist_done !== 1'b1) begin
-      @(cycle_done);
-      n++;
-      if (n > 12000) begin
-        fail("mbist_done not raised within 12000 cycles");
-        break;
-      end
-    end
-    $display("run %s: mbist_done after %0d cycles", test_name, n);
+    wait_mbist_done();
+    if (mbist_fail !== 1'b1) fail("mbist_fail not raised with faults planted in five macros");
+    expect_reg(A_STATUS, 32'h0000_0006, "STATUS after MBIST with planted faults");
+    expect_reg(A_MBIST_FAIL, 32'h0002_AA00, "MBIST_FAIL with the free list and the four parameter macros faulty");
+    wait_cycles(20);
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b1) fail("MBIST result not held until rst_n");
+
+    // the results clear with rst_n, and the repaired macros then pass
+    mbist_start = 0;
+    swp_macro_faults::free_list_b_address_stuck = 0;
+    swp_macro_faults::parameter_read_stuck = 0;
+    pulse_reset(0, 200.0);
+    wait_cycles(300);
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) fail("MBIST result still shown after rst_n");
+    expect_reg(A_MBIST_FAIL, 0, "MBIST_FAIL after rst_n");
+    mbist_start = 1;
+    wait_mbist_done();
     if (mbist_fail !== 1'b0) fail("mbist_fail raised on fault-free macros");
     reg_rd(A_STATUS, data);
     if (data[2:1] !== 2'b01) fail($sformatf("STATUS %08h after MBIST, expected mbist_done 1 and mbist_fail 0", data));
