@@ -171,3 +171,135 @@ whether they change the overflow is not known.
 
 Not run: global route with the new settings and the antenna repair after it.
 Every figure here rests on placement parasitics and the slice's abstract.
+
+Second tree
+-----------
+
+The committed scripts were run again on the placed database of run top-8
+(tree only, no repair, measured as above). The trunk and H-tree reached the
+slice pins at 2.593 to 2.599 ns, and the top's flops on ``clk`` arrived at
+3.908 to 5.137 ns. The latest were again behind clock gates, but the depth of
+the trees below the gates was not the cause. A gate's registers are placed by
+their data, not by their gate, and lie far apart. With its gate, a record gate
+of a packer (39 registers) spans 2.0 to 2.6 mm (width plus height), a contents
+gate of the queue manager (22 registers) up to 3.2 mm, and 23 of the 128 lane
+gates (8 registers) 1 mm or more. The tree below such a gate is as deep as a
+column's, and starts where the column trees end::
+
+    gate u_fabric.g_packer[1].u_packer.u_record_gate.u_gate  clk 3.645 gclk 3.886 sinks  39 4.965..5.137
+
+The tree builder also copies a gate whose registers are far apart, and leaves
+the copy's clock pin unconnected. On top-8 it copied six contents gates of the
+queue manager, and their 66 registers had no clock at all.
+
+The fix is in ``clock_trunk.tcl`` and ``cts.tcl``:
+
+- Every clock gate's registers are grouped by reach (``SWP_GATE_REACH``,
+  200 um, Manhattan from the group's first register). The gate keeps the group
+  nearest to it, each other group gets a copy of the gate on the same enable
+  and test enable, and every gate is placed among its group. The 196 gates got
+  295 copies, all leaves of the column trees.
+- The column taps are fed from the end of each leaf path, one stage ahead of
+  the slice pin. The tree builder moves each tap to the middle of its sinks,
+  which loaded the slice pin's net and spread the slice pins by 0.04 ns, so
+  ``cts.tcl`` puts the tap back beside the slice pin's driver.
+- The tree builder places its repeaters 200 um apart (``CTS_BUF_DISTANCE``)
+  instead of 100. The column trees went from 8 to 10 levels to 5 to 7, and
+  before balancing the top's latest registers came down from 4.33 to 4.13 ns.
+- After the tree, each branch is delayed as near its tap as it can be: a net
+  whose whole subtree is early gets one chain ahead of its loads, otherwise
+  its early registers, gates and macros get chains in 0.05 ns groups, over four
+  rounds. A need from 0.05 ns up gets a chain of at least 0.1 ns, so that the
+  residue lies on both sides of the target. The chains end in an
+  ``sg13g2_buf_8``; with ``sg13g2_buf_4`` five clock pins had a slew over
+  0.15 ns (up to 0.261 ns at slow). Left early, the top's mean arrival was
+  0.04 ns before the target and the link inputs missed hold by 0.062 ns.
+- Should the top's latest registers still arrive more than 0.15 ns after the
+  target, the four slice pins are delayed alike. On top-8 this was not needed.
+- A copy the tree builder makes itself gets the clock net of its gate; any
+  other gate without a clock stops the step.
+- ``repair_design`` runs twice before timing repair, because the enable and
+  test-enable nets now reach every copy. One pass left 24 of them with slews
+  up to 2.3 ns.
+
+The flow's tree step (``make -f flow/flow.mk flow-swp_group-do-cts`` with
+``SWP_GATE_REACH=200 CTS_BUF_DISTANCE=200``, 3 threads, 12.5 minutes) printed::
+
+    clock gate copies: 295
+    slice pins 2.568 2.566 2.569 2.569, target 3.998 ns for flops, 3.748 ns for macros
+    before balancing: need -0.133 to 0.587 ns, mean 0.201 ns over 6451 clock pins
+    balancing round 1: 68 delay chains
+    balancing round 4: 52 delay chains
+    after balancing: need -0.137 to 0.147 ns, mean -0.000 ns over 6451 clock pins
+    [INFO RSZ-0032] Inserted 722 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, slow corner
+     - First tree, top-8, before repair
+     - Second tree, top-8, after repair
+     - Budget
+   * - Block pin to slice pins (ns)
+     - 2.593 to 2.599
+     - 2.567 to 2.569
+     - 2.5
+   * - Slice pin slew (ns)
+     - 0.160 to 0.170
+     - 0.104 to 0.107
+     -
+   * - Top flops on ``clk``, 9,008 (ns)
+     - 3.908 to 5.137, mean 4.243, 66 without a clock
+     - 3.848 to 4.185, mean 4.002
+     - 4.3, within 0.3 of the slices
+   * - SRAM clock pins, 24 (ns)
+     - 3.270 to 3.722
+     - 3.697 to 3.790
+     - up to 0.3 early
+   * - ``reg_clk`` flops, 87 (ns)
+     - 0.447 to 0.464
+     - 0.443 to 0.458
+     -
+   * - Skew, flat (ns)
+     - 1.867
+     - 0.488
+     - 0.7
+   * - Largest clock pin slew (ns)
+     -
+     - 0.113
+     -
+   * - Setup WNS / TNS (ns)
+     -
+     - -0.345 / -8.12 (-0.280 / -8.57 at placement)
+     -
+   * - Worst hold, slow / fast (ns)
+     -
+     - +0.048 / -0.027
+     -
+
+The trunk and H-tree of top-8 are longer than on top-6 (branches of 1,699 um
+with four repeaters), so the slice pins are 0.07 ns over the architecture's
+2.5 ns. The insertion that binds is still met: the latest sinks are the top's
+flops at 4.19 ns and the slices' flops at about 4.08 ns, against 4.3 and the
+specification's 5.1.
+
+The flat skew counts the slices' flops at their pin arrival plus 1.28 to
+1.58 ns, so 3.85 to 4.15 ns. The slice's Liberty view now gives its own tree
+as 1.352 to 1.508 ns, and the target follows it (3.998 ns against 4.002 on
+top-6). Every top flop lies within 0.3 ns of the slices' flops.
+
+Clock cells: 29 ``sg13g2_buf_8`` in the trunk and H-tree, 3,205
+``sg13g2_buf_8`` and 921 dummy-load inverters from the tree builder, and 364
+delay chains (364 ``sg13g2_buf_8``, 39 ``sg13g2_buf_2``). The copies of the
+gates are 295 ``sg13g2_slgcp_1``. Hold repair added 722 cells, against 1,378
+on top-6.
+
+Only link inputs miss hold: 17 ``rx_a_data`` bits at the slice pins, by up to
+0.027 ns at fast. These ports meet their slice pins directly, so repair cannot
+buffer them, and their slack moves with the mean clock arrival of the top's
+registers, which is now on the target. The worst setup paths (packer 0,
+buffer manager) are data paths that top-8 already missed at placement. The
+SRAMs are 0.21 to 0.30 ns before the target, within the 0.3 ns they may lead.
+
+Not run: global route with the tree, the typical corner's clock slew, and
+sign-off. Every figure rests on placement parasitics and the slice's abstract.

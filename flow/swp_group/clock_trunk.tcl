@@ -146,6 +146,7 @@ set root_net [add_tree_buffer clk_root $root_x $channel_y $trunk_end]
 
 # H-tree: root to the pair branch points through the gaps, then to each slice pin
 set slice_nets {}
+set leaf_ends {}
 foreach side {west east} midpoint $midpoints drop $drops pair [list [lrange $slice_pins 0 1] [lrange $slice_pins 2 3]] {
   set branch_end [add_path clk_branch_$side $root_net \
     [list $root_x $channel_y $drop $channel_y $drop $queue_y $midpoint $queue_y]]
@@ -153,19 +154,94 @@ foreach side {west east} midpoint $midpoints drop $drops pair [list [lrange $sli
   foreach pin $pair {
     set index [lsearch -exact -index 2 $slice_pins [lindex $pin 2]]
     set leaf_end [add_path clk_leaf_$index $pair_net [list $midpoint $queue_y [lindex $pin 0] $queue_y]]
+    lappend leaf_ends $leaf_end
     lappend slice_nets [add_tree_buffer clk_slice_$index [lindex $pin 0] $queue_y $leaf_end]
   }
 }
 
-# Each slice pin's driver also feeds the tap of the top's own sinks in that
-# slice's column, so the top's trees start where the slices' do.
+# The tap of the top's own sinks in each slice's column is fed beside the slice
+# pin's driver, one stage ahead of the slice pin. The top's trees then start
+# early enough for the gated branches, and the early ones are delayed after
+# the tree.
 set top_nets {}
-foreach pin $slice_pins slice_net $slice_nets index {0 1 2 3} {
+foreach pin $slice_pins slice_net $slice_nets leaf_end $leaf_ends index {0 1 2 3} {
   set iterm [lindex $pin 2]
   $iterm disconnect
   $iterm connect $slice_net
-  lappend top_nets [add_tree_buffer clk_top_$index [expr {[lindex $pin 0] + 8.0}] $queue_y $slice_net]
+  lappend top_nets [add_tree_buffer clk_top_$index [expr {[lindex $pin 0] + 8.0}] $queue_y $leaf_end]
 }
+
+# A clock gate's registers can lie a millimetre or more apart, and the tree
+# below such a gate arrives over a nanosecond after the ungated registers. The
+# registers are grouped by reach from a first one. The gate keeps the group
+# nearest to it, every other group gets a copy of the gate, and each gate is
+# moved among its group. The gates are then leaves of the column trees and the
+# trees below them stay short.
+set reach [expr {$::env(SWP_GATE_REACH) * $micron}]
+set copies 0
+foreach gate [instances_of $block *gcp*] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set groups {}
+  foreach sink [lsort -integer -index 0 $sinks] {
+    lassign $sink x y iterm
+    set index 0
+    foreach group $groups {
+      lassign $group seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        break
+      }
+      incr index
+    }
+    if {$index == [llength $groups]} {
+      lappend groups [list $x $y {}]
+    }
+    lset groups $index 2 end+1 $iterm
+  }
+
+  lassign [$gate getLocation] gate_x gate_y
+  set own_group [lindex [lsort -integer -index 1 [lmap group $groups {
+    list $group [expr {abs([lindex $group 0] - $gate_x) + abs([lindex $group 1] - $gate_y)}]
+  }]] 0 0]
+  foreach group $groups {
+    if {$group eq $own_group} {
+      set group_gate $gate
+    } else {
+      incr copies
+      set group_gate [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copies]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal]} {
+          [$group_gate findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block [$gated_net getName]_copy_$copies]
+      $copy_net setSigType CLOCK
+      [$group_gate findITerm GCLK] connect $copy_net
+      foreach iterm [lindex $group 2] {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [lindex $group 2] {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength [lindex $group 2]]
+    $group_gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $group_gate setPlacementStatus PLACED
+  }
+}
+puts "clock gate copies: $copies"
+
 set slice_xs [lmap pin $slice_pins {lindex $pin 0}]
 set moved 0
 foreach iterm [$clock_net getITerms] {

@@ -44,7 +44,12 @@ export PRE_GLOBAL_PLACE_TCL = flow/swp_group/link_ports.tcl
 export PRE_CTS_TCL = flow/swp_group/clock_trunk.tcl
 export POST_CTS_TCL = flow/swp_group/cts.tcl
 export SWP_MACRO_ADVANCE = 0.25
+# a clock gate's registers more than 200 um apart get a copy of the gate each
+export SWP_GATE_REACH = 200
+export CTS_BUF_DISTANCE = 200
 
 # routing: layer capacities for the top, the tree's upper nets on Metal5 and
 # TopMetal1, diodes at the slices' edges; antennas repaired after global route
 export PRE_GLOBAL_ROUTE_TCL = flow/swp_group/global_route.tcl
+# the few overflows left after the router's iterations go to the detailed router
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

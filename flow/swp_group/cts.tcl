@@ -2,6 +2,31 @@ set ::clock_tree_built 1
 source $::env(SWP_SDC)
 estimate_parasitics -placement
 
+# The tree builder can copy a clock gate whose registers are far apart, and it
+# leaves the copy's clock pin unconnected. Such a copy takes the clock net of
+# the gate it was made from.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match *gcp* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq "NULL"} {
+    if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original]} {
+      error "clock gate [$inst getName] has no clock"
+    }
+    set net [[[$block findInst $original] findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $net
+    puts "clock gate [$inst getName] connected to [$net getName]"
+  }
+}
+
+# The tree builder moves each column tap to the middle of its sinks, which
+# puts a long wire on the net that also feeds the slice pin. The tap goes back
+# beside the slice pin's driver, and the wire moves to the tap's own net.
+foreach index {0 1 2 3} {
+  lassign [[$block findInst clk_slice_$index] getLocation] x y
+  set tap [$block findInst clk_top_$index]
+  $tap setLocation [expr {$x + 8 * [$block getDbUnitsPerMicron]}] $y
+}
+estimate_parasitics -placement
+
 # The top's sinks are balanced to the slices' flops: the mean arrival at the
 # slice pins plus the slice's own tree, from its Liberty view at the slow corner.
 proc slice_tree_delay {} {
@@ -28,80 +53,93 @@ proc mean {values} {
 
 set slice_pins [get_pins -of_objects [get_cells -filter "ref_name == swp_slice"] -filter "lib_pin_name == clk"]
 set slice_arrivals [lmap pin $slice_pins {arrival $pin}]
-set slice_mean [mean $slice_arrivals]
-set target [expr {$slice_mean + [slice_tree_delay]}]
+set ::target [expr {[mean $slice_arrivals] + [slice_tree_delay]}]
 
 # Macros are clocked early within the skew budget: their input hold at the slow
 # corner is about 1 ns, and their read paths gain the same time.
-set macro_target [expr {$target - $::env(SWP_MACRO_ADVANCE)}]
+set ::macro_target [expr {$::target - $::env(SWP_MACRO_ADVANCE)}]
 puts [format "slice pins %s, target %.3f ns for flops, %.3f ns for macros" \
-  [join [lmap value $slice_arrivals {format %.3f $value}] " "] $target $macro_target]
+  [join [lmap value $slice_arrivals {format %.3f $value}] " "] $::target $::macro_target]
 
-# the clock gate or column tap above a pin, through the tree's buffers
-proc clock_source {pin} {
-  set net [get_nets -of_objects $pin]
-  if {[info exists ::source_of($net)]} {
-    return $::source_of($net)
+# loads of a clock net: buffers and delay cells carry the tree on, any other
+# pin ends it. The tree builder's dummy loads are buffers with no output net.
+proc tree_loads {net} {
+  set buffers {}
+  set ends {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^sg13g2_(buf|dlygate)} [get_property $cell ref_name]]} {
+      set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {$output ne "" && $output ne "NULL"} {
+        lappend buffers $output
+      }
+    } else {
+      lappend ends $pin
+    }
   }
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {$driver eq ""} {
-    set ::source_of($net) [list port {}]
-    return $::source_of($net)
-  }
-  set cell [get_cells -of_objects $driver]
-  set master [get_property $cell ref_name]
-  if {[string match *gcp* $master]} {
-    set found [list gate $cell]
-  } elseif {[string match clk_top_* [get_full_name $cell]]} {
-    set found [list column $cell]
-  } else {
-    set found [clock_source [get_pins -of_objects $cell -filter "direction == input"]]
-  }
-  set ::source_of($net) $found
-  return $found
+  return [list $buffers $ends]
 }
 
-# Balancing units: each clock gate with every sink behind it, and each sink fed
-# straight from a column tree. reg_clk's sinks are left as built.
-proc balance_units {target macro_target} {
-  array unset ::source_of
-  set sinks {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ne "swp_slice"} {
-      lappend sinks [list $pin $target]
-    }
+# clock pins of the registers and macros below a net, through buffers only
+proc tree_sinks {net} {
+  lassign [tree_loads $net] buffers ends
+  set sinks $ends
+  foreach child $buffers {
+    lappend sinks {*}[tree_sinks $child]
   }
-  foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[string match *CLK [get_property $pin lib_pin_name]]} {
-        lappend sinks [list $pin $macro_target]
-      }
-    }
+  return $sinks
+}
+
+# A pin's need is the delay that would bring it to its target: a register's
+# or macro's clock pin by its own arrival, a clock gate's by the mean arrival
+# of the registers behind it. Other pins set none.
+proc pin_need {pin} {
+  set name [get_full_name $pin]
+  if {[info exists ::need_of($name)]} {
+    return $::need_of($name)
   }
-  set units {}
-  array set gated {}
-  foreach entry [lsort -unique -index 0 $sinks] {
-    lassign $entry pin goal
-    lassign [clock_source $pin] kind cell
-    if {$kind eq "gate"} {
-      lappend gated($cell) [arrival $pin]
-    } elseif {$kind eq "column"} {
-      lappend units [list $pin [expr {$goal - [arrival $pin]}]]
-    }
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {[string match *gcp* $master]} {
+    set gated [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set arrivals [lmap sink [tree_sinks $gated] {arrival $sink}]
+    set need [expr {[llength $arrivals] ? $::target - [mean $arrivals] : ""}]
+  } elseif {[string match RM_IHPSG13_* $master]} {
+    set need [expr {$::macro_target - [arrival $pin]}]
+  } elseif {[get_property $pin is_register_clock]} {
+    set need [expr {$::target - [arrival $pin]}]
+  } else {
+    set need ""
   }
-  foreach cell [array names gated] {
-    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-    if {[lindex [clock_source $pin] 0] eq "column"} {
-      lappend units [list $pin [expr {$target - [mean $gated($cell)]}]]
-    }
+  set ::need_of($name) $need
+  return $need
+}
+
+proc net_need {net} {
+  set name [get_full_name $net]
+  if {[info exists ::need_of_net($name)]} {
+    return $::need_of_net($name)
   }
-  return $units
+  lassign [tree_loads $net] buffers ends
+  set needs {}
+  foreach child $buffers {
+    lappend needs [net_need $child]
+  }
+  foreach pin $ends {
+    lappend needs [pin_need $pin]
+  }
+  set needs [lsearch -all -inline -not -exact $needs ""]
+  set need [expr {[llength $needs] ? [tcl::mathfunc::min {*}$needs] : ""}]
+  set ::need_of_net($name) $need
+  return $need
 }
 
 # A chain of delay cells ending in a buffer that drives the loads, so the clock
-# pins see a buffer's slew. Delays are at the slow corner with a light load.
+# pins see a strong buffer's slew. Delays are at the slow corner with a light
+# load.
 set ::delay_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.38 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_2 0.14}
 set ::delay_count 0
+set ::least_delay 0.1
 
 # insert_buffer appends a number to the names it is given, so a new cell is
 # found as the driver of its loads
@@ -112,9 +150,9 @@ proc driver_of {pin} {
 proc insert_delay {net pins delay} {
   incr ::delay_count
   set name clk_delay_$::delay_count
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $pins -buffer_name ${name}_0 -net_name ${name}_net
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins -buffer_name ${name}_0 -net_name ${name}_net
   set driver [driver_of [lindex $pins 0]]
-  set remaining [expr {$delay - 0.2}]
+  set remaining [expr {$delay - 0.12}]
   set index 1
   while {$remaining > 0.1} {
     foreach {master cell_delay} $::delay_cells {
@@ -123,51 +161,111 @@ proc insert_delay {net pins delay} {
       }
     }
     set input [get_pins -of_objects $driver -filter "direction == input"]
-    insert_buffer -buffer_cell $master -net $net -load_pins $input -buffer_name ${name}_$index -net_name ${name}_net
+    insert_buffer -buffer_cell $master -load_pins $input -buffer_name ${name}_$index -net_name ${name}_net
     set driver [driver_of $input]
     set remaining [expr {$remaining - $cell_delay}]
     incr index
   }
 }
 
-# Pass 1 delays each column tap by its least need, pass 2 the leaf groups.
-# Needs are grouped in steps of 0.1 ns and the smallest step is left.
-set units [balance_units $target $macro_target]
-set by_column {}
-foreach unit $units {
-  lassign $unit pin need
-  dict lappend by_column [lindex [clock_source $pin] 1] $need
-}
-dict for {tap needs} $by_column {
-  set need [tcl::mathfunc::min {*}$needs]
-  puts [format "column tap %s: %d units, need %.3f to %.3f ns" [get_full_name $tap] [llength $needs] $need \
-    [tcl::mathfunc::max {*}$needs]]
-  if {$need > 0.25} {
-    set net [get_nets -of_objects [get_pins -of_objects $tap -filter "direction == output"]]
-    insert_delay $net [get_pins -of_objects $net -filter "direction == input"] [expr {$need - 0.05}]
+# Each branch is delayed as near its tap as it can be: a net whose whole
+# subtree is early gets one chain ahead of all its loads, otherwise its early
+# ends get chains in groups of 0.05 ns and its buffers are visited in turn. A
+# need of half the least delay or more gets a chain, so that what is left over
+# lies on both sides of the target.
+proc balance_net {net} {
+  set need [net_need $net]
+  if {$need eq ""} {
+    return
+  }
+  lassign [tree_loads $net] buffers ends
+  if {$need >= $::least_delay / 2} {
+    insert_delay $net [get_pins -of_objects $net -filter "direction == input"] [expr {max($need, $::least_delay)}]
+    return
+  }
+  set groups {}
+  foreach pin $ends {
+    set need [pin_need $pin]
+    if {$need ne "" && $need >= $::least_delay / 2} {
+      dict lappend groups [expr {int(floor($need / 0.05))}] $pin
+    }
+  }
+  dict for {step pins} $groups {
+    insert_delay $net $pins [expr {max($step * 0.05, $::least_delay)}]
+  }
+  foreach child $buffers {
+    balance_net $child
   }
 }
-estimate_parasitics -placement
 
-set units [balance_units $target $macro_target]
-set groups {}
-foreach unit $units {
-  lassign $unit pin need
-  set step [expr {int(floor($need / 0.1))}]
-  if {$step >= 2} {
-    dict lappend groups [list [get_nets -of_objects $pin] $step] $pin
+proc column_nets {} {
+  return [get_nets -of_objects [get_pins -of_objects [get_cells clk_top_*] -filter "direction == output"]]
+}
+
+proc report_needs {label} {
+  array unset ::need_of
+  array unset ::need_of_net
+  set needs {}
+  foreach net [column_nets] {
+    foreach pin [tree_sinks $net] {
+      set need [pin_need $pin]
+      if {$need ne ""} {
+        lappend needs $need
+      }
+    }
+  }
+  puts [format "%s: need %.3f to %.3f ns, mean %.3f ns over %d clock pins" $label \
+    [tcl::mathfunc::min {*}$needs] [tcl::mathfunc::max {*}$needs] [mean $needs] [llength $needs]]
+}
+
+# The top's trees can be deeper than the slice's own. Where the top's latest
+# registers would arrive more than 0.15 ns after the target, the four slice
+# pins are delayed alike, and the target with them. A chain's delay on the
+# slice pin differs from the light-load figures, hence up to three rounds.
+set latest 0.0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set clocks [get_property $pin clocks]
+  if {$clocks ne "" && [get_name [lindex $clocks 0]] eq "clk" && [get_property [get_cells -of_objects $pin] ref_name] ne "swp_slice"} {
+    set latest [expr {max($latest, [arrival $pin])}]
   }
 }
-dict for {key pins} $groups {
-  lassign $key net step
-  insert_delay $net $pins [expr {$step * 0.1}]
+foreach round {1 2 3} {
+  set slice_delay [expr {$latest - $::target - 0.15}]
+  if {$slice_delay < $::least_delay} {
+    break
+  }
+  foreach pin $slice_pins {
+    set net [get_nets -of_objects $pin]
+    [$block findNet [get_full_name $net]] setDoNotTouch 0
+    insert_delay $net $pin $slice_delay
+  }
+  estimate_parasitics -placement
+  set slice_arrivals [lmap pin $slice_pins {arrival $pin}]
+  set ::target [expr {[mean $slice_arrivals] + [slice_tree_delay]}]
+  set ::macro_target [expr {$::target - $::env(SWP_MACRO_ADVANCE)}]
+  puts [format "slice pins delayed by %.3f ns: %s, target %.3f ns for flops, %.3f ns for macros" $slice_delay \
+    [join [lmap value $slice_arrivals {format %.3f $value}] " "] $::target $::macro_target]
 }
-puts "leaf groups delayed: [dict size $groups], delay chains: $::delay_count"
-estimate_parasitics -placement
 
-set needs [lmap unit [balance_units $target $macro_target] {lindex $unit 1}]
-puts [format "after balancing: need %.3f to %.3f ns, mean %.3f ns over %d units" \
-  [tcl::mathfunc::min {*}$needs] [tcl::mathfunc::max {*}$needs] [mean $needs] [llength $needs]]
+# Four rounds, since each chain's delay depends on its load and place.
+report_needs "before balancing"
+foreach round {1 2 3 4} {
+  array unset ::need_of
+  array unset ::need_of_net
+  set before $::delay_count
+  foreach net [column_nets] {
+    balance_net $net
+  }
+  estimate_parasitics -placement
+  puts "balancing round $round: [expr {$::delay_count - $before}] delay chains"
+}
+report_needs "after balancing"
+
+# The enable and test-enable nets now reach every copy of their gate. The
+# first repair splits them by fanout and leaves the new nets long, the second
+# buffers those.
+repair_design_helper
+repair_design_helper
 detailed_placement
 
 source flow/common/post_cts.tcl

@@ -5,8 +5,21 @@ foreach {layer adjustment} {Metal2 0.55 Metal3 0.25 Metal4 0.25 Metal5 0.15 TopM
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The trunk and H-tree (clock nets between buffers) run on Metal5 east-west and
-# TopMetal1 north-south. TopMetal2 carries power only.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal5-TopMetal1
+# Clock nets take every signal layer. Most of the tree's 3,071 nets are leaf
+# nets among the flops, which TopMetal1's upright tracks at 2.28 um cannot
+# carry. TopMetal2 carries power only.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 source flow/swp_group/antenna_blocks.tcl
+
+# The router gives up a non-default rule one net per 30 iterations where it
+# overflows, nine minutes a net on this block (top-9), so the tree's rules are
+# taken off before it starts.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rules removed from $ndr_nets nets"
