@@ -173,8 +173,9 @@ Crossbar and bank controllers
    of a cell lives in bank w, so a port reaches the words of a cell in
    consecutive slots. A port needs at most one word every eight cycles, and
    the rotation gives it at least that. The packers, read engines and crossbar
-   sit at the centre of the crossbar channel. Byte streams run along the top
-   strip and only the 64-bit bank buses run from the centre to the banks.
+   sit in the crossbar channel, packers west of its centre and read engines
+   east of it. Byte streams run along the top strip and the 64-bit bank buses
+   run from the channel to the banks.
 
 Read engines (four, one per slice)
    A read engine takes a dequeued descriptor, fetches the frame's words cell
@@ -553,6 +554,15 @@ and 300 um holds 1,428. The 544 wires take 38% of them, which leaves room for th
 straps and the byte streams. Packers beside their slices would instead have put
 about 940 wires of 72-bit buses through the centre.
 
+The top is placed without fences and with the placer's timing and routability
+modes off. With them on, the placer spread each packer and read engine over
+the strip and the half-perimeter wire grew from 5.3 to 8.6 m, which no global
+route could carry (run records, Top placement). Without them the packers lie
+in the channel west of the centre, the read engines east of it, and the
+queue and buffer managers in the queue region beside their SRAMs. The busiest
+vertical cut, at x = 1.4 mm, is crossed by about 2,100 nets against about
+3,000 east-west tracks on Metal3 and Metal5 after the router's derating.
+
 Channels between slices are 30 um, the most that the requirements allow in
 their list of targets. They hold no cells and carry only the top's TopMetal1
 and TopMetal2 straps.
@@ -561,14 +571,28 @@ Clocking
 --------
 
 ``clk`` enters at the northwest corner. A buffered trunk runs east along the
-crossbar channel on Metal5, with a double-width, double-spacing rule, to the
-root of an H-tree midway between the slice clock pins. The slice clock pins
+crossbar channel to the root of an H-tree midway between the slice clock
+pins. The slice clock pins
 lie at the centres of the slices' pin groups, at x = 615 um within each slice,
 so the four are 880 um apart and the tree's branches are equal. The H-tree
-drops through row M's gaps on TopMetal1 to the four pins. The top's own sinks,
+drops through row M's gaps to the four pins. The top's own sinks,
 its SRAMs among them, hang from the same tree and are balanced to the slices'
 total insertion. Each slice builds its own tree from its pin. ``reg_clk`` has
 its own small tree in the queue region.
+
+Below the H-tree, each slice pin's driver of the last stage but one also
+feeds a column tap for the top's sinks in that slice's column, so the top's
+trees start one stage ahead of the slices'. The tree builder builds the trees
+below the four taps, below every clock gate and on ``reg_clk``, with
+repeaters 200 um apart. A clock gate whose registers lie more than 200 um
+apart gets a copy for each further group, placed among that group, so the
+layout has more gate cells than synthesis (169 copies in run top-10). After
+the tree, early branches get delay chains near their tap until every sink is
+within about 0.15 ns of its target: the slice pins' mean arrival plus the
+slice's own tree from its Liberty view (1.352 to 1.508 ns) for flops, and
+0.25 ns less for SRAMs. Clock nets route on every signal layer and without
+a non-default rule, because the router gives up such rules one net at a time
+where it overflows, about nine minutes a net on this block.
 
 The budget holds at the slow corner:
 
