@@ -303,3 +303,23 @@ SRAMs are 0.21 to 0.30 ns before the target, within the 0.3 ns they may lead.
 
 Not run: global route with the tree, the typical corner's clock slew, and
 sign-off. Every figure rests on placement parasitics and the slice's abstract.
+
+Tree on top-10
+--------------
+
+Run top-10 is the top-9 placement with these scripts (``make -f
+flow/flow.mk flow-swp_group-do-cts``, 6 threads, 6.5 minutes). Measured the
+same way after the step's repair::
+
+    clock gate copies: 169
+    slice pins 2.570 2.569 2.560 2.559, target 3.994 ns for flops, 3.744 ns for macros
+    after balancing: need -0.153 to 0.177 ns, mean 0.005 ns over 6325 clock pins
+    top flops on clk             n  9008 min 3.820 mean 3.999 max 4.157
+    flat clk sinks (slice flops at pin + 1.28..1.58): 3.661 to 4.157, skew 0.496
+    clock pin slew at slow: max 0.129 ns, over 0.15 ns: 0 of 9472
+    hold cells 1092, gate copies 169, delay chain cells 318
+    corner slow setup -0.200 hold 0.031 tns -0.36
+    corner fast setup 2.520 hold -0.063 tns 0.00
+
+The fast-corner hold miss is again on link inputs that meet their slice pins
+directly (``u_slice1/rx_a_data[7]`` and its neighbours).
