@@ -113,17 +113,19 @@ version of the RTL, not in the plan.
      - Post-tree hold report at slow and fast with the hold cell count. The
        slice's tree took 165 hold cells (runs/slice_placement.rst), and the
        top's first tree 1,378 (runs/top_clock.rst), with SRAM clocks 0.25 ns
-       early. The routed slice still misses hold by 0.089 ns on four SRAM
-       inputs; open.
+       early, and the top-10 tree 1,092. After its ECO stage the routed slice
+       (slice-7) misses hold by 0.013 ns at fast on one SRAM address input;
+       open.
    * - DR-12
      - A slice's current flows down its own TopMetal1 from the north edge, and
        neither level's IR run counts that drop.
      - medium
-     - Feed the slice's run at the north ends of its straps, widen them to
-       about 10 um, split 1.0% top and 0.6% slice, add the levels.
+     - Split 1.0% top and 0.6% slice and add the levels. The top's
+       TopMetal2 straps are joined to the slice's TopMetal1 straps at every
+       crossing, 80 um apart for each rail, so the slice's run is fed there.
      - IR at both levels and their sum (``make own-ir``). The routed slice
-       drops 0.667% on VDD against its 0.6% share (runs/slice_routing.rst);
-       the top is not routed; open.
+       drops 0.269% on VDD (slice-7, runs/slice_routing.rst); the top's run
+       is open.
    * - R2-1
      - The voted correction never reaches the slices, so at 50 ppm a 20 us
        TT window drifts its own width in 0.4 s.

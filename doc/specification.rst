@@ -721,11 +721,13 @@ over the top strip, and TopMetal2 straps over the whole block that join the
 slices' TopMetal1 pins. Each rail enters at five TopMetal2 taps on the north
 edge, from the chip's core ring.
 
-TopMetal2 runs east-west, so a slice's current reaches its rows only down its
-own TopMetal1 straps from its north edge. The slice's sign-off run is therefore
-fed at the north ends of those straps, so that the slice's figure includes
-their drop, and the straps are made about 10 um wide to keep it within the
-slice's 0.6%.
+The top's TopMetal2 straps, 10 um wide and 80 um apart for each rail, cross
+every TopMetal1 strap of the slices and are joined to them there by TopVia2
+arrays (72 VDD and 91 VSS crossings a slice). The slice's sign-off run is
+therefore fed at those crossings, VDD at y = 50 + 80k um and VSS at
+y = 10 + 80k um in the slice, and its drop was 0.269% at peak (run slice-7).
+The slice's fill keeps 3 um clear of those straps, so the strap pitch and
+offset bind the slice's fill (``slice_fill_bands`` in ``flow/flow.mk``).
 
 Test
 ----

@@ -22,6 +22,75 @@ flow-swp_slice-%:
 flow-swp_group-%:
 	$(call orfs,swp_group,$(FLOW_BUILD)/swp_group) $*
 
+# The top's finish skips the flow's metal fill and fills its merged GDS on
+# every layer with the slice's script. The slices come filled, and Activ and
+# GatPoly keep clear of every instance.
+group_build = $(FLOW_BUILD)/swp_group
+group_results = $(group_build)/results
+group_fill_layers = Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
+group_fill_keepout = RM_IHPSG13_*:Metal1,Metal2,Metal3,Metal4;swp_slice:Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1
+
+flow-swp_group-finish:
+	$(call orfs,swp_group,$(group_build)) cts
+	$(MAKE) --no-print-directory -f flow/flow.mk $(group_results)/5_route.odb
+	$(MAKE) --no-print-directory -f flow/flow.mk $(group_results)/6_final.gds
+
+$(group_results)/5_route.odb: $(group_results)/4_cts.odb flow/swp_group/grt.tcl flow/swp_group/global_route.tcl
+	$(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/swp_group/grt.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	$(call orfs,swp_group,$(group_build)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(group_results)/6_final.gds: $(group_results)/5_route.odb flow/common/fill.py
+	cp $< $(group_results)/6_1_fill.odb
+	$(call orfs,swp_group,$(group_build)) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	rm -f $@
+	nice klayout -b -r flow/common/fill.py -rd input=$(group_results)/6_1_merged.gds -rd output=$@ \
+	  -rd top=swp_group -rd layers=$(group_fill_layers) -rd "keepout=$(group_fill_keepout)" \
+	  2>&1 | tee $(group_build)/logs/6_fill.log
+	test -f $@
+
+# The slice's finish is a timing ECO on the routed block (its hold and slew
+# misses only show with extracted parasitics), the stock final report and GDS
+# from the ECO's database, and density fill of that GDS.
+slice_build = $(FLOW_BUILD)/swp_slice
+slice_results = $(slice_build)/results
+
+flow-swp_slice-finish:
+	$(call orfs,swp_slice,$(slice_build)) route
+	$(MAKE) --no-print-directory -f flow/flow.mk $(slice_results)/6_final.gds
+
+# Each round extracts its input in a session of its own and repairs what is
+# left. A round with nothing to repair passes its input on.
+slice_eco_rounds = 2
+
+$(slice_results)/6_1_eco.odb: $(slice_results)/5_route.odb flow/common/eco.tcl flow/common/eco_extract.tcl \
+    flow/swp_slice/config.mk
+	cp $(slice_results)/5_route.odb $(slice_results)/6_1_eco_0.odb
+	for round in $$(seq $(slice_eco_rounds)); do \
+	  $(call orfs,swp_slice,$(slice_build)) $(checked) RUN_SCRIPT=flow/common/eco_extract.tcl \
+	    SWP_ECO_INPUT=6_1_eco_$$((round - 1)).odb SWP_ECO_SPEF=6_1_eco_$$((round - 1)).spef \
+	    RUN_LOG_NAME_STEM=6_1_eco_extract_$$round run || exit 1; \
+	  $(call orfs,swp_slice,$(slice_build)) $(checked) RUN_SCRIPT=flow/common/eco.tcl SWP_ECO_ROUND=$$round \
+	    SWP_ECO_INPUT=6_1_eco_$$((round - 1)).odb SWP_ECO_SPEF=6_1_eco_$$((round - 1)).spef \
+	    SWP_ECO_OUTPUT=6_1_eco_$$round.odb RUN_LOG_NAME_STEM=6_1_eco_$$round run || exit 1; \
+	done
+	cp $(slice_results)/6_1_eco_$(slice_eco_rounds).odb $@
+
+# The top draws TopMetal2 straps east-west over the slices, 10 um wide, VDD and
+# VSS alternating every 40 um, the first centred 10 um above the top's core
+# edge, on which the slices stand. Fill keeps clear of them.
+slice_fill_layers = Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
+slice_fill_keepout = RM_IHPSG13_*:Metal1,Metal2,Metal3,Metal4
+slice_fill_bands = TopMetal2:10,40,10
+
+$(slice_results)/6_final.gds: $(slice_results)/6_1_eco.odb flow/common/fill.py
+	cp $< $(slice_results)/6_1_fill.odb
+	$(call orfs,swp_slice,$(slice_build)) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	rm -f $@
+	nice klayout -b -r flow/common/fill.py -rd input=$(slice_results)/6_1_merged.gds -rd output=$@ \
+	  -rd top=swp_slice -rd layers=$(slice_fill_layers) -rd "keepout=$(slice_fill_keepout)" \
+	  -rd "bands=$(slice_fill_bands)" 2>&1 | tee $(slice_build)/logs/6_fill.log
+	test -f $@
+
 # Each corner's view is written in a session of its own: with several corners
 # loaded, every view would get the slow corner's clock-to-output.
 flow-swp_slice-views:

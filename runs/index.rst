@@ -156,3 +156,21 @@ slice-6, the kit's deck as sign-off runs it.
      - 110
      - 58,179 / 1,047,569
      - top_placement.rst
+   * - slice-7
+     - swp_slice
+     - GDS after ECO and fill, sign-off (extracted)
+     - +0.336
+     - 0.00
+     - -0.013 (fast, one SRAM input)
+     - 0
+     - router 0; deck 68 fill-spacing markers
+     - slice_routing.rst
+   * - top-10
+     - swp_group
+     - global route (detailed route running)
+     - -0.200 (after the tree)
+     - -0.36
+     - +0.031 slow, -0.063 fast (link inputs)
+     - 179
+     - top-9 with 169 gate copies, 1,092 hold cells
+     - top_clock.rst, top_routing.rst

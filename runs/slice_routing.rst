@@ -126,3 +126,188 @@ markers. No metal, Activ or GatPoly density fill has run, so every global
 density rule fails. The hold misses and the one slew miss wait for an ECO stage
 on the routed database, which has not been written. The VDD drop misses the
 slice's 0.6% share at the southeast corner of the core.
+
+Rebuild, timing ECO and fill (slice-7)
+--------------------------------------
+
+The database of slice-6 had been patched by hand after routing, so the slice
+was built again from a fresh synthesis in ``build/sliceA`` on 4 threads, with
+``make -f flow/flow.mk flow-swp_slice-finish FLOW_BUILD=build/sliceA
+FLOW_CORES=4`` (27 minutes, of which detailed routing took 18). The chains now
+end on a segment whose last flop has a reset. The routed block holds 49,045
+filler cells and 12,699 decap cells, and the tie nets of the spare groups are
+named ``spare_ROW_COLUMN_tie_NAME``. The flow's final report, on its own
+extraction, read::
+
+    worst slack max 0.46
+    hold violation count 8
+    0.94    2.50   library hold time
+                  -0.11   slack (VIOLATED)    (u_state_ram.u_macro/A_DIN[7])
+
+The finish of the slice is now a timing ECO on the routed block
+(``flow/common/eco.tcl``), then the stock final report and GDS from its
+database, then density fill of that GDS (``flow/common/fill.py``). The make
+target ``flow-swp_slice-finish`` runs all three. A round of the ECO extracts
+its input in a session of its own and runs only if a hold endpoint misses at
+that extraction. It then removes the filler cells, runs ``repair_design`` with
+a 10% slew margin and ``repair_timing -hold`` up to 0.03 ns, legalises with
+every unchanged cell locked, and routes again only the changed nets and the
+nets that share a routing cell with them. Three faults of the router shaped
+this:
+
+* Extraction rewrites the wires' encoding, after which the router stops on
+  paths that begin on an extended point::
+
+      [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(114, 122.43) end=(109.92, 123.06), layer Metal2 on net net445
+
+  Extraction therefore runs in a session of its own (``eco_extract.tcl``),
+  and the editing session never extracts.
+* Every net that has guides is routed again on top of its old wires. With the
+  guides of the routed database left on every net, the first pass ended with
+  119,568 markers. Only the nets to be routed keep their guides during a pass.
+* The router cannot move wires of nets without guides. With only the 26
+  changed nets routed again, it left ten Metal2 shorts beside the state SRAM.
+  With the nets that share a routing cell and layer with them (500 nets in
+  all), the first round ended clean. A second round over the three endpoints
+  below the margin, and passes over the nets of its markers, left one short
+  and then 17 open nets, so a round now runs only on an actual miss.
+
+The router's own check keeps 34 markers throughout, all where clock nets with
+their double-spacing rule pass Metal1 rails and one Metal2 wire. Sign-off
+holds them to the LEF's spacing, and its routing check passed before and after
+the ECO. Its detailed routing is limited to four iterations, because each
+stubborn-tile pass over those markers took seven minutes.
+
+The first round inserted two hold buffers and repaired one net for slew. The
+second found nothing to repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's extraction, slow and fast
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Hold endpoints below 0
+   * - routed block
+     - +0.455
+     - -0.112
+     - 15 (below 0.03 ns)
+   * - after the ECO
+     - +0.470
+     - +0.012
+     - 0
+
+The fill places squares, then strips along the routing direction, then the
+smallest squares, in 200 um tiles with KLayout's ``fill_region``, with the
+spacings of the kit's fill rules. Activ and GatPoly fill keep clear of every
+instance, and Metal1 to Metal4 fill of the SRAMs. TopMetal2 fill keeps 3 um from
+the bands where the top's TopMetal2 straps will cross the slice (10 um wide,
+centred at 10 + 40k um above the slice's south edge, from the top's grid). The
+script takes the input GDS, the top cell, the output GDS, the layers, the cells
+to keep clear and the bands, so that the top can run it on its own GDS. It took
+7 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Before fill (%)
+     - After fill (%)
+     - Rule (%)
+   * - Activ
+     - 35.9
+     - 37.2
+     - 35 to 55
+   * - GatPoly
+     - 21.1
+     - 21.2
+     - at least 15
+   * - Metal1
+     - 34.4
+     - 42.1
+     - 35 to 60
+   * - Metal2
+     - 14.1
+     - 36.0
+     - 35 to 60
+   * - Metal3
+     - 15.8
+     - 39.8
+     - 35 to 60
+   * - Metal4
+     - 13.7
+     - 47.6
+     - 35 to 60
+   * - Metal5
+     - 5.7
+     - 43.9
+     - 35 to 60
+   * - TopMetal1
+     - 14.8
+     - 54.2
+     - 25 to 70
+   * - TopMetal2
+     - 0.0
+     - 28.3
+     - 25 to 70
+
+Metal2 with 0.6 um between fill shapes reached only 34.2%, and 0.42 um (the
+rule's minimum) with 1 x 5 um strips gave 36.0%.
+
+The top's TopMetal2 straps (10 um wide, 80 um apart for each rail) cross every
+TopMetal1 strap of the slice and are joined to it by TopVia2 arrays: 72 VDD
+and 91 VSS crossings over each slice in the top's grid. Sign-off's supply
+sources are now those crossings, at y = 50 + 80k um for VDD and 10 + 80k um
+for VSS, in place of the north ends of the straps. The slice's TopMetal1 pins
+are unchanged, and the views written from the ECO's database have the same
+LEF as slice-6.
+
+``signoff run signoff/swp_slice.toml -D build=build/sliceA -j 4 --out
+build/sliceA/signoff`` on this result (the new ``build`` entry of ``[vars]``
+names the flow's build folder) failed on drc and ir and left slack,
+electrical and record open. Routing, LVS, antennas, the grid, equivalence,
+crossings and the benches passed::
+
+    fail hold/func/fast_1p32V_m40C: -0.013463 ns (at least 0), u_lookup.ram_address[7]$_DFFE_PN0P_/Q to u_param_ram.u_macro/A_ADDR[7]; 1 of 5913 endpoints miss
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_state_ram.u_macro/A_DIN[46] 0.5983 ns (at most 0.5952)
+    fail rule/M3Fil.b: 37 of 'Min. Metal3:filler space = 0.42'
+
+The ir and drc failures were pending rows with nothing left under them (drop
+and density, NW.b and pSD.b), and those rows are gone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - slice-6
+     - slice-7
+   * - Setup slack, slow (ns)
+     - +0.318
+     - +0.336
+   * - Hold slack, slow / typ / fast (ns)
+     - -0.089 / -0.048 / -0.057
+     - +0.049 / +0.036 / -0.013
+   * - Slew over the limit
+     - 1 pin, 0.600 ns
+     - 1 pin, 0.598 ns
+   * - VDD drop (%)
+     - 0.667 (north ends)
+     - 0.269 (3.2 mV, crossings)
+   * - Kit's deck
+     - NW.b 3,060, pSD.b 27, density
+     - fill spacing 68, density clean
+   * - Power (mW)
+     -
+     - 39.7
+
+What failed or went unchecked
+-----------------------------
+
+The fast-corner hold miss of 0.013 ns and the slew of 0.598 ns were not seen by
+the flow's extraction, which read +0.012 ns of hold after the first round, so
+the second round had nothing to repair. The fill leaves 68 spacing markers
+between fill shapes, because ``fill_region`` fits each polygon of the free
+region on its own raster. Removing the fill shapes that meet another one
+closer than the spacing, after each layer, was tried and had not finished
+after 33 minutes, so it was taken out again. No run was recorded with
+``--record``.

@@ -24,3 +24,15 @@ export PLACE_DENSITY = 0.62
 
 # spare groups after global placement
 export POST_GLOBAL_PLACE_TCL = flow/common/spares.tcl
+
+# ECO on the routed block, against extracted parasitics: the flow's own
+# extraction reads hold about 0.02 ns worse than sign-off's
+export SWP_ECO_HOLD_MARGIN = 0.03
+export SWP_ECO_SLEW_MARGIN = 10
+export SWP_ECO_DELAY_CELL = sg13g2_dlygate4sd3_1
+# The router's own check keeps 34 markers of the routed block, where clock
+# nets pass the Metal1 rails and a Metal2 wire at the LEF's spacing, not at
+# their rule's double spacing (sign-off's check holds them to the LEF and
+# passes them). They stay through every iteration, and each stubborn-tile pass
+# over them takes minutes.
+export SWP_ECO_ROUTE_ITERATIONS = 4

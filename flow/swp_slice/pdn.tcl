@@ -1,10 +1,10 @@
 source flow/common/supplies.tcl
 
 # Rows get Metal1 rails, fed by 10 um TopMetal1 straps that are the slice's supply
-# pins. The top feeds them only at the north edge (its TopMetal2 runs east-west),
-# so they are wide. The stacks from the rails up to them are kept narrow, because
-# they cut every upright Metal2 and Metal4 track that they cover. Metal5 straps lie
-# over the SRAMs only: across the rows they would cut those stacks.
+# pins. The top's TopMetal2 straps cross them every 80 um for each rail and are
+# joined to them there. The stacks from the rails up to them are kept narrow,
+# because they cut every upright Metal2 and Metal4 track that they cover. Metal5
+# straps lie over the SRAMs only: across the rows they would cut those stacks.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -spacing 60.0 -pitch 140.0 -offset 30.0 \

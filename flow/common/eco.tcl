@@ -1,0 +1,303 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(SWP_ECO_INPUT) 5_route.sdc
+read_guides $::env(RESULTS_DIR)/route.guide
+
+# port budgets follow the built tree, as after clock tree synthesis
+set ::clock_tree_built 1
+source $::env(SWP_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+source $::env(FASTROUTE_TCL)
+foreach {layer adjustment} $::env(SWP_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# the input's parasitics, extracted in a session of its own
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(SWP_ECO_SPEF)
+}
+
+set block [ord::get_db_block]
+set hold_margin $::env(SWP_ECO_HOLD_MARGIN)
+
+proc report_state {label} {
+  puts "eco $label: setup [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
+    hold [sta::format_time [sta::worst_slack_cmd min] 3] ns,\
+    slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+# hold endpoints below the margin at any corner
+proc hold_endpoints {margin} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack] {
+    lappend pins [get_full_name [$path_end pin]]
+  }
+  return [lsort -unique $pins]
+}
+
+# wiring and placement of every signal net, to find what the edits touched
+proc snapshot {block} {
+  set state [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getOrient] {*}[$inst getLocation]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+lappend route_args -droute_end_iter $::env(SWP_ECO_ROUTE_ITERATIONS)
+
+# A round runs only on a miss at the flow's own extraction, which reads hold
+# about 0.02 ns worse than sign-off's, and then repairs up to the margin. Each
+# round reroutes hundreds of nets, and a later round's router passes have
+# left shorts and open nets behind.
+report_state before
+set misses [hold_endpoints 0.0]
+if {[llength $misses] == 0 && [sta::max_slew_violation_count] == 0} {
+  puts "eco: nothing to repair"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(SWP_ECO_OUTPUT)
+  exit
+}
+puts "eco: [llength $misses] hold endpoints below 0 ns, repaired up to $hold_margin ns"
+
+# Fillers make way for new cells and are put back afterwards. Decap stays.
+set before [snapshot $block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+  }
+}
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed [$inst getName] [[$inst getMaster] getName]
+  }
+}
+global_route -start_incremental
+
+repair_design -slew_margin $::env(SWP_ECO_SLEW_MARGIN) -cap_margin $::env(SWP_ECO_SLEW_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose
+
+# what repair_timing left (RSZ-0064): one delay cell at the endpoint, when
+# the pin's setup slack can take it
+foreach name [hold_endpoints 0.0] {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_max] < 1.0} {
+    puts "eco: $name misses hold and has no setup slack for a delay cell"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set index [incr ::eco_cell_index]
+  insert_buffer -buffer_cell $::env(SWP_ECO_DELAY_CELL) -net $net -load_pins $pin \
+    -buffer_name eco$::env(SWP_ECO_ROUND)_hold_$index -net_name eco$::env(SWP_ECO_ROUND)_hold_net_$index
+}
+
+# only new and resized cells move
+set locked {}
+foreach {name master} $placed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# wires of every net whose pins were added, removed, resized or moved
+set after [snapshot $block]
+set changed {}
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend changed $name
+}
+global_route -end_incremental
+
+# nets that the global router could not restore from the old guides lose
+# their wires there
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getName] ni $changed} {
+    lappend changed [$net getName]
+  }
+}
+
+# The detailed router routes every net that has guides again, on top of its
+# old wires, and cannot move the wires of the others. So a net is routed
+# again with every net that shares a routing cell and layer with it, and the
+# rest lose their guides for that pass.
+set grid_x [[$block getGCellGrid] getGridX]
+set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set tech [[ord::get_db] getTech]
+set guides [dict create]
+foreach net [$block getNets] {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend boxes [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  dict set guides [$net getName] $boxes
+}
+
+proc guide_cells {boxes pitch} {
+  set cells {}
+  foreach box $boxes {
+    lassign $box layer via left bottom right top
+    for {set x [expr {int($left / $pitch)}]} {$x <= int(($right - 1) / $pitch)} {incr x} {
+      for {set y [expr {int($bottom / $pitch)}]} {$y <= int(($top - 1) / $pitch)} {incr y} {
+        lappend cells "$layer $x $y"
+      }
+    }
+  }
+  return $cells
+}
+
+proc add_guides {net boxes tech} {
+  foreach box $boxes {
+    lassign $box layer via left bottom right top
+    set rect [odb::Rect]
+    $rect init $left $bottom $right $top
+    odb::dbGuide_create $net [$tech findLayer $layer] [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}] \
+      $rect 0
+  }
+}
+
+proc route_again {block names guides pitch tech route_args} {
+  set crowded [dict create]
+  foreach name $names {
+    foreach cell [guide_cells [dict get $guides $name] $pitch] {
+      dict set crowded $cell 1
+    }
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set boxes [dict get $guides $name]
+    set selected [expr {$name in $names}]
+    if {!$selected} {
+      foreach cell [guide_cells $boxes $pitch] {
+        if {[dict exists $crowded $cell]} {
+          set selected 1
+          break
+        }
+      }
+    }
+    $net clearGuides
+    if {!$selected} {
+      continue
+    }
+    if {[llength $boxes] == 0} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    add_guides $net $boxes $tech
+    incr count
+  }
+  puts "eco: [llength $names] nets and their neighbours, $count in all, routed again"
+  detailed_route {*}$route_args
+}
+
+# signal nets in the router's markers, leaving out markers at nets with a
+# non-default rule (the router holds their neighbours to the rule's spacing,
+# sign-off to the LEF's)
+proc marked_nets {block report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {srcs:(.*)} $line -> sources]} {
+      continue
+    }
+    set found {}
+    set rule 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        set rule 1
+      } elseif {[$net getSigType] ni {POWER GROUND}} {
+        lappend found [$net getName]
+      }
+    }
+    if {!$rule} {
+      lappend names {*}$found
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[llength [dict get $guides $name]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    error "eco: net $name has no route guides"
+  }
+}
+route_again $block $changed $guides $pitch $tech $route_args
+for {set pass 0} {$pass < 2} {incr pass} {
+  set marked [marked_nets $block $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  if {[llength $marked] == 0} {
+    break
+  }
+  route_again $block $marked $guides $pitch $tech $route_args
+}
+for {set repair 0} {$repair < 3 && [check_antennas]} {incr repair} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+# every net keeps its guides for a later round
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getGuides]] > 0} {
+    continue
+  }
+  add_guides $net [dict get $guides [$net getName]] $tech
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/6_1_eco_antennas.log
+orfs_write_db $::env(RESULTS_DIR)/$::env(SWP_ECO_OUTPUT)
+if {![design_is_routed -verbose]} {
+  error "eco: the design has unrouted nets"
+}

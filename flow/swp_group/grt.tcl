@@ -1,0 +1,34 @@
+# The top's global route stage, in place of the flow's: every incremental
+# route keeps going with the few overflows that the detailed router clears,
+# where the flow's stops (GRT-0116), and repair after the tree is limited to
+# slew, capacitance and fanout.
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source flow/swp_group/global_route.tcl
+
+pin_access
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# Antennas are repaired after detailed routing only: here each round's
+# incremental route ran for over 18 minutes (top-10).
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
