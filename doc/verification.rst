@@ -470,29 +470,31 @@ would take its neighbour's new value.
 its scan enable tied low, an output with no driver, an SRAM model with one
 stuck data bit, and a missing netlist.
 
-The final netlists did not exist when these were last run, so they were run on
-netlists written from the placed databases (the slice after its clock tree,
-the top after placement):
+The slice's simulations ran on its final netlist (run slice-7). The top's
+final netlist does not exist yet, so its simulations ran on netlists written
+from its placed database (top-6) and, for unknown outputs, from its database
+after the tree (top-10):
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - swp_slice
+     - swp_slice (slice-7, final)
      - swp_group
    * - Scan shift
-     - pass, chains of 701, 694, 705 and 708 flops
-     - pass, 16 slice chains, four ``clk`` chains of 2,197 to 2,302 flops and
-       one ``reg_clk`` chain of 87
+     - pass, chains of 701, 694, 705 and 708 flops (2,808 of 2,833 scan
+       flops; the 25 spare flops are in no chain)
+     - pass on top-6, 16 slice chains, four ``clk`` chains of 2,197 to 2,302
+       flops and one ``reg_clk`` chain of 87
    * - Unknown outputs
      - pass, 20 control bits
-     - fail: ``scan_out[18]`` and ``scan_out[19]`` are unknown for 18 and 6
-       cycles after reset, because their chains end on flops without a reset
-       (the buffer manager's pool entries)
+     - pass on top-10, 33 control bits. On top-6, ``scan_out[18]`` and
+       ``scan_out[19]`` were unknown for 18 and 6 cycles after reset,
+       because their chains ended on flops without a reset; the stitcher now
+       ends each chain on a segment whose last flop has one.
    * - MBIST
      - pass, both macros, 2,567 cycles
-     - pass, all 18 macros, 5,132 cycles
+     - pass on top-6, all 18 macros, 5,132 cycles
 
-The top's unknown-output failure is a listed miss. The stitcher is to end each
-chain on a flop with a reset. The synchroniser-end rule has not yet been seen
+The synchroniser-end rule has not yet been seen
 to fail on a planted case.

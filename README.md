@@ -9,69 +9,74 @@ free-cell list, the time-synchronisation compression master, the register port a
 The specification is [doc/specification.rst](doc/specification.rst); ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![swp_group after detailed placement (run top-8): four slices along the south edge, the two bank rows, the two-port SRAMs and the top's cells in the strip above](doc/swp_group_placed.png)
+![swp_group after its clock tree (run top-10): four slices along the south edge, the two bank rows, the two-port SRAMs, and the top's cells in the channel and the queue region](doc/swp_group_placed.png)
 
-The picture is drawn by `scripts/render_layout.py` from the placed database of run top-8.
+The picture is drawn by `scripts/render_layout.py` from the database of run top-10 after its clock tree.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; [runs/](runs/) has the records. The slice's figures (run slice-6)
-and the top's placement (run top-8) are from the RTL of commit 411591a; the slice's flow scripts are those of commit
-8adf083. Bench figures are from the commit that this README lands with. The top has not been routed, so its timing is
-from placement with estimated wires, against the slice's routed abstract.
+Figures come from the runs named in the last column; [runs/](runs/) has the records. All runs are on the RTL of
+commit 411591a, which is frozen (below). The slice's figures are sign-off's on run slice-7 (`signoff run
+signoff/swp_slice.toml` on the routed, ECO'd and filled slice). The top has been placed, its tree built and its
+global route run (top-9, top-10); its detailed routing was running when this README was written, so the top's timing
+is from placement or global-route parasitics against the slice's abstract, and no top sign-off figure exists yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.318 ns at sign-off (extracted); top WNS -0.280 ns, TNS -8.57 ns after placement | slice-6, top-8 |
-| Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.280 ns | slice-4, top-8 |
-| Hold, every corner | 0 ns, 50 ps uncertainty | slice -0.089 ns on four SRAM inputs (open, no ECO yet); top +0.011 ns after its tree on the top-6 placement | slice-6, top-6-cts |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.336 ns (extracted); top -0.200 ns after its tree (placement parasitics), -3.05 ns at global route (open) | slice-7, top-10 |
+| Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.188 ns | slice-4, top-9 |
+| Hold, every corner | 0 ns, 50 ps uncertainty | slice -0.013 ns at fast on one SRAM address input (open); top +0.031 ns slow, -0.063 ns fast on link inputs after its tree (open) | slice-7, top-10 |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
 | Accept decision after the last FCS byte | 8 cycles | 6, and 7 for a second copy (2,335 decisions, offsets -2 to +2) | swp_slice_tb decision |
-| Cells, slice | 17,000 planned (1.5x locked for synthesis) | 18,571 synthesised, 22,904 in the routed slice | slice-6 |
-| Cells, top without slices | 14,000 planned, 42,000 locked for synthesis | 41,427 logic cells synthesised (sign-off size check passes), 61,051 placed | top-8 |
-| Slice utilisation | 53% | 52.8% as sized, 60.6% routed (scan, tree, repair, spares, diodes) | slice-6 |
-| Channels between slices | 30 um | 29.76 um | top-8 |
-| Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-8, slice-6 |
-| Global route overflow | 0 | slice 0; top 50,290 (Metal3 88% used), open | slice-6, top-8 |
-| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | slice 1.28 to 1.58 ns inside; block pin to slice pins 2.470 to 2.486 ns; top flops 3.77 to 5.20 ns (open) | slice-6, top-6-cts |
-| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice VDD 0.667% at peak (open); top not run | slice-6 |
-| Antennas | none | slice 0 | slice-6 |
+| Cells, slice | 17,000 planned (1.5x locked for synthesis) | 19,940 synthesised (sign-off's count), 22,904 in the routed slice-6 | slice-7, slice-6 |
+| Cells, top without slices | 14,000 planned, 42,000 locked for synthesis | 41,427 logic cells synthesised (size check passes), 58,179 placed | top-9 |
+| Slice utilisation | 53% | 52.8% as sized; 378,100 um2 of cells routed in a 858,560 um2 core | slice-7 |
+| Channels between slices | 30 um | 29.76 um | top-9 |
+| Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
+| Global route overflow | 0 | slice 0; top 179 after its tree, passed to the detailed router (50,290 in top-8) | slice-7, top-10 |
+| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | block pin to slice pins 2.559 to 2.571 ns; top flops 3.820 to 4.157 ns; flat skew 0.496 ns (placement parasitics) | top-10 |
+| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice VDD 0.269% at peak, fed at the top's TopMetal2 crossings; top not run | slice-7 |
+| Antennas | none | slice 0 | slice-7 |
 | Decap | half the free row area | slice 50.0% | slice-6 |
 | Spares | within 150 um of any cell | slice 125.3 um farthest | slice-6 |
-| DRC, LVS | clean | slice LVS clean; DRC open (no filler in the row gaps of that database, no density fill) | slice-6 |
-| MBIST March C- on every macro | passes on the final netlist | passes on the placed netlists of both levels (18 macros); final top netlist not built | netsim on slice-5 and top-6 |
-| Coverage | 90% of lines and branches | slice 99.53% / 98.74%, top 99.24% / 98.40% | `make check` |
-| Mutants | 26 of 30, 14 of 20 control | slice passes; top 22 of 30 (open), 19 of 20 control | `make check` |
+| DRC, LVS | clean | slice LVS clean, density rules pass; 68 fill-spacing markers (AFil.b, GFil.c, M*Fil.b) open | slice-7 |
+| MBIST March C- on every macro | passes on the final netlist | slice final netlist: see runs/slice_routing.rst; top passes on placed netlists (18 macros); final top netlist not built | netsim |
+| Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.3% / 98.5% | `make check` |
+| Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open), 19 of 20 control | `make check` |
 
 ## Status
 
-The design is not signed off. The slice has reached GDS and been through every check of `signoff run`, which ends in
-SIGNOFF FAIL on the misses listed in `signoff/pending`; the top is placed and its clock tree has been built once, but it
-has not been routed. Closed so far:
+The design is not signed off. The slice has been rebuilt from the committed scripts to a filled GDS and been through
+every check of `signoff run`, which ends in SIGNOFF FAIL on the misses in `signoff/pending`. The top is placed, its
+clock tree is built and globally routed; detailed routing, GDS and the top's sign-off have not completed. Closed so
+far:
 
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
 - the full RTL of both levels, the reference model and both benches, with coverage above 90% on both levels in CI;
 - constraints for every mode; both levels placed within 5% of the period at the slow corner;
-- the slice through clock tree, routing, antenna repair, spares and decap to GDS, with its abstract written from the
-  routed block one corner at a time;
-- the project's own scripts, each seen to fail on a planted case: netlist simulations (scan shift, unknown outputs,
-  MBIST), flat timing, block-wide clock insertion and skew, IR of both levels, utilisation and channels, spares and
-  decap (`make own-checks`, run by `make signoff`).
+- the top's congestion (DR-9): placed without the placer's timing and routability modes, the top routes globally with
+  110 overflows before its tree and 179 after it, against 50,290 before (runs/top_placement.rst);
+- the top's clock tree within its budgets at placement: gate copies by reach, taps a stage ahead of the slice pins,
+  balancing near the taps (runs/top_clock.rst);
+- the slice through clock tree, routing, an ECO stage on the routed block, fill of every layer and its abstract written
+  one corner at a time, rebuilt by `make -f flow/flow.mk flow-swp_slice-finish`;
+- the top's four-state simulation: chains now end on a flop with reset, and no control output is unknown after reset
+  on the top-10 tree netlist;
+- the project's own scripts, each seen to fail on a planted case (`make own-checks`, run by `make signoff`).
 
 Open, with the cause:
 
-- Top routing: global route of the top overflows (DR-9), so detailed routing, GDS and the top's sign-off have not run.
-- Top clock tree: the top's gated flops arrive up to 1.1 ns after the target (3.77 to 5.20 ns against 4.3 ns), so the
-  0.3 ns skew between the top and the slices is missed; their clock gates need earlier taps (runs/top_clock.rst).
-- Slice sign-off misses (`signoff/pending`): hold -0.089 ns and one slew of 0.600 ns at SRAM inputs, for an ECO stage on
-  the routed database that is not yet written; IR drop 0.667% against its 0.6% share; DRC from row gaps without filler
-  cells in the signed database and from density fill, which has not run; the record row.
-- The routed slice database was patched after routing (75 spare tie nets renamed to the name that `spares.tcl` now
-  gives); a rebuild from the committed scripts has not been run.
-- The top's four-state simulation fails: `scan_out[18]` and `scan_out[19]` are unknown for a few cycles after reset,
-  because their chains end on flops without a reset (doc/verification.rst).
-- The top's mutant check catches 22 of 30; the eight survivors change nothing that the ports show.
-- RTL freeze has not been declared.
+- Top: detailed routing, antenna repair, GDS, fill and `signoff run` have not completed (runs/top_routing.rst).
+  At global route the top reads -3.05 ns of setup on the enables of clock-gate copies far from their logic and on the
+  packers' pending lanes, and -1.29 ns of hold at fast on a bank's MBIST address; these need repair on the routed top.
+- Top hold at fast on link inputs that meet their slice pins directly (-0.063 ns after the tree).
+- Slice sign-off misses (`signoff/pending`): hold -0.013 ns at fast on one SRAM address input, one slew of 0.598 ns
+  against 0.595 ns at an SRAM input, 68 fill-spacing markers, the record row.
+- The top's mutant check catches 24 of 30; the six survivors change nothing that the ports show.
+- Own scripts have not judged the final top, which does not exist yet.
+
+RTL freeze: the RTL of commit 411591a is frozen (the RTL has not changed since). An RTL change from now on needs a
+reason from a report, a review or a failing test.
 
 ## Building and testing
 
