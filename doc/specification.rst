@@ -880,3 +880,12 @@ left them open:
 * Every RW register without a stated reset value resets to 0.
 * BAG_EXP above 24 is outside the serial-arithmetic range of the 26-bit
   counter and is not used.
+* The bench's models of the free-list and parameter macros wrap the kit's
+  behavioural cores and differ from them only while the mbist run plants a
+  fault. They stand in for the kit's models in every Verilator run.
+
+RTL freeze
+----------
+
+The RTL of commit 411591a is frozen. From then on an RTL change needs a reason
+from a report, a review or a failing test, and is recorded with it here.
