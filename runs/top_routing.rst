@@ -45,3 +45,21 @@ repair at this stage found 290 violations, placed 202 diodes, and its next
 incremental route ran for 18 minutes without ending, so antennas are now
 repaired after detailed routing only, by the flow's loop there. The 1,059
 diodes at the slices' edges stay, placed before global routing.
+
+Detailed route
+--------------
+
+The detailed router (12 threads) started from 27,753 markers after its first
+pass and ended clean after about 45 minutes::
+
+    [INFO DRT-0195] Start 0th optimization iteration.    Completing 100% with 27753 violations.
+    [INFO DRT-0195] Start 3rd optimization iteration.    Completing 100% with 1637 violations.
+    [INFO DRT-0195] Start 10th optimization iteration.   Completing 100% with 93 violations.
+    ...                                                  Completing 100% with 0 violations.
+    [INFO DRT-0198] Complete detail routing.
+    Total wire length = 7036273 um.
+
+Metal3 carries 2.57 m of it, Metal5 2.40 m, Metal2 1.06 m, Metal4 0.97 m and
+TopMetal1 0.04 m. The flow's antenna check then found 267 violations, and its
+repair loop (diodes, then an incremental detailed route) was running when
+this record was written.
