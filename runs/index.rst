@@ -167,7 +167,7 @@ slice-6, the kit's deck as sign-off runs it.
      - slice_routing.rst
    * - top-10
      - swp_group
-     - global route (detailed route running)
+     - detailed route, 0 router markers (antenna repair running)
      - -0.200 (after the tree)
      - -0.36
      - +0.031 slow, -0.063 fast (link inputs)

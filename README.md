@@ -18,8 +18,9 @@ The picture is drawn by `scripts/render_layout.py` from the database of run top-
 Figures come from the runs named in the last column; [runs/](runs/) has the records. All runs are on the RTL of
 commit 411591a, which is frozen (below). The slice's figures are sign-off's on run slice-7 (`signoff run
 signoff/swp_slice.toml` on the routed, ECO'd and filled slice). The top has been placed, its tree built and its
-global route run (top-9, top-10); its detailed routing was running when this README was written, so the top's timing
-is from placement or global-route parasitics against the slice's abstract, and no top sign-off figure exists yet.
+global route and detailed route run (top-9, top-10). The detailed router ended clean (7.04 m of wire); its antenna
+repair was running when this README was written, so the top's timing is from placement or global-route parasitics
+against the slice's abstract, and no top sign-off figure exists yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,7 +49,8 @@ is from placement or global-route parasitics against the slice's abstract, and n
 
 The design is not signed off. The slice has been rebuilt from the committed scripts to a filled GDS and been through
 every check of `signoff run`, which ends in SIGNOFF FAIL on the misses in `signoff/pending`. The top is placed, its
-clock tree is built and globally routed; detailed routing, GDS and the top's sign-off have not completed. Closed so
+clock tree is built and it is routed without router violations; antenna repair, GDS and the top's sign-off have not
+completed. Closed so
 far:
 
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
@@ -66,7 +68,8 @@ far:
 
 Open, with the cause:
 
-- Top: detailed routing, antenna repair, GDS, fill and `signoff run` have not completed (runs/top_routing.rst).
+- Top: antenna repair after detailed routing (267 violations found), GDS, fill and `signoff run` have not completed
+  (runs/top_routing.rst).
   At global route the top reads -3.05 ns of setup on the enables of clock-gate copies far from their logic and on the
   packers' pending lanes, and -1.29 ns of hold at fast on a bank's MBIST address; these need repair on the routed top.
 - Top hold at fast on link inputs that meet their slice pins directly (-0.063 ns after the tree).
