@@ -60,6 +60,31 @@ pass and ended clean after about 45 minutes::
     Total wire length = 7036273 um.
 
 Metal3 carries 2.57 m of it, Metal5 2.40 m, Metal2 1.06 m, Metal4 0.97 m and
-TopMetal1 0.04 m. The flow's antenna check then found 267 violations, and its
-repair loop (diodes, then an incremental detailed route) was running when
-this record was written.
+TopMetal1 0.04 m. The flow's antenna loop then found 267 violations, placed diodes and routed
+again, found 5, and after a third round none::
+
+    [INFO GRT-0012] Found 267 antenna violations.
+    [INFO GRT-0012] Found 5 antenna violations.
+    [INFO ANT-0002] Found 0 net violations.
+
+Finish
+------
+
+The flow's final report, on its own extraction, read at the slow corner::
+
+    tns max -871.31
+    wns max -2.33
+    u_fabric.dequeue_class[2] -> u_fabric.u_queue_manager.deq_ready[3]        -2.33 (setup)
+    u_fabric.g_packer[5].u_packer.previous_cell[7] -> u_fabric.u_queue_manager.chain_tail[0]   -1.17 (hold)
+
+The top misses timing badly once routed: after the tree it read -0.20 ns with
+placement parasitics, at global route -3.05 ns. No repair ran after the tree
+(``grt.tcl`` repairs only slew, capacitance and fanout), and the paths that
+fail cross the strip between the queue manager, the packers and clock-gate
+copies placed among their registers. Timing repair at global route, or an ECO
+on the routed top, is the next step.
+
+The merged GDS (``6_1_merged.gds``, with the slices' filled GDS) was written
+in 15 seconds. The top's own fill (``flow/common/fill.py`` over the whole
+block) was stopped after 13 minutes on its first layer at 8.6 GB, so the
+top's sign-off ran on the merged GDS without the top's fill.
