@@ -83,8 +83,20 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
-reason = "the host's request level, synchronised into clk"
+from = ["u_bridge.request_level", "u_bridge.ack_level"]
+reason = "the register bridge's request and acknowledge levels, each synchronised into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_address", "u_bridge.held_write", "u_bridge.held_write_data"]
+to = ["u_bridge.captured_address", "u_bridge.captured_write", "u_bridge.captured_write_data"]
+reason = "held on the reg_clk side from the request until the acknowledge returns; captured in clk when the synchronised request level rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.read_data"]
+to = ["u_bridge.read_data_out"]
+reason = "held in clk once the access ends; taken into reg_clk when the synchronised acknowledge level rises"
 
 [[crossing]]
 scheme = "reset"

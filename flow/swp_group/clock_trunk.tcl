@@ -27,6 +27,10 @@ proc add_tree_buffer {name x y input} {
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
+  # global_connect skips dont_touch cells, so the supplies are joined here
+  foreach supply {VDD VSS} {
+    [$inst findITerm $supply] connect [$block findNet $supply]
+  }
   $inst setDoNotTouch 1
   lappend ::tree_nets $output
   return $output
