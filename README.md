@@ -17,16 +17,16 @@ The picture is drawn by `scripts/render_layout.py` from the database of run top-
 
 Figures come from the runs named in the last column; [runs/](runs/) has the records. All runs are on the RTL of
 commit 411591a, which is frozen (below). The slice's figures are sign-off's on run slice-7 (`signoff run
-signoff/swp_slice.toml` on the routed, ECO'd and filled slice). The top has been placed, its tree built and its
-global route and detailed route run (top-9, top-10). The detailed router ended clean (7.04 m of wire); its antenna
-repair was running when this README was written, so the top's timing is from placement or global-route parasitics
-against the slice's abstract, and no top sign-off figure exists yet.
+signoff/swp_slice.toml` on the routed, ECO'd and filled slice, SIGNOFF OPEN). The top's are sign-off's on run top-10
+(`signoff run signoff/swp_group.toml` on the routed top with the slices' filled GDS and without fill of its own,
+SIGNOFF FAIL), unless the row says otherwise. The flow and sign-off configuration of the commit this README lands with
+differ from top-10's in the trunk buffers' supply connection and the listed crossings only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.336 ns (extracted); top -0.200 ns after its tree (placement parasitics), -3.05 ns at global route (open) | slice-7, top-10 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.336 ns; top -3.050 ns, 2,168 of 21,046 endpoints (open: no timing repair after the top's tree) | slice-7, top-10 |
 | Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.188 ns | slice-4, top-9 |
-| Hold, every corner | 0 ns, 50 ps uncertainty | slice -0.013 ns at fast on one SRAM address input (open); top +0.031 ns slow, -0.063 ns fast on link inputs after its tree (open) | slice-7, top-10 |
+| Hold, every corner | 0 ns, 50 ps uncertainty | slice -0.013 ns at fast on one SRAM address input (open); top -1.337 ns at slow, -0.983 ns at fast (open: no hold repair after global routing) | slice-7, top-10 |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
 | Accept decision after the last FCS byte | 8 cycles | 6, and 7 for a second copy (2,335 decisions, offsets -2 to +2) | swp_slice_tb decision |
 | Cells, slice | 17,000 planned (1.5x locked for synthesis) | 19,940 synthesised (sign-off's count), 22,904 in the routed slice-6 | slice-7, slice-6 |
@@ -34,49 +34,54 @@ against the slice's abstract, and no top sign-off figure exists yet.
 | Slice utilisation | 53% | 52.8% as sized; 378,100 um2 of cells routed in a 858,560 um2 core | slice-7 |
 | Channels between slices | 30 um | 29.76 um | top-9 |
 | Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
-| Global route overflow | 0 | slice 0; top 179 after its tree, passed to the detailed router (50,290 in top-8) | slice-7, top-10 |
-| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | block pin to slice pins 2.559 to 2.571 ns; top flops 3.820 to 4.157 ns; flat skew 0.496 ns (placement parasitics) | top-10 |
-| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice VDD 0.269% at peak, fed at the top's TopMetal2 crossings; top not run | slice-7 |
-| Antennas | none | slice 0 | slice-7 |
+| Global route overflow | 0 | slice 0; top 179 after its tree, cleared by the detailed router (0 markers; 50,290 overflows in top-8) | slice-7, top-10 |
+| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | block pin to slice pins 2.559 to 2.571 ns; top flops 3.820 to 4.157 ns; flat skew 0.496 ns (placement parasitics); sign-off's port skew 0.593 ns against 0.5 on one register (open) | top-10 |
+| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice VDD 0.269% at peak, fed at the top's TopMetal2 crossings; top could not run (58 trunk buffer supply pins on no net, fixed in the scripts, not rebuilt) | slice-7, top-10 |
+| Antennas | none | slice 0; top 0 after three rounds of repair (267, 5, 0) | slice-7, top-10 |
 | Decap | half the free row area | slice 50.0% | slice-6 |
 | Spares | within 150 um of any cell | slice 125.3 um farthest | slice-6 |
-| DRC, LVS | clean | slice LVS clean, density rules pass; 68 fill-spacing markers (AFil.b, GFil.c, M*Fil.b) open | slice-7 |
+| DRC, LVS | clean | slice LVS clean, density rules pass, 68 fill-spacing markers (open); top LVS 13 of 14 items pass, the slice's own item waits for its PASS; top DRC see Status | slice-7, top-10 |
 | MBIST March C- on every macro | passes on the final netlist | slice final netlist: see runs/slice_routing.rst; top passes on placed netlists (18 macros); final top netlist not built | netsim |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.3% / 98.5% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open), 19 of 20 control | `make check` |
 
 ## Status
 
-The design is not signed off. The slice has been rebuilt from the committed scripts to a filled GDS and been through
-every check of `signoff run`, which ends in SIGNOFF FAIL on the misses in `signoff/pending`. The top is placed, its
-clock tree is built and it is routed without router violations; antenna repair, GDS and the top's sign-off have not
-completed. Closed so
-far:
+The design is not signed off. Both levels have reached GDS and been through `signoff run`. The slice ends in
+SIGNOFF OPEN (every miss on the pending list); the top, in its first full pass (run top-10), ends in SIGNOFF FAIL.
+Closed so far:
 
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
 - the full RTL of both levels, the reference model and both benches, with coverage above 90% on both levels in CI;
 - constraints for every mode; both levels placed within 5% of the period at the slow corner;
 - the top's congestion (DR-9): placed without the placer's timing and routability modes, the top routes globally with
-  110 overflows before its tree and 179 after it, against 50,290 before (runs/top_placement.rst);
+  179 overflows after its tree (50,290 before) and the detailed router ends with no marker (runs/top_placement.rst,
+  runs/top_routing.rst);
 - the top's clock tree within its budgets at placement: gate copies by reach, taps a stage ahead of the slice pins,
   balancing near the taps (runs/top_clock.rst);
 - the slice through clock tree, routing, an ECO stage on the routed block, fill of every layer and its abstract written
   one corner at a time, rebuilt by `make -f flow/flow.mk flow-swp_slice-finish`;
+- top sign-off items that pass on top-10: design, bench, size, placement, structure, antenna, routing, parasitics,
+  corners, equivalence, RTL comparison, coverage, exceptions, constraints, SDC, power, gate simulation, macros, and 13
+  of 14 LVS items; crossings pass with the configuration of this commit (`--only crossings`);
 - the top's four-state simulation: chains now end on a flop with reset, and no control output is unknown after reset
-  on the top-10 tree netlist;
+  on the top-10 tree netlist; the slice's scan, four-state and MBIST simulations pass on its final netlist;
 - the project's own scripts, each seen to fail on a planted case (`make own-checks`, run by `make signoff`).
 
-Open, with the cause:
+Open, with the cause (each in `signoff/pending`):
 
-- Top: antenna repair after detailed routing (267 violations found), GDS, fill and `signoff run` have not completed
-  (runs/top_routing.rst).
-  At global route the top reads -3.05 ns of setup on the enables of clock-gate copies far from their logic and on the
-  packers' pending lanes, and -1.29 ns of hold at fast on a bank's MBIST address; these need repair on the routed top.
-- Top hold at fast on link inputs that meet their slice pins directly (-0.063 ns after the tree).
-- Slice sign-off misses (`signoff/pending`): hold -0.013 ns at fast on one SRAM address input, one slew of 0.598 ns
-  against 0.595 ns at an SRAM input, 68 fill-spacing markers, the record row.
+- Top timing: setup -3.050 ns and hold -1.337 ns. The top's route stage repairs only slew, capacitance and fanout, and
+  no repair or ECO has run on the routed top; the failing paths cross the strip between the queue manager, the packers
+  and clock-gate copies placed among their registers. Slew (53 pins), capacitance (69) and one fanout of the routed
+  top fail for the same reason.
+- Top grid and IR: the trunk and H-tree buffers' supply pins were left on no net (dont_touch cells are skipped by
+  global_connect), so the grid check fails and IR could not run. The scripts now join them; the top has not been
+  rebuilt since.
+- Top DRC: see the closing figures below; the top's own density fill (`flow/common/fill.py` over the whole block) did
+  not finish within 13 minutes and was stopped, so the top's GDS carries only the slices' fill.
+- Top LVS waits for the slice's SIGNOFF PASS; the slice's misses are hold -0.013 ns, one slew of 0.598 ns against
+  0.595 ns, 68 fill-spacing markers and the record row.
 - The top's mutant check catches 24 of 30; the six survivors change nothing that the ports show.
-- Own scripts have not judged the final top, which does not exist yet.
 
 RTL freeze: the RTL of commit 411591a is frozen (the RTL has not changed since). An RTL change from now on needs a
 reason from a report, a review or a failing test.
