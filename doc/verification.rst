@@ -496,5 +496,9 @@ after the tree (top-10):
      - pass, both macros, 2,567 cycles
      - pass on top-6, all 18 macros, 5,132 cycles
 
+On the top's final netlist (run top-10, with the slice of slice-7) all three
+pass: 21 chains shifted in 2,394 cycles, no control output unknown after
+reset, and MBIST done and passed on all 18 macros after 5,132 cycles.
+
 The synchroniser-end rule has not yet been seen
 to fail on a planted case.

@@ -167,10 +167,10 @@ slice-6, the kit's deck as sign-off runs it.
      - slice_routing.rst
    * - top-10
      - swp_group
-     - detailed route, 0 router markers (antenna repair running)
-     - -0.200 (after the tree)
-     - -0.36
-     - +0.031 slow, -0.063 fast (link inputs)
+     - GDS (without the top's fill), sign-off
+     - -3.050 (sign-off; -0.200 after the tree)
+     - -1,680 (sign-off)
+     - -1.337 slow, -0.983 fast
      - 179
-     - top-9 with 169 gate copies, 1,092 hold cells
+     - router 0, antennas 0; DRC not finished
      - top_clock.rst, top_routing.rst

@@ -88,3 +88,60 @@ The merged GDS (``6_1_merged.gds``, with the slices' filled GDS) was written
 in 15 seconds. The top's own fill (``flow/common/fill.py`` over the whole
 block) was stopped after 13 minutes on its first layer at 8.6 GB, so the
 top's sign-off ran on the merged GDS without the top's fill.
+
+Sign-off (top-10)
+-----------------
+
+``signoff run signoff/swp_group.toml -j 12`` on ``build/swp_group`` (a copy of
+``build/top10/swp_group``, with the slice of run slice-7) passed design,
+bench, size, placement, structure, antenna, routing, parasitics, corners,
+equivalence, RTL comparison, coverage, exceptions, constraints, SDC, power,
+gate simulation and macros. It failed::
+
+    fail setup/func/slow_1p08V_125C: -3.0501 ns, u_fabric.dequeue_class[2]$_DFF_PN0_/Q to u_fabric.u_queue_manager.deq_ready[3]$_DFF_PN0_/D; 2168 of 21046 endpoints miss
+    fail hold/func/slow_1p08V_125C: -1.3374 ns, u_fabric.g_packer[5].u_packer.previous_cell[7]$_DFF_PN0_/Q to u_fabric.u_queue_manager.chain_tail[0]$_DFFE_PN0P_/SCD; 279 of 21041 endpoints miss
+    fail slew/func/slow_1p08V_125C: 53 pins over; worst _44619_/A2 6.024 ns (at most 2.507)
+    fail port_skew/func/slow_1p08V_125C/clk: 0.59291 ns (at most 0.5), u_compression.correction_out[14]$_DFFE_PN0P_/CLK at 5.003, mean 4.41
+    fail pins: 58 supply pins are on no net of their kind: clk_trunk_0/VDD, clk_trunk_0/VSS, ...
+    error run: the current of clk_trunk_0, clk_trunk_1, clk_trunk_2 and 26 more cannot be counted
+    error inside/swp_slice: nothing shows that this macro is clean
+
+and crossings, for want of the register bridge's entries, which are now in
+the configuration (``--only crossings`` then passed on the same database).
+The mutant check is open (24 of 30). DRC was still running when this record
+was written. Every miss is in ``signoff/pending``.
+
+The project's own scripts (``make own-signoff``) on both levels' sign-off
+netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - Flat timing, nine mode and corner sessions
+     - setup -3.050 ns at slow (8,031 endpoints), met at typ and fast; hold
+       -1.337 ns slow, -1.145 typ, -0.983 fast
+   * - Clock insertion and skew, 20,360 sinks
+     - insertion 6.361 ns against 5.1, skew 2.342 ns against 0.7; slice pins
+       2.757 to 2.850 ns, the top's latest sink
+       ``u_fabric.u_queue_manager.chain_tail[0]`` at 6.361 ns
+   * - IR of both levels
+     - cannot read the top's drop (the top's IR did not run)
+   * - Utilisation and channels
+     - slice 53.8% as sized, 60.6% as placed; channels pass
+   * - Spares and decap
+     - slice: every cell within 134.9 um of a spare group; decap 0.0% of the
+       free rows in the final database, against 50.0% in slice-6; top: no
+       spare groups and no decap
+   * - Netlist simulations of the top's final netlist
+     - scan shift through 21 chains, no unknown control output after reset,
+       MBIST on all 18 macros: pass
+
+The routed clock is far later than the tree's estimate at placement (top flops
+3.82 to 4.16 ns), and the latest sink is also the worst hold endpoint. Its
+cause has not been examined; the tree's nets were routed without their
+non-default rules. The slice's final database has no decap, although the
+routed block before its ECO stage held 12,699 decap cells; the ECO removes
+and refills the rows. The top's flow places no spare groups, and its routed
+database holds no decap. None of these has been examined further.

@@ -38,10 +38,10 @@ differ from top-10's in the trunk buffers' supply connection and the listed cros
 | Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | block pin to slice pins 2.559 to 2.571 ns; top flops 3.820 to 4.157 ns; flat skew 0.496 ns (placement parasitics); sign-off's port skew 0.593 ns against 0.5 on one register (open) | top-10 |
 | Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice VDD 0.269% at peak, fed at the top's TopMetal2 crossings; top could not run (58 trunk buffer supply pins on no net, fixed in the scripts, not rebuilt) | slice-7, top-10 |
 | Antennas | none | slice 0; top 0 after three rounds of repair (267, 5, 0) | slice-7, top-10 |
-| Decap | half the free row area | slice 50.0% | slice-6 |
-| Spares | within 150 um of any cell | slice 125.3 um farthest | slice-6 |
+| Decap | half the free row area | slice 0.0% in the final database (50.0% in slice-6; lost in the ECO stage, open); top 0.0% (open) | slice-7, top-10 |
+| Spares | within 150 um of any cell | slice 134.9 um farthest; top has no spare groups (open) | slice-7, top-10 |
 | DRC, LVS | clean | slice LVS clean, density rules pass, 68 fill-spacing markers (open); top LVS 13 of 14 items pass, the slice's own item waits for its PASS; top DRC see Status | slice-7, top-10 |
-| MBIST March C- on every macro | passes on the final netlist | slice final netlist: see runs/slice_routing.rst; top passes on placed netlists (18 macros); final top netlist not built | netsim |
+| MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-10 |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.3% / 98.5% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open), 19 of 20 control | `make check` |
 
@@ -77,11 +77,15 @@ Open, with the cause (each in `signoff/pending`):
 - Top grid and IR: the trunk and H-tree buffers' supply pins were left on no net (dont_touch cells are skipped by
   global_connect), so the grid check fails and IR could not run. The scripts now join them; the top has not been
   rebuilt since.
-- Top DRC: see the closing figures below; the top's own density fill (`flow/common/fill.py` over the whole block) did
+- Top DRC was still running when this README was written; the top's own density fill (`flow/common/fill.py` over the whole block) did
   not finish within 13 minutes and was stopped, so the top's GDS carries only the slices' fill.
 - Top LVS waits for the slice's SIGNOFF PASS; the slice's misses are hold -0.013 ns, one slew of 0.598 ns against
   0.595 ns, 68 fill-spacing markers and the record row.
 - The top's mutant check catches 24 of 30; the six survivors change nothing that the ports show.
+- Own scripts on the final results (runs/top_routing.rst): flat timing fails as sign-off does; block-wide clock
+  insertion 6.361 ns against 5.1 and skew 2.342 ns against 0.7 once routed; the level IR sum cannot read the top's
+  drop; the slice's final database has no decap (lost in its ECO stage) and the top has neither spares nor decap.
+  The netlist simulations of both final netlists pass (scan shift, unknown outputs, MBIST on all 18 macros).
 
 RTL freeze: the RTL of commit 411591a is frozen (the RTL has not changed since). An RTL change from now on needs a
 reason from a report, a review or a failing test.
