@@ -164,14 +164,13 @@ def spares(block, micron):
 def decap(block, micron):
     rows = sum(row.getSite().getWidth() * row.getSite().getHeight() * row.getSiteCount()
                for row in block.getRows()) / micron / micron
+    # the kit's decap cells are of class CORE SPACER, like its fillers
     cells = decaps = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.getType() != "CORE" or FILL.match(master.getName()):
-            continue
         if DECAP.match(master.getName()):
             decaps += area(master, micron)
-        else:
+        elif not master.isBlock() and master.getType().startswith("CORE") and not FILL.match(master.getName()):
             cells += area(master, micron)
     free = rows - cells
     share = decaps / free if free > 0 else 0.0
