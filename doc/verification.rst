@@ -233,12 +233,18 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
        (37 points each), checking that no write is replayed or lands late,
        that no acknowledge is stale, and that a request still raised is
        served once; ``rst_n`` in the middle of copies refused their second
-       cell, still arriving at release; finally reset in traffic and traffic
+       cell, still arriving at release; ``rst_n`` 1, 4, 7 or 10 cycles
+       after copies end on all eight planes one cycle apart, one plane's
+       copies refused their second cell, then traffic through every packer;
+       ``rst_n`` during the
+       initialisation pass before it reaches VL 131, with PARAM and STATE of
+       VL 131 read as the first accesses and frames sent as soon as the
+       configuration is written; finally reset in traffic and traffic
        again, with a STATE read of a VL that carried traffic as the first
        access, which is answered only after the initialisation pass and
        reads 0.
      - DR-4, DR-6, DR-7, R2-5
-     - 67,400
+     - 79,100
    * - sync
      - Calibration of the four slices' phases, then rounds of 1 to 9
        masters on both planes and all slices with MAX_DELAY and transparent
@@ -323,8 +329,8 @@ bar is 90% of lines and of branches at each level.
      - 99.0% (393 of 397)
      - ``signoff run signoff/swp_slice.toml --only coverage``
    * - ``swp_group``
-     - 99.3% (1,964 of 1,977)
-     - 98.5% (860 of 873)
+     - 99.4% (1,966 of 1,977)
+     - 98.6% (861 of 873)
      - ``signoff run signoff/swp_group.toml --only coverage``
 
 The places that no run reaches are these.
@@ -337,11 +343,12 @@ The places that no run reaches are these.
      - Reason
    * - ``scan_mode`` arms of the reset synchroniser and reset pipeline
      - Scan mode is simulated on the netlist by the scan shift simulation.
-   * - Decision, wait count of a STATE read (``swp_decision.v`` line 194)
+   * - Decision, saturation of the wait count of a STATE read
+       (``swp_decision.v`` line 194)
      - At the block level the configuration master holds every slice access
-       until the initialisation pass has ended, and a STATE read then finds
-       the port free at once. The slice bench makes reads wait, but never
-       for the full 8 cycles.
+       until the initialisation pass has ended. A STATE read in the resets
+       run waits for the port, and the slice bench makes reads wait, but
+       never for the full 8 cycles.
    * - Receive front end, BAG_EXP of 26 or more
      - The interface specification allows at most 24.
    * - Queue manager, dequeue of class 3
@@ -362,7 +369,7 @@ Mutants
 The same command draws 30 mutants over all modules and 20 more in control
 logic at each level (default seed) and runs both benches on each. A mutant is
 caught when a run fails or hangs. With two jobs (``-j 2``) the block level's
-mutants took 14 min 20 s and the slice level's 9 min 26 s.
+mutants took 15 min 24 s and the slice level's 10 min 3 s.
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +401,27 @@ the ports can catch them. The command's own analysis would set aside 19, 21
 and 25 (an unused read, an address bit inverted at every access), but its
 proofs run out of time on this design, so they stay survivors.
 
+The resets run puts the conditions of 6, 26 and 108 in place and checks what
+follows. In four rounds, copies end on all eight planes one cycle apart, one
+plane's copies refused their second cell, and ``rst_n`` falls 1, 4, 7 or 10
+cycles after the last of them. The reset so finds copies still arriving,
+ended copies waiting for their decision, decided copies waiting for their
+record, and records waiting for the queue manager, both refused and stored.
+Traffic through every packer follows, and every frame, counter and free
+count matches the model. Then ``rst_n`` falls again during the
+initialisation pass that follows a reset, before the pass reaches VL 131,
+whose STATE and PARAM words still hold values from before. The first
+accesses, issued during the restarted pass, read those words as 0, and frames
+start as soon as the configuration is written.
+
+A read of the descriptor macro meets a write to the same word on the same
+clock edge in the linerate, redundancy and exhaustion runs, and the queue
+manager then takes the word from its oldest forwarding register. With that
+path taken out of a copy of the RTL, those three runs fail. With port B's
+clock also inverted, as in mutant 29, every run passes again, because the
+early write gives the read the value that the forwarding register would have
+supplied.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 42 50
@@ -403,9 +431,9 @@ proofs run out of time on this design, so they stay survivors.
      - Why no port shows it
    * - 6
      - Packer 6: ``ended_refused`` loses its reset
-     - It is read only when a record is formed from an ended frame, and the
-       frame end that sets ``ended`` writes it in the same cycle. ``ended``
-       keeps its reset, so a value from before a reset is never read.
+     - It is read only while ``ended`` is set, and the frame end that sets
+       ``ended`` writes it in the same cycle. ``ended`` keeps its reset, so
+       a value from before a reset is never read.
    * - 19
      - State macro of slice 1: read enable held high during writes
      - A write then also drives the written word onto the macro's output,
@@ -422,17 +450,25 @@ proofs run out of time on this design, so they stay survivors.
      - As 19, for the lookup.
    * - 26
      - Initialisation pass of slice 1: index bit 7 inverted
-     - The pass still writes the same constant to all 256 entries, in
-       another order, and frames and register accesses wait for its end.
+     - The pass still writes the same word to all 256 entries in the same
+       256 cycles, in another order. PARAM and STATE accesses wait for its
+       end and frames are taken only after it, so no entry is read before
+       it is cleared.
    * - 29
      - Descriptor macro: port B clock inverted
-     - A write lands half a cycle early. Only a read of the same word issued
-       in the write's cycle could see the difference, and the queue manager
-       serves that read from its forwarding registers. After ``rst_n`` the
+     - A write lands half a cycle early. Only a read on the edge at which
+       the write would have landed sees a difference, and the queue manager
+       replaces that read's word with the write's value. After ``rst_n`` the
        pass rewrites every word before the first read.
    * - 108 (control)
      - Packer 0: ``skipped`` loses its reset
-     - Every first byte writes it before it is read.
+     - It is written at every first byte and read only between a first byte
+       and that frame's end. After ``rst_n`` a frame still arriving is
+       ignored entirely, so every frame that reaches a packer after a reset
+       starts with its first byte. A copy is skipped only when its packer
+       still holds an untaken record of the frame before the previous one,
+       which does not occur at line rate with frames of 64 bytes or more,
+       and no run reaches it.
 
 Netlist simulations
 -------------------

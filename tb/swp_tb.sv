@@ -2570,6 +2570,96 @@ class swp_bench;
     end
   endtask
 
+  // rst_n while the packers hold ended copies. On one plane BE copies are refused their second cell, on the other RC
+  // copies are stored, and the eight copies end one cycle apart, plane A then B of each slice. Across the rounds the
+  // reset finds copies still arriving, copies waiting for their decision, decided copies waiting for their record, and
+  // records waiting for the queue manager.
+  task reset_after_ends();
+    longint last;
+    longint end_cycle;
+    int refused_plane;
+    swp_copy cp;
+    for (int round = 0; round < 4; round++) begin
+      refused_plane = round % 2;
+      case_label = $sformatf("rst_n %0d cycles after ended copies, plane %s refused", 1 + 3 * round, refused_plane ? "B" : "A");
+      basic_config();
+      reg_wr(A_CELL_SHARE, 300);
+      for (int s = 0; s < 4; s++) begin
+        set_vl(s, 100, 1 << ((s + 1) % 4), CLASS_BE, 1518, 0, 0);
+        set_vl(s, 101, 1 << ((s + 1) % 4), CLASS_RC, 1518, 0, 0);
+      end
+      last = 0;
+      for (int l = 0; l < 8; l++) begin
+        end_cycle = next_open_cycle(l, cyc + 250 + 2 * (l % 4) + l / 4);
+        cp = send_end(l % 4, l / 4, new_frame(l % 4, (l / 4 == refused_plane) ? 100 : 101, round + 1, 96 + 8 * round + l), end_cycle);
+        if (l / 4 == refused_plane) cp.expect_stored = 0;
+        if (end_cycle > last) last = end_cycle;
+      end
+      wait_until_cycle(last + 1 + 3 * round);
+      pulse_reset(0, 200.0);
+      wait_links_idle(2000);
+      wait_init();
+    end
+
+    // traffic through every packer afterwards
+    case_label = "traffic after rst_n met ended copies";
+    traffic_config();
+    gen_run = 1;
+    wait_cycles(600);
+    stop_traffic();
+    drain(3000);
+    check_counters();
+    check_free_counts();
+    case_label = "";
+  endtask
+
+  // rst_n during the initialisation pass, before it reaches VL 131, so that entry still holds its old words when the
+  // pass starts over. The first accesses are issued during the second pass, and frames start as soon as the
+  // configuration is written.
+  task reset_during_init();
+    bit [31:0] data;
+    swp_frame f;
+    swp_frame list[$];
+    case_label = "rst_n during the initialisation pass";
+    basic_config();
+    for (int s = 0; s < 4; s++) begin
+      set_vl(s, 3, 1 << ((s + 1) % 4), CLASS_RC, 1518, 0, 0);
+      set_vl(s, 131, 1 << ((s + 1) % 4), CLASS_RC, 1518, 0, 0);
+      void'(send(s, 0, new_frame(s, 3, 5, 64)));
+      void'(send(s, 1, new_frame(s, 131, 7, 64)));
+    end
+    wait_links_idle(2000);
+    wait_cycles(20);
+    reg_rd(slice_addr(1, S_STATE_LO + 131), data);
+    if (data[8:0] != 9'h107) fail($sformatf("STATE_LO of VL 131 reads %08h before rst_n, expected S 7 and its valid bit", data));
+    pulse_reset(0, 200.0);
+    wait_cycles(random_range(10, 100));
+    pulse_reset(0, 200.0);
+    for (int s = 0; s < 4; s++) begin
+      expect_reg(slice_addr(s, S_STATE_LO + 131), 0, $sformatf("slice %0d STATE_LO of VL 131 after rst_n in the pass", s));
+      expect_reg(slice_addr(s, S_PARAM + 131), 0, $sformatf("slice %0d PARAM of VL 131 after rst_n in the pass", s));
+    end
+    expect_reg(slice_addr(2, S_STATE_LO + 3), 0, "slice 2 STATE_LO of VL 3 after rst_n in the pass");
+    for (int s = 0; s < 4; s++) begin
+      set_vl(s, 3, 1 << ((s + 1) % 4), CLASS_RC, 1518, 0, 0);
+      set_vl(s, 131, 1 << ((s + 1) % 4), CLASS_RC, 1518, 0, 0);
+    end
+    basic_config();
+    for (int s = 0; s < 4; s++) begin
+      f = new_frame(s, 3, 1, 64);
+      void'(send(s, 0, f));
+      void'(send(s, 1, f));
+      list.push_back(f);
+      f = new_frame(s, 131, 1, 64);
+      void'(send(s, 1, f));
+      list.push_back(f);
+    end
+    wait_sent(list, 2000, "first frames after the pass");
+    drain(3000);
+    expect_free(256, 256, "after the first frames");
+    case_label = "";
+  endtask
+
   task run_resets();
     bit [31:0] data;
     bit ok;
@@ -2660,6 +2750,8 @@ class swp_bench;
     pulse_reset(0, 200.0);
     wait_links_idle(2000);
     wait_init();
+    reset_after_ends();
+    reset_during_init();
 
     // reset in traffic, then traffic again
     if (reset_fall_checks == 0) fail("bench: no reset fell after power-up, so asynchronous assertion went unchecked");

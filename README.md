@@ -42,7 +42,7 @@ differ from top-10's in the trunk buffers' supply connection and the listed cros
 | Spares | within 150 um of any cell | slice 134.9 um farthest; top has no spare groups (open) | slice-7, top-10 |
 | DRC, LVS | clean | slice LVS clean, density rules pass, 68 fill-spacing markers (open); top LVS 13 of 14 items pass, the slice's own item waits for its PASS; top DRC see Status | slice-7, top-10 |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-10 |
-| Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.3% / 98.5% | `make check` |
+| Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open), 19 of 20 control | `make check` |
 
 ## Status
