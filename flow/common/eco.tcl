@@ -29,6 +29,20 @@ proc report_state {label} {
     capacitance violations [sta::max_capacitance_violation_count]"
 }
 
+# Macro inputs whose slew the flow's extraction reads above SWP_ECO_MACRO_SLEW.
+# Sign-off's slow corner has 12% more capacitance, and read an SRAM data input
+# at 0.598 ns against its 0.595 ns limit where the flow read 0.539 ns; the
+# repair of the driver's pin, with a 20% margin, left it alone (slice-8).
+proc slow_macro_inputs {} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells * -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+    if {![string match *CLK* [get_name $pin]] && [get_property $pin slew_max] > $::env(SWP_ECO_MACRO_SLEW)} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # hold endpoints below the margin at any corner
 proc hold_endpoints {margin} {
   set pins {}
@@ -68,18 +82,20 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 lappend route_args -droute_end_iter $::env(SWP_ECO_ROUTE_ITERATIONS)
 
-# A round runs only on a miss at the flow's own extraction, which reads hold
-# about 0.02 ns worse than sign-off's, and then repairs up to the margin. Each
-# round reroutes hundreds of nets, and a later round's router passes have
-# left shorts and open nets behind.
+# The flow's own extraction can read better than sign-off's, so the first
+# round always repairs up to the margins. A later round runs only on a miss
+# within the margin: each round reroutes hundreds of nets, and a later round's
+# router passes have left shorts and open nets behind.
 report_state before
-set misses [hold_endpoints 0.0]
-if {[llength $misses] == 0 && [sta::max_slew_violation_count] == 0} {
+set misses [hold_endpoints $hold_margin]
+set setup_repair [env_var_equals SWP_ECO_SETUP 1]
+if {$::env(SWP_ECO_ROUND) > 1 && [llength $misses] == 0 && [sta::max_slew_violation_count] == 0
+    && [llength [slow_macro_inputs]] == 0 && !($setup_repair && [sta::worst_slack_cmd max] < 0)} {
   puts "eco: nothing to repair"
   orfs_write_db $::env(RESULTS_DIR)/$::env(SWP_ECO_OUTPUT)
   exit
 }
-puts "eco: [llength $misses] hold endpoints below 0 ns, repaired up to $hold_margin ns"
+puts "eco: [llength $misses] hold endpoints below $hold_margin ns, repaired up to it"
 
 # Fillers make way for new cells and are put back afterwards. Decap stays.
 set before [snapshot $block]
@@ -97,11 +113,26 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 repair_design -slew_margin $::env(SWP_ECO_SLEW_MARGIN) -cap_margin $::env(SWP_ECO_SLEW_MARGIN) -verbose
+# one buffer for the slow macro inputs of each net
+set slow_pins [dict create]
+foreach pin [slow_macro_inputs] {
+  dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net pins} $slow_pins {
+  set index [incr ::eco_cell_index]
+  puts "eco: [llength $pins] macro inputs on $net up to [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]] ns, buffered"
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -buffer_name eco$::env(SWP_ECO_ROUND)_slew_$index -net_name eco$::env(SWP_ECO_ROUND)_slew_net_$index
+}
+if {$setup_repair} {
+  repair_timing -setup -setup_margin 0.0 -verbose
+  report_state "after setup repair"
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose
 
 # what repair_timing left (RSZ-0064): one delay cell at the endpoint, when
 # the pin's setup slack can take it
-foreach name [hold_endpoints 0.0] {
+foreach name [hold_endpoints $hold_margin] {
   set pin [get_pins $name]
   if {[get_property $pin slack_max] < 1.0} {
     puts "eco: $name misses hold and has no setup slack for a delay cell"

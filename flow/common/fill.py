@@ -47,18 +47,48 @@ def parse_pairs(text):
     return pairs
 
 
-def flat(layout, cell, layer, datatype):
+def square(region, distance):
+    return region.sized(distance, distance, 2) if distance != 0 else region.dup()
+
+
+def near(layout, cell, layer, datatype, search):
     index = layout.find_layer(layer, datatype)
     if index is None:
         return pya.Region()
-    region = pya.Region(cell.begin_shapes_rec(index))
+    region = pya.Region(pya.RecursiveShapeIterator(layout, cell, index, search, False))
     region.merge()
     return region
 
 
-def square(region, distance_um, dbu):
-    return region.sized(int(round(distance_um / dbu)), int(round(distance_um / dbu)), 2) \
-        if distance_um > 0 else region.dup()
+def spaced(boxes, half):
+    # fill_region fits each polygon of the free region on a raster of its own,
+    # so squares of two polygons split by a sliver narrower than the spacing
+    # can come too close. Each square claims its box grown by half the
+    # spacing, and a square whose claim overlaps another is kept only if it
+    # overlaps none of those kept before it.
+    footprints = pya.Region()
+    for box in boxes:
+        footprints.insert(box.enlarged(half, half))
+    overlaps = footprints.merged(False, 2)
+    if overlaps.is_empty():
+        return boxes
+    footprints.merged_semantics = False
+    crowded = set(polygon.bbox() for polygon in footprints.overlapping(overlaps).each())
+    kept = [box for box in boxes if box.enlarged(half, half) not in crowded]
+    chosen = []
+    for footprint in sorted(crowded, key=lambda box: (box.left, box.bottom)):
+        if not any(footprint.overlaps(other) for other in chosen):
+            chosen.append(footprint)
+    return kept + [footprint.enlarged(-half, -half) for footprint in chosen]
+
+
+def density(layout, cell, layer, outline, store):
+    indexes = [index for index in (layout.find_layer(layer, 0), layout.find_layer(layer, 22))
+               if index is not None]
+    if not indexes:
+        return 0.0
+    area = pya.Region(pya.RecursiveShapeIterator(layout, cell, indexes), store).area()
+    return 100.0 * area / outline.area()
 
 
 def main():
@@ -82,77 +112,138 @@ def main():
     keepouts = parse_pairs(globals().get("keepout", ""))
     bands = parse_pairs(globals().get("bands", ""))
 
-    outline = pya.Region(top_cell.bbox())
-    instance_boxes = {}
-    for instance in top_cell.each_inst():
-        instance_boxes.setdefault(instance.cell.name, pya.Region()).insert(instance.bbox())
+    outline = top_cell.bbox()
+    tile = int(round(TILE_UM / dbu))
+
+    # Instance outlines and the raster of each pass go to a layout of their
+    # own. A query by tile finds the outlines quickly there, and a change to it
+    # does not make the design's layout sort its instances again.
+    sketch = pya.Layout()
+    sketch.dbu = dbu
+    outlines = sketch.create_cell("outlines")
+    scratch = sketch.create_cell("scratch")
+    named = set(cell.cell_index() for cell in layout.each_cell()
+                if any(fnmatch.fnmatch(cell.name, pattern) for pattern, _ in keepouts))
     every_instance = pya.Region()
-    for region in instance_boxes.values():
-        every_instance += region
+    named_boxes = []
+    for instance in top_cell.each_inst():
+        box = instance.bbox()
+        every_instance.insert(box)
+        if instance.cell_index in named:
+            named_boxes.append((instance.cell.name, box))
     every_instance.merge()
 
     for name in wanted:
         rule = RULES[name]
         started = time.time()
-        blocked = square(flat(layout, top_cell, rule["layer"], 0), rule["clear"], dbu)
-        blocked += square(flat(layout, top_cell, rule["layer"], 2), rule["clear"], dbu)
-        blocked += square(flat(layout, top_cell, rule["layer"], 22), rule["space"], dbu)
-        for (layer, datatype), distance in rule["others"].items():
-            blocked += square(flat(layout, top_cell, layer, datatype), distance, dbu)
-        for (layer, datatype), distance in rule["edges"].items():
-            shapes = flat(layout, top_cell, layer, datatype)
-            blocked += square(shapes, distance, dbu) - square(shapes, -distance, dbu)
+        clear = int(round(rule["clear"] / dbu))
+        space = int(round(rule["space"] / dbu))
+        half = int(round(rule["space"] / 2 / dbu))
+
+        # shapes that keep fill away, with their distance in dbu
+        sources = [((rule["layer"], 0), clear, False), ((rule["layer"], 2), clear, False),
+                   ((rule["layer"], 22), space, False)]
+        sources += [(key, int(round(distance / dbu)), False) for key, distance in rule["others"].items()]
+        sources += [(key, int(round(distance / dbu)), True) for key, distance in rule["edges"].items()]
+        reach = max(distance for _, distance, _ in sources) + space
+
+        # A kept-out instance is not read inside: its outline, grown by the
+        # clearance, is blocked instead.
+        coarse_layer = sketch.layer()
+        coarse_shapes = outlines.shapes(coarse_layer)
         if rule["cells"]:
-            blocked += every_instance
+            coarse_shapes.insert(every_instance)
         for pattern, keepout_layers in keepouts:
             if name in keepout_layers:
-                for cell_name, region in instance_boxes.items():
+                for cell_name, box in named_boxes:
                     if fnmatch.fnmatch(cell_name, pattern):
-                        blocked += square(region, rule["clear"], dbu)
+                        coarse_shapes.insert(box.enlarged(clear, clear))
         for band_layer, values in bands:
             if band_layer != name:
                 continue
             first, pitch, width = (float(value) for value in values)
-            box = outline.bbox()
             centre = first
-            while centre - width / 2 < box.top * dbu:
-                low = int(round((centre - width / 2 - rule["clear"]) / dbu))
-                high = int(round((centre + width / 2 + rule["clear"]) / dbu))
-                blocked.insert(pya.Box(box.left, low, box.right, high))
+            while centre - width / 2 < outline.top * dbu:
+                low = int(round((centre - width / 2) / dbu)) - clear
+                high = int(round((centre + width / 2) / dbu)) + clear
+                coarse_shapes.insert(pya.Box(outline.left, low, outline.right, high))
                 centre += pitch
-        blocked.merge()
 
-        # Each pass places squares on a raster of size plus spacing. Tiles are
-        # shrunk by half the spacing, so squares of neighbouring tiles keep it
-        # too, and the smaller squares keep it from the larger ones.
-        allowed = outline - blocked
-        tile = int(round(TILE_UM / dbu))
-        half = int(round(rule["space"] / 2 / dbu))
-        box = outline.bbox()
+        fills = []
         for width, height in rule["shapes"]:
-            cell = layout.create_cell(f"FILL_{name}_{width:g}x{height:g}")
+            cell_name = f"FILL_{name}_{width:g}x{height:g}"
+            cell = layout.cell(cell_name)
             shape = pya.Box(0, 0, int(round(width / dbu)), int(round(height / dbu)))
-            cell.shapes(layout.layer(rule["layer"], 22)).insert(shape)
-            for x in range(box.left, box.right, tile):
-                for y in range(box.bottom, box.top, tile):
-                    window = pya.Box(x + half, y + half, min(x + tile, box.right) - half,
-                                     min(y + tile, box.top) - half)
-                    part = allowed & pya.Region(window)
-                    if part.is_empty():
+            if cell is None:
+                cell = layout.create_cell(cell_name)
+                cell.shapes(layout.layer(rule["layer"], 22)).insert(shape)
+            fills.append((cell.cell_index(), shape, sketch.create_cell(cell_name).cell_index()))
+
+        # Tiles are shrunk by half the spacing, so squares of neighbouring
+        # tiles keep it too. Only shapes within reach of the free area are
+        # flattened.
+        chosen = []
+        for x in range(outline.left, outline.right, tile):
+            for y in range(outline.bottom, outline.top, tile):
+                window = pya.Box(x + half, y + half, min(x + tile, outline.right) - half,
+                                 min(y + tile, outline.top) - half)
+                if window.width() <= 0 or window.height() <= 0:
+                    continue
+                coarse = pya.Region(pya.RecursiveShapeIterator(sketch, outlines, coarse_layer, window, False))
+                allowed = pya.Region(window) - coarse
+                if allowed.is_empty():
+                    continue
+
+                search = square(allowed, reach)
+                blocked = pya.Region()
+                for (layer, datatype), distance, edges in sources:
+                    shapes = near(layout, top_cell, layer, datatype, search)
+                    if edges:
+                        blocked += square(shapes, distance) - square(shapes, -distance)
+                    else:
+                        blocked += square(shapes, distance)
+                allowed -= blocked
+
+                # each pass places its shape on a raster of size plus spacing,
+                # and the next pass keeps the spacing from what was placed
+                for fill_index, shape, stand_in in fills:
+                    if allowed.is_empty():
+                        break
+                    scratch.clear_insts()
+                    scratch.fill_region(allowed, stand_in, shape,
+                                        pya.Vector(shape.width() + 2 * half, 0),
+                                        pya.Vector(0, shape.height() + 2 * half), None, None,
+                                        pya.Vector(), None, pya.Box())
+                    boxes = [shape.transformed(trans) for instance in scratch.each_inst()
+                             for trans in instance.cell_inst.each_trans()]
+                    if not boxes:
                         continue
-                    top_cell.fill_region(part, cell.cell_index(), shape,
-                                         pya.Vector(shape.width() + 2 * half, 0),
-                                         pya.Vector(0, shape.height() + 2 * half), None, None,
-                                         pya.Vector(), None, pya.Box())
-            placed = pya.Region(top_cell.begin_shapes_rec(layout.layer(rule["layer"], 22)))
-            allowed = allowed - square(placed, rule["space"], dbu)
-        area = flat(layout, top_cell, rule["layer"], 0)
-        area += flat(layout, top_cell, rule["layer"], 22)
-        area.merge()
-        density = 100.0 * area.area() / outline.area()
-        print(f"fill {name}: density {density:.1f}% ({time.time() - started:.0f} s)")
+                    placed = pya.Region()
+                    for box in spaced(boxes, half):
+                        chosen.append((fill_index, box))
+                        placed.insert(box)
+                    allowed -= square(placed, space)
+
+        # inserted after the last tile, since the next query of the layout
+        # would sort the top cell's instances again after each insertion
+        for fill_index, box in chosen:
+            top_cell.insert(pya.CellInstArray(fill_index, pya.Trans(box.left, box.bottom)))
+        for fill_index, _, _ in fills:
+            if layout.cell(fill_index).parent_cells() == 0:
+                layout.delete_cell(fill_index)
+        print(f"fill {name}: {len(chosen)} shapes ({time.time() - started:.0f} s)", flush=True)
 
     layout.write(output)
+
+    # densities of the written layout over its outline
+    check = pya.Layout()
+    check.read(output)
+    store = pya.DeepShapeStore()
+    started = time.time()
+    for name in wanted:
+        value = density(check, check.cell(top), RULES[name]["layer"], check.cell(top).bbox(), store)
+        print(f"fill {name}: density {value:.1f}%", flush=True)
+    print(f"fill: densities measured in {time.time() - started:.0f} s")
 
 
 main()

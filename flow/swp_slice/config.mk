@@ -25,10 +25,14 @@ export PLACE_DENSITY = 0.62
 # spare groups after global placement
 export POST_GLOBAL_PLACE_TCL = flow/common/spares.tcl
 
-# ECO on the routed block, against extracted parasitics: the flow's own
-# extraction reads hold about 0.02 ns worse than sign-off's
-export SWP_ECO_HOLD_MARGIN = 0.03
-export SWP_ECO_SLEW_MARGIN = 10
+# ECO on the routed block, against extracted parasitics. At the fast corner
+# the flow's own extraction read an SRAM address's hold 0.025 ns better than
+# sign-off's (slice-7), and at the slow corner an SRAM data input's slew at
+# 0.539 ns where sign-off's read 0.598 against 0.595 (slice-8). Macro inputs
+# above 0.45 ns get a buffer of their own.
+export SWP_ECO_HOLD_MARGIN = 0.06
+export SWP_ECO_SLEW_MARGIN = 20
+export SWP_ECO_MACRO_SLEW = 0.45
 export SWP_ECO_DELAY_CELL = sg13g2_dlygate4sd3_1
 # The router's own check keeps 34 markers of the routed block, where clock
 # nets pass the Metal1 rails and a Metal2 wire at the LEF's spacing, not at
