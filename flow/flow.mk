@@ -39,7 +39,24 @@ $(group_results)/5_route.odb: $(group_results)/4_cts.odb flow/swp_group/grt.tcl 
 	$(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/swp_group/grt.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	$(call orfs,swp_group,$(group_build)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(group_results)/6_final.gds: $(group_results)/5_route.odb flow/common/fill.py
+# The top's ECO repairs setup as well: its long nets only show their delay
+# once routed and extracted.
+group_eco_rounds = 2
+
+$(group_results)/6_1_eco.odb: $(group_results)/5_route.odb flow/common/eco.tcl flow/common/eco_extract.tcl \
+    flow/swp_group/config.mk
+	cp $(group_results)/5_route.odb $(group_results)/6_1_eco_0.odb
+	for round in $$(seq $(group_eco_rounds)); do \
+	  $(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/common/eco_extract.tcl \
+	    SWP_ECO_INPUT=6_1_eco_$$((round - 1)).odb SWP_ECO_SPEF=6_1_eco_$$((round - 1)).spef \
+	    RUN_LOG_NAME_STEM=6_1_eco_extract_$$round run || exit 1; \
+	  $(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/common/eco.tcl SWP_ECO_ROUND=$$round \
+	    SWP_ECO_INPUT=6_1_eco_$$((round - 1)).odb SWP_ECO_SPEF=6_1_eco_$$((round - 1)).spef \
+	    SWP_ECO_OUTPUT=6_1_eco_$$round.odb RUN_LOG_NAME_STEM=6_1_eco_$$round run || exit 1; \
+	done
+	cp $(group_results)/6_1_eco_$(group_eco_rounds).odb $@
+
+$(group_results)/6_final.gds: $(group_results)/6_1_eco.odb flow/common/fill.py
 	cp $< $(group_results)/6_1_fill.odb
 	$(call orfs,swp_group,$(group_build)) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	rm -f $@

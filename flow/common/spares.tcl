@@ -85,6 +85,39 @@ proc spare_site {x y keepouts core_box} {
   return $best
 }
 
+# Where rows cover only part of the core (the top has none over its slices),
+# a group goes to the nearest row segment that holds it, and a grid point
+# with no such row within half a pitch gets no group.
+proc row_site {x y row_boxes group_width limit} {
+  set best {}
+  set best_distance {}
+  foreach box $row_boxes {
+    lassign $box left bottom right top
+    if {$right - $left < $group_width} {
+      continue
+    }
+    set cx [expr {min(max($x, $left), $right - $group_width)}]
+    set distance [expr {hypot($cx - $x, $bottom - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $cx $bottom]
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > $limit} {
+    return {}
+  }
+  return $best
+}
+
+set row_boxes {}
+if {[info exists ::env(SWP_SPARE_ROWS)] && $::env(SWP_SPARE_ROWS)} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
+      [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
+  }
+}
+
 # grid centres
 set pitch $::env(SWP_SPARE_PITCH)
 set columns [expr {int(ceil(($core_right - $core_left) / $pitch))}]
@@ -99,7 +132,15 @@ for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$core_left + ($column + 0.5) * $step_x - $group_width / 2}]
     set y [expr {$core_bottom + ($row + 0.5) * $step_y}]
-    lassign [spare_site $x $y $keepouts $core_box] x y
+    if {[llength $row_boxes]} {
+      set site [row_site $x $y $row_boxes $group_width [expr {$pitch / 2.0}]]
+      if {$site eq ""} {
+        continue
+      }
+      lassign $site x y
+    } else {
+      lassign [spare_site $x $y $keepouts $core_box] x y
+    }
     set prefix "spare_${row}_${column}"
 
     # tie cells first, then the group in a line; detailed placement legalises them

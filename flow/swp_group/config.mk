@@ -30,6 +30,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
+# The strip is 41% full at global placement. At a density of 0.50 in place of
+# 0.60 the cells spread over the whole strip and the router's overflow halved
+# (90 against 179), but wire grew by a tenth and placed timing fell from -0.19
+# to -1.54 ns (top-11), so the denser placement stays.
 export PLACE_DENSITY = 0.60
 # Timing- and routability-driven placement spread the crossbar's cones over the
 # strip: half-perimeter wire 8.6 m against 5.3 m without them (top-8, top-9), and
@@ -39,6 +43,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 # link ports meet their slice pins directly
 export PRE_GLOBAL_PLACE_TCL = flow/swp_group/link_ports.tcl
+
+# spare groups in the strip only: the top has no rows over its slices
+export POST_GLOBAL_PLACE_TCL = flow/common/spares.tcl
+export SWP_SPARE_PITCH = 180
+export SWP_SPARE_ROWS = 1
 
 # clock tree: own trunk and H-tree to the slice pins, the tree builder below
 export PRE_CTS_TCL = flow/swp_group/clock_trunk.tcl
@@ -53,3 +62,12 @@ export CTS_BUF_DISTANCE = 200
 export PRE_GLOBAL_ROUTE_TCL = flow/swp_group/global_route.tcl
 # the few overflows left after the router's iterations go to the detailed router
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# ECO on the routed top, against extracted parasitics: setup, then hold and
+# electrical limits with the slice's margins
+export SWP_ECO_SETUP = 1
+export SWP_ECO_HOLD_MARGIN = 0.05
+export SWP_ECO_SLEW_MARGIN = 20
+export SWP_ECO_MACRO_SLEW = 0.45
+export SWP_ECO_DELAY_CELL = sg13g2_dlygate4sd3_1
+export SWP_ECO_ROUTE_ITERATIONS = 8

@@ -25,6 +25,39 @@ foreach index {0 1 2 3} {
   set tap [$block findInst clk_top_$index]
   $tap setLocation [expr {$x + 8 * [$block getDbUnitsPerMicron]}] $y
 }
+
+# The tree builder's root on reg_clk drove 16 loads against the kit's fanout
+# limit of 8 (top-10). Such a net gets one buffer for each group of at most
+# eight loads, grouped from west to east, so that every load gains the same
+# stage.
+set split_count 0
+foreach db_net [$block getNets] {
+  if {[$db_net getSigType] ne "CLOCK" || [llength [$db_net getITerms]] <= 9} {
+    continue
+  }
+  set net [sta::find_net [$db_net getName]]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lappend loads [list $pin [lindex [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] 0]]
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  if {$groups > 8} {
+    error "clock net [$db_net getName] has [llength $loads] loads"
+  }
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  $db_net setDoNotTouch 0
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set pins [lmap load [lrange $loads $first [expr {$first + $size - 1}]] {lindex $load 0}]
+    incr split_count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $pins \
+      -buffer_name clk_split_$split_count -net_name clk_split_net_$split_count
+  }
+  puts "clock net [$db_net getName]: [llength $loads] loads split into $groups groups"
+}
 estimate_parasitics -placement
 
 # The top's sinks are balanced to the slices' flops: the mean arrival at the

@@ -1,7 +1,8 @@
 # The top's global route stage, in place of the flow's: every incremental
 # route keeps going with the few overflows that the detailed router clears,
-# where the flow's stops (GRT-0116), and repair after the tree is limited to
-# slew, capacitance and fanout.
+# where the flow's stops (GRT-0116). Timing is repaired here on the router's
+# parasitics: after the tree the top read -0.20 ns on placement estimates and
+# -3.05 ns once routed (top-10), from detoured long nets.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
@@ -14,12 +15,25 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
+report_worst_slack -max
+report_worst_slack -min
 repair_design_helper
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 5 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# On top-10's tree the repair held at -1.45 ns (a bank's read path) from its
+# 300th iteration to beyond its 1,600th, about a second each, while TNS fell
+# slowly; the ECO on the routed top repairs again.
+estimate_parasitics -global_routing
+repair_timing_helper -max_iterations 1000
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_iterations 5 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # Antennas are repaired after detailed routing only: here each round's
 # incremental route ran for over 18 minutes (top-10).

@@ -1,0 +1,85 @@
+Top timing once routed
+======================
+
+Run top-10 met the period within 0.2 ns after its tree on placement
+estimates, and missed it by 3.05 ns once routed (``runs/top_routing.rst``).
+These runs look for the cause and repair it. Timing is at the slow corner.
+
+Cause
+-----
+
+The flow's layer resistances for this kit (its ``setRC.tcl``) are about 2 ohm
+per um on Metal2 to Metal5, against 0.17 fF per um, so an unbuffered
+millimetre costs about a nanosecond. The worst paths of top-10 at global
+route, read in ``build/top10`` with the router's parasitics:
+
+- ``u_fabric.init_count[8]`` to a clock-gate copy in the queue manager: a
+  two-pin net of 472 um half-perimeter carried 0.641 pF, about 3.7 mm of wire,
+  and took 3.0 ns. The router had detoured it round the congested middle of
+  the strip.
+- A bank's read, ``u_fabric.g_bank[0].u_bank.u_ram.u_macro`` A_DOUT[35] to
+  ``read_data[35]``: the macro takes 5.47 ns from its clock, its register lay
+  far off (a 0.554 pF net, 1.62 ns), and the macro's clock came 0.85 ns after
+  the register's, from another column's tree through a 0.41 pF leaf net.
+- Clock nets of the tree under the column taps spanned up to 730 um (six
+  loads of ``clkbuf_6_12__f_clk_top_1_out_regs``), and one leaf buffer saw
+  1.78 ns of wire delay from its 0.83 pF input net.
+
+The router's congestion map of top-10 is hottest round the queue manager's
+SRAMs in the middle of the strip, and the strip's two ends are nearly empty
+at a placement density of 0.60.
+
+Top-11: a lower placement density
+---------------------------------
+
+Top-11 placed the same netlist at a density of 0.50, with the top's spare
+groups (below) and the reg_clk root split. The cells spread over the whole
+strip, and the global router ended with 90 overflows against 179, but with
+9.25 m of wire against 8.74 m. Timing got worse at every stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - top-10 (0.60)
+     - top-11 (0.50)
+   * - After placement repair
+     - -0.188 ns (top-9), 16 endpoints
+     - -1.542 ns, 938 endpoints
+   * - Global route, before any repair
+     - -5.50 ns
+     - -12.30 ns
+
+The run was stopped at its global route repair, and the density went back to
+0.60.
+
+Top-11a: timing repair at global route
+--------------------------------------
+
+Top-11a took top-10's tree through the new global route stage
+(``flow/swp_group/grt.tcl``), which now repairs timing on the router's
+parasitics. ``repair_design`` brought the worst slack from -5.50 to -3.05 ns
+(883 endpoints); ``repair_timing`` then took it to -1.452 ns by its 300th
+iteration and held there, on the bank read above, to its 3,600th (about 45
+minutes), while the failing endpoints fell to 136 and TNS from -601 to
+-63 ns::
+
+    0*   | ... | -3.050 | -179.6 | -601.2 | 883 | u_fabric.u_queue_manager.g_queue\[6\]...u_gate_copy_157/GATE
+    final| ... | -1.452 |  -43.7 |  -63.0 | 136 | u_fabric.g_bank\[0\].u_bank.read_data\[35\]$_DFF_P_/D
+
+Hold repair started from -1.295 ns on 2,334 endpoints, and had reached
+-0.973 ns (``u_fabric.u_queue_manager.chain_tail[0]`` scan input) after 720
+iterations when the run was stopped. The stage now stops the setup repair
+after 1,000 iterations, and the ECO on the routed top repairs again.
+
+Top-12: registers beside their SRAMs
+------------------------------------
+
+Top-12 placed at 0.60 again and, after global placement, moved each register
+whose D an SRAM output drives beside that pin, outside the macro's halo (555
+registers). Placement repair met -0.188 ns, as in top-9, but the tree's
+legalised half-perimeter wire was 6.42 m against 5.83 m in top-9, and the
+global router ended with 14,814 overflows (10.55 m of wire) against 179. The
+scan chains had already been stitched by place, before the move, so every
+moved register kept its chain neighbours among the crossbar's cells. The run
+was stopped at its global route repair, and the move is not in the flow.
