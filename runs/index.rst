@@ -174,3 +174,48 @@ slice-6, the kit's deck as sign-off runs it.
      - 179
      - router 0, antennas 0; DRC not finished
      - top_clock.rst, top_routing.rst
+   * - top-11
+     - swp_group
+     - global route (stopped at its repair)
+     - -1.542 (placement), -12.30 (global route, before repair)
+     - -456.5 (placement)
+     - not run
+     - 90
+     - density 0.50; 9.25 m of global route wire
+     - top_timing.rst
+   * - top-11a
+     - swp_group
+     - global route of top-10's tree, with repair (stopped in hold repair)
+     - -1.452 (global route)
+     - -63.0
+     - -0.973 when stopped
+     - 179
+     - 136 failing endpoints
+     - top_timing.rst
+   * - top-12
+     - swp_group
+     - global route (stopped at its repair)
+     - -0.188 (placement)
+     - -0.4
+     - not run
+     - 14,814
+     - 555 SRAM registers moved; 10.55 m of global route wire
+     - top_timing.rst
+   * - slice-8
+     - swp_slice
+     - GDS after ECO and fill, sign-off
+     - +0.341
+     - 0.00
+     - +0.051
+     - 0
+     - deck clean; one slew 0.598 ns
+     - slice_routing.rst
+   * - slice-9
+     - swp_slice
+     - GDS after ECO and fill, sign-off: SIGNOFF PASS
+     - +0.334
+     - 0.00
+     - +0.051
+     - 0
+     - deck clean
+     - slice_routing.rst

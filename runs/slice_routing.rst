@@ -311,3 +311,53 @@ region on its own raster. Removing the fill shapes that meet another one
 closer than the spacing, after each layer, was tried and had not finished
 after 33 minutes, so it was taken out again. No run was recorded with
 ``--record``.
+
+Slice-8 and slice-9: ECO margins and fill spacing
+-------------------------------------------------
+
+Both start from slice-7's routed database (``5_route.odb``) and rerun only the
+ECO stage, the final report, the GDS, fill and the three views.
+
+Slice-8 repaired hold to 0.06 ns in the first round whatever the flow's
+extraction read, and repair_design used a 20% slew margin. Round one added 45
+hold buffers and rerouted 1,424 nets; round two read +0.049 ns and repaired
+three endpoints. The fill now keeps apart fill squares of neighbouring free
+polygons (``flow/common/fill.py``). ``signoff run`` on slice-8: hold and drc
+passed (no fill-spacing marker left), the one slew stayed::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_state_ram.u_macro/A_DIN[46] 0.5979 ns (at most 0.5952)
+
+The flow's extraction read 0.539 ns at that pin and 0.404 ns at its driver's
+output (a ``sg13g2_buf_1`` on 63 fF); repair_design judges the driver, and
+sign-off's slow corner carries 12% more capacitance than the nominal rules.
+The ECO now gives each macro input that it reads above 0.45 ns a buffer of
+its own. In slice-9 that took five data inputs of the state SRAM (0.458 to
+0.541 ns).
+
+``signoff run signoff/swp_slice.toml -j 6 --record`` on slice-9::
+
+    SIGNOFF PASS swp_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - slice-9
+   * - Setup slack, slow (ns)
+     - +0.334
+   * - Hold slack, worst corner (ns)
+     - +0.051
+   * - Slew, capacitance, fanout
+     - within limits
+   * - IR drop, VDD / VSS (%)
+     - 0.269 / 0.187
+   * - Kit's deck
+     - clean
+   * - Power (mW)
+     - 39.7
+   * - Cells synthesised
+     - 19,940
+
+Its figures are in ``runs/signoff.csv``. The project's own scripts on the
+final database read 53.8% utilisation as sized and 60.7% as placed, a spare
+group within 134.9 um of every cell, and decap in 50.2% of the free row area.
