@@ -56,7 +56,7 @@ $(group_results)/6_1_eco.odb: $(group_results)/5_route.odb flow/common/eco.tcl f
 	done
 	cp $(group_results)/6_1_eco_$(group_eco_rounds).odb $@
 
-$(group_results)/6_final.gds: $(group_results)/6_1_eco.odb flow/common/fill.py
+$(group_results)/6_final.gds: $(group_results)/6_1_eco.odb flow/common/fill.py $(FLOW_BUILD)/swp_slice/results/6_final.gds
 	cp $< $(group_results)/6_1_fill.odb
 	$(call orfs,swp_group,$(group_build)) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	rm -f $@

@@ -16,11 +16,11 @@ The picture is drawn by `scripts/render_layout.py` from the database of run top-
 ## Targets and results
 
 Figures come from the runs named in the last column; [runs/](runs/) has the records. All runs are on the RTL of
-commit 411591a, which is frozen (below). The slice's figures are sign-off's on run slice-7 (`signoff run
-signoff/swp_slice.toml` on the routed, ECO'd and filled slice, SIGNOFF OPEN). The top's are sign-off's on run top-10
-(`signoff run signoff/swp_group.toml` on the routed top with the slices' filled GDS and without fill of its own,
-SIGNOFF FAIL), unless the row says otherwise. The flow and sign-off configuration of the commit this README lands with
-differ from top-10's in the trunk buffers' supply connection and the listed crossings only.
+commit 411591a, which is frozen (below). The slice's figures are sign-off's on run slice-9 (`signoff run
+signoff/swp_slice.toml --record` on the routed, ECO'd and filled slice, SIGNOFF PASS; the slice's flow is that of
+this commit). The top's are sign-off's on run top-10 (`signoff run signoff/swp_group.toml` on the routed top with the
+slices' filled GDS and without fill of its own, SIGNOFF FAIL), unless the row says otherwise. The top's flow has
+changed since top-10: see Status.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,45 +47,55 @@ differ from top-10's in the trunk buffers' supply connection and the listed cros
 
 ## Status
 
-The design is not signed off. Both levels have reached GDS and been through `signoff run`. The slice ends in
-SIGNOFF OPEN (every miss on the pending list); the top, in its first full pass (run top-10), ends in SIGNOFF FAIL.
-Closed so far:
+The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-9 ends in SIGNOFF
+PASS, and its figures are recorded in `runs/signoff.csv`. The top's last full sign-off run is still that of run
+top-10 (SIGNOFF FAIL); its flow has since gained timing repair at global route, an ECO stage on the routed top, spare
+groups and a split of the reg_clk root, and run top-13 takes it through them (see Open). Closed so far:
 
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
 - the full RTL of both levels, the reference model and both benches, with coverage above 90% on both levels in CI;
 - constraints for every mode; both levels placed within 5% of the period at the slow corner;
+- the slice, signed off (runs/slice_routing.rst): clock tree, routing, an ECO stage on the routed block to a 0.06 ns
+  hold margin with its own buffer for every slow macro input, fill of every layer without spacing markers, and its
+  abstract written one corner at a time, rebuilt by `make -f flow/flow.mk flow-swp_slice-finish`;
 - the top's congestion (DR-9): placed without the placer's timing and routability modes, the top routes globally with
   179 overflows after its tree (50,290 before) and the detailed router ends with no marker (runs/top_placement.rst,
   runs/top_routing.rst);
 - the top's clock tree within its budgets at placement: gate copies by reach, taps a stage ahead of the slice pins,
   balancing near the taps (runs/top_clock.rst);
-- the slice through clock tree, routing, an ECO stage on the routed block, fill of every layer and its abstract written
-  one corner at a time, rebuilt by `make -f flow/flow.mk flow-swp_slice-finish`;
 - top sign-off items that pass on top-10: design, bench, size, placement, structure, antenna, routing, parasitics,
   corners, equivalence, RTL comparison, coverage, exceptions, constraints, SDC, power, gate simulation, macros, and 13
   of 14 LVS items; crossings pass with the configuration of this commit (`--only crossings`);
-- the top's four-state simulation: chains now end on a flop with reset, and no control output is unknown after reset
-  on the top-10 tree netlist; the slice's scan, four-state and MBIST simulations pass on its final netlist;
-- the project's own scripts, each seen to fail on a planted case (`make own-checks`, run by `make signoff`).
+- the top's fill: `flow/common/fill.py` fills the merged top in about 5 minutes and 1.7 GB (it had not finished one
+  layer in 13 minutes before), without flattening the slices;
+- the top's four-state simulation: chains end on a flop with reset, and no control output is unknown after reset on
+  the top-10 tree netlist; the slice's scan, four-state and MBIST simulations pass on its final netlist;
+- the project's own scripts, each seen to fail on a planted case (`make own-checks`, run by `make signoff`); the decap
+  check now counts the kit's decap cells, which it used to skip.
 
-Open, with the cause (each in `signoff/pending`):
+Open, with the cause (the top's misses are in `signoff/pending`):
 
-- Top timing: setup -3.050 ns and hold -1.337 ns. The top's route stage repairs only slew, capacitance and fanout, and
-  no repair or ECO has run on the routed top; the failing paths cross the strip between the queue manager, the packers
-  and clock-gate copies placed among their registers. Slew (53 pins), capacitance (69) and one fanout of the routed
-  top fail for the same reason.
-- Top grid and IR: the trunk and H-tree buffers' supply pins were left on no net (dont_touch cells are skipped by
-  global_connect), so the grid check fails and IR could not run. The scripts now join them; the top has not been
-  rebuilt since.
-- Top DRC was still running when this README was written; the top's own density fill (`flow/common/fill.py` over the whole block) did
-  not finish within 13 minutes and was stopped, so the top's GDS carries only the slices' fill.
-- Top LVS waits for the slice's SIGNOFF PASS; the slice's misses are hold -0.013 ns, one slew of 0.598 ns against
-  0.595 ns, 68 fill-spacing markers and the record row.
-- The top's mutant check catches 24 of 30; the six survivors change nothing that the ports show.
-- Own scripts on the final results (runs/top_routing.rst): flat timing fails as sign-off does; block-wide clock
-  insertion 6.361 ns against 5.1 and skew 2.342 ns against 0.7 once routed; the level IR sum cannot read the top's
-  drop; the slice's final database has no decap (lost in its ECO stage) and the top has neither spares nor decap.
-  The netlist simulations of both final netlists pass (scan shift, unknown outputs, MBIST on all 18 macros).
+- Top timing (runs/top_timing.rst). Routed, top-10 missed setup by 3.05 ns and hold by 1.34 ns: the kit's wires cost
+  about 2 ohm per um, the router detoured long nets and clock nets round the congested middle of the strip, and a
+  bank's read (5.47 ns in the macro) was captured by a register far from it, clocked 0.85 ns before the macro. Repair
+  at global route brings setup to -1.38 ns on top-13's tree (230 endpoints); hold repair there stalls on the macros'
+  BIST inputs at about -1.45 ns. A lower placement density (top-11) and registers moved beside their SRAMs (top-12)
+  made it worse and were not kept.
+- Top clock once routed: block-wide insertion 6.361 ns against 5.1 and skew 2.342 ns against 0.7 (top-10), from the
+  same detours; port skew 0.593 ns against 0.5 on one register.
+- Top grid and IR: fixed in the scripts (the trunk buffers' supplies are joined before dont_touch), not yet signed off
+  on a rebuilt top.
+- Top DRC, on top-10 with the refilled slice and the top's new fill (`--only drc`, the deck's extra rules off, 79
+  minutes): density and front-end rules pass; M2Fil.c and M3Fil.c, one marker each, where the top routes within the
+  slice's west 4.8 um, which its abstract leaves unobstructed and its fill covers; 6,144 metal1_pin_Offgrid markers,
+  all inside the slices, which the slice's own run does not check. The fill-to-fill rules of the extra deck were left
+  out there; a KLayout space check of the project's finds none on the slice or the top.
+- Top LVS: the slice is now signed off, but top-10's GDS carries slice-7's layout, and the top has not been merged again.
+- The top's mutant check catches 24 of 30; the six survivors change nothing that the ports show, and the new reset
+  tests (doc/verification.rst) do not change that.
+- Own scripts on the top-10 results (runs/top_routing.rst): flat timing fails as sign-off does; the level IR sum cannot
+  read the top's drop; top-10 has no spare groups. The netlist simulations of both final netlists pass (scan shift,
+  unknown outputs, MBIST on all 18 macros).
 
 RTL freeze: the RTL of commit 411591a is frozen (the RTL has not changed since). An RTL change from now on needs a
 reason from a report, a review or a failing test.
