@@ -729,6 +729,13 @@ y = 10 + 80k um in the slice, and its drop was 0.269% at peak (run slice-7).
 The slice's fill keeps 3 um clear of those straps, so the strap pitch and
 offset bind the slice's fill (``slice_fill_bands`` in ``flow/flow.mk``).
 
+Any two fill shapes keep the fill raster's spacing: 1.6 um on Activ and
+GatPoly, 0.42 um on Metal1 to Metal4, 1.2 um on Metal5 and 3.0 um on the top
+metals. A slice's fill reaches to within half that spacing of its outline on
+every layer, so the top must not route inside a slice's outline; the slice's
+abstract obstructs its layers only from 4.8 um inside its west edge, and the
+top's router used that strip once (top-10, one M2Fil.c and one M3Fil.c marker).
+
 Test
 ----
 
@@ -751,8 +758,10 @@ well within the 12,000 allowed. The top's controller starts every engine on
 macro. ``A_BIST_EN`` changes only with the macro idle for a cycle on each side.
 
 Spare groups (two NAND2, two NOR2, two inverters, a MUX2 and a scan flop,
-inputs tied) lie on a 200 um grid, so that every cell is within
-200 / sqrt(2) = 141 um of one, inside the 150 um limit. Spares, decap (at
+inputs tied) lie on a 200 um grid in the slice, so that every cell is within
+200 / sqrt(2) = 141 um of one, inside the 150 um limit. The top has rows only
+in its strip; its groups lie on a 180 um grid, each at the nearest row segment
+that holds it, and a grid point with no row within half a pitch gets none. Spares, decap (at
 least half the free row area) and fill go in after timing closes, and timing
 is closed again afterwards.
 
