@@ -83,3 +83,46 @@ global router ended with 14,814 overflows (10.55 m of wire) against 179. The
 scan chains had already been stitched by place, before the move, so every
 moved register kept its chain neighbours among the crossbar's cells. The run
 was stopped at its global route repair, and the move is not in the flow.
+
+Top-13: the committed flow
+--------------------------
+
+Top-13 is the flow of this commit from synthesis: density 0.60, 120 spare
+groups in the strip, the reg_clk root split into two groups of eight, the
+trunk buffers joined to the supplies, and the global route stage with timing
+repair. On 10 threads (``FLOW_CORES = 10``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Note
+   * - Placement repair
+     - -0.188 (16 endpoints)
+     - not run
+     - placement estimates
+   * - After the tree and its repair
+     - -0.178 (3 endpoints)
+     - -0.028 (``u_slice1/rx_a_data[7]``)
+     - placement estimates
+   * - Global route, before repair
+     - -5.12
+     - -2.19
+     - 129 overflows, 8.72 m of wire
+   * - End of ``repair_timing``
+     - -1.379 (230 endpoints, TNS -86.8)
+     - -1.447 (macro BIST inputs)
+     - 1,000 setup iterations; 50 hold buffers for 2,086 endpoints
+   * - After the incremental route
+     - -3.02 (TNS -216.9)
+     - -1.43
+     - the stage's final estimate
+
+``repair_timing`` took 3,762 s, most of it in hold repair, which the
+iteration limit does not bound; it stalled on the macros' BIST inputs. The
+incremental route that follows the repair detoured the repaired nets again,
+and gave back 1.6 ns of the 3.7 ns gained. Repair at global route cannot
+close the top while the strip's middle stays congested; the ECO on the
+extracted routed top is the next repair.
