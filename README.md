@@ -78,8 +78,8 @@ Open, with the cause (the top's misses are in `signoff/pending`):
 - Top timing (runs/top_timing.rst). Routed, top-10 missed setup by 3.05 ns and hold by 1.34 ns: the kit's wires cost
   about 2 ohm per um, the router detoured long nets and clock nets round the congested middle of the strip, and a
   bank's read (5.47 ns in the macro) was captured by a register far from it, clocked 0.85 ns before the macro. Repair
-  at global route brings setup to -1.38 ns on top-13's tree (230 endpoints); hold repair there stalls on the macros'
-  BIST inputs at about -1.45 ns. A lower placement density (top-11) and registers moved beside their SRAMs (top-12)
+  at global route brought setup from -5.12 to -1.38 ns on top-13's tree, and the incremental route after it gave back
+  1.6 ns (-3.02 ns); hold repair there stalls on the macros' BIST inputs at about -1.45 ns. A lower placement density (top-11) and registers moved beside their SRAMs (top-12)
   made it worse and were not kept.
 - Top clock once routed: block-wide insertion 6.361 ns against 5.1 and skew 2.342 ns against 0.7 (top-10), from the
   same detours; port skew 0.593 ns against 0.5 on one register.
