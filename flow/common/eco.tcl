@@ -97,10 +97,18 @@ if {$::env(SWP_ECO_ROUND) > 1 && [llength $misses] == 0 && [sta::max_slew_violat
 }
 puts "eco: [llength $misses] hold endpoints below $hold_margin ns, repaired up to it"
 
-# Fillers make way for new cells and are put back afterwards. Decap stays.
+# Fillers make way for new cells and are put back afterwards. Decap stays,
+# or, with SWP_ECO_DECAP_MOVES, makes way too and goes back wherever no cell
+# has taken its place: on the top the legaliser found no room for 350 cells
+# among the locked cells and decap (top-10).
 set before [snapshot $block]
+set decaps {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+  set master [[$inst getMaster] getName]
+  if {$master in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+  } elseif {[env_var_equals SWP_ECO_DECAP_MOVES 1] && $master in $::env(SWP_DECAP_CELLS)} {
+    lappend decaps [list [$inst getName] $master [$inst getOrient] {*}[$inst getLocation]]
     odb::dbInst_destroy $inst
   }
 }
@@ -140,8 +148,11 @@ foreach name [hold_endpoints $hold_margin] {
   }
   set net [get_nets -of_objects $pin]
   set index [incr ::eco_cell_index]
-  insert_buffer -buffer_cell $::env(SWP_ECO_DELAY_CELL) -net $net -load_pins $pin \
-    -buffer_name eco$::env(SWP_ECO_ROUND)_hold_$index -net_name eco$::env(SWP_ECO_ROUND)_hold_net_$index
+  # a hardened block's input on a port's net takes no buffer (RSZ-3017)
+  if {[catch {insert_buffer -buffer_cell $::env(SWP_ECO_DELAY_CELL) -net $net -load_pins $pin \
+      -buffer_name eco$::env(SWP_ECO_ROUND)_hold_$index -net_name eco$::env(SWP_ECO_ROUND)_hold_net_$index} message]} {
+    puts "eco: $name misses hold and takes no delay cell: $message"
+  }
 }
 
 # only new and resized cells move
@@ -156,6 +167,42 @@ foreach {name master} $placed {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# the sites that cells now cover, row by row
+if {[llength $decaps]} {
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set covered [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+      dict set covered "[$box yMin] [expr {$x / $site_width}]" 1
+    }
+  }
+  set restored 0
+  set db [ord::get_db]
+  foreach entry $decaps {
+    lassign $entry name master orient x y
+    set width [[$db findMaster $master] getWidth]
+    set free 1
+    for {set site_x $x} {$site_x < $x + $width} {incr site_x $site_width} {
+      if {[dict exists $covered "$y [expr {$site_x / $site_width}]"]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+    }
+  }
+  puts "eco: $restored of [llength $decaps] decap cells back in place"
 }
 check_placement -verbose
 global_connect
