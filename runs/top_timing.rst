@@ -126,3 +126,27 @@ incremental route that follows the repair detoured the repaired nets again,
 and gave back 1.6 ns of the 3.7 ns gained. Repair at global route cannot
 close the top while the strip's middle stays congested; the ECO on the
 extracted routed top is the next repair.
+
+Top-13's detailed route started at 03:33 on 10 threads from 42,000 markers or
+so after its first pass, and was at 193 markers in its 12th iteration at 04:40;
+it had not ended when this record was written, so the top's ECO and finish have
+not run on it.
+
+ECO on top-10's routed top
+--------------------------
+
+``build/top10eco`` runs the ECO stage (``flow/common/eco.tcl``, as committed)
+on top-10's routed database, on 4 threads, to try it at the top's size. Two
+faults stopped its first attempts and are fixed in the stage: the legaliser
+found no room for 350 cells among the locked cells and decap (DPL-0036), and
+a delay cell on a slice input of a port's net failed (RSZ-3017). Its first
+round read, on the flow's extraction::
+
+    eco before: setup -2.330 ns, hold -1.174 ns, slew violations 1735, capacitance violations 46
+    eco after setup repair: setup -0.926 ns, hold -1.174 ns, slew violations 287, capacitance violations 34
+    eco: 44895 of 47398 decap cells back in place
+    eco: 18251 nets and their neighbours, 59362 in all, routed again
+
+Hold repair there inserted 157 buffers for 1,491 endpoints. Rerouting 59,362
+nets is nearly the whole top: the detailed router began from 105,259 markers
+and was in its second pass at 04:40, so the round's routed result is not known.

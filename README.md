@@ -83,6 +83,9 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   made it worse and were not kept.
 - Top clock once routed: block-wide insertion 6.361 ns against 5.1 and skew 2.342 ns against 0.7 (top-10), from the
   same detours; port skew 0.593 ns against 0.5 on one register.
+- Top-13 (the committed flow) was still in detailed routing at landing (193 markers in the router's 12th pass), and
+  the ECO stage tried on top-10's routed top had reached setup -0.93 ns on the flow's extraction before its reroute
+  of 59,362 nets, which had not ended (runs/top_timing.rst). No top sign-off has run on the committed flow.
 - Top grid and IR: fixed in the scripts (the trunk buffers' supplies are joined before dont_touch), not yet signed off
   on a rebuilt top.
 - Top DRC, on top-10 with the refilled slice and the top's new fill (`--only drc`, the deck's extra rules off, 79
