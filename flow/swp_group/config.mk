@@ -60,6 +60,7 @@ export CTS_BUF_DISTANCE = 200
 # routing: layer capacities for the top, the tree's upper nets on Metal5 and
 # TopMetal1, diodes at the slices' edges; antennas repaired after global route
 export PRE_GLOBAL_ROUTE_TCL = flow/swp_group/global_route.tcl
+export SWP_ROUTE_ADJUSTMENTS = Metal2 0.55 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.0
 # the few overflows left after the router's iterations go to the detailed router
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 

@@ -1,7 +1,9 @@
-# Capacities by layer for the router. Metal3 carries most of the strip's
-# east-west wiring under the SRAMs' Metal1 to Metal4 blockage, so it keeps the
-# most room; Metal2 is kept clear for pin access.
-foreach {layer adjustment} {Metal2 0.55 Metal3 0.25 Metal4 0.25 Metal5 0.15 TopMetal1 0.1} {
+# Capacities by layer for the router (SWP_ROUTE_ADJUSTMENTS). Metal3 carries
+# most of the strip's east-west wiring under the SRAMs' Metal1 to Metal4
+# blockage; Metal2 is kept clear for pin access. TopMetal1 and Metal4 keep
+# little back: with them at 0.1 and 0.25 TopMetal1 carried 5% of its tracks
+# and the router detoured clock and data nets round the strip's middle.
+foreach {layer adjustment} $::env(SWP_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -8,8 +8,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source flow/swp_group/global_route.tcl
 
+# The router puts the least-slack 30% of nets on the layers of least
+# resistance (Metal4 and up), by their slack on placement estimates. With this
+# and the capacities above, top-13's tree read -1.76 ns setup and -0.14 ns hold
+# once routed, against -5.12 and -2.19 without.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose -resistance_aware -critical_nets_percentage 30 \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
 set_propagated_clock [all_clocks]
@@ -26,9 +32,12 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5 \
 
 # On top-10's tree the repair held at -1.45 ns (a bank's read path) from its
 # 300th iteration to beyond its 1,600th, about a second each, while TNS fell
-# slowly; the ECO on the routed top repairs again.
+# slowly; the ECO on the routed top repairs again. Hold is left to the ECO's
+# extracted parasitics: here its repair took most of top-13's 3,762 s, which
+# the iteration limit does not bound, on SRAM clocks that the router had
+# detoured.
 estimate_parasitics -global_routing
-repair_timing_helper -max_iterations 1000
+repair_timing_helper -setup -max_iterations 1000
 
 global_route -start_incremental
 detailed_placement
