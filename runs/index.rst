@@ -219,3 +219,21 @@ slice-6, the kit's deck as sign-off runs it.
      - 0
      - deck clean
      - slice_routing.rst
+   * - top-13
+     - swp_group
+     - detailed route (stopped in its 15th pass, 144 markers)
+     - -0.178 (after the tree), -5.12 (global route, before repair), -3.02 (after repair)
+     - -216.9 (after repair)
+     - -1.43 (global route)
+     - 129
+     - the flow of commit 4c650ac; 8.72 m of global route wire
+     - top_timing.rst
+   * - top-13a to top-13e
+     - swp_group
+     - global route of top-13's tree, router settings only
+     - -1.66 to -4.34 (global route, before repair)
+     - -171.4 to -738.4
+     - -0.14 to -2.06
+     - 108 to 168 (top-13c 15,236)
+     - top-13b's settings taken into the flow
+     - top_timing.rst

@@ -150,3 +150,76 @@ round read, on the flow's extraction::
 Hold repair there inserted 157 buffers for 1,491 endpoints. Rerouting 59,362
 nets is nearly the whole top: the detailed router began from 105,259 markers
 and was in its second pass at 04:40, so the round's routed result is not known.
+
+Global route: layers by resistance, and room on the upper layers
+----------------------------------------------------------------
+
+Top-13's detoured nets were mostly on Metal2 and Metal3 (2.5 and 1.5 ohm per
+um in the flow's layer table, against 0.63 on Metal4, 0.68 on Metal5 and
+about 0.01 on TopMetal1), and TopMetal1 carried 5% of its tracks. Each run
+below is the router alone on top-13's tree (``4_cts.odb``), timed on its
+parasitics before any repair (slow corner for setup, fast for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Router settings (beside top-13's)
+     - Overflow
+     - Wire (m)
+     - Setup (ns)
+     - Hold (ns)
+     - TNS (ns)
+   * - top-13
+     - as committed then
+     - 129
+     - 8.72
+     - -5.12
+     - -2.19
+     - not read
+   * - top-13a
+     - ``-resistance_aware -critical_nets_percentage 30``
+     - 158
+     - 8.78
+     - -2.47
+     - -0.72
+     - -738.4
+   * - top-13b
+     - as top-13a, and Metal4 at 0.15, TopMetal1 at 0.0
+     - 108
+     - 8.41
+     - -1.76
+     - -0.14
+     - -337.2
+   * - top-13c
+     - ``-use_cugr``
+     - 15,236 (wire)
+     - 8.96
+     - -4.21
+     - -2.06
+     - -210.0
+   * - top-13d
+     - clock nets on Metal4 to TopMetal1 only
+     - 168
+     - 8.77
+     - -4.34
+     - -1.34
+     - -676.4
+   * - top-13e
+     - as top-13b, and clock nets as top-13d
+     - 130
+     - 8.43
+     - -1.66
+     - -0.14
+     - -171.4
+
+With the least-slack 30% of nets on the low-resistance layers and the upper
+layers' room freed (top-13b), TopMetal1 carried 16% of its tracks and the
+hold misses at the SRAMs' BIST inputs nearly went: they came from the SRAMs'
+clock nets. Those nets are still detoured in every run: in top-13, 95 of the
+3,446 clock nets were routed longer than 1.5 times their half-perimeter plus
+100 um (a 790-um net of the SRAM tree as 4.63 mm), and 97 in top-13d, so
+moving the clock to the upper layers shortened no detour; the lower
+resistance is what helped. Top-13e gained some TNS over top-13b for 22 more
+overflows. The second router (top-13c) ignores the layer capacities and
+overflowed everywhere. Top-13b's settings are in the flow.
