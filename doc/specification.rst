@@ -732,9 +732,18 @@ offset bind the slice's fill (``slice_fill_bands`` in ``flow/flow.mk``).
 Any two fill shapes keep the fill raster's spacing: 1.6 um on Activ and
 GatPoly, 0.42 um on Metal1 to Metal4, 1.2 um on Metal5 and 3.0 um on the top
 metals. A slice's fill reaches to within half that spacing of its outline on
-every layer, so the top must not route inside a slice's outline; the slice's
-abstract obstructs its layers only from 4.8 um inside its west edge, and the
-top's router used that strip once (top-10, one M2Fil.c and one M3Fil.c marker).
+every layer, so the top must not route inside a slice's outline. The slice's
+abstract obstructs its layers only from 4.8 um inside its west edge to 0.04 um
+short of its east edge, and the top's router used the west strip once (top-10,
+one M2Fil.c and one M3Fil.c marker), so the top obstructs every strip of the
+outline that the abstract leaves open, on each layer that it obstructs, before
+global routing (``flow/swp_group/slice_edges.tcl``).
+
+The kit's single-port memories draw the VDD! pin box of their
+RM_IHPSG13_1P_BLDRV cell 1 nm off the 5 nm drawing grid, which the top's
+check reads inside every slice (metal1_pin_Offgrid, 6,144 markers). Pin boxes
+make no mask, so the fill step rounds any pin box off the grid inwards onto
+it, at both levels (``flow/common/fill.py``).
 
 Test
 ----

@@ -237,3 +237,12 @@ slice-6, the kit's deck as sign-off runs it.
      - 108 to 168 (top-13c 15,236)
      - top-13b's settings taken into the flow
      - top_timing.rst
+   * - slice-10
+     - swp_slice
+     - slice-9's routed slice, finish again with pin boxes snapped to the grid; sign-off: SIGNOFF PASS
+     - +0.334
+     - 0.00
+     - +0.051
+     - 0
+     - deck clean
+     - slice_routing.rst

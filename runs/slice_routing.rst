@@ -361,3 +361,28 @@ its own. In slice-9 that took five data inputs of the state SRAM (0.458 to
 Its figures are in ``runs/signoff.csv``. The project's own scripts on the
 final database read 53.8% utilisation as sized and 60.7% as placed, a spare
 group within 134.9 um of every cell, and decap in 50.2% of the free row area.
+
+Slice-10: pin boxes on the grid
+-------------------------------
+
+The top's check of the merged top read 6,144 metal1_pin_Offgrid markers, all
+inside the slices: the kit's single-port memories draw the VDD! pin box of
+RM_IHPSG13_1P_BLDRV at x = 0.001 um, off the 5 nm grid, and that cell stands
+384 times in each slice (four corners each). The slice's own check leaves the
+kit's memories out as black boxes, so it never saw them. ``fill.py`` now
+rounds every pin box off the grid inwards onto it; in the slice's GDS it
+snapped two boxes (the cell in each of the two single-port memories) and
+changed nothing else. Slice-10 is slice-9's routed database taken through the
+finish again with that fill step (the ECO's inputs are unchanged for the
+slice, so its ECO was not rerun). ``signoff run signoff/swp_slice.toml -j 4
+--record`` on it::
+
+    SIGNOFF PASS swp_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+with the same figures as slice-9 (setup +0.334 ns, hold +0.051 ns, 39.7 mW).
+The top's deck run on top-10's top, merged and filled again with this fill
+step (``--only drc``, the deck's extra rules off, 58 minutes), read no metal1_pin_Offgrid
+marker, and still one M2Fil.c and one M3Fil.c marker in slice u_slice2's west
+strip (top-10's routing); the top now obstructs those strips before its
+global route (``flow/swp_group/slice_edges.tcl``: two strips, west 4.8 um and
+east 0.04 um, on Metal1 to TopMetal1 of each slice).

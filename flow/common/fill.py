@@ -91,6 +91,32 @@ def density(layout, cell, layer, outline, store):
     return 100.0 * area / outline.area()
 
 
+def snap_pins(layout, grid):
+    # The kit's 1P memories draw the VDD! pin of RM_IHPSG13_1P_BLDRV 1 nm off
+    # the 5 nm grid, which the top's check reads inside each slice (rule 3.1
+    # metal1_pin_Offgrid). Pin shapes make no mask, so such a box is rounded
+    # inwards onto the grid and stays within its wire (rule 7.4 Pin). Labels
+    # stay where they are.
+    snapped, left = 0, 0
+    for index, info in zip(layout.layer_indexes(), layout.layer_infos()):
+        if info.datatype != 2:
+            continue
+        for cell in layout.each_cell():
+            shapes = cell.shapes(index)
+            for shape in list(shapes.each(pya.Shapes.SPolygons | pya.Shapes.SBoxes | pya.Shapes.SPaths)):
+                polygon = shape.polygon
+                if all(point.x % grid == 0 and point.y % grid == 0 for point in polygon.each_point_hull()):
+                    continue
+                if not polygon.is_box():
+                    left += 1
+                    continue
+                box = polygon.bbox()
+                shapes.replace(shape, pya.Box(-(-box.left // grid) * grid, -(-box.bottom // grid) * grid,
+                                              box.right // grid * grid, box.top // grid * grid))
+                snapped += 1
+    return snapped, left
+
+
 def main():
     for name in ("input", "output", "top", "layers"):
         if name not in globals():
@@ -101,6 +127,8 @@ def main():
     if top_cell is None:
         sys.exit(f"fill: {input} has no cell {top}")
     dbu = layout.dbu
+    snapped, left = snap_pins(layout, int(round(0.005 / dbu)))
+    print(f"fill: {snapped} pin boxes snapped to the 5 nm grid, {left} other pin shapes off it", flush=True)
     wanted = [name.strip() for name in layers.split(",") if name.strip()]
     for name in wanted:
         if name not in RULES:

@@ -12,6 +12,7 @@ foreach {layer adjustment} $::env(SWP_ROUTE_ADJUSTMENTS) {
 # carry. TopMetal2 carries power only.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
+source flow/swp_group/slice_edges.tcl
 source flow/swp_group/antenna_blocks.tcl
 
 # The router gives up a non-default rule one net per 30 iterations where it
