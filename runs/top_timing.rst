@@ -223,3 +223,31 @@ moving the clock to the upper layers shortened no detour; the lower
 resistance is what helped. Top-13e gained some TNS over top-13b for 22 more
 overflows. The second router (top-13c) ignores the layer capacities and
 overflowed everywhere. Top-13b's settings are in the flow.
+
+Top-14: the flow with those settings
+------------------------------------
+
+Top-14 takes top-13's tree (the same synthesis, placement and tree) through
+the global route stage of commit b762c75, on 8 threads. The router's result
+equals top-13b's (108 overflows, 8.41 m); ``repair_design`` then found 198
+slew and 13 capacitance misses and put in 151 buffers, and the setup repair
+took 141 s::
+
+    worst slack max -0.17
+    worst slack min -0.21
+    tns max -0.85
+
+against -3.02 ns, -1.43 ns and -216.9 ns in top-13. The hold misses left
+(about -0.2 ns at the fast corner) are a packer-to-engine path, the register
+bridge's captured address, and the link ports' inputs to the slices
+(``rx_a_data`` to ``u_slice1``, -0.146 ns), whose nets join the port straight to
+the slice pin across the core margin and take no cell (they are
+dont_touch, ``flow/swp_group/link_ports.tcl``); that one can only be mended
+inside the slice. The router's guides put 501 mm of wire on the clock nets
+against 534 mm in top-13, and 64 of them run longer than 1.5 times their
+half-perimeter plus 100 um (95 in top-13).
+
+The detailed router started from 41,636 markers, was at 236 after 10 passes
+and 109 after 20, and ended its 64 passes with 6 markers after 2 h 37 min
+(9,582 s). The flow's antenna check then found 264 violations, and the
+router's pass after the diodes began from 12,857 markers.

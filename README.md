@@ -16,17 +16,19 @@ The picture is drawn by `scripts/render_layout.py` from the database of run top-
 ## Targets and results
 
 Figures come from the runs named in the last column; [runs/](runs/) has the records. All runs are on the RTL of
-commit 411591a, which is frozen (below). The slice's figures are sign-off's on run slice-9 (`signoff run
+commit 411591a, which is frozen (below). The slice's figures are sign-off's on run slice-10 (`signoff run
 signoff/swp_slice.toml --record` on the routed, ECO'd and filled slice, SIGNOFF PASS; the slice's flow is that of
-this commit). The top's are sign-off's on run top-10 (`signoff run signoff/swp_group.toml` on the routed top with the
-slices' filled GDS and without fill of its own, SIGNOFF FAIL), unless the row says otherwise. The top's flow has
-changed since top-10: see Status.
+this commit; slice-10 is slice-9's routed slice finished again with the pin-box snap of the fill step, and its
+figures equal slice-9's, so rows naming slice-9 hold for both). The top's are sign-off's on
+run top-10 (`signoff run signoff/swp_group.toml` on the routed top with the slices' filled GDS and without fill of its
+own, SIGNOFF FAIL), unless the row says otherwise. The top's flow has changed since top-10, and run top-14 (the flow
+of commit b762c75) is the latest top run: see Status.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.334 ns; top -3.050 ns, 2,168 of 21,046 endpoints (open) | slice-9, top-10 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.334 ns; top -3.050 ns, 2,168 of 21,046 endpoints (open); top-14 -0.17 ns at global route (router's parasitics, TNS -0.85 ns), not yet signed off | slice-10, top-10, top-14 |
 | Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.188 ns | slice-4, top-9 |
-| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.051 ns; top -1.337 ns at slow, -0.983 ns at fast (open) | slice-9, top-10 |
+| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.051 ns; top -1.337 ns at slow, -0.983 ns at fast (open); top-14 -0.21 ns at global route | slice-10, top-10, top-14 |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
 | Accept decision after the last FCS byte | 8 cycles | 6, and 7 for a second copy (2,335 decisions, offsets -2 to +2) | swp_slice_tb decision |
 | Cells, slice | 17,000 planned (1.5x locked for synthesis) | 19,940 synthesised (sign-off's count), 22,904 in the routed slice-6 | slice-7, slice-6 |
@@ -34,68 +36,68 @@ changed since top-10: see Status.
 | Slice utilisation | 53% | 53.8% as sized, 60.7% as placed (own script); 378,830 um2 of cells routed in a 858,560 um2 core | slice-9 |
 | Channels between slices | 30 um | 29.76 um | top-9 |
 | Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
-| Global route overflow | 0 | slice 0; top 179 after its tree, cleared by the detailed router (0 markers; 50,290 overflows in top-8) | slice-7, top-10 |
+| Global route overflow | 0 | slice 0; top 179 after its tree, cleared by the detailed router (0 markers; 50,290 overflows in top-8); top-14 108 | slice-7, top-10, top-14 |
 | Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | block pin to slice pins 2.559 to 2.571 ns; top flops 3.820 to 4.157 ns; flat skew 0.496 ns (placement parasitics); sign-off's port skew 0.593 ns against 0.5 on one register (open) | top-10 |
 | Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice VDD 0.269%, VSS 0.187% at peak, fed at the top's TopMetal2 crossings; top could not run (58 trunk buffer supply pins on no net, fixed in the scripts, not rebuilt) | slice-9, top-10 |
 | Antennas | none | slice 0; top 0 after three rounds of repair (267, 5, 0) | slice-9, top-10 |
 | Decap | half the free row area | slice 50.2% (own script; it read 0.0% before, as it skipped the kit's decap class); top 50.0% placed before detailed routing | slice-9, top-10 |
 | Spares | within 150 um of any cell | slice 134.9 um farthest; top has no spare groups in top-10 (the flow now places 120, 125.9 um farthest on top-10's placement) | slice-9, top-10 |
-| DRC, LVS | clean | slice clean (SIGNOFF PASS); top LVS 13 of 14 items pass, the slice's own item waited for its PASS; top DRC see Status | slice-9, top-10 |
+| DRC, LVS | clean | slice clean (SIGNOFF PASS); top LVS 13 of 14 items pass, the slice's own item waited for its PASS; top DRC see Status | slice-10, top-10 |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-10 |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open), 19 of 20 control | `make check` |
 
 ## Status
 
-The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-9 ends in SIGNOFF
+The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-10 ends in SIGNOFF
 PASS, and its figures are recorded in `runs/signoff.csv`. The top's last full sign-off run is still that of run
-top-10 (SIGNOFF FAIL); its flow has since gained timing repair at global route, an ECO stage on the routed top, spare
-groups and a split of the reg_clk root, and run top-13 takes it through them (see Open). Closed so far:
+top-10 (SIGNOFF FAIL). Run top-14 takes the committed top flow from top-13's tree through global and detailed
+routing; its ECO, finish and sign-off had not run when these figures were written (see Open). Closed so far:
 
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
 - the full RTL of both levels, the reference model and both benches, with coverage above 90% on both levels in CI;
 - constraints for every mode; both levels placed within 5% of the period at the slow corner;
 - the slice, signed off (runs/slice_routing.rst): clock tree, routing, an ECO stage on the routed block to a 0.06 ns
-  hold margin with its own buffer for every slow macro input, fill of every layer without spacing markers, and its
-  abstract written one corner at a time, rebuilt by `make -f flow/flow.mk flow-swp_slice-finish`;
+  hold margin with its own buffer for every slow macro input, fill of every layer without spacing markers, pin boxes
+  snapped to the drawing grid, and its abstract written one corner at a time, rebuilt by
+  `make -f flow/flow.mk flow-swp_slice-finish`;
+- the top's routed timing at global route (runs/top_timing.rst): the router puts the least-slack 30% of nets on the
+  low-resistance layers and keeps less of Metal4 and TopMetal1 back, which took top-13's tree from -5.12 ns setup and
+  -2.19 ns hold to -1.76 and -0.14 ns before repair, and, with setup repair, to -0.17 and -0.21 ns (top-14; top-13
+  had -3.02 and -1.43 ns after its repair);
 - the top's congestion (DR-9): placed without the placer's timing and routability modes, the top routes globally with
-  179 overflows after its tree (50,290 before) and the detailed router ends with no marker (runs/top_placement.rst,
-  runs/top_routing.rst);
+  108 overflows after its tree, and the detailed router ends with a handful of markers (runs/top_placement.rst,
+  runs/top_routing.rst, runs/top_timing.rst);
 - the top's clock tree within its budgets at placement: gate copies by reach, taps a stage ahead of the slice pins,
   balancing near the taps (runs/top_clock.rst);
 - top sign-off items that pass on top-10: design, bench, size, placement, structure, antenna, routing, parasitics,
   corners, equivalence, RTL comparison, coverage, exceptions, constraints, SDC, power, gate simulation, macros, and 13
   of 14 LVS items; crossings pass with the configuration of this commit (`--only crossings`);
-- the top's fill: `flow/common/fill.py` fills the merged top in about 5 minutes and 1.7 GB (it had not finished one
-  layer in 13 minutes before), without flattening the slices;
+- the top's fill: `flow/common/fill.py` fills the merged top in about 5 minutes and 1.7 GB, without flattening the
+  slices; the kit's off-grid memory pin box (6,144 metal1_pin_Offgrid markers in the top's check) is snapped at
+  fill, and the top's check of top-10 merged again reads no such marker;
 - the top's four-state simulation: chains end on a flop with reset, and no control output is unknown after reset on
   the top-10 tree netlist; the slice's scan, four-state and MBIST simulations pass on its final netlist;
-- the project's own scripts, each seen to fail on a planted case (`make own-checks`, run by `make signoff`); the decap
-  check now counts the kit's decap cells, which it used to skip.
+- the project's own scripts, each seen to fail on a planted case (`make own-checks`, run by `make signoff`).
 
 Open, with the cause (the top's misses are in `signoff/pending`):
 
-- Top timing (runs/top_timing.rst). Routed, top-10 missed setup by 3.05 ns and hold by 1.34 ns: the kit's wires cost
-  about 2 ohm per um, the router detoured long nets and clock nets round the congested middle of the strip, and a
-  bank's read (5.47 ns in the macro) was captured by a register far from it, clocked 0.85 ns before the macro. Repair
-  at global route brought setup from -5.12 to -1.38 ns on top-13's tree, and the incremental route after it gave back
-  1.6 ns (-3.02 ns); hold repair there stalls on the macros' BIST inputs at about -1.45 ns. A lower placement density (top-11) and registers moved beside their SRAMs (top-12)
-  made it worse and were not kept.
-- Top clock once routed: block-wide insertion 6.361 ns against 5.1 and skew 2.342 ns against 0.7 (top-10), from the
-  same detours; port skew 0.593 ns against 0.5 on one register.
-- Top-13 (the committed flow) was still in detailed routing at landing (193 markers in the router's 12th pass), and
-  the ECO stage tried on top-10's routed top had reached setup -0.93 ns on the flow's extraction before its reroute
-  of 59,362 nets, which had not ended (runs/top_timing.rst). No top sign-off has run on the committed flow.
-- Top grid and IR: fixed in the scripts (the trunk buffers' supplies are joined before dont_touch), not yet signed off
-  on a rebuilt top.
-- Top DRC, on top-10 with the refilled slice and the top's new fill (`--only drc`, the deck's extra rules off, 79
-  minutes): density and front-end rules pass; M2Fil.c and M3Fil.c, one marker each, where the top routes within the
-  slice's west 4.8 um, which its abstract leaves unobstructed and its fill covers; 6,144 metal1_pin_Offgrid markers,
-  all inside the slices, which the slice's own run does not check. The fill-to-fill rules of the extra deck were left
-  out there; a KLayout space check of the project's finds none on the slice or the top.
-- Top LVS: the slice is now signed off, but top-10's GDS carries slice-7's layout, and the top has not been merged again.
-- The top's mutant check catches 24 of 30; the six survivors change nothing that the ports show, and the new reset
-  tests (doc/verification.rst) do not change that.
+- Top sign-off on the committed flow. Top-14's detailed route took 2 h 37 min on 8 threads and ended its 64 passes
+  with 6 markers; the flow's antenna round (264 violations) was routing again when these figures were written, so
+  its ECO on the extracted top, finish and sign-off have not run. The figures of the top's sign-off are still
+  top-10's: setup -3.05 ns, hold -1.34 ns, slew, capacitance and fanout misses, port skew 0.593 ns against 0.5.
+- Top hold at the link ports: their nets join the port straight to the slice pin and take no cell; at global route
+  top-14 read -0.146 ns from `rx_a_data` into `u_slice1`. The margin has to come from inside the slice.
+- Top clock once routed: block-wide insertion 6.361 ns against 5.1 and skew 2.342 ns against 0.7 (top-10); top-14
+  still detours 64 clock nets at global route (95 in top-13), mostly of the SRAMs' tree; port skew 0.593 ns against
+  0.5 on one register (top-10).
+- Top grid, IR and LVS: fixed in the scripts (trunk buffer supplies joined; the finish merges the signed-off slice),
+  not yet signed off on a rebuilt top.
+- Top DRC: on top-10 merged again with the snapped slice (`--only drc`, extra rules off): one M2Fil.c and one M3Fil.c
+  marker where top-10 routed within the slice's west 4.8 um. The top's global route stage now obstructs the strips
+  that the slice's abstract leaves open (`flow/swp_group/slice_edges.tcl`, commit 4ce5053); top-14 was routed before
+  that change, so its routing can still use them.
+- The top's mutant check catches 24 of 30; the six survivors change nothing that the ports show.
 - Own scripts on the top-10 results (runs/top_routing.rst): flat timing fails as sign-off does; the level IR sum cannot
   read the top's drop; top-10 has no spare groups. The netlist simulations of both final netlists pass (scan shift,
   unknown outputs, MBIST on all 18 macros).
