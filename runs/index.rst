@@ -246,3 +246,12 @@ slice-6, the kit's deck as sign-off runs it.
      - 0
      - deck clean
      - slice_routing.rst
+   * - top-14
+     - swp_group
+     - detailed route and antenna round (ECO, finish and sign-off not run at this record)
+     - -0.17 (global route, after repair)
+     - -0.85 (global route)
+     - -0.21 (global route)
+     - 108
+     - top-13's tree, the global route stage of commit b762c75; detailed route 64 passes, 6 markers, 2 h 37 min
+     - top_timing.rst

@@ -243,7 +243,9 @@ bridge's captured address, and the link ports' inputs to the slices
 (``rx_a_data`` to ``u_slice1``, -0.146 ns), whose nets join the port straight to
 the slice pin across the core margin and take no cell (they are
 dont_touch, ``flow/swp_group/link_ports.tcl``); that one can only be mended
-inside the slice. The router's guides put 501 mm of wire on the clock nets
+inside the slice. The slice's SDC gives its link inputs a minimum delay of
+0.0 ns from the slice's own mean clock arrival, so its hold repair leaves the
+link inputs no margin; a negative minimum there would keep one. The router's guides put 501 mm of wire on the clock nets
 against 534 mm in top-13, and 64 of them run longer than 1.5 times their
 half-perimeter plus 100 um (95 in top-13).
 
