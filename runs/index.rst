@@ -228,14 +228,14 @@ slice-6, the kit's deck as sign-off runs it.
      - 129
      - the flow of commit 4c650ac; 8.72 m of global route wire
      - top_timing.rst
-   * - top-13a to top-13e
+   * - top-13a to top-13f
      - swp_group
      - global route of top-13's tree, router settings only
-     - -1.66 to -4.34 (global route, before repair)
+     - -1.56 to -4.34 (global route, before repair)
      - -171.4 to -738.4
      - -0.14 to -2.06
      - 108 to 168 (top-13c 15,236)
-     - top-13b's settings taken into the flow
+     - top-13b's settings taken into the flow; top-13f is the flow of commit 4ce5053
      - top_timing.rst
    * - slice-10
      - swp_slice

@@ -212,6 +212,13 @@ parasitics before any repair (slow corner for setup, fast for hold):
      - -1.66
      - -0.14
      - -171.4
+   * - top-13f
+     - as top-13b, and the slices' open edge strips obstructed (commit 4ce5053)
+     - 162
+     - 8.19
+     - -1.56
+     - -0.34
+     - -276.3
 
 With the least-slack 30% of nets on the low-resistance layers and the upper
 layers' room freed (top-13b), TopMetal1 carried 16% of its tracks and the
@@ -222,7 +229,11 @@ clock nets. Those nets are still detoured in every run: in top-13, 95 of the
 moving the clock to the upper layers shortened no detour; the lower
 resistance is what helped. Top-13e gained some TNS over top-13b for 22 more
 overflows. The second router (top-13c) ignores the layer capacities and
-overflowed everywhere. Top-13b's settings are in the flow.
+overflowed everywhere. Top-13b's settings are in the flow. Top-13f is the
+global route of the flow as it now stands: the 48 obstructions over the
+slices' edge strips (``flow/swp_group/slice_edges.tcl``) cost 54 overflows
+and 0.2 ns of hold against top-13b and gained 0.2 ns of setup (with 0.22 m
+less wire); no top has been routed further with them.
 
 Top-14: the flow with those settings
 ------------------------------------
