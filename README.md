@@ -96,7 +96,8 @@ Open, with the cause (the top's misses are in `signoff/pending`):
 - Top DRC: on top-10 merged again with the snapped slice (`--only drc`, extra rules off): one M2Fil.c and one M3Fil.c
   marker where top-10 routed within the slice's west 4.8 um. The top's global route stage now obstructs the strips
   that the slice's abstract leaves open (`flow/swp_group/slice_edges.tcl`, commit 4ce5053); top-14 was routed before
-  that change, so its routing can still use them.
+  that change, so its routing can still use them. On top-13's tree the router then reads 162 overflows and -1.56 ns
+  setup, -0.34 ns hold before repair (top-13f, against 108 and -1.76, -0.14 without).
 - The top's mutant check catches 24 of 30; the six survivors change nothing that the ports show.
 - Own scripts on the top-10 results (runs/top_routing.rst): flat timing fails as sign-off does; the level IR sum cannot
   read the top's drop; top-10 has no spare groups. The netlist simulations of both final netlists pass (scan shift,
