@@ -262,5 +262,9 @@ half-perimeter plus 100 um (95 in top-13).
 
 The detailed router started from 41,636 markers, was at 236 after 10 passes
 and 109 after 20, and ended its 64 passes with 6 markers after 2 h 37 min
-(9,582 s). The flow's antenna check then found 264 violations, and the
-router's pass after the diodes began from 12,857 markers.
+(9,582 s). The flow's antenna check then found 264 violations; the router's
+passes after the diodes began from 12,857 markers, held one worker thread in
+their 26th pass for about 40 minutes, and ended after 1 h 29 min with 8
+markers. A second antenna check found 11 violations, and its reroute was at 10
+markers when this record was written, so top-14's ECO, finish and sign-off
+have not run.

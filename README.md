@@ -83,8 +83,9 @@ routing; its ECO, finish and sign-off had not run when these figures were writte
 Open, with the cause (the top's misses are in `signoff/pending`):
 
 - Top sign-off on the committed flow. Top-14's detailed route took 2 h 37 min on 8 threads and ended its 64 passes
-  with 6 markers; the flow's antenna round (264 violations) was routing again when these figures were written, so
-  its ECO on the extracted top, finish and sign-off have not run. The figures of the top's sign-off are still
+  with 6 markers; the flow's first antenna round (264 violations) took another 1 h 29 min to 8 markers, and its
+  second (11 violations) was routing when these figures were written, so its ECO on the extracted top, finish and
+  sign-off have not run. The figures of the top's sign-off are still
   top-10's: setup -3.05 ns, hold -1.34 ns, slew, capacitance and fanout misses, port skew 0.593 ns against 0.5.
 - Top hold at the link ports: their nets join the port straight to the slice pin and take no cell; at global route
   top-14 read -0.146 ns from `rx_a_data` into `u_slice1`. The margin has to come from inside the slice.
