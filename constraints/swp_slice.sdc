@@ -48,12 +48,17 @@ source /opt/signoff/sdc.tcl
 set clk_arrival [at_mean_arrival clk]
 
 # links, at the block's south edge
+# The link ports meet the block's ports by wire alone, with no top cell to
+# repair hold, and the block times them from its own mean clock arrival, which
+# a slice's sinks may trail or lead. The slice keeps the 0.3 ns of skew allowed
+# between slice and top sinks as hold margin on them: with 0.0 here, top-14
+# missed hold from rx_a_data to u_slice1 by 0.146 ns at the fast corner.
 set link_inputs [get_ports {rx_a_* rx_b_*}]
 set_input_delay {*}$clk_arrival -max 3.6 $link_inputs
-set_input_delay {*}$clk_arrival -min 0.0 $link_inputs
+set_input_delay {*}$clk_arrival -min -0.3 $link_inputs
 set link_outputs [get_ports {tx_a_* tx_b_*}]
 set_output_delay {*}$clk_arrival -max 3.6 $link_outputs
-set_output_delay {*}$clk_arrival -min 0.0 $link_outputs
+set_output_delay {*}$clk_arrival -min -0.3 $link_outputs
 
 # top interface
 # Both sides register these ports. Of the 7.5 ns cycle the slice keeps 3.0 ns for

@@ -255,3 +255,21 @@ slice-6, the kit's deck as sign-off runs it.
      - 108
      - top-13's tree, the global route stage of commit b762c75; detailed route 64 passes, 6 markers, 2 h 37 min
      - top_timing.rst
+   * - slice-11
+     - swp_slice
+     - rebuilt from synthesis with a -0.3 ns minimum delay on the link ports; GDS, views, sign-off: SIGNOFF PASS
+     - +0.326
+     - 0.00
+     - +0.035
+     - 0
+     - 23,027 placed; deck clean
+     - slice_routing.rst
+   * - top-15
+     - swp_group
+     - global route with antenna repair (stopped)
+     - -1.56 (global route, before repair)
+     - not run
+     - -0.34 (global route, before repair)
+     - 162
+     - top-13's tree; 295 antenna violations, 143 diodes, then the incremental route ran over 50 minutes and was stopped
+     - top_timing.rst

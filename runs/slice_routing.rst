@@ -386,3 +386,60 @@ marker, and still one M2Fil.c and one M3Fil.c marker in slice u_slice2's west
 strip (top-10's routing); the top now obstructs those strips before its
 global route (``flow/swp_group/slice_edges.tcl``: two strips, west 4.8 um and
 east 0.04 um, on Metal1 to TopMetal1 of each slice).
+
+Slice-11: hold margin on the link ports
+---------------------------------------
+
+The link ports meet the block's ports by wire alone, so the top cannot repair
+their hold, and at top-14's global route ``rx_a_data`` into ``u_slice1`` missed
+by 0.146 ns at the fast corner. The slice's SDC now gives its link inputs and
+outputs a minimum delay of -0.3 ns from its own mean clock arrival (the skew
+allowed between slice and top sinks), so the slice's own hold repair keeps
+that margin. Slice-11 is the slice rebuilt with it from synthesis
+(``make -f flow/flow.mk flow-swp_slice-finish``, then ``flow-swp_slice-views``,
+4 threads).
+
+Its first ECO round stopped with 24 nets open: after the ECO's reroute, 22
+nets broke the antenna rule, and the router's passes after the diodes could
+not route the nets that the diodes joined, as every other net had given up its
+guides for the ECO's reroute. The ECO now routes those nets again the way it
+routes its own edits (the nets whose pins the diodes changed, with their
+neighbours, then the nets in the router's markers). With that, round 1
+repaired 58 hold endpoints and three slow macro inputs and ended without
+antenna violations after two diode rounds (22 nets, 33 diodes; 5 nets, 7 diodes); round 2
+repaired one endpoint, and the router's last count was 30 spacing markers,
+all at clock nets with a non-default rule. ``signoff run
+signoff/swp_slice.toml -D build=build/slice11 -j 4``::
+
+    SIGNOFF PASS swp_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Slice-11
+     - Slice-10
+   * - Setup slack, slow (ns)
+     - +0.326
+     - +0.334
+   * - Hold slack, worst corner (ns)
+     - +0.035 (fast)
+     - +0.051
+   * - Clock latency / skew, slow (ns)
+     - 1.504 / 0.160
+     -
+   * - Port skew (ns)
+     - 0.126
+     -
+   * - IR drop (%)
+     - 0.244
+     - 0.269
+   * - Power (mW)
+     - 39.75
+     - 39.7
+   * - Placed cells / utilisation (%)
+     - 23,027 / 60.8
+     - 60.7
+
+The run was not recorded into ``runs/signoff.csv``, which keeps slice-10's
+figures: the routed tops so far (top-15b) carry slice-10.

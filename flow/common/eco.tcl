@@ -359,9 +359,29 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   route_again $block $marked $guides $pitch $tech $route_args
 }
+# Diodes, and the nets that they join or whose cells they move, routed again
+# as above. The router alone could not finish them: the other nets had given
+# up their guides, and slice-11's first round left 24 nets open.
 for {set repair 0} {$repair < 3 && [check_antennas]} {incr repair} {
+  set before_diodes [snapshot $block]
   repair_antennas
-  detailed_route {*}$route_args
+  set touched {}
+  dict for {name pins} [snapshot $block] {
+    if {![dict exists $before_diodes $name] || [dict get $before_diodes $name] ne $pins} {
+      lappend touched $name
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getName] ni $touched} {
+      lappend touched [$net getName]
+    }
+  }
+  route_again $block $touched $guides $pitch $tech $route_args
+  set marked [marked_nets $block $::env(REPORTS_DIR)/6_eco_drc.rpt]
+  if {[llength $marked] > 0} {
+    route_again $block $marked $guides $pitch $tech $route_args
+  }
 }
 # every net keeps its guides for a later round
 foreach net [$block getNets] {
