@@ -441,5 +441,6 @@ signoff/swp_slice.toml -D build=build/slice11 -j 4``::
      - 23,027 / 60.8
      - 60.7
 
-The run was not recorded into ``runs/signoff.csv``, which keeps slice-10's
-figures: the routed tops so far (top-15b) carry slice-10.
+The same command with ``--record`` (``--out build/signoff_slice11r``) wrote
+these figures into ``runs/signoff.csv`` (28 passed). The routed tops so far
+carry slice-10.

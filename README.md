@@ -16,40 +16,41 @@ The picture is drawn by `scripts/render_layout.py` from the database of run top-
 ## Targets and results
 
 Figures come from the runs named in the last column; [runs/](runs/) has the records. All runs are on the RTL of
-commit 411591a, which is frozen (below). The slice's figures are sign-off's on run slice-10 (`signoff run
-signoff/swp_slice.toml --record` on the routed, ECO'd and filled slice, SIGNOFF PASS; the slice's flow is that of
-this commit; slice-10 is slice-9's routed slice finished again with the pin-box snap of the fill step, and its
-figures equal slice-9's, so rows naming slice-9 hold for both). The top's are sign-off's on
+commit 411591a, which is frozen (below). The slice's figures are sign-off's on run slice-11 (`signoff run
+signoff/swp_slice.toml --record` on the routed, ECO'd and filled slice, SIGNOFF PASS), the slice's flow and
+constraints of this commit; rows naming slice-9 or slice-10 come from the slice before its link ports got their hold
+margin (slice-10 is slice-9 finished again with the pin-box snap of the fill step, with slice-9's figures), and the
+routed tops so far carry slice-10. The top's are sign-off's on
 run top-10 (`signoff run signoff/swp_group.toml` on the routed top with the slices' filled GDS and without fill of its
 own, SIGNOFF FAIL), unless the row says otherwise. The top's flow has changed since top-10, and run top-14 (the flow
 of commit b762c75) is the latest top run: see Status.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.334 ns; top -3.050 ns, 2,168 of 21,046 endpoints (open); top-14 -0.17 ns at global route (router's parasitics, TNS -0.85 ns), not yet signed off | slice-10, top-10, top-14 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -3.050 ns, 2,168 of 21,046 endpoints (open); top-14 -0.17 ns at global route (router's parasitics, TNS -0.85 ns), not yet signed off | slice-11, top-10, top-14 |
 | Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.188 ns | slice-4, top-9 |
-| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.051 ns; top -1.337 ns at slow, -0.983 ns at fast (open); top-14 -0.21 ns at global route | slice-10, top-10, top-14 |
+| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top -1.337 ns at slow, -0.983 ns at fast (open); top-14 -0.21 ns at global route | slice-11, top-10, top-14 |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
 | Accept decision after the last FCS byte | 8 cycles | 6, and 7 for a second copy (2,335 decisions, offsets -2 to +2) | swp_slice_tb decision |
 | Cells, slice | 17,000 planned (1.5x locked for synthesis) | 19,940 synthesised (sign-off's count), 22,904 in the routed slice-6 | slice-7, slice-6 |
 | Cells, top without slices | 14,000 planned, 42,000 locked for synthesis | 41,427 logic cells synthesised (size check passes), 58,179 placed | top-9 |
-| Slice utilisation | 53% | 53.8% as sized, 60.7% as placed (own script); 378,830 um2 of cells routed in a 858,560 um2 core | slice-9 |
+| Slice utilisation | 53% | 53.8% as sized, 60.7% as placed (own script); 378,830 um2 of cells routed in a 858,560 um2 core (slice-11: 379,416 um2, 60.8% in sign-off's count) | slice-9, slice-11 |
 | Channels between slices | 30 um | 29.76 um | top-9 |
 | Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
 | Global route overflow | 0 | slice 0; top 179 after its tree, cleared by the detailed router (0 markers; 50,290 overflows in top-8); top-14 108 | slice-7, top-10, top-14 |
 | Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | block pin to slice pins 2.559 to 2.571 ns; top flops 3.820 to 4.157 ns; flat skew 0.496 ns (placement parasitics); sign-off's port skew 0.593 ns against 0.5 on one register (open) | top-10 |
-| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice VDD 0.269%, VSS 0.187% at peak, fed at the top's TopMetal2 crossings; top could not run (58 trunk buffer supply pins on no net, fixed in the scripts, not rebuilt) | slice-9, top-10 |
+| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail; slice-9: VDD 0.269%, VSS 0.187%), fed at the top's TopMetal2 crossings; top could not run (58 trunk buffer supply pins on no net, fixed in the scripts, not rebuilt) | slice-11, slice-9, top-10 |
 | Antennas | none | slice 0; top 0 after three rounds of repair (267, 5, 0) | slice-9, top-10 |
 | Decap | half the free row area | slice 50.2% (own script; it read 0.0% before, as it skipped the kit's decap class); top 50.0% placed before detailed routing | slice-9, top-10 |
 | Spares | within 150 um of any cell | slice 134.9 um farthest; top has no spare groups in top-10 (the flow now places 120, 125.9 um farthest on top-10's placement) | slice-9, top-10 |
-| DRC, LVS | clean | slice clean (SIGNOFF PASS); top LVS 13 of 14 items pass, the slice's own item waited for its PASS; top DRC see Status | slice-10, top-10 |
+| DRC, LVS | clean | slice clean (SIGNOFF PASS); top LVS 13 of 14 items pass, the slice's own item waited for its PASS; top DRC see Status | slice-11, top-10 |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-10 |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open), 19 of 20 control | `make check` |
 
 ## Status
 
-The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-10 ends in SIGNOFF
+The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-11 ends in SIGNOFF
 PASS, and its figures are recorded in `runs/signoff.csv`. The top's last full sign-off run is still that of run
 top-10 (SIGNOFF FAIL). Run top-14 takes the committed top flow from top-13's tree through global and detailed
 routing; its ECO, finish and sign-off had not run when these figures were written (see Open). Closed so far:
