@@ -248,7 +248,7 @@ slice-6, the kit's deck as sign-off runs it.
      - slice_routing.rst
    * - top-14
      - swp_group
-     - detailed route and antenna round (ECO, finish and sign-off not run at this record)
+     - detailed route and antenna rounds; stopped in its second antenna round at the end of a session, and lost
      - -0.17 (global route, after repair)
      - -0.85 (global route)
      - -0.21 (global route)
@@ -272,4 +272,31 @@ slice-6, the kit's deck as sign-off runs it.
      - -0.34 (global route, before repair)
      - 162
      - top-13's tree; 295 antenna violations, 143 diodes, then the incremental route ran over 50 minutes and was stopped
+     - top_timing.rst
+   * - top-15b
+     - swp_group
+     - detailed route (the router's antenna rounds off), ECO running at this record
+     - -1.44 (global route, after repair); -1.893 (extracted, before the ECO)
+     - -10.21 (global route)
+     - -0.60 (global route); -0.733 (extracted)
+     - 162
+     - top-13's tree, the global route stage of commit a857e9b; 4 markers and 275 antenna nets after 3 h 0 min
+     - top_timing.rst
+   * - top-15bn
+     - swp_group
+     - top-15b finished without its ECO; sign-off: SIGNOFF FAIL
+     - -2.662
+     - -1,065 (1,691 endpoints)
+     - -0.734 (slow), -0.640 (fast)
+     - 162
+     - slice-10 inside; IR drop VDD 7.41%, VSS 4.36%
+     - top_timing.rst
+   * - top-16
+     - swp_group
+     - rebuilt from synthesis against slice-11; global route; detailed route running at this record
+     - -1.14 (global route, before repair), -0.04 (after)
+     - -0.06 (global route)
+     - -0.21 (global route)
+     - 133
+     - 8.42 m of global route wire
      - top_timing.rst

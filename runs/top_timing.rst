@@ -268,3 +268,104 @@ their 26th pass for about 40 minutes, and ended after 1 h 29 min with 8
 markers. A second antenna check found 11 violations, and its reroute was at 10
 markers when this record was written, so top-14's ECO, finish and sign-off
 have not run.
+
+Top-15, top-15b and top-16
+--------------------------
+
+Top-15 and top-15b take top-13's tree (as top-14 did) through the global
+route stage as committed, with the obstructions over the slices' edge strips;
+their router result is top-13f's (162 overflows, 8.19 m, -1.56 ns setup and
+-0.34 ns hold before repair). Top-15 also repaired antennas at global route,
+with the flow's 30% margin: 295 nets broke the rule, one round put in 143
+diodes, and the router's incremental pass after them had run for over 50
+minutes, in its maze routing, when it was stopped. Top-15b is the stage
+without that repair (commit a857e9b's). Its setup repair ended at -1.10 ns on
+one endpoint (``u_fabric.g_bank[4].u_bank.address[4]``, TNS -3.0 ns), and the
+incremental route after it left::
+
+    worst slack max -1.44
+    worst slack min -0.60
+    tns max -10.21
+
+The worst path runs from a port register of the crossbar through a NAND and
+a chain of five fanout buffers (``sg13g2_buf_1`` and ``_2``, slews of 0.3 to
+0.8 ns) to bank 4's address register; on placement estimates it has +1.34 ns,
+so about 2.4 ns come from the router's wire. Top-14, from the same tree
+without the strips, read -0.17 ns there.
+
+Top-16 is the top rebuilt from synthesis against slice-11's views (the slice
+with hold margin on its link ports), through the tree and the committed
+global route stage, on 3 threads. The tree put the slice pins at 2.562 to
+2.565 ns, with a target of 3.989 ns for flops and 3.739 ns for macros. Global
+route: 133 overflows, 8.42 m, -1.14 ns setup and -0.20 ns hold before
+repair; after ``repair_design`` (187 slew and 11 capacitance misses, 148
+buffers) and setup repair (81 s)::
+
+    worst slack max -0.04
+    worst slack min -0.21
+    tns max -0.06
+
+The router's overflows lie in the middle of the channel between the bank rows
+(x 1,000 to 1,800 um, y 1,500 to 1,800 um), where the crossbar meets all
+eight banks; in top-15b's detailed route the markers after 10 passes (433)
+were nearly all there and over bank 5's pin edge (x 1,200 to 1,600 um, y
+1,400 to 1,600 um, shorts on Metal4 and Metal5), as in top-14. The
+descriptor and free-list SRAMs stand 20 um under banks 5 and 6, so between
+y 1,256 and 1,532 um the strip's middle has no room for vertical wires below
+Metal5 except the 94-um gap between them.
+
+Top-15b's detailed route ran with the router's antenna rounds off (the flow
+of commit 5c3f089 leaves antennas to the ECO), on 8 threads: 47,597 markers
+after pass 0, 433 after 10, 86 after 20, 25 after 36, and 4 at its end, after
+3 h 0 min (391% of one core on average: the late passes work on few
+regions). The 4 are Metal5 shorts with the VDD strap over bank 5's pin edge
+(y 1,525.8 to 1,528.0 um), as in top-14; one is ``u_fabric.bank_address[63]``
+from an OR gate in the channel at (1,398, 1,557) um to bank 7's address
+register, which the placer put between banks 5 and 6 at (1,773, 1,448) um,
+1,000 um from its bank. The antenna check found 275 nets over the rule.
+
+Top-15bn: sign-off without the ECO
+----------------------------------
+
+Top-15bn is top-15b's routed top taken through the finish with no ECO round
+(the steps of ``flow/flow.mk``'s ``6_final.gds`` run by hand, as make would
+otherwise have rebuilt slice-10's ECO under the ECO script of commit
+5c3f089), with slice-10 inside. ``signoff run signoff/swp_group.toml -j 7
+--out build/signoff_top15bn``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Top-15bn
+     - Top-10
+   * - Setup, slow (ns)
+     - -2.662, 1,691 endpoints, TNS -1,065
+     - -3.050, 2,168 endpoints
+   * - Hold, slow / typical / fast (ns)
+     - -0.734 / -0.702 / -0.640
+     - -1.337 / -1.145 / -0.983
+   * - Removal, fast (ns)
+     - -0.074, 6 endpoints
+     - -0.028, 1 endpoint
+   * - Slew / capacitance misses, slow
+     - 42 (3.21 ns against 2.507) / 67 (SRAM outputs up to 105 fF against 64)
+     - 53 / 69
+   * - Fanout, port skew, trunk supply pins
+     - pass
+     - fail
+   * - Port buffers
+     - 152 link ports with no buffer at the top
+     - not recorded
+   * - Antenna
+     - 275 nets
+     - 0
+   * - IR drop, VDD / VSS (%)
+     - 7.41 / 4.36, against 1
+     - not run
+
+The worst setup path runs from a crossbar stream register
+(``u_fabric.stream_first[3]``) to a packer's clock-gate copy; the worst hold
+from an engine's read data to the register bridge's captured address, whose
+scan input takes it (``SCD``). The drop is worst in the middle of the slices
+at the south edge, 1,950 um from the five TopMetal2 taps on the north edge.
