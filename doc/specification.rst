@@ -702,6 +702,9 @@ Port budgets
    Link inputs and outputs have 3.6 ns outside the block, the time output
    2.8 ns and the register port 18 ns, all counted from the mean clock arrival
    at the block's registers. The interface document lists them per port.
+   The link ports meet the slice pins by wire alone, so the slice keeps hold
+   margin for them: its SDC gives them a minimum delay of -0.3 ns from its
+   own mean clock arrival, the skew allowed between slice and top sinks.
 
 Power
 -----
