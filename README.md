@@ -97,7 +97,9 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   examine; top-10 could not run this check.
 - Top routing and LVS: the 4 shorts that the detailed router left (Metal5, over bank 5's pin edge) are 4 routing
   markers and 2 LVS shorts in top-15bn; LVS passes otherwise, the slice's own item included. The deck's DRC of
-  top-15bn was running when these figures were written.
+  top-15bn read its front, back, density and well parts clean and one M4.d marker (Metal4 area under 0.144 um2)
+  at (2,621.7, 997.0) um on slice u_slice2's north edge; two of its six extra-rule parts were still running when
+  these figures were written, so the run's verdict and its DRC row are not in.
 - Top congestion: top-14 and top-15b left their last markers as Metal5 shorts with the SRAM straps over bank 5's pin
   edge, and the global router's overflows lie in the middle of the channel between the bank rows, where the crossbar
   meets all eight banks; bank 7's address registers stood between banks 5 and 6, 1,000 um from their bank
