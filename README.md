@@ -38,12 +38,12 @@ present routing stages. See Status for the runs.
 | Channels between slices | 30 um | 29.76 um | top-9 |
 | Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
 | Global route overflow | 0 | slice 0; top 162 after its tree, left to the detailed router (4 router markers at its end); top-16 133 | slice-7, top-15b, top-16 |
-| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | block pin to slice pins 2.559 to 2.571 ns; top flops 3.820 to 4.157 ns; flat skew 0.496 ns (placement parasitics); sign-off's port skew 0.593 ns against 0.5 on one register (open) | top-10 |
+| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | block pin to slice pins 2.559 to 2.571 ns; top flops 3.820 to 4.157 ns; flat skew 0.496 ns (placement parasitics); routed: mean arrival 4.149 ns, sign-off's skew figure 2.059 ns (open), port skew 0.305 ns against 0.5 | top-10, top-15bn |
 | Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail; slice-9: VDD 0.269%, VSS 0.187%), fed at the top's TopMetal2 crossings; top VDD 7.41%, VSS 4.36% (open) | slice-11, slice-9, top-15bn |
 | Antennas | none | slice 0; top 275 nets without the ECO, which now carries the top's antenna repair (open; top-10: 0 after three rounds) | slice-11, top-15bn |
 | Decap | half the free row area | slice 50.2% (own script; it read 0.0% before, as it skipped the kit's decap class); top 50.0% placed before detailed routing | slice-9, top-10 |
 | Spares | within 150 um of any cell | slice 134.9 um farthest; top has no spare groups in top-10 (the flow now places 120, 125.9 um farthest on top-10's placement) | slice-9, top-10 |
-| DRC, LVS | clean | slice clean (SIGNOFF PASS); top LVS 13 of 14 items pass, the slice's own item waited for its PASS; top DRC see Status | slice-11, top-10 |
+| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC passes; top LVS 12 of 14 items, 2 shorts from the router's 4 (open) | slice-11, top-15bn |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-10 |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open), 19 of 20 control | `make check` |
@@ -97,9 +97,14 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   examine; top-10 could not run this check.
 - Top routing and LVS: the 4 shorts that the detailed router left (Metal5, over bank 5's pin edge) are 4 routing
   markers and 2 LVS shorts in top-15bn; LVS passes otherwise, the slice's own item included. The deck's DRC of
-  top-15bn read its front, back, density and well parts clean and one M4.d marker (Metal4 area under 0.144 um2)
-  at (2,621.7, 997.0) um on slice u_slice2's north edge; two of its six extra-rule parts were still running when
-  these figures were written, so the run's verdict and its DRC row are not in.
+  top-15bn passes (3 of 3 items, 0 violations, 1 h 43 min); one of its extra-rule parts drew an M4.d marker (Metal4
+  area under 0.144 um2) at (2,621.7, 997.0) um on slice u_slice2's north edge, which the check's items do not count.
+- Top clock, routed (top-15bn, slow): mean clock arrival 4.149 ns, sign-off's clock skew figure 2.059 ns against the
+  architecture's 0.7 ns block-wide (the clock checks themselves pass: port skew 0.305 ns against 0.5, clock-pin slew
+  63.6 ps); the own insertion and skew script has not run on it.
+- The top's figures are not in `runs/signoff.csv`: top-15bn ran without `--record`, so sign-off's record item fails
+  (verdict SIGNOFF FAIL: 21 passed; failed grid, routing, antenna, LVS, clocks and electrical, where grid and clocks
+  fail only on the removed stale rows; open mutants, IR and slack).
 - Top congestion: top-14 and top-15b left their last markers as Metal5 shorts with the SRAM straps over bank 5's pin
   edge, and the global router's overflows lie in the middle of the channel between the bank rows, where the crossbar
   meets all eight banks; bank 7's address registers stood between banks 5 and 6, 1,000 um from their bank
