@@ -34,13 +34,13 @@ own_session = env SWP_MODE=$(1) SWP_CORNER=$(2) SWP_RESULT=$(OWN_OUT)/timing/$(1
   SWP_CLOCK_SINKS=$(if $(filter func-slow,$(1)-$(2)),$(OWN_OUT)/timing/clock_sinks.tsv) \
   FLOW_HOME=$(FLOW_HOME) $(3) nice sta -no_init -exit scripts/signoff/flat_timing.tcl
 
-.PHONY: own-signoff own-timing $(own_sessions) own-clock own-ir own-floorplan own-spares \
-  own-cases own-timing-cases own-clock-cases own-ir-cases own-floorplan-cases own-spares-cases
+.PHONY: own-signoff own-timing $(own_sessions) own-clock own-ir own-floorplan own-spares own-ports \
+  own-cases own-timing-cases own-clock-cases own-ir-cases own-floorplan-cases own-spares-cases own-ports-cases
 
 # every script runs, and the target fails if any of them failed
 own-signoff:
 	status=0; \
-	for target in own-timing own-clock own-ir own-floorplan own-spares; do \
+	for target in own-timing own-clock own-ir own-floorplan own-spares own-ports; do \
 	  $(MAKE) --no-print-directory -f scripts/signoff.mk $$target || status=1; \
 	done; \
 	exit $$status
@@ -83,8 +83,14 @@ own-spares:
 	$(own_odb) spares $(OWN_TOP_ODB) 2>&1 | tee $(OWN_OUT)/spares_swp_group.log || status=1; \
 	exit $$status
 
+# Link ports go straight to slice pins and are buffered inside the slice,
+# which sign-off's port_buffers item does not look into at the top.
+own-ports:
+	mkdir -p $(OWN_OUT)
+	set -o pipefail; $(own_odb) port_buffers $(OWN_TOP_ODB) --slice $(OWN_SLICE_ODB) 2>&1 | tee $(OWN_OUT)/ports.log
+
 # each script seen to fail on a planted bad input and on an input it cannot read
-own-cases: own-timing-cases own-clock-cases own-ir-cases own-floorplan-cases own-spares-cases
+own-cases: own-timing-cases own-clock-cases own-ir-cases own-floorplan-cases own-spares-cases own-ports-cases
 
 own-timing-cases:
 	mkdir -p $(case_log)
@@ -132,3 +138,12 @@ own-spares-cases:
 	grep -q "^FAIL decap fills 0.0% of the free row area" $(case_log)/spares_removed.log
 	! $(own_odb) spares $(case_log)/missing.odb >$(case_log)/spares_missing.log 2>&1
 	grep -q "does not name a readable database" $(case_log)/spares_missing.log
+
+own-ports-cases:
+	mkdir -p $(case_log)
+	! $(own_odb) port_buffers $(OWN_TOP_ODB) --slice $(OWN_SLICE_ODB) --case $(own_cases)/slice_port_unbuffered.py \
+	  >$(case_log)/ports_unbuffered.log 2>&1
+	grep -q "^FAIL port rx_a_valid\[0\] goes to u_slice0/rx_a_valid, which has no buffer inside the slice" \
+	  $(case_log)/ports_unbuffered.log
+	! $(own_odb) port_buffers $(OWN_TOP_ODB) >$(case_log)/ports_no_slice.log 2>&1
+	grep -q "port_buffers needs the slice's database" $(case_log)/ports_no_slice.log

@@ -19,6 +19,9 @@ DECAP = re.compile(r"^sg13g2_decap_")
 FILL = re.compile(r"^sg13g2_fill_")
 UNSIZED = re.compile(r"^sg13g2_(buf|dlygate|antenna|fill|decap)")
 TIES = re.compile(r"^sg13g2_tie")
+# buffers and the delay cells that hold repair puts ahead of them
+BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
+ANTENNA = re.compile(r"^sg13g2_antenna")
 
 
 def cannot_read(message):
@@ -181,23 +184,77 @@ def decap(block, micron):
     return 0
 
 
+def port_buffer(net, direction):
+    """the buffer at a port's net: the one load of an input, the driver of an output"""
+    cells = [iterm for iterm in net.getITerms() if not ANTENNA.match(iterm.getInst().getMaster().getName())]
+    if direction == "INPUT":
+        loads = [iterm for iterm in cells if iterm.isInputSignal()]
+        if len(cells) == len(loads) == 1 and BUFFER.match(loads[0].getInst().getMaster().getName()):
+            return loads[0].getInst()
+    else:
+        drivers = [iterm for iterm in cells if iterm.isOutputSignal()]
+        if len(drivers) == 1 and BUFFER.match(drivers[0].getInst().getMaster().getName()):
+            return drivers[0].getInst()
+    return None
+
+
+def port_buffers(block, slice_block):
+    """every signal port meets a buffer, at the top or behind the slice pin it goes to"""
+    slice_ports = {bterm.getName(): bterm for bterm in slice_block.getBTerms()}
+    at_top = in_slice = 0
+    failures = 0
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        direction = bterm.getIoType()
+        if port_buffer(net, direction):
+            at_top += 1
+            continue
+        iterms = [iterm for iterm in net.getITerms() if not ANTENNA.match(iterm.getInst().getMaster().getName())]
+        if len(iterms) != 1 or iterms[0].getInst().getMaster().getName() != slice_block.getName():
+            print(f"FAIL port {bterm.getName()} has no buffer at the top and does not go to one slice pin alone")
+            failures += 1
+            continue
+        pin = iterms[0].getMTerm().getName()
+        inner = slice_ports.get(pin)
+        if inner is None or inner.getNet() is None or port_buffer(inner.getNet(), direction) is None:
+            print(f"FAIL port {bterm.getName()} goes to {iterms[0].getInst().getName()}/{pin}, "
+                  f"which has no buffer inside the slice")
+            failures += 1
+            continue
+        in_slice += 1
+    print(f"ports buffered at the top: {at_top}")
+    print(f"ports buffered behind their slice pin: {in_slice}")
+    print(f"ports without a buffer: {failures}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["utilisation", "channels", "spares"])
+    parser.add_argument("check", choices=["utilisation", "channels", "spares", "port_buffers"])
     parser.add_argument("odb")
+    parser.add_argument("--slice", help="the slice's database, for port_buffers")
     parser.add_argument("--case", help="a test case: Python that changes the block first")
     arguments = parser.parse_args()
     block = load(arguments.odb)
+    slice_block = None
+    if arguments.check == "port_buffers":
+        if not arguments.slice:
+            cannot_read("port_buffers needs the slice's database (--slice)")
+        slice_block = load(arguments.slice)
     if arguments.case:
         print(f"layout_targets: case {arguments.case}")
         with open(arguments.case) as stream:
-            exec(stream.read(), {"block": block, "odb": odb})
+            exec(stream.read(), {"block": block, "slice_block": slice_block, "odb": odb})
     micron = block.getDbUnitsPerMicron()
     print(f"{block.getName()}: {arguments.odb}")
     if arguments.check == "utilisation":
         failures = utilisation(block, micron)
     elif arguments.check == "channels":
         failures = channels(block, micron)
+    elif arguments.check == "port_buffers":
+        failures = port_buffers(block, slice_block)
     else:
         failures = spares(block, micron) + decap(block, micron)
     if failures:
