@@ -110,11 +110,13 @@ $(slice_results)/6_final.gds: $(slice_results)/6_1_eco.odb flow/common/fill.py
 	test -f $@
 
 # Each corner's view is written in a session of its own: with several corners
-# loaded, every view would get the slow corner's clock-to-output.
+# loaded, every view would get the slow corner's clock-to-output. The views
+# leave out the SDC's driving cells (flow/swp_slice/views.tcl).
 flow-swp_slice-views:
 	for corner in fast typ slow; do \
-	  $(call orfs,swp_slice,$(FLOW_BUILD)/swp_slice) CORNERS=$$corner \
-	    ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) do-generate_abstract || exit 1; \
+	  $(call orfs,swp_slice,$(FLOW_BUILD)/swp_slice) $(checked) CORNERS=$$corner \
+	    SWP_VIEWS_SOURCE=$(SLICE_ABSTRACT_SOURCE) RUN_SCRIPT=flow/swp_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    run || exit 1; \
 	done
 
 # CI: the slice through global and detailed placement (keep-outs are judged on
