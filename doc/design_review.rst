@@ -121,11 +121,13 @@ version of the RTL, not in the plan.
        neither level's IR run counts that drop.
      - medium
      - Split 1.0% top and 0.6% slice and add the levels. The top's
-       TopMetal2 straps are joined to the slice's TopMetal1 straps at every
-       crossing, 80 um apart for each rail, so the slice's run is fed there.
+       TopMetal2 fingers lie over the slice's TopMetal1 straps and are joined
+       to them along their whole length; the slice's run is fed at points
+       80 um apart along each strap.
      - IR at both levels and their sum (``make own-ir``). The routed slice
-       drops 0.269% on VDD (slice-7, runs/slice_routing.rst); the top's run
-       is open.
+       drops 0.244% (slice-11); the top with its north-south TopMetal2
+       fingers 0.65% on VDD and 0.68% on VSS on top-15bn's routed database
+       with the grid replaced; no top has been routed with this grid yet.
    * - R2-1
      - The voted correction never reaches the slices, so at 50 ppm a 20 us
        TT window drifts its own width in 0.4 s.

@@ -129,8 +129,9 @@ Supplies
 --------
 
 Each rail enters at five TopMetal2 taps on the north edge, to be joined to the
-chip's core ring. TopMetal2 straps run east-west over the whole block and feed
-the slices' TopMetal1 supply pins. The block's static IR drop, measured from
+chip's core ring. Two TopMetal2 buses along the north edge join the taps, and
+TopMetal2 fingers run north-south from them over the whole block and feed the
+slices' TopMetal1 supply pins along their length. The block's static IR drop, measured from
 its taps, is held to 1.6% per rail at peak power, which is 2% at 1.25 times
 peak. The drop of the chip's own ring and taps comes on top of that and belongs
 to the chip's budget. Peak load is every link at line rate with 64-byte frames

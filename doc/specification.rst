@@ -718,19 +718,50 @@ rail. The peak load is the bench's workload run: every link at line rate,
 64-byte frames and every frame sent to all four slices.
 
 The slice grid has Metal1 rails, Metal5 straps, which also cross the SRAMs'
-Metal4 supply pins, and TopMetal1 straps, which are the slice's supply pins.
-The top grid has Metal1 rails, Metal5 straps over its macros, TopMetal1 straps
-over the top strip, and TopMetal2 straps over the whole block that join the
-slices' TopMetal1 pins. Each rail enters at five TopMetal2 taps on the north
-edge, from the chip's core ring.
+Metal4 supply pins, and TopMetal1 straps the slice's full height, 10 um wide,
+which are the slice's supply pins: VSS at 29.8 + 140k um and VDD at
+99.8 + 140k um from its west edge.
 
-The top's TopMetal2 straps, 10 um wide and 80 um apart for each rail, cross
-every TopMetal1 strap of the slices and are joined to them there by TopVia2
-arrays (72 VDD and 91 VSS crossings a slice). The slice's sign-off run is
-therefore fed at those crossings, VDD at y = 50 + 80k um and VSS at
-y = 10 + 80k um in the slice, and its drop was 0.269% at peak (run slice-7).
-The slice's fill keeps 3 um clear of those straps, so the strap pitch and
-offset bind the slice's fill (``slice_fill_bands`` in ``flow/flow.mk``).
+Each rail enters the top at five TopMetal2 taps on the north edge, from the
+chip's core ring, at odd tenths of the die's width, VSS 16.7 um and VDD 56.7 um
+below the core's top edge. TopMetal2 carries power only. A 28 um TopMetal2 bus
+centred on each row of taps carries their current east and west, and TopMetal2
+fingers 24 um wide run north-south from the south core edge up to the buses, one
+over every slice supply pin and one VDD finger over each channel between
+slices, so no current runs far on TopMetal1, which also carries signals. The
+VSS fingers end 6 um short of the VDD bus and pass under it on 24 um TopMetal1
+underpasses. In the strip a 4 um TopMetal1 strap lies under each finger and
+feeds the Metal1 rails through via stacks; a gap of a bank row that no finger's
+strap reaches gets its own strap a quarter of the gap from its centre, so the
+clock tree's drop at the gap centre stays clear. SRAMs get Metal5 straps across
+their Metal4 pins, joined to TopMetal1. TopVia2 arrays join every TopMetal1
+strap, underpass and slice supply pin to the TopMetal2 above it over the whole
+overlap, so each slice pin is fed along its full length. The block's supply
+pins are the taps alone (10 x 10 um). No TopMetal1 or TopMetal2 shape is wider
+than 28 um, because the kit wants slits above 30 um (Slt.c), and the two rails
+keep 6 um apart on TopMetal2. The grid is built by ``flow/swp_group/pdn.tcl``,
+which draws the TopMetal2 comb itself (pdngen draws straight straps one way a
+layer) and lets pdngen add the straps and via arrays below it.
+
+The slice's sign-off run is fed at points along its TopMetal1 pins, VDD at
+y = 50 + 80k um and VSS at y = 10 + 80k um in the slice, and its drop was
+0.244% at peak (run slice-11). The slice fills TopMetal2 itself, to meet the
+layer's density on its own, and keeps that fill 3 um clear of the bands that the
+top's fingers take: 24 um centred on 34.8 + 70k um, and 24 um centred 4.8 um
+west of its west edge, where a channel finger reaches 7.2 um into the slice
+(``slice_fill_bands`` in ``flow/flow.mk``).
+
+In the top's analysis each slice draws its own run's power through its pins,
+and the slice sees the voltage at those pins, so the top's figure leaves out
+the drop along the slice's own straps, which the slice's run counts. On
+top-15bn's routed database with this grid in place of the old one, sign-off's
+static drop was 0.65% on VDD and 0.68% on VSS (263.6 mW): up to 1.6 mV along the
+VDD bus, 4.5 mV at the fingers' south ends, 4.3 to 4.8 mV at the slice pins and
+7.8 mV at the worst cell, a clock buffer 60 to 70 um along its rail from the
+nearest strap. The earlier grid, with TopMetal2 straps east-west and 4 um
+TopMetal1 straps that stopped at the slices, took the slices' current down two
+4 um straps in each channel and dropped 7.41% on VDD and 4.36% on VSS
+(top-15bn), 41 mV of it down the channel straps through the strip.
 
 Any two fill shapes keep the fill raster's spacing: 1.6 um on Activ and
 GatPoly, 0.42 um on Metal1 to Metal4, 1.2 um on Metal5 and 3.0 um on the top

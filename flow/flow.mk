@@ -98,7 +98,9 @@ $(slice_results)/6_1_eco.odb: $(slice_results)/5_route.odb flow/common/eco.tcl f
 # edge, on which the slices stand. Fill keeps clear of them.
 slice_fill_layers = Activ,GatPoly,Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2
 slice_fill_keepout = RM_IHPSG13_*:Metal1,Metal2,Metal3,Metal4
-slice_fill_bands = TopMetal2:10,40,10
+# The top's TopMetal2 fingers, 24 um wide, lie over the slice's supply pins
+# (34.8 + 70k um) and over the channels, 7.2 um into a slice's west edge.
+slice_fill_bands = TopMetal2:x,-4.8,0,24;TopMetal2:x,34.8,70,24
 
 $(slice_results)/6_final.gds: $(slice_results)/6_1_eco.odb flow/common/fill.py
 	cp $< $(slice_results)/6_1_fill.odb

@@ -135,8 +135,9 @@ def main():
             sys.exit(f"fill: no rules for layer {name}")
     # keepout: CELL_PATTERN:LAYER,...; the outlines of matching instances stay
     # free of fill on those layers (Activ and GatPoly keep clear of every
-    # instance). bands: LAYER:FIRST,PITCH,WIDTH; east-west straps that a parent
-    # level draws later, centred at FIRST + k * PITCH in this cell.
+    # instance). bands: LAYER:AXIS,FIRST,PITCH,WIDTH; straps that a parent level
+    # draws later across this cell, centred at FIRST + k * PITCH on AXIS (x for
+    # north-south straps, y for east-west ones); a PITCH of 0 gives one strap.
     keepouts = parse_pairs(globals().get("keepout", ""))
     bands = parse_pairs(globals().get("bands", ""))
 
@@ -189,12 +190,21 @@ def main():
         for band_layer, values in bands:
             if band_layer != name:
                 continue
-            first, pitch, width = (float(value) for value in values)
+            axis = values[0]
+            if axis not in ("x", "y"):
+                sys.exit(f"fill: band axis {axis} is neither x nor y")
+            first, pitch, width = (float(value) for value in values[1:])
+            end = (outline.right if axis == "x" else outline.top) * dbu
             centre = first
-            while centre - width / 2 < outline.top * dbu:
+            while centre - width / 2 < end:
                 low = int(round((centre - width / 2) / dbu)) - clear
                 high = int(round((centre + width / 2) / dbu)) + clear
-                coarse_shapes.insert(pya.Box(outline.left, low, outline.right, high))
+                if axis == "x":
+                    coarse_shapes.insert(pya.Box(low, outline.bottom, high, outline.top))
+                else:
+                    coarse_shapes.insert(pya.Box(outline.left, low, outline.right, high))
+                if pitch <= 0:
+                    break
                 centre += pitch
 
         fills = []
