@@ -2,10 +2,14 @@ include = "signoff/swp_group.limits.toml"
 design = "designs/swp_group.json"
 patience = 4
 
+# the flow's build folder (its FLOW_BUILD), which holds the slice's folder too
+[vars]
+build = "build"
+
 [files]
-synth = "build/swp_group/results/1_2_yosys.v"
-odb = "build/swp_group/results/6_final.odb"
-gds = "build/swp_group/results/6_final.gds"
+synth = "$build/swp_group/results/1_2_yosys.v"
+odb = "$build/swp_group/results/6_final.odb"
+gds = "$build/swp_group/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -21,9 +25,10 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "swp_slice"
-lef = "build/swp_slice/results/swp_slice.lef"
-gds = "build/swp_slice/results/6_final.gds"
-lib = { slow = "build/swp_slice/results/swp_slice_slow.lib", typical = "build/swp_slice/results/swp_slice_typ.lib", fast = "build/swp_slice/results/swp_slice_fast.lib" }
+lef = "$build/swp_slice/results/swp_slice.lef"
+gds = "$build/swp_slice/results/6_final.gds"
+lib = { slow = "$build/swp_slice/results/swp_slice_slow.lib", typical = "$build/swp_slice/results/swp_slice_typ.lib", fast = "$build/swp_slice/results/swp_slice_fast.lib" }
+report = "$build/signoff/swp_slice/report.json"
 
 # The tester is given a third of the core cycle each way on the test ports.
 [[timing.port]]
