@@ -300,3 +300,30 @@ slice-6, the kit's deck as sign-off runs it.
      - 133
      - 8.42 m of global route wire
      - top_timing.rst
+   * - eco-15
+     - swp_group
+     - one ECO round on top-15b's routed top, its changed nets routed again without their neighbours first (stopped)
+     - -1.893 (extracted, before), -0.883 (after setup repair)
+     - not run
+     - -0.733 (extracted, before)
+     - 162
+     - 13,560 changed nets; the router's first pass ended with 108,783 markers, against 59,190 in a whole route
+     - top_timing.rst
+   * - slice-12
+     - swp_slice
+     - slice-11 filled again, TopMetal2 fill clear of the top's new fingers; views without driving cells; sign-off: SIGNOFF PASS
+     - +0.326
+     - 0.00
+     - +0.035
+     - 0
+     - figures as slice-11; deck clean
+     - top_power.rst
+   * - top-17
+     - swp_group
+     - rebuilt from synthesis against slice-12's views with the new power grid; global route; detailed route running at this record
+     - -1.38 (global route, before repair), -0.02 (after)
+     - -0.03 (global route)
+     - -0.29 (global route)
+     - 12
+     - 8.13 m of global route wire
+     - top_power.rst

@@ -387,3 +387,52 @@ at the south edge, 1,950 um from the five TopMetal2 taps on the north edge.
 Grid and clocks fail only on pending rows that nothing fails under any more
 (the trunk buffers' supply pins, port skew), and record because the run was
 not recorded; those rows are removed.
+
+Slice views without driving cells
+---------------------------------
+
+``write_timing_model`` counts a port's driving cell into every arc from that
+port. The slice's SDC gives every input, ``clk`` included, a ``sg13g2_buf_4``
+driver, so the views carried the buffer's delay in every clock arc:
+
+.. list-table:: Slice-11's views, new against old (first table entry)
+   :header-rows: 1
+
+   * - Corner
+     - Clock-to-output and clock tree path (ns)
+     - Hold constraints (ns)
+     - Setup constraints (ns)
+   * - slow
+     - -0.183
+     - -0.162 to +0.005
+     - -0.005 to +0.162
+   * - typ
+     - -0.105
+     - -0.093 to +0.005
+     - -0.005 to +0.093
+   * - fast
+     - -0.060
+     - -0.054 to +0.002
+     - -0.002 to +0.054
+
+So a slice output reached the top 0.06 ns sooner at fast than the old views
+said, which hid hold misses at the top, and the slice's inputs were given up to
+0.16 ns too little setup. ``flow/swp_slice/views.tcl`` writes each corner's view
+from the final SDC with its driving cells left out (157 lines). Top-17 is the
+first top placed against such views; its global route reads -0.29 ns of hold
+after repair, against -0.21 ns on top-16 with the old views.
+
+ECO with the changed nets first (eco-15)
+----------------------------------------
+
+Top-15b's ECO round routed its 13,560 changed nets again with every net that
+shares a routing cell and layer with them, 56,731 in all, which is nearly the
+whole top. Eco-15 repeated the round on the same database with the changed nets
+routed alone first, the others keeping their wires as fixed obstacles. The
+repairs matched top-15b's (setup -1.893 to -0.883 ns, 982 hold buffers). The
+router's first pass ended with 108,783 markers, against 59,190 in the first
+pass of a whole detailed route, so the changed nets cannot be routed round
+wires that stay. The run was stopped and the option was not kept. The top's
+ECO has to change far fewer nets, which means closing timing before detailed
+routing: the global route repair of top-16 and top-17 reads within 0.04 ns of
+setup.
