@@ -293,12 +293,12 @@ slice-6, the kit's deck as sign-off runs it.
      - top_timing.rst
    * - top-16
      - swp_group
-     - rebuilt from synthesis against slice-11; global route; detailed route running at this record
+     - rebuilt from synthesis against slice-11; global route; detailed route stopped twice at its 24th pass
      - -1.14 (global route, before repair), -0.04 (after)
      - -0.06 (global route)
      - -0.21 (global route)
      - 133
-     - 8.42 m of global route wire
+     - 8.42 m of global route wire; 87 markers at pass 18, 211 at pass 23, then one worker alone for over 20 minutes
      - top_timing.rst
    * - eco-15
      - swp_group

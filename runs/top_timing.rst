@@ -436,3 +436,12 @@ wires that stay. The run was stopped and the option was not kept. The top's
 ECO has to change far fewer nets, which means closing timing before detailed
 routing: the global route repair of top-16 and top-17 reads within 0.04 ns of
 setup.
+
+Top-16's detailed route
+-----------------------
+
+Top-16's detailed route came down to 87 markers at its 18th pass, rose to 211
+by the 23rd, and in the 24th stopped at 40% with one thread busy and no
+output for over 20 minutes, on 7 threads in one session and on 8 in the next.
+Both runs were stopped; top-16 has no routed database. Top-17, with the new
+grid and 12 global route overflows, took its place.
