@@ -20,16 +20,18 @@ commit 411591a, which is frozen (below). The slice's figures are sign-off's on r
 signoff/swp_slice.toml --record` on the routed, ECO'd and filled slice, SIGNOFF PASS), the slice's flow and
 constraints of this commit; rows naming slice-9 or slice-10 come from the slice before its link ports got their hold
 margin (slice-10 is slice-9 finished again with the pin-box snap of the fill step, with slice-9's figures), and the
-routed tops so far carry slice-10. The top's are sign-off's on
+routed tops so far carry slice-10. Slice-12, the slice of this commit's fill bands, is slice-11 filled again and
+passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are
+sign-off's on
 run top-15bn (`signoff run signoff/swp_group.toml` on top-15b's routed and filled top without its ECO stage, with
 slice-10 inside, SIGNOFF FAIL), unless the row says otherwise; rows naming top-10 come from the top before its
 present routing stages. See Status for the runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -2.662 ns without the ECO, 1,691 of 21,050 endpoints (open); top-16 -0.04 ns at global route (router's parasitics, TNS -0.06 ns) | slice-11, top-15bn, top-16 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -2.662 ns without the ECO, 1,691 of 21,050 endpoints (open); top-16 -0.04 ns and top-17 -0.02 ns at global route (router's parasitics, TNS -0.06 and -0.03 ns) | slice-11, top-15bn, top-16, top-17 |
 | Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.188 ns | slice-4, top-9 |
-| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top -0.734 ns at slow, -0.640 ns at fast without the ECO (open); top-16 -0.21 ns at global route | slice-11, top-15bn, top-16 |
+| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top -0.734 ns at slow, -0.640 ns at fast without the ECO (open); top-16 -0.21 ns and top-17 -0.29 ns at global route (top-17 with slice views that no longer hide 0.06 ns at fast) | slice-11, top-15bn, top-16, top-17 |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
 | Accept decision after the last FCS byte | 8 cycles | 6, and 7 for a second copy (2,335 decisions, offsets -2 to +2) | swp_slice_tb decision |
 | Cells, slice | 17,000 planned (1.5x locked for synthesis) | 19,940 synthesised (sign-off's count), 22,904 in the routed slice-6 | slice-7, slice-6 |
@@ -37,16 +39,16 @@ present routing stages. See Status for the runs.
 | Slice utilisation | 53% | 53.8% as sized, 60.7% as placed (own script); 378,830 um2 of cells routed in a 858,560 um2 core (slice-11: 379,416 um2, 60.8% in sign-off's count) | slice-9, slice-11 |
 | Channels between slices | 30 um | 29.76 um | top-9 |
 | Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
-| Global route overflow | 0 | slice 0; top 162 after its tree, left to the detailed router (4 router markers at its end); top-16 133 | slice-7, top-15b, top-16 |
+| Global route overflow | 0 | slice 0; top 162 after its tree, left to the detailed router (4 router markers at its end); top-16 133; top-17 12 | slice-7, top-15b, top-16, top-17 |
 | Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | block pin to slice pins 2.559 to 2.571 ns; top flops 3.820 to 4.157 ns; flat skew 0.496 ns (placement parasitics); routed: mean arrival 4.149 ns, sign-off's skew figure 2.059 ns (open), port skew 0.305 ns against 0.5 | top-10, top-15bn |
-| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail; slice-9: VDD 0.269%, VSS 0.187%), fed at the top's TopMetal2 crossings; top VDD 7.41%, VSS 4.36% (open) | slice-11, slice-9, top-15bn |
+| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail; slice-9: VDD 0.269%, VSS 0.187%), fed at the top's TopMetal2 crossings; top VDD 7.41%, VSS 4.36% (open); new grid 0.65% / 0.68% on top-15bn's routed database with its grid replaced | slice-11, slice-9, top-15bn |
 | Antennas | none | slice 0; top 275 nets without the ECO, which now carries the top's antenna repair (open; top-10: 0 after three rounds) | slice-11, top-15bn |
 | Decap | half the free row area | slice 50.2% (own script; it read 0.0% before, as it skipped the kit's decap class); top 50.0% placed before detailed routing | slice-9, top-10 |
 | Spares | within 150 um of any cell | slice 134.9 um farthest; top has no spare groups in top-10 (the flow now places 120, 125.9 um farthest on top-10's placement) | slice-9, top-10 |
 | DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC passes; top LVS 12 of 14 items, 2 shorts from the router's 4 (open) | slice-11, top-15bn |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-10 |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
-| Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open), 19 of 20 control | `make check` |
+| Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row), 19 of 20 control | `make check` |
 
 ## Status
 
@@ -62,10 +64,17 @@ Closed so far:
 - the slice, signed off (runs/slice_routing.rst): clock tree, routing, an ECO stage on the routed block to a 0.06 ns
   hold margin with its own buffer for every slow macro input and its antenna diodes routed as its own edits, fill of
   every layer without spacing markers, pin boxes snapped to the drawing grid, 0.3 ns of hold margin on the link
-  ports, and its abstract written one corner at a time, rebuilt by `make -f flow/flow.mk flow-swp_slice-finish`;
+  ports, and its abstract written one corner at a time and without the SDC's driving cells, rebuilt by
+  `make -f flow/flow.mk flow-swp_slice-finish`; slice-12 is slice-11 with its TopMetal2 fill kept clear of the top's
+  new supply fingers, and passes sign-off with slice-11's figures;
 - the top's routed timing at global route (runs/top_timing.rst): the router puts the least-slack 30% of nets on the
   low-resistance layers and keeps less of Metal4 and TopMetal1 back; top-16 (rebuilt against slice-11) reads
-  -0.04 ns setup and -0.21 ns hold there after repair;
+  -0.04 ns setup and -0.21 ns hold there after repair, and top-17 (new grid, slice views without driving cells)
+  -0.02 ns and -0.29 ns with 12 overflows;
+- the top's power grid (runs/top_power.rst): TopMetal2 buses through the five taps of each rail and north-south
+  TopMetal2 fingers over every slice supply pin; sign-off's IR check on top-15bn's routed database with this grid in
+  place of the old one reads VDD 0.65% and VSS 0.68% against 1.0% (old grid 7.41% and 4.36%), and its grid check
+  passes; top-17 is the first top routed with it;
 - the top's detailed route without the router's own antenna rounds: top-15b ended its passes with 4 markers after
   3 h 0 min on 8 threads (top-14: 6 markers, then 1 h 29 min and more for antenna rounds);
 - the top's clock tree within its budgets at placement (runs/top_clock.rst); on the routed top-15bn sign-off's
@@ -86,15 +95,22 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   the register bridge's captured address), removal -0.074 ns at fast; 42 slew and 67 capacitance misses at slow
   (the descriptor SRAM's outputs at up to 105 fF against 64). Top-15b's global route had repaired to -1.10 ns and
   its incremental route undid it (-1.44 ns, hold -0.60 ns); its extracted top read -1.893 ns and -0.733 ns before
-  the ECO, which found 939 hold endpoints and 1,556 slew misses. The ECO round was running when these figures were
-  written.
+  the ECO, which found 939 hold endpoints and 1,556 slew misses. Its ECO round routed 13,560 changed nets with
+  their neighbours, nearly the whole top, and routing them alone first instead left 108,783 markers after one pass
+  (eco-15, stopped): the top's ECO has to change far fewer nets, so hold and setup must close before detailed
+  routing (runs/top_timing.rst). Top-16's detailed route stopped twice at its 24th pass with one worker busy and
+  no output; top-17 (new grid, 12 overflows) is in detailed route at this record.
 - Top antennas: 275 nets break the rule in top-15bn, which skipped the ECO that now carries the top's antenna repair.
-- Top port buffers: the 152 link ports meet their slice pins with no buffer at the top (`flow/swp_group/link_ports.tcl`
-  keeps them straight: no row stands within 800 um of them); each is buffered inside the slice, whose own check of
-  port buffers passes.
-- Top IR drop: VDD 7.41% and VSS 4.36% against 1% (top-15bn, static, fed at the five north TopMetal2 taps), worst in
-  the slices' middles at the south edge: the grid's north-south path from the taps to the slices is the cause to
-  examine; top-10 could not run this check.
+- Top port buffers (a `tool:` row): the 152 link ports meet their slice pins with no buffer at the top
+  (`flow/swp_group/link_ports.tcl` keeps them straight: no row stands within 800 um of them), and sign-off reads each
+  slice as its Liberty cell without looking behind its pins. Each port is buffered inside the slice, whose own check
+  of port buffers passes. The own script `make -f scripts/signoff.mk own-ports` stands in: every top port meets a
+  buffer at the top (168 on top-15bn) or behind the one slice pin it goes to (152), none without; it fails on a slice
+  whose rx_a_valid pin loses its buffer.
+- Top IR drop: VDD 7.41% and VSS 4.36% against 1% on the last signed-off top (top-15bn, static, fed at the five
+  north TopMetal2 taps), where the slices' current came down two 4-um TopMetal1 straps in each channel. The new grid
+  reads 0.65% and 0.68% on that routed database with its grid replaced (runs/top_power.rst); no top routed with the
+  new grid has been signed off yet.
 - Top routing and LVS: the 4 shorts that the detailed router left (Metal5, over bank 5's pin edge) are 4 routing
   markers and 2 LVS shorts in top-15bn; LVS passes otherwise, the slice's own item included. The deck's DRC of
   top-15bn passes (3 of 3 items, 0 violations, 1 h 43 min); one of its extra-rule parts drew an M4.d marker (Metal4
@@ -109,7 +125,10 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   edge, and the global router's overflows lie in the middle of the channel between the bank rows, where the crossbar
   meets all eight banks; bank 7's address registers stood between banks 5 and 6, 1,000 um from their bank
   (runs/top_timing.rst).
-- The top's mutant check catches 24 of 30; the six survivors change nothing that the ports show.
+- The top's mutant check catches 24 of 30 (a `tool:` row). Survivors 19, 21 and 25 are kinds that the command sets
+  aside once its proof has decided, but every proof runs under a 20 s CPU limit at patience 4 and at patience 40,
+  while the same proofs take 48 s by hand and decide. No own check stands in, since it would repeat the command's
+  proof. The other three survivors change nothing that the ports show (doc/verification.rst).
 - Own scripts on the top-10 results (runs/top_routing.rst): flat timing fails as sign-off does; the level IR sum cannot
   read the top's drop; top-10 has no spare groups. The netlist simulations of both final netlists pass (scan shift,
   unknown outputs, MBIST on all 18 macros). They have not run on top-15bn.
