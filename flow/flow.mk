@@ -36,13 +36,18 @@ flow-swp_group-finish:
 	$(MAKE) --no-print-directory -f flow/flow.mk $(group_results)/6_final.gds
 
 $(group_results)/5_route.odb: $(group_results)/4_cts.odb flow/swp_group/grt.tcl flow/swp_group/global_route.tcl \
-    flow/swp_group/slice_edges.tcl
+    flow/swp_group/slice_edges.tcl flow/swp_group/drt_antennas.tcl
 	$(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/swp_group/grt.tcl RUN_LOG_NAME_STEM=5_1_grt run
-	$(call orfs,swp_group,$(group_build)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,swp_group,$(group_build)) do-5_2_route
+	$(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/swp_group/drt_antennas.tcl \
+	  RUN_LOG_NAME_STEM=5_2_antennas run
+	$(call orfs,swp_group,$(group_build)) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The top's ECO repairs setup as well: its long nets only show their delay
-# once routed and extracted.
-group_eco_rounds = 2
+# once routed and extracted. Its rounds are off: one round changed 13,560 nets,
+# and routing them again was a whole detailed route (top-15b, eco-15), so the
+# top is finished from its detailed route (top-17a).
+group_eco_rounds = 0
 
 $(group_results)/6_1_eco.odb: $(group_results)/5_route.odb flow/common/eco.tcl flow/common/eco_extract.tcl \
     flow/swp_group/config.mk

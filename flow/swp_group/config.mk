@@ -58,20 +58,22 @@ export SWP_GATE_REACH = 200
 export CTS_BUF_DISTANCE = 200
 
 # routing: layer capacities for the top, the tree's upper nets on Metal5 and
-# TopMetal1, diodes at the slices' edges; antennas repaired after global route
+# TopMetal1, diodes at the slices' edges
 export PRE_GLOBAL_ROUTE_TCL = flow/swp_group/global_route.tcl
 export SWP_ROUTE_ADJUSTMENTS = Metal2 0.55 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.0
 # the few overflows left after the router's iterations go to the detailed router
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Antenna diodes go in with the ECO, which routes again only the nets that they
-# join or move and their neighbours. The detailed router's own rounds began
-# again from 12,857 markers and took 1 h 29 min for 264 nets (top-14), and
-# repairing at global route held the incremental router over 50 minutes on
-# 143 diodes (top-15, stopped).
+# Antenna rounds run after the detailed route in a session of their own
+# (flow/swp_group/drt_antennas.tcl), so that the routed database is saved
+# first. On top-17 one round put in 546 diodes for 299 nets, and the router then
+# left no marker and no violation. Repairing at global route held the
+# incremental router over 50 minutes on 143 diodes (top-15, stopped).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SWP_DRT_ANTENNA_ROUNDS = 3
 
 # ECO on the routed top, against extracted parasitics: setup, then hold and
-# electrical limits with the slice's margins
+# electrical limits with the slice's margins (its rounds are off for the top:
+# group_eco_rounds in flow/flow.mk)
 export SWP_ECO_SETUP = 1
 export SWP_ECO_HOLD_MARGIN = 0.05
 export SWP_ECO_SLEW_MARGIN = 20
