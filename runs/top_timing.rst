@@ -445,3 +445,63 @@ by the 23rd, and in the 24th stopped at 40% with one thread busy and no
 output for over 20 minutes, on 7 threads in one session and on 8 in the next.
 Both runs were stopped; top-16 has no routed database. Top-17, with the new
 grid and 12 global route overflows, took its place.
+
+Top-17 and top-17a: the new grid routed
+---------------------------------------
+
+Top-17 was rebuilt from synthesis against slice-12's views with the new power
+grid (commit 14fbd8e's flow). Its global route had 12 overflows, and its
+detailed route ended with no marker after 1 h 2 min on 7 threads
+(50,306 markers after the first pass, 7 by the ninth). It left 299 antenna
+nets. Top-17a is top-17 with one antenna round of
+``flow/swp_group/drt_antennas.tcl``: 546 diodes, then the router again, which
+ended with no marker and no antenna violation. Both were finished without the
+ECO stage.
+
+.. list-table:: Sign-off (``signoff run signoff/swp_group.toml -D build=FOLDER --record``)
+   :header-rows: 1
+
+   * - Item
+     - top-15bn (old grid)
+     - top-17
+   * - Setup, slow (ns)
+     - -2.662 (1,691 endpoints)
+     - -3.223 (1,624 endpoints)
+   * - Hold, slow / typ / fast (ns)
+     - -0.734 / -0.702 / -0.640
+     - -0.506 / -0.455 / -0.416 (93 / 159 / 254 endpoints)
+   * - Removal
+     - -0.074 ns
+     - passes
+   * - Slew / capacitance misses at slow
+     - 42 / 67
+     - 34 / 72
+   * - Router markers, LVS
+     - 4 shorts; 2 LVS shorts
+     - none; LVS passes
+   * - Antenna nets
+     - 275
+     - 299 (top-17a: none by the router's check)
+   * - IR drop, VDD / VSS
+     - 7.41% / 4.36%
+     - 0.63% / 0.59%
+
+The worst setup path runs from a packer's ``hit_last`` to bank 0's address
+register. On it an ``a21o_1`` under bank row M drives an inverter above the
+row through 2,031 um of wire for 386 um between the two cells (474.6 fF,
+2.16 ns, then 1.92 ns in the inverter's eight loads). The SRAMs of row M
+block Metal1 to Metal4, so a net that crosses the row has to use its gaps or
+TopMetal1, and the global route that repair saw (-0.02 ns) was not the route
+that the detailed router drew. The hold misses are scan inputs fed from
+registers nearby; the flow repairs hold after the tree but not at global route.
+
+The project's scripts on top-17 (``make -f scripts/signoff.mk`` with the
+top-17 and slice-12 runs): flat timing reads what sign-off reads (-3.223 ns
+setup, -0.506 ns hold at slow); the level IR sum is 0.80% on VDD and 0.74% on
+VSS at 1.25 times peak, against 2%; channels, spares (120 groups, farthest
+131.9 um), decap (50.0% of the free row area) and port buffers pass. The clock
+script fails: the routed tree brings the slice pins 2.92 to 3.20 ns after the
+block pin (budget 2.5), 0.281 ns apart (0.15), and the latest sink at 5.739 ns
+(5.1), with 2.128 ns block-wide skew (0.7). The netlist simulations of
+top-17a's final netlist pass: 21 scan chains shift, no control output is
+unknown after reset, and MBIST passes on all 18 macros.

@@ -9,9 +9,10 @@ free-cell list, the time-synchronisation compression master, the register port a
 The specification is [doc/specification.rst](doc/specification.rst); ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![swp_group after its clock tree (run top-10): four slices along the south edge, the two bank rows, the two-port SRAMs, and the top's cells in the channel and the queue region](doc/swp_group_placed.png)
+![swp_group routed (run top-17a): four slices along the south edge, the two bank rows and the two-port SRAMs as outlines, the top's logic cells in the channel and the queue region, and the TopMetal2 supply buses and fingers (VDD red, VSS green)](doc/swp_group_placed.png)
 
-The picture is drawn by `scripts/render_layout.py` from the database of run top-10 after its clock tree.
+The picture is drawn by `scripts/render_layout.py` (`-rd supply=TopMetal2`) from the final DEF of run top-17a,
+without fill and decap cells.
 
 ## Targets and results
 
