@@ -320,10 +320,19 @@ slice-6, the kit's deck as sign-off runs it.
      - top_power.rst
    * - top-17
      - swp_group
-     - rebuilt from synthesis against slice-12's views with the new power grid; global route; detailed route running at this record
-     - -1.38 (global route, before repair), -0.02 (after)
-     - -0.03 (global route)
-     - -0.29 (global route)
+     - rebuilt from synthesis against slice-12's views with the new power grid; detailed route, finish without ECO, sign-off
+     - -0.02 (global route, after repair); -3.223 (sign-off)
+     - -0.03 (global route); -1,264 (sign-off, 1,624 endpoints)
+     - -0.29 (global route); -0.506 slow, -0.416 fast (sign-off)
      - 12
-     - 8.13 m of global route wire
-     - top_power.rst
+     - detailed route 0 markers in 1 h 2 min (7 threads), 299 antenna nets; IR 0.63% / 0.59%; LVS passes
+     - top_timing.rst
+   * - top-17a
+     - swp_group
+     - top-17 with one antenna round after its detailed route (546 diodes), finish without ECO, sign-off
+     - -3.253 (sign-off)
+     - 1,642 endpoints (sign-off)
+     - -0.507 slow, -0.415 fast (sign-off)
+     - 12
+     - router 0 markers, antennas pass in sign-off; netlist simulations pass
+     - top_timing.rst

@@ -30,9 +30,9 @@ present routing stages. See Status for the runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -2.662 ns without the ECO, 1,691 of 21,050 endpoints (open); top-16 -0.04 ns and top-17 -0.02 ns at global route (router's parasitics, TNS -0.06 and -0.03 ns) | slice-11, top-15bn, top-16, top-17 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -3.253 ns, 1,642 of 21,047 endpoints, on nets detoured round bank row M (open); top-17 -0.02 ns at global route (router's parasitics) | slice-11, top-17a, top-17 |
 | Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.188 ns | slice-4, top-9 |
-| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top -0.734 ns at slow, -0.640 ns at fast without the ECO (open); top-16 -0.21 ns and top-17 -0.29 ns at global route (top-17 with slice views that no longer hide 0.06 ns at fast) | slice-11, top-15bn, top-16, top-17 |
+| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top -0.507 ns at slow, -0.415 ns at fast, 100 to 255 endpoints, scan inputs (open; slice views without driving cells since top-17) | slice-11, top-17a |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
 | Accept decision after the last FCS byte | 8 cycles | 6, and 7 for a second copy (2,335 decisions, offsets -2 to +2) | swp_slice_tb decision |
 | Cells, slice | 17,000 planned (1.5x locked for synthesis) | 19,940 synthesised (sign-off's count), 22,904 in the routed slice-6 | slice-7, slice-6 |
@@ -40,14 +40,14 @@ present routing stages. See Status for the runs.
 | Slice utilisation | 53% | 53.8% as sized, 60.7% as placed (own script); 378,830 um2 of cells routed in a 858,560 um2 core (slice-11: 379,416 um2, 60.8% in sign-off's count) | slice-9, slice-11 |
 | Channels between slices | 30 um | 29.76 um | top-9 |
 | Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
-| Global route overflow | 0 | slice 0; top 162 after its tree, left to the detailed router (4 router markers at its end); top-16 133; top-17 12 | slice-7, top-15b, top-16, top-17 |
-| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | block pin to slice pins 2.559 to 2.571 ns; top flops 3.820 to 4.157 ns; flat skew 0.496 ns (placement parasitics); routed: mean arrival 4.149 ns, sign-off's skew figure 2.059 ns (open), port skew 0.305 ns against 0.5 | top-10, top-15bn |
-| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail; slice-9: VDD 0.269%, VSS 0.187%), fed at the top's TopMetal2 crossings; top VDD 7.41%, VSS 4.36% (open); new grid 0.65% / 0.68% on top-15bn's routed database with its grid replaced | slice-11, slice-9, top-15bn |
-| Antennas | none | slice 0; top 275 nets without the ECO, which now carries the top's antenna repair (open; top-10: 0 after three rounds) | slice-11, top-15bn |
-| Decap | half the free row area | slice 50.2% (own script; it read 0.0% before, as it skipped the kit's decap class); top 50.0% placed before detailed routing | slice-9, top-10 |
-| Spares | within 150 um of any cell | slice 134.9 um farthest; top has no spare groups in top-10 (the flow now places 120, 125.9 um farthest on top-10's placement) | slice-9, top-10 |
+| Global route overflow | 0 | slice 0; top 12, left to the detailed router, which ends with no marker (top-15b: 162 and 4 markers) | slice-7, top-17, top-15b |
+| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | routed (own script, slow): block pin to slice pins 2.92 to 3.20 ns (budget 2.5), slice pins 0.281 ns apart (0.15), latest sink 5.739 ns, skew 2.128 ns (open); sign-off's clock checks pass (port skew, clock-pin slew); at placement 2.559 to 2.571 ns to the slice pins (top-10) | top-17, top-10 |
+| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail); top VDD 0.63%, VSS 0.59% at peak with the new grid (old grid, top-15bn: 7.41% and 4.36%); both levels 0.80% (VDD) and 0.74% (VSS) at 1.25x peak (own script) | slice-11, top-17 |
+| Antennas | none | slice 0; top 0 after one round of diodes on the routed top (top-17: 299 nets before it) | slice-11, top-17a |
+| Decap | half the free row area | slice 50.2%, top 50.0% (own script) | slice-12, top-17 |
+| Spares | within 150 um of any cell | slice 139.9 um farthest; top 120 groups, 131.9 um farthest (own script) | slice-12, top-17 |
 | DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC passes; top LVS 12 of 14 items, 2 shorts from the router's 4 (open) | slice-11, top-15bn |
-| MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-10 |
+| MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-17a |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row), 19 of 20 control | `make check` |
 
