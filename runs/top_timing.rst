@@ -485,6 +485,20 @@ ECO stage.
    * - IR drop, VDD / VSS
      - 7.41% / 4.36%
      - 0.63% / 0.59%
+   * - DRC (the kit's deck)
+     - passes
+     - passes (1 h 31 min)
+   * - Power (mW)
+     - 263.6
+     - 263.6
+   * - Clock, slow: mean arrival / skew figure / port skew (ns)
+     - 4.149 / 2.059 / 0.305
+     - 4.231 / 1.670 / 0.343
+   * - Verdict
+     - SIGNOFF FAIL
+     - SIGNOFF FAIL: 23 passed; failed routing, IR, LVS and slack, routing, IR and LVS only on rows of
+       top-15bn's misses that nothing fails under any more, and slack on setup, hold and such a row
+       (removal); open mutants, antenna, electrical
 
 The worst setup path runs from a packer's ``hit_last`` to bank 0's address
 register. On it an ``a21o_1`` under bank row M drives an inverter above the

@@ -46,7 +46,7 @@ present routing stages. See Status for the runs.
 | Antennas | none | slice 0; top 0 after one round of diodes on the routed top (top-17: 299 nets before it) | slice-11, top-17a |
 | Decap | half the free row area | slice 50.2%, top 50.0% (own script) | slice-12, top-17 |
 | Spares | within 150 um of any cell | slice 139.9 um farthest; top 120 groups, 131.9 um farthest (own script) | slice-12, top-17 |
-| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC passes; top LVS 12 of 14 items, 2 shorts from the router's 4 (open) | slice-11, top-15bn |
+| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC passes (the kit's deck, 0 violations, 1 h 31 min) and LVS passes with the new grid, router 0 markers | slice-12, top-17 |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-17a |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row), 19 of 20 control | `make check` |
