@@ -20,13 +20,11 @@ Figures come from the runs named in the last column; [runs/](runs/) has the reco
 commit 411591a, which is frozen (below). The slice's figures are sign-off's on run slice-11 (`signoff run
 signoff/swp_slice.toml --record` on the routed, ECO'd and filled slice, SIGNOFF PASS), the slice's flow and
 constraints of this commit; rows naming slice-9 or slice-10 come from the slice before its link ports got their hold
-margin (slice-10 is slice-9 finished again with the pin-box snap of the fill step, with slice-9's figures), and the
-routed tops so far carry slice-10. Slice-12, the slice of this commit's fill bands, is slice-11 filled again and
-passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are
-sign-off's on
-run top-15bn (`signoff run signoff/swp_group.toml` on top-15b's routed and filled top without its ECO stage, with
-slice-10 inside, SIGNOFF FAIL), unless the row says otherwise; rows naming top-10 come from the top before its
-present routing stages. See Status for the runs.
+margin (slice-10 is slice-9 finished again with the pin-box snap of the fill step, with slice-9's figures). Slice-12, the slice of this commit's fill bands, is slice-11 filled again and
+passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are sign-off's on
+run top-17 (`signoff run signoff/swp_group.toml -D build=build/top17 --record` on the routed and filled top with
+the new power grid, without an ECO stage, slice-12 inside, SIGNOFF FAIL) or on top-17a, top-17 with its antenna
+round, where the row names it; rows naming earlier runs say so. See Status for the runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,9 +52,15 @@ present routing stages. See Status for the runs.
 ## Status
 
 The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-11 ends in SIGNOFF
-PASS, and its figures are recorded in `runs/signoff.csv`. The top's latest sign-off run is that of run top-15bn
-(SIGNOFF FAIL): top-15b's routed top, the committed flow's global and detailed routing on top-13's tree, finished
-without its ECO stage (`group_eco_rounds=0`, the finish steps of `flow/flow.mk` run by hand), with slice-10 inside.
+PASS, its figures are recorded in `runs/signoff.csv`, and slice-12 (slice-11 filled again, clear of the top's new
+supply fingers) passes with the same figures. The top's latest complete sign-off run is that of run top-17
+(SIGNOFF FAIL): the flow of commit 14fbd8e from synthesis to detailed route against slice-12's views, with the new
+power grid, finished without an ECO stage (the finish steps of `flow/flow.mk` run by hand, since make would rebuild
+the slice for the changed fill script), with slice-12 inside. Its misses are setup, hold, slew, capacitance and 299
+antenna nets; routing, IR and LVS failed only on rows of earlier misses that it no longer has, now removed. Run
+top-17a is top-17 with the antenna round of `flow/swp_group/drt_antennas.tcl`, as this commit's flow builds it; its
+sign-off run passed or left open every check that it finished (antennas pass) before it was killed for memory while
+top-17's DRC ran beside it, and it runs again at this record.
 Closed so far:
 
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
@@ -66,73 +70,50 @@ Closed so far:
   hold margin with its own buffer for every slow macro input and its antenna diodes routed as its own edits, fill of
   every layer without spacing markers, pin boxes snapped to the drawing grid, 0.3 ns of hold margin on the link
   ports, and its abstract written one corner at a time and without the SDC's driving cells, rebuilt by
-  `make -f flow/flow.mk flow-swp_slice-finish`; slice-12 is slice-11 with its TopMetal2 fill kept clear of the top's
-  new supply fingers, and passes sign-off with slice-11's figures;
-- the top's routed timing at global route (runs/top_timing.rst): the router puts the least-slack 30% of nets on the
-  low-resistance layers and keeps less of Metal4 and TopMetal1 back; top-16 (rebuilt against slice-11) reads
-  -0.04 ns setup and -0.21 ns hold there after repair, and top-17 (new grid, slice views without driving cells)
-  -0.02 ns and -0.29 ns with 12 overflows;
+  `make -f flow/flow.mk flow-swp_slice-finish`;
 - the top's power grid (runs/top_power.rst): TopMetal2 buses through the five taps of each rail and north-south
-  TopMetal2 fingers over every slice supply pin; sign-off's IR check on top-15bn's routed database with this grid in
-  place of the old one reads VDD 0.65% and VSS 0.68% against 1.0% (old grid 7.41% and 4.36%), and its grid check
-  passes; top-17 is the first top routed with it;
-- the top's detailed route without the router's own antenna rounds: top-15b ended its passes with 4 markers after
-  3 h 0 min on 8 threads (top-14: 6 markers, then 1 h 29 min and more for antenna rounds);
-- the top's clock tree within its budgets at placement (runs/top_clock.rst); on the routed top-15bn sign-off's
-  clock checks pass except port skew's stale pending row, which passes now (see below);
-- top sign-off items that pass on top-15bn: design, bench, size, placement, structure, equivalence, crossings,
-  parasitics, corners, coverage, exceptions, constraints, SDC, power, gate simulation, macros, the trunk buffers'
-  supply pins (grid), fanout and port skew;
+  TopMetal2 fingers over every slice supply pin; the routed top-17 drops 0.63% (VDD) and 0.59% (VSS) against 1.0%
+  (the old grid 7.41% and 4.36%), and both levels together 0.80% and 0.74% at 1.25 times peak against 2%;
+- the top's routing: 12 global route overflows, no marker after the detailed route (1 h 2 min on 7 threads), and no
+  antenna violation after one round of 546 diodes (`flow/swp_group/drt_antennas.tcl`); routing and LVS pass;
+- top sign-off items that pass on top-17: design, bench, size, placement, structure, grid, equivalence, crossings,
+  parasitics, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power, RTL, DRC,
+  levels and goals, and routing, IR and LVS but for their stale rows; antennas pass on top-17a;
 - the top's fill: `flow/common/fill.py` fills the merged top in about 5 minutes without flattening the slices, and
   snaps the kit's off-grid memory pin box;
-- the top's four-state simulation: chains end on a flop with reset, and no control output is unknown after reset on
-  the top-10 tree netlist; the slice's scan, four-state and MBIST simulations pass on its final netlist;
-- the project's own scripts, each seen to fail on a planted case (`make own-checks`, run by `make signoff`).
+- the netlist simulations of both final netlists (scan shift through all 21 chains, no control output unknown after
+  reset, MBIST on all 18 macros), on slice-7's and top-17a's;
+- the project's own scripts, each seen to fail on a planted case (`make own-checks`, run by `make signoff`); on
+  top-17 the level IR sum, channels, spares, decap and port buffers pass.
 
 Open, with the cause (the top's misses are in `signoff/pending`):
 
-- Top timing without the ECO (top-15bn): setup -2.662 ns at slow (1,691 of 21,050 endpoints; a crossbar stream
-  register to a packer's clock-gate copy), hold -0.734 ns at slow and -0.640 ns at fast (the engine's read data into
-  the register bridge's captured address), removal -0.074 ns at fast; 42 slew and 67 capacitance misses at slow
-  (the descriptor SRAM's outputs at up to 105 fF against 64). Top-15b's global route had repaired to -1.10 ns and
-  its incremental route undid it (-1.44 ns, hold -0.60 ns); its extracted top read -1.893 ns and -0.733 ns before
-  the ECO, which found 939 hold endpoints and 1,556 slew misses. Its ECO round routed 13,560 changed nets with
-  their neighbours, nearly the whole top, and routing them alone first instead left 108,783 markers after one pass
-  (eco-15, stopped): the top's ECO has to change far fewer nets, so hold and setup must close before detailed
-  routing (runs/top_timing.rst). Top-16's detailed route stopped twice at its 24th pass with one worker busy and
-  no output; top-17 (new grid, 12 overflows) is in detailed route at this record.
-- Top antennas: 275 nets break the rule in top-15bn, which skipped the ECO that now carries the top's antenna repair.
+- Top setup: -3.253 ns at slow, 1,642 of 21,047 endpoints (top-17a), against -0.02 ns at global route after repair.
+  The worst path runs from a packer's `hit_last` to bank 0's address register; on it an `a21o_1` below bank row M
+  drives an inverter above the row through 2,031 um of wire for 386 um between them (476.7 fF, over 2 ns). The SRAMs
+  of row M block Metal1 to Metal4, so nets that cross the row take its gaps or TopMetal1, and the detailed route is
+  not the global route that repair saw (runs/top_timing.rst).
+- Top hold: -0.507 ns at slow, -0.415 ns at fast (100 to 255 endpoints, scan inputs fed from registers nearby); the
+  flow repairs hold after the tree but not at global route, where top-17 read -0.29 ns.
+- Top slew and capacitance: 35 slew and 76 capacitance misses at slow, the detoured net above and SRAM outputs
+  driving long nets unbuffered (bank 5's A_DOUT[29] at 113 fF against 64).
+- The top has no working ECO: one round on top-15b changed 13,560 nets, whose route was a whole detailed route, and
+  routing them without their neighbours left 108,783 markers after one pass (eco-15). Its rounds are off
+  (`group_eco_rounds = 0`), so the misses above must close before detailed routing.
+- Top clock, routed (own script on top-17, slow): the slice pins are reached 2.92 to 3.20 ns after the block pin
+  (budget 2.5) and 0.281 ns apart (0.15), the latest sink at 5.739 ns (limit 5.1), 2.128 ns block-wide skew (0.7);
+  sign-off's own clock checks pass (port skew, clock-pin slew).
 - Top port buffers (a `tool:` row): the 152 link ports meet their slice pins with no buffer at the top
   (`flow/swp_group/link_ports.tcl` keeps them straight: no row stands within 800 um of them), and sign-off reads each
   slice as its Liberty cell without looking behind its pins. Each port is buffered inside the slice, whose own check
   of port buffers passes. The own script `make -f scripts/signoff.mk own-ports` stands in: every top port meets a
-  buffer at the top (168 on top-15bn) or behind the one slice pin it goes to (152), none without; it fails on a slice
+  buffer at the top (168) or behind the one slice pin it goes to (152), none without (top-17); it fails on a slice
   whose rx_a_valid pin loses its buffer.
-- Top IR drop: VDD 7.41% and VSS 4.36% against 1% on the last signed-off top (top-15bn, static, fed at the five
-  north TopMetal2 taps), where the slices' current came down two 4-um TopMetal1 straps in each channel. The new grid
-  reads 0.65% and 0.68% on that routed database with its grid replaced (runs/top_power.rst); no top routed with the
-  new grid has been signed off yet.
-- Top routing and LVS: the 4 shorts that the detailed router left (Metal5, over bank 5's pin edge) are 4 routing
-  markers and 2 LVS shorts in top-15bn; LVS passes otherwise, the slice's own item included. The deck's DRC of
-  top-15bn passes (3 of 3 items, 0 violations, 1 h 43 min); one of its extra-rule parts drew an M4.d marker (Metal4
-  area under 0.144 um2) at (2,621.7, 997.0) um on slice u_slice2's north edge, which the check's items do not count.
-- Top clock, routed (top-15bn, slow): mean clock arrival 4.149 ns, sign-off's clock skew figure 2.059 ns against the
-  architecture's 0.7 ns block-wide (the clock checks themselves pass: port skew 0.305 ns against 0.5, clock-pin slew
-  63.6 ps); the own insertion and skew script has not run on it.
-- The top's figures are not in `runs/signoff.csv`: top-15bn ran without `--record`, so sign-off's record item fails
-  (verdict SIGNOFF FAIL: 21 passed; failed grid, routing, antenna, LVS, clocks and electrical, where grid and clocks
-  fail only on the removed stale rows; open mutants, IR and slack).
-- Top congestion: top-14 and top-15b left their last markers as Metal5 shorts with the SRAM straps over bank 5's pin
-  edge, and the global router's overflows lie in the middle of the channel between the bank rows, where the crossbar
-  meets all eight banks; bank 7's address registers stood between banks 5 and 6, 1,000 um from their bank
-  (runs/top_timing.rst).
 - The top's mutant check catches 24 of 30 (a `tool:` row). Survivors 19, 21 and 25 are kinds that the command sets
   aside once its proof has decided, but every proof runs under a 20 s CPU limit at patience 4 and at patience 40,
   while the same proofs take 48 s by hand and decide. No own check stands in, since it would repeat the command's
   proof. The other three survivors change nothing that the ports show (doc/verification.rst).
-- Own scripts on the top-10 results (runs/top_routing.rst): flat timing fails as sign-off does; the level IR sum cannot
-  read the top's drop; top-10 has no spare groups. The netlist simulations of both final netlists pass (scan shift,
-  unknown outputs, MBIST on all 18 macros). They have not run on top-15bn.
+- Top-16's detailed route stopped twice at its 24th pass with one worker busy and no output (runs/top_timing.rst).
 
 RTL freeze: the RTL of commit 411591a is frozen (the RTL has not changed since). An RTL change from now on needs a
 reason from a report, a review or a failing test.
