@@ -505,8 +505,10 @@ register. On it an ``a21o_1`` under bank row M drives an inverter above the
 row through 2,031 um of wire for 386 um between the two cells (474.6 fF,
 2.16 ns, then 1.92 ns in the inverter's eight loads). The SRAMs of row M
 block Metal1 to Metal4, so a net that crosses the row has to use its gaps or
-TopMetal1, and the global route that repair saw (-0.02 ns) was not the route
-that the detailed router drew. The hold misses are scan inputs fed from
+TopMetal1. The global route already took that net the long way (232 guide
+boxes in 5_1_grt.odb: east and south to y = 1,037 um, then north again past
+the row), so the routes match, and the question left is why the global route
+stage read -0.02 ns after repair where the extracted top reads -3.25 ns. The hold misses are scan inputs fed from
 registers nearby; the flow repairs hold after the tree but not at global route.
 
 The project's scripts on top-17 (``make -f scripts/signoff.mk`` with the

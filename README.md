@@ -91,8 +91,8 @@ Open, with the cause (the top's misses are in `signoff/pending`):
 - Top setup: -3.253 ns at slow, 1,642 of 21,047 endpoints (top-17a), against -0.02 ns at global route after repair.
   The worst path runs from a packer's `hit_last` to bank 0's address register; on it an `a21o_1` below bank row M
   drives an inverter above the row through 2,031 um of wire for 386 um between them (476.7 fF, over 2 ns). The SRAMs
-  of row M block Metal1 to Metal4, so nets that cross the row take its gaps or TopMetal1, and the detailed route is
-  not the global route that repair saw (runs/top_timing.rst).
+  of row M block Metal1 to Metal4, so nets that cross the row take its gaps or TopMetal1. The global route already
+  took that net the long way, so why repair at global route read -0.02 ns is not yet known (runs/top_timing.rst).
 - Top hold: -0.507 ns at slow, -0.415 ns at fast (100 to 255 endpoints, scan inputs fed from registers nearby); the
   flow repairs hold after the tree but not at global route, where top-17 read -0.29 ns.
 - Top slew and capacitance: 35 slew and 76 capacitance misses at slow, the detoured net above and SRAM outputs
