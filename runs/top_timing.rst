@@ -507,8 +507,14 @@ row through 2,031 um of wire for 386 um between the two cells (474.6 fF,
 block Metal1 to Metal4, so a net that crosses the row has to use its gaps or
 TopMetal1. The global route already took that net the long way (232 guide
 boxes in 5_1_grt.odb: east and south to y = 1,037 um, then north again past
-the row), so the routes match, and the question left is why the global route
-stage read -0.02 ns after repair where the extracted top reads -3.25 ns. The hold misses are scan inputs fed from
+the row), so the routes match. The estimate differs: the kit's ``setRC.tcl``
+gives Metal5 0.086 fF per um, and TopMetal1 has none, so it takes the LEF's
+(about 0.11 fF per um at minimum width), while sign-off's extraction gave this
+net 474.6 fF for 2,031 um, about 0.23 fF per um. The global router puts the
+least-slack nets on exactly those layers, so repair there sees them at a third
+of their load. The flow's layer values for the top need correlating with
+sign-off's extraction before repair at global route can be trusted; not done
+yet. The hold misses are scan inputs fed from
 registers nearby; the flow repairs hold after the tree but not at global route.
 
 The project's scripts on top-17 (``make -f scripts/signoff.mk`` with the
