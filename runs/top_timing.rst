@@ -511,7 +511,7 @@ the row), so the routes match. The estimate differs: the kit's ``setRC.tcl``
 gives Metal5 0.086 fF per um, and TopMetal1 has none, so it takes the LEF's
 (about 0.11 fF per um at minimum width), while sign-off's extraction gave this
 net 474.6 fF for 2,031 um, about 0.23 fF per um. The global router puts the
-least-slack nets on exactly those layers, so repair there sees them at a third
+least-slack nets on exactly those layers, so repair there sees them at a half to a third
 of their load. The flow's layer values for the top need correlating with
 sign-off's extraction before repair at global route can be trusted; not done
 yet. The hold misses are scan inputs fed from
