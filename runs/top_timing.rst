@@ -507,14 +507,43 @@ row through 2,031 um of wire for 386 um between the two cells (474.6 fF,
 block Metal1 to Metal4, so a net that crosses the row has to use its gaps or
 TopMetal1. The global route already took that net the long way (232 guide
 boxes in 5_1_grt.odb: east and south to y = 1,037 um, then north again past
-the row), so the routes match. The estimate differs: the kit's ``setRC.tcl``
-gives Metal5 0.086 fF per um, and TopMetal1 has none, so it takes the LEF's
-(about 0.11 fF per um at minimum width), while sign-off's extraction gave this
-net 474.6 fF for 2,031 um, about 0.23 fF per um. The global router puts the
-least-slack nets on exactly those layers, so repair there sees them at a half to a third
-of their load. The flow's layer values for the top need correlating with
-sign-off's extraction before repair at global route can be trusted; not done
-yet. The hold misses are scan inputs fed from
+the row), so the routes match. The estimate differs. ``scripts/layer_caps.py`` fits
+each layer's capacitance per um to sign-off's typical extraction of top-17
+(30,453 routed nets of 20 um and more, median error about 10%):
+
+.. list-table:: Capacitance per um, fF
+   :header-rows: 1
+
+   * - Layer
+     - Fit
+     - Median of nets mostly on the layer
+     - The flow (kit's ``setRC.tcl``, TopMetal1 from the LEF)
+   * - Metal2
+     - 0.070
+     - 0.152 (1,210 nets)
+     - 0.169
+   * - Metal3
+     - 0.188
+     - 0.201 (5,799)
+     - 0.183
+   * - Metal4
+     - 0.175
+     - 0.188 (319)
+     - 0.166
+   * - Metal5
+     - 0.198
+     - 0.221 (2,720)
+     - 0.086
+   * - TopMetal1
+     - 0.098
+     - 0.149 (49)
+     - about 0.11
+
+Metal5 carries 2.3 to 2.6 times the flow's value, and the global router puts
+the least-slack nets on Metal4 and above. With the flow's values the worst
+net comes to about 260 fF, against 424 fF extracted at typical and 477 fF at
+slow, where sign-off scales capacitance by 1.12. The flow's Metal5 value must
+be corrected before repair at global route can be trusted; not done yet. The hold misses are scan inputs fed from
 registers nearby; the flow repairs hold after the tree but not at global route.
 
 The project's scripts on top-17 (``make -f scripts/signoff.mk`` with the

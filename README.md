@@ -92,9 +92,9 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   The worst path runs from a packer's `hit_last` to bank 0's address register; on it an `a21o_1` below bank row M
   drives an inverter above the row through 2,031 um of wire for 386 um between them (476.7 fF, over 2 ns). The SRAMs
   of row M block Metal1 to Metal4, so nets that cross the row take its gaps or TopMetal1. The global route already
-  took that net the long way; repair there read -0.02 ns because the kit's layer values give Metal5 0.086 fF per um
-  and TopMetal1 about 0.11, against about 0.23 in sign-off's extraction of this net, and the router puts the
-  least-slack nets on those layers (runs/top_timing.rst). The flow's values have not yet been correlated.
+  took that net the long way; repair there read -0.02 ns largely because the kit's layer values give Metal5 0.086 fF per um,
+  where a fit to sign-off's extraction gives 0.20 (`scripts/layer_caps.py`, runs/top_timing.rst), and the router
+  puts the least-slack nets on Metal4 and above. The flow's Metal5 value has not been corrected yet.
 - Top hold: -0.507 ns at slow, -0.415 ns at fast (100 to 255 endpoints, scan inputs fed from registers nearby); the
   flow repairs hold after the tree but not at global route, where top-17 read -0.29 ns.
 - Top slew and capacitance: 35 slew and 76 capacitance misses at slow, the detoured net above and SRAM outputs
