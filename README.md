@@ -156,6 +156,6 @@ macros, Verilator, Icarus Verilog, KLayout, and rumur for `make model`.
 | `constraints/` | SDC for each level and mode (`func`, `mbist`, `shift`) and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, macro, pin, power-grid, scan and repair hooks |
 | `designs/`, `signoff/` | sign-off designs and configurations; `signoff/*.limits.toml` are the locked limits |
-| `scripts/`, `tests/cases/` | the floorplan and scan-target check, the own sign-off scripts and netlist simulations with their planted bad inputs, the layout renderer |
+| `scripts/`, `tests/cases/` | the floorplan and scan-target check, the own sign-off scripts and netlist simulations with their planted bad inputs, the layout renderer, the layer capacitance fit |
 | `doc/` | specification, interface, integration notes, design review, models, verification plan |
 | `runs/` | the table of runs and a record of each run that decided something |
