@@ -543,7 +543,10 @@ Metal5 carries 2.3 to 2.6 times the flow's value, and the global router puts
 the least-slack nets on Metal4 and above. With the flow's values the worst
 net comes to about 260 fF, against 424 fF extracted at typical and 477 fF at
 slow, where sign-off scales capacitance by 1.12. The flow's Metal5 value must
-be corrected before repair at global route can be trusted; not done yet. The hold misses are scan inputs fed from
+be corrected before repair at global route can be trusted; not done yet. A
+first try (top-17rc: top-17's tree, global route with Metal5 at 0.198 and
+TopMetal1 at 0.12 fF per um) read -1.82 ns before repair where top-17 read
+-1.38 ns; it was stopped there to leave memory to top-17a's sign-off. The hold misses are scan inputs fed from
 registers nearby; the flow repairs hold after the tree but not at global route.
 
 The project's scripts on top-17 (``make -f scripts/signoff.mk`` with the
