@@ -334,5 +334,5 @@ slice-6, the kit's deck as sign-off runs it.
      - 1,642 endpoints (sign-off)
      - -0.507 slow, -0.415 fast (sign-off)
      - 12
-     - router 0 markers, antennas pass in sign-off; netlist simulations pass
+     - SIGNOFF OPEN: 27 checks pass (DRC, LVS, routing, antennas, IR 0.63%); open setup, hold, slew, capacitance, mutants; netlist simulations pass
      - top_timing.rst

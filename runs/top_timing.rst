@@ -549,6 +549,12 @@ TopMetal1 at 0.12 fF per um) read -1.82 ns before repair where top-17 read
 -1.38 ns; it was stopped there to leave memory to top-17a's sign-off. The hold misses are scan inputs fed from
 registers nearby; the flow repairs hold after the tree but not at global route.
 
+Top-17a's sign-off ended SIGNOFF OPEN: 27 checks pass, among them DRC
+(1 h 26 min), LVS, routing, antennas and IR (0.63%); open are slack and
+electrical (setup -3.253 ns, hold -0.507 ns, 35 slew and 76 capacitance misses
+at slow) and the mutants' ``tool:`` row. Its first run was killed for memory
+beside top-17's DRC: two top sign-off runs do not fit in 47 GB.
+
 The project's scripts on top-17 (``make -f scripts/signoff.mk`` with the
 top-17 and slice-12 runs): flat timing reads what sign-off reads (-3.223 ns
 setup, -0.506 ns hold at slow); the level IR sum is 0.80% on VDD and 0.74% on

@@ -22,9 +22,9 @@ signoff/swp_slice.toml --record` on the routed, ECO'd and filled slice, SIGNOFF 
 constraints of this commit; rows naming slice-9 or slice-10 come from the slice before its link ports got their hold
 margin (slice-10 is slice-9 finished again with the pin-box snap of the fill step, with slice-9's figures). Slice-12, the slice of this commit's fill bands, is slice-11 filled again and
 passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are sign-off's on
-run top-17 (`signoff run signoff/swp_group.toml -D build=build/top17 --record` on the routed and filled top with
-the new power grid, without an ECO stage, slice-12 inside, SIGNOFF FAIL) or on top-17a, top-17 with its antenna
-round, where the row names it; rows naming earlier runs say so. See Status for the runs.
+run top-17a (`signoff run signoff/swp_group.toml -D build=build/top17a --record` on the routed and filled top with
+the new power grid and its antenna round, without an ECO stage, slice-12 inside, SIGNOFF OPEN) or on top-17, the same
+top before its antenna round, where the row names it; rows naming earlier runs say so. See Status for the runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ round, where the row names it; rows naming earlier runs say so. See Status for t
 | Antennas | none | slice 0; top 0 after one round of diodes on the routed top (top-17: 299 nets before it) | slice-11, top-17a |
 | Decap | half the free row area | slice 50.2%, top 50.0% (own script) | slice-12, top-17 |
 | Spares | within 150 um of any cell | slice 139.9 um farthest; top 120 groups, 131.9 um farthest (own script) | slice-12, top-17 |
-| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC passes (the kit's deck, 0 violations, 1 h 31 min) and LVS passes with the new grid, router 0 markers | slice-12, top-17 |
+| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC (the kit's deck, 0 violations) and LVS pass with the new grid, router 0 markers | slice-12, top-17a, top-17 |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-17a |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row), 19 of 20 control | `make check` |
@@ -53,14 +53,15 @@ round, where the row names it; rows naming earlier runs say so. See Status for t
 
 The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-11 ends in SIGNOFF
 PASS, its figures are recorded in `runs/signoff.csv`, and slice-12 (slice-11 filled again, clear of the top's new
-supply fingers) passes with the same figures. The top's latest complete sign-off run is that of run top-17
-(SIGNOFF FAIL): the flow of commit 14fbd8e from synthesis to detailed route against slice-12's views, with the new
-power grid, finished without an ECO stage (the finish steps of `flow/flow.mk` run by hand, since make would rebuild
-the slice for the changed fill script), with slice-12 inside. Its misses are setup, hold, slew, capacitance and 299
-antenna nets; routing, IR and LVS failed only on rows of earlier misses that it no longer has, now removed. Run
-top-17a is top-17 with the antenna round of `flow/swp_group/drt_antennas.tcl`, as this commit's flow builds it; its
-sign-off run passed or left open every check that it finished (antennas pass) before it was killed for memory while
-top-17's DRC ran beside it, and it runs again at this record.
+supply fingers) passes with the same figures. The top's latest sign-off run is that of run top-17a
+(`signoff run signoff/swp_group.toml -D build=build/top17a --record`, SIGNOFF OPEN: 27 checks pass, DRC, LVS,
+routing, antennas and IR among them; open are setup and hold, slew and capacitance, and the mutants' `tool:` row).
+Top-17a is the flow of this commit from synthesis to detailed route against slice-12's views with the new power grid
+(run top-17, whose global route and detailed route ran on the scripts of commit 14fbd8e), then one antenna round of
+`flow/swp_group/drt_antennas.tcl`, finished without an ECO stage (the finish steps of `flow/flow.mk` run by hand,
+since make would rebuild the slice for the changed fill script), with slice-12 inside. Its figures are in
+`runs/signoff.csv`. Top-17's own run (SIGNOFF FAIL) differed by its 299 antenna nets and by rows of earlier misses
+that it no longer had.
 Closed so far:
 
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
@@ -76,9 +77,9 @@ Closed so far:
   (the old grid 7.41% and 4.36%), and both levels together 0.80% and 0.74% at 1.25 times peak against 2%;
 - the top's routing: 12 global route overflows, no marker after the detailed route (1 h 2 min on 7 threads), and no
   antenna violation after one round of 546 diodes (`flow/swp_group/drt_antennas.tcl`); routing and LVS pass;
-- top sign-off items that pass on top-17: design, bench, size, placement, structure, grid, equivalence, crossings,
-  parasitics, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power, RTL, DRC,
-  levels and goals, and routing, IR and LVS but for their stale rows; antennas pass on top-17a;
+- top sign-off checks that pass on top-17a: lock, design, bench, size, placement, structure, antennas, grid,
+  equivalence, crossings, parasitics, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation,
+  macros, power, routing, IR, LVS, RTL, DRC (1 h 26 min), levels and goals;
 - the top's fill: `flow/common/fill.py` fills the merged top in about 5 minutes without flattening the slices, and
   snaps the kit's off-grid memory pin box;
 - the netlist simulations of both final netlists (scan shift through all 21 chains, no control output unknown after
