@@ -35,7 +35,7 @@ flow-swp_group-finish:
 	$(MAKE) --no-print-directory -f flow/flow.mk $(group_results)/5_route.odb
 	$(MAKE) --no-print-directory -f flow/flow.mk $(group_results)/6_final.gds
 
-$(group_results)/5_route.odb: $(group_results)/4_cts.odb flow/swp_group/grt.tcl flow/swp_group/global_route.tcl \
+$(group_results)/5_route.odb: $(group_results)/4_cts.odb flow/swp_group/grt.tcl flow/swp_group/global_route.tcl flow/swp_group/layer_rc.tcl \
     flow/swp_group/slice_edges.tcl flow/swp_group/drt_antennas.tcl
 	$(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/swp_group/grt.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	$(call orfs,swp_group,$(group_build)) do-5_2_route

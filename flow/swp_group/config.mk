@@ -52,6 +52,9 @@ export SWP_SPARE_ROWS = 1
 # clock tree: own trunk and H-tree to the slice pins, the tree builder below
 export PRE_CTS_TCL = flow/swp_group/clock_trunk.tcl
 export POST_CTS_TCL = flow/swp_group/cts.tcl
+# trunk and H-tree repeaters, and their spacing in um along the path
+export SWP_TRUNK_BUFFER = sg13g2_buf_16
+export SWP_TRUNK_SPACING = 600
 export SWP_MACRO_ADVANCE = 0.25
 # a clock gate's registers more than 200 um apart get a copy of the gate each
 export SWP_GATE_REACH = 200
@@ -61,6 +64,10 @@ export CTS_BUF_DISTANCE = 200
 # TopMetal1, diodes at the slices' edges
 export PRE_GLOBAL_ROUTE_TCL = flow/swp_group/global_route.tcl
 export SWP_ROUTE_ADJUSTMENTS = Metal2 0.55 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.0
+# repair at global route, on the corrected layer values (layer_rc.tcl)
+export SWP_GRT_SETUP_MARGIN = 0.2
+export SWP_GRT_HOLD_MARGIN = 0.1
+export SWP_GRT_SLEW_MARGIN = 20
 # the few overflows left after the router's iterations go to the detailed router
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Antenna rounds run after the detailed route in a session of their own
