@@ -6,8 +6,17 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / $micron}]
 set core_right [expr {[$core xMax] / $micron}]
-set ::trunk_buffer [$db findMaster sg13g2_buf_8]
-set ::trunk_spacing 400.0
+set ::trunk_buffer [$db findMaster $::env(SWP_TRUNK_BUFFER)]
+set ::trunk_spacing $::env(SWP_TRUNK_SPACING)
+
+# The kit's clock wire (0.145 fF/um) is well under what the routed top reads,
+# since its clock nets run mostly on Metal5 and TopMetal1 among the crossbar's
+# wires. The tree is estimated with the layer values of the top's global
+# route, averaged by direction over the layers that clock nets take.
+source flow/swp_group/layer_rc.tcl
+foreach corner $::env(CORNERS) {
+  set_wire_rc -clock -corner $corner -layers {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+}
 
 proc centre_of {box} {
   set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -175,6 +184,33 @@ foreach pin $slice_pins slice_net $slice_nets leaf_end $leaf_ends index {0 1 2 3
   lappend top_nets [add_tree_buffer clk_top_$index [expr {[lindex $pin 0] + 8.0}] $queue_y $leaf_end]
 }
 
+# The top's sinks above the middle of row M get taps of their own on the
+# channel, from a second root midway between the pair branch points. With one
+# tap a column, the tree builder put branch buffers in the channel for
+# registers in the queue region, and the router took those nets round the bank
+# row. On top-17 one of them, 627 um across, was routed as 2,091 um and put its
+# registers about 1 ns late.
+set row_m_middle [expr {($row_m_bottom + $row_m_top) / 2}]
+set channel_root_x [expr {($midpoint_west + $midpoint_east) / 2}]
+set channel_root_net [add_tree_buffer clk_channel_root $channel_root_x $channel_y $trunk_end]
+set channel_nets {}
+foreach side {west east} midpoint $midpoints pair [list [lrange $slice_pins 0 1] [lrange $slice_pins 2 3]] {
+  set branch_end [add_path clk_channel_$side $channel_root_net [list $channel_root_x $channel_y $midpoint $channel_y]]
+  set pair_net [add_tree_buffer clk_channel_pair_$side $midpoint $channel_y $branch_end]
+  foreach pin $pair {
+    set index [lsearch -exact -index 2 $slice_pins [lindex $pin 2]]
+    set leaf_end [add_path clk_channel_leaf_$index $pair_net [list $midpoint $channel_y [lindex $pin 0] $channel_y]]
+    lappend channel_nets [add_tree_buffer clk_top_channel_$index [lindex $pin 0] $channel_y $leaf_end]
+  }
+}
+
+# the tree builder moves the taps, and cts.tcl puts them back here
+set ::tap_places {}
+foreach net [concat $top_nets $channel_nets] {
+  set tap [[net_driver $net] getInst]
+  dict set ::tap_places [$tap getName] [$tap getLocation]
+}
+
 # A clock gate's registers can lie a millimetre or more apart, and the tree
 # below such a gate arrives over a nanosecond after the ungated registers. The
 # registers are grouped by reach from a first one. The gate keeps the group
@@ -248,6 +284,7 @@ puts "clock gate copies: $copies"
 
 set slice_xs [lmap pin $slice_pins {lindex $pin 0}]
 set moved 0
+set channel_sinks 0
 foreach iterm [$clock_net getITerms] {
   if {[[$iterm getInst] getName] eq "clk_trunk_0"} {
     continue
@@ -260,25 +297,30 @@ foreach iterm [$clock_net getITerms] {
     }
   }
   $iterm disconnect
-  $iterm connect [lindex $top_nets $column]
+  if {$y > $row_m_middle} {
+    $iterm connect [lindex $channel_nets $column]
+    incr channel_sinks
+  } else {
+    $iterm connect [lindex $top_nets $column]
+  }
   incr moved
 }
-puts "top clock sinks moved to the column taps: $moved"
+puts "top clock sinks moved to the column taps: $moved, $channel_sinks of them to the channel taps"
 
 # trunk and H-tree: double width and spacing, untouched by repair
 create_ndr -name clock_trunk -width {Metal5 *2 TopMetal1 *2} -spacing {Metal5 *2 TopMetal1 *2}
 foreach net [concat [list $clock_net] $::tree_nets] {
-  if {[lsearch -exact $top_nets $net] >= 0} {
+  if {[lsearch -exact [concat $top_nets $channel_nets] $net] >= 0} {
     continue
   }
   assign_ndr -ndr clock_trunk -net [$net getName]
   $net setDoNotTouch 1
 }
 
-# The tree builder works below the column taps, below each clock gate and on
+# The tree builder works below the taps, below each clock gate and on
 # reg_clk. Nets left out of the list keep the trunk and H-tree as built here.
 # It splits the list at spaces, so the names go as one plain string.
-set tree_roots [lmap net $top_nets {$net getName}]
+set tree_roots [lmap net [concat $top_nets $channel_nets] {$net getName}]
 foreach inst [$block getInsts] {
   if {[string match *gcp* [[$inst getMaster] getName]]} {
     lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]

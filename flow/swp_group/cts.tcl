@@ -17,13 +17,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The tree builder moves each column tap to the middle of its sinks, which
-# puts a long wire on the net that also feeds the slice pin. The tap goes back
-# beside the slice pin's driver, and the wire moves to the tap's own net.
-foreach index {0 1 2 3} {
-  lassign [[$block findInst clk_slice_$index] getLocation] x y
-  set tap [$block findInst clk_top_$index]
-  $tap setLocation [expr {$x + 8 * [$block getDbUnitsPerMicron]}] $y
+# The tree builder moves each tap to the middle of its sinks, which puts a
+# long wire on the net that also feeds the slice pin. The tap goes back where
+# the trunk placed it, and the wire moves to the tap's own net.
+dict for {name location} $::tap_places {
+  [$block findInst $name] setLocation {*}$location
 }
 
 # The tree builder's root on reg_clk drove 16 loads against the kit's fanout
