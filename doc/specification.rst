@@ -580,10 +580,19 @@ its SRAMs among them, hang from the same tree and are balanced to the slices'
 total insertion. Each slice builds its own tree from its pin. ``reg_clk`` has
 its own small tree in the queue region.
 
+The trunk and H-tree are repeated with ``sg13g2_buf_16`` every 600 um,
+eight stages from the pin to a slice pin. The tree step estimates clock wires
+with the layer values of the top's global route (the kit's clock wire value,
+0.145 fF per um, is under the 0.2 fF per um that the routed trunk carries on
+Metal5 and TopMetal1).
+
 Below the H-tree, each slice pin's driver of the last stage but one also
 feeds a column tap for the top's sinks in that slice's column, so the top's
-trees start one stage ahead of the slices'. The tree builder builds the trees
-below the four taps, below every clock gate and on ``reg_clk``, with
+trees start one stage ahead of the slices'. Sinks above the middle of bank
+row M hang from four further taps in the crossbar channel, fed from a second
+root midway between the H-tree's pair branch points, so that no tree below a
+tap crosses the bank row. The tree builder builds the trees
+below the eight taps, below every clock gate and on ``reg_clk``, with
 repeaters 200 um apart. A clock gate whose registers lie more than 200 um
 apart gets a copy for each further group, placed among that group, so the
 layout has more gate cells than synthesis (169 copies in run top-10). After

@@ -323,3 +323,92 @@ same way after the step's repair::
 
 The fast-corner hold miss is again on link inputs that meet their slice pins
 directly (``u_slice1/rx_a_data[7]`` and its neighbours).
+
+Routed tree of top-17, and a third tree (clock-A, clock-B)
+-----------------------------------------------------------
+
+Sign-off's flat timing of top-17 put the slice pins 2.92 to 3.20 ns after the
+block pin, 0.281 ns apart, the latest sink at 5.739 ns and 2.128 ns of
+block-wide skew (the project's clock script). Read from top-17's routed
+database and ORFS's extraction:
+
+- The tree step's 2.57 ns at the slice pins was measured before its delay
+  chains: slice-12's view gives the slice's own tree as 1.166 to 1.321 ns, so
+  all four pins were delayed by 0.234 ns, to 2.78 ns.
+- The tree step estimated 58 fF per 400-um trunk stage. Routed, the trunk
+  nets kept their length (about 347 um for 349) but carried 35 to 106 fF, the
+  root 177 fF, on Metal5 among the crossbar's wires. Top-17's tree estimated
+  with the layer values of ``flow/swp_group/layer_rc.tcl`` gives 3.00 ns at
+  the slice pins, against 2.80 to 3.06 routed (ORFS's extraction).
+- The spread is one detour on the west branch: ``clk_branch_west_1`` routed
+  622 um for 340, ``clk_branch_west_2`` 446 for 340.
+- The late sinks lie under the tree builder's nets that cross bank row M: 17
+  nets over 50 um were routed at more than twice their half-perimeter, among
+  them ``clknet_6_2_0_clk_top_1_out_regs`` (627 um across, 2,091 um routed,
+  463 fF, 0.45 ns, and 0.79 ns more at the next stage). 907 of the 1,179 sinks
+  later than 4.8 ns are in the queue region.
+
+The third tree (``clock_trunk.tcl``, ``cts.tcl``) estimates clock wires with
+the global route's layer values, repeats the trunk and H-tree with
+``sg13g2_buf_16`` every 600 um (8 stages to a slice pin, 14 before), and hangs
+the top's sinks above the middle of row M (2,605 of 6,446 clock pins) on four
+taps in the channel from a second root, so that no tree below a tap crosses
+the row. Clock-A is the trunk change alone, clock-B both; both start from
+top-17's placement, 4 threads, and run through the committed global route
+stage (``grt.tcl``) with measuring reports added. Slow corner, flat skew with
+the slices' flops at their pin plus the slice's Liberty tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-17, tree step
+     - top-17, sign-off
+     - clock-B, tree step
+     - clock-B, global route after repair
+     - Budget
+   * - Slice pins (ns)
+     - 2.78
+     - 2.92 to 3.20
+     - 2.049 to 2.058
+     - 2.005 to 2.043
+     - 2.5
+   * - Spread (ns)
+     - 0.005
+     - 0.281
+     - 0.009
+     - 0.038
+     - 0.15
+   * - Latest sink (ns)
+     - 4.20
+     - 5.739
+     - 3.404
+     - 3.548
+     - 5.1
+   * - Flat skew (ns)
+     - 0.636
+     - 2.128
+     - 0.437
+     - 0.577
+     - 0.7
+   * - Setup WNS / TNS (ns)
+     -
+     - -3.25
+     - -0.182
+     - -1.30 / -65.9
+     -
+   * - Hold WNS, slow / fast (ns)
+     -
+     - -0.51
+     - +0.051 / +0.049
+     - +0.212 / +0.049
+     -
+
+Clock-A read 2.21 to 2.22 ns at the slice pins before repair and was stopped
+there. The tree step took 5 min 8 s (clock-B), the global route with repair
+about 62 min. Sign-off measures a slice pin at the first load inside the
+slice, 0.1 to 0.15 ns later than these figures, and its flat timing put the
+slices' flops 0.1 to 0.2 ns after slice-12's view. The trunk still routes
+without its non-default rule (``global_route.tcl`` takes the rules off every
+net); keeping it on the trunk alone was not tried. Top-19 is clock-B's global
+route taken on to the detailed route.

@@ -565,3 +565,96 @@ block pin (budget 2.5), 0.281 ns apart (0.15), and the latest sink at 5.739 ns
 (5.1), with 2.128 ns block-wide skew (0.7). The netlist simulations of
 top-17a's final netlist pass: 21 scan chains shift, no control output is
 unknown after reset, and MBIST passes on all 18 macros.
+
+Top-18: sign-off's layer values at global route
+-----------------------------------------------
+
+``flow/swp_group/layer_rc.tcl`` gives the top's global route each layer's
+capacitance per corner: the medians of the table above (Metal2 keeps the kit's
+0.169 fF per um), times 1.12 at slow and 0.88 at fast, as sign-off's
+extraction scales them, with the kit's resistances. ``grt.tcl`` now repairs
+design rules with a 20% margin, setup with 0.2 ns and hold with 0.1 ns, each
+followed by an incremental route. Top-18 is top-17's tree (``4_cts.odb``)
+through that stage (8 threads, 59 min) and the committed detailed route,
+antenna and finish steps (commit 7f15bc6):
+
+.. list-table:: Top-18, slow corner
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Note
+   * - Global route, before repair
+     - -3.04
+     - -0.27
+     - top-17 read -1.38 here with the kit's values; sign-off of top-17a -3.25
+   * - After design-rule repair and setup repair
+     - -0.76
+     - -0.40
+     - 1,669 slew and 195 capacitance misses against the SDC's 1.0 ns repaired
+       (1,402 buffers); setup repair stalled at -0.47 on a packer's
+       ``odd_pending``
+   * - After hold repair (final)
+     - -1.05, TNS -239
+     - -0.05
+     - 13 overflows at the first route
+   * - The result routed afresh (analysis)
+     - -1.30, TNS -217
+     - -0.14
+     - 785 clk endpoints fail: engine slot words 176, packers' pending bytes
+       122, bank read data 64
+
+The detailed route took 1 h 45 min on 9 threads to no marker (its last passes
+ran on one or two workers), and one antenna round left no violation.
+
+The nets that cross bank row M (wall-E1, wall-E2: analysis of top-18's
+guides, and global routes of top-17's tree at 3 threads): row M spans 87% of
+the strip, its five gaps 94 um wide; the descriptor and free-list SRAMs sit
+right below banks 5 and 6, so that between x = 1,059 and 1,762 um Metal1 to
+Metal4 are blocked over 276 um of height. 507 nets cross the row (69 of them
+clock nets; 277 of the signal nets are repair's buffers). Over the banks
+themselves the layers are mostly free (TopMetal1 24 to 44% used, Metal5 1 to
+16%); the layers that bind are Metal5 (93 to 94%) and Metal3 (85 to 89%) in the
+channel and the queue region between x = 1,000 and 1,800 um, where the
+router's overflows all lie, horizontal. A typical detour (net19221, 445 um
+across) went down to y = 1,008 um, west to the first gap, up to the die's top
+edge and back: 2,683 um. Crossing nets carried 105 mm of guide beyond their
+bounding boxes. Lower adjustments on the layers that bind:
+
+.. list-table:: Global route of top-17's tree, slow corner
+   :header-rows: 1
+
+   * - Run
+     - Adjustments Metal3 / Metal4 / Metal5
+     - First route overflow
+     - Before repair, setup
+     - Final setup / hold / TNS (ns)
+   * - top-18
+     - 0.25 / 0.15 / 0.15
+     - 13
+     - -3.04
+     - -1.05 / -0.05 / -239
+   * - wall-E1
+     - 0.25 / 0.05 / 0.05
+     - 0
+     - -1.90
+     - -1.01 / -0.01 / -33.2
+   * - wall-E2
+     - 0.15 / 0.05 / 0.05
+     - 0
+     - -1.59
+     - -0.57 / +0.10 / -21.3
+
+Routing the same result afresh moved the worst slack by 0.5 to 1 ns either
+way (wall-E1 -0.54, wall-E2 -1.65), depending on whether a few crossing nets
+turn back; TNS is the steadier figure. Some crossing nets still detour (in
+wall-E2's fresh route an ``a21o_1`` drives 392 fF through 1,714 um for 541),
+mostly repair's buffers just under the descriptor SRAM with loads above bank
+5; why the router turns them back there is not found. The committed
+adjustments are wall-E2's.
+
+Top-20 is the third clock tree (clock-B, runs/top_clock.rst) through global
+route with wall-E2's adjustments (5 threads): no overflow at the first route,
+-1.63 ns before repair, and -0.41 ns setup, +0.10 ns hold and TNS -18.2 ns
+after it.

@@ -62,10 +62,15 @@ export SWP_MACRO_ADVANCE = 0.25
 export SWP_GATE_REACH = 200
 export CTS_BUF_DISTANCE = 200
 
-# routing: layer capacities for the top, the tree's upper nets on Metal5 and
-# TopMetal1, diodes at the slices' edges
+# routing: layer capacities for the top, diodes at the slices' edges. Metal3
+# and Metal5 bind in the channel and the queue region, east-west, where nets
+# that cross bank row M turned back (top-18: 13 overflows, 105 mm of detour on
+# the 507 crossing nets); over row M itself TopMetal1 stays mostly free. With
+# 0.15 on Metal3 and 0.05 on Metal4 and Metal5 in place of 0.25, 0.15 and 0.15,
+# global route on the same tree had no overflow and read -0.57 ns and TNS -21
+# after repair against -1.05 and -239 (wall-E2); with the third tree, top-20.
 export PRE_GLOBAL_ROUTE_TCL = flow/swp_group/global_route.tcl
-export SWP_ROUTE_ADJUSTMENTS = Metal2 0.55 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.0
+export SWP_ROUTE_ADJUSTMENTS = Metal2 0.55 Metal3 0.15 Metal4 0.05 Metal5 0.05 TopMetal1 0.0
 # repair at global route, on the corrected layer values (layer_rc.tcl)
 export SWP_GRT_SETUP_MARGIN = 0.2
 export SWP_GRT_HOLD_MARGIN = 0.1

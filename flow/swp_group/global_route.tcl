@@ -1,8 +1,9 @@
-# Capacities by layer for the router (SWP_ROUTE_ADJUSTMENTS). Metal3 carries
-# most of the strip's east-west wiring under the SRAMs' Metal1 to Metal4
-# blockage; Metal2 is kept clear for pin access. TopMetal1 and Metal4 keep
-# little back: with them at 0.1 and 0.25 TopMetal1 carried 5% of its tracks
-# and the router detoured clock and data nets round the strip's middle.
+# Capacities by layer for the router (SWP_ROUTE_ADJUSTMENTS). Metal3 and
+# Metal5 carry most of the strip's east-west wiring beside the SRAMs' Metal1
+# to Metal4 blockage, and bind there; Metal2 is kept clear for pin access.
+# TopMetal1 keeps nothing back: at 0.1, with Metal4 at 0.25, it carried 5% of
+# its tracks and the router detoured clock and data nets round the strip's
+# middle.
 foreach {layer adjustment} $::env(SWP_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
