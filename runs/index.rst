@@ -336,3 +336,57 @@ slice-6, the kit's deck as sign-off runs it.
      - 12
      - SIGNOFF OPEN: 27 checks pass (DRC, LVS, routing, antennas, IR 0.63%); open setup, hold, slew, capacitance, mutants; netlist simulations pass
      - top_timing.rst
+   * - mut-18, elec-18
+     - swp_group
+     - signoff 1.6d on top-17a, ``--only mutants`` and ``--only electrical``
+     - 
+     - 
+     - 
+     - 
+     - mutants 24 of 30 as before (the new second proofs cut off too); port buffers 152 as before
+     - top_timing.rst
+   * - top-18
+     - swp_group
+     - top-17's tree through global route on sign-off's layer values with slew, setup and hold repair (7f15bc6); detailed route, antenna rounds, finish without ECO, sign-off
+     - -1.05 (global route, after repair); -1.177 (sign-off)
+     - -239 (global route); -185.7 (sign-off, 603 endpoints)
+     - -0.05 (global route); -0.456 slow, -0.412 fast (sign-off)
+     - 13
+     - detailed route 0 markers in 1 h 45 min (9 threads); SIGNOFF FAIL: 27 checks pass (DRC, LVS, routing, antennas, IR 0.63%); failed slack (removal, not on the pending list then); open setup, hold, slew, capacitance, mutants
+     - top_timing.rst
+   * - clock-A, clock-B
+     - swp_group
+     - top-17's placement, third clock tree (A: trunk only; B: trunk and channel taps), global route of 7f15bc6
+     - -1.30 (B, global route, after repair)
+     - -65.9 (B)
+     - +0.212 slow, +0.049 fast (B)
+     - 14 (B)
+     - B at global route: slice pins 2.005 to 2.043 ns, latest sink 3.548 ns, skew 0.577 ns
+     - top_clock.rst
+   * - wall-E1, wall-E2
+     - swp_group
+     - top-17's tree, global route with Metal4 and Metal5 at 0.05 (E1) and Metal3 at 0.15 as well (E2)
+     - -1.01 (E1), -0.57 (E2)
+     - -33.2 (E1), -21.3 (E2)
+     - -0.01 (E1), +0.10 (E2)
+     - 0
+     - routing the result afresh moved setup by 0.5 to 1 ns either way
+     - top_timing.rst
+   * - top-19
+     - swp_group
+     - clock-B's global route taken to detailed route (6 threads); stopped in favour of top-20
+     - 
+     - 
+     - 
+     - 14
+     - stopped after 1 h 30 min with 31 markers left
+     - top_timing.rst
+   * - top-20
+     - swp_group
+     - clock-B's tree (a6d356f) through global route with wall-E2's adjustments (65b658f), 5 threads; detailed route on 11
+     - -1.63 before repair, -0.41 after (global route)
+     - -18.2 (global route)
+     - +0.10 (global route)
+     - 0
+     - detailed route still running at 1,498 markers after 1 h 40 min
+     - top_timing.rst

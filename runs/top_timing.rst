@@ -606,7 +606,35 @@ antenna and finish steps (commit 7f15bc6):
        122, bank read data 64
 
 The detailed route took 1 h 45 min on 9 threads to no marker (its last passes
-ran on one or two workers), and one antenna round left no violation.
+ran on one or two workers), and the antenna rounds left no violation.
+
+Sign-off of top-18 (``signoff run signoff/swp_group.toml -D build=build/top18
+--record``, 8 jobs, 1 h 45 min) ended SIGNOFF FAIL: 27 checks pass, among them
+DRC (1 h 36 min, 0 violations), LVS, routing, antennas, grid and IR (0.63% on
+VDD, 0.60% on VSS); slack failed on a removal miss that was not on the pending
+list (a row now), and setup, hold, slew, capacitance and the mutants' ``tool:``
+row are open:
+
+- setup -1.177 ns at slow, 603 of 21,047 endpoints, TNS -185.7 ns (top-17a:
+  -3.253 ns, 1,642 endpoints); the worst from ``u_fabric.stream_first[3]`` to
+  packer 0's ``odd_pending[6]``;
+- hold -0.456 ns at slow, -0.455 at typical, -0.412 at fast (22 to 151
+  endpoints): slice outputs such as ``u_slice1/cfg_rdata[0]`` into
+  ``u_config.read_data_in``, captured through top-17's tree, whose leaf net
+  ``clkbuf_6_2_0_clk_top_1_out_regs`` carries 520 fF (0.60 ns, then 0.75 ns
+  in the next leaf): the capture clock arrives at 5.89 ns against the slice
+  pin's 2.81 ns;
+- removal -0.098 ns at fast, 4 endpoints: the bridge clock's reset
+  synchroniser into ``u_bridge.captured_address``, behind the same leaves;
+- slew: one pin, ``wire7088/A`` at 2.558 ns against 2.507 (top-17a: 35);
+- capacitance: one pin at each corner, the descriptor SRAM's ``A_DOUT[31]``
+  at 139.4 fF at slow against 64 (top-17a: 76 pins at slow).
+
+The project's own timing of the routed top-18 database (OpenRCX with the
+platform's rules, capacitance scaled by 1.12 at slow and 0.88 at fast as
+sign-off scales it, the flow's SDC; ``build/top18/ana2``, not committed) read
+-1.18 ns setup, -0.46 ns hold and TNS -185.8 ns, as sign-off does, so a routed
+database can be judged in about ten minutes before its sign-off.
 
 The nets that cross bank row M (wall-E1, wall-E2: analysis of top-18's
 guides, and global routes of top-17's tree at 3 threads): row M spans 87% of
@@ -657,4 +685,11 @@ adjustments are wall-E2's.
 Top-20 is the third clock tree (clock-B, runs/top_clock.rst) through global
 route with wall-E2's adjustments (5 threads): no overflow at the first route,
 -1.63 ns before repair, and -0.41 ns setup, +0.10 ns hold and TNS -18.2 ns
-after it.
+after it. Its detailed route (11 threads) converged more slowly than
+top-18's: 72,303 markers after the first pass, 1,498 after 1 h 40 min, still
+running when this was written.
+
+Top-19 took clock-B's global route (14 overflows, the previous adjustments) to
+the detailed route on 6 threads; it was stopped after 1 h 30 min with 31
+markers left, once top-20 (the same tree with the committed adjustments)
+promised more, to give top-20 the threads.

@@ -22,15 +22,16 @@ signoff/swp_slice.toml --record` on the routed, ECO'd and filled slice, SIGNOFF 
 constraints of this commit; rows naming slice-9 or slice-10 come from the slice before its link ports got their hold
 margin (slice-10 is slice-9 finished again with the pin-box snap of the fill step, with slice-9's figures). Slice-12, the slice of this commit's fill bands, is slice-11 filled again and
 passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are sign-off's on
-run top-17a (`signoff run signoff/swp_group.toml -D build=build/top17a --record` on the routed and filled top with
-the new power grid and its antenna round, without an ECO stage, slice-12 inside, SIGNOFF OPEN) or on top-17, the same
-top before its antenna round, where the row names it; rows naming earlier runs say so. See Status for the runs.
+run top-18 (`signoff run signoff/swp_group.toml -D build=build/top18 --record` on the routed and filled top, global
+route on sign-off's layer values, slice-12 inside, SIGNOFF FAIL: 27 checks pass, DRC (1 h 36 min), LVS, routing, antennas and IR among them; failed slack, with its removal miss not yet on the pending list (a row now); open setup, hold, slew and capacitance, and the mutants' `tool:` row) or on top-17 and top-17a, the top of the previous
+global route stage, where the row names them; top-20 figures are the flow's at global route or the project's own
+timing of its detailed route, as the row says. See Status for the runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -3.253 ns, 1,642 of 21,047 endpoints, on nets detoured round bank row M (open); top-17 -0.02 ns at global route (router's parasitics) | slice-11, top-17a, top-17 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -1.177 ns, 603 of 21,047 endpoints, TNS -185.7 ns (open; top-17a -3.253 ns); top-20 -0.41 ns, TNS -18.2 ns at global route on sign-off's layer values; its detailed route had not finished when this was written | slice-11, top-18, top-20 |
 | Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.188 ns | slice-4, top-9 |
-| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top -0.507 ns at slow, -0.415 ns at fast, 100 to 255 endpoints, scan inputs (open; slice views without driving cells since top-17) | slice-11, top-17a |
+| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top -0.456 ns at slow, -0.412 ns at fast, 22 to 151 endpoints, behind the old tree's lengthened leaves (open); top-20 +0.10 ns at global route | slice-11, top-18, top-20 |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
 | Accept decision after the last FCS byte | 8 cycles | 6, and 7 for a second copy (2,335 decisions, offsets -2 to +2) | swp_slice_tb decision |
 | Cells, slice | 17,000 planned (1.5x locked for synthesis) | 19,940 synthesised (sign-off's count), 22,904 in the routed slice-6 | slice-7, slice-6 |
@@ -38,30 +39,30 @@ top before its antenna round, where the row names it; rows naming earlier runs s
 | Slice utilisation | 53% | 53.8% as sized, 60.7% as placed (own script); 378,830 um2 of cells routed in a 858,560 um2 core (slice-11: 379,416 um2, 60.8% in sign-off's count) | slice-9, slice-11 |
 | Channels between slices | 30 um | 29.76 um | top-9 |
 | Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
-| Global route overflow | 0 | slice 0; top 12, left to the detailed router, which ends with no marker (top-15b: 162 and 4 markers) | slice-7, top-17, top-15b |
-| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | routed (own script, slow): block pin to slice pins 2.92 to 3.20 ns (budget 2.5), slice pins 0.281 ns apart (0.15), latest sink 5.739 ns, skew 2.128 ns (open); sign-off's clock checks pass (port skew, clock-pin slew); at placement 2.559 to 2.571 ns to the slice pins (top-10) | top-17, top-10 |
-| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail); top VDD 0.63%, VSS 0.59% at peak with the new grid (old grid, top-15bn: 7.41% and 4.36%); both levels 0.80% (VDD) and 0.74% (VSS) at 1.25x peak (own script) | slice-11, top-17 |
-| Antennas | none | slice 0; top 0 after one round of diodes on the routed top (top-17: 299 nets before it) | slice-11, top-17a |
+| Global route overflow | 0 | slice 0; top 0 with the adjustments of this commit (top-20), 13 with the previous ones (top-18), whose detailed route ends with no marker | slice-7, top-20, top-18 |
+| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | third tree at global route (slow, layer values of sign-off's extraction): block pin to slice pins 2.005 to 2.043 ns (budget 2.5), 0.038 ns apart (0.15), latest sink 3.548 ns, skew 0.577 ns; not yet routed and extracted (open). The previous tree routed (own script): slice pins 2.92 to 3.20 ns, 0.281 ns apart, latest sink 5.739 ns, skew 2.128 ns. Sign-off's clock checks pass (port skew, clock-pin slew) | clock-B, top-17 |
+| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail); top VDD 0.63%, VSS 0.60% at peak with the new grid (top-18; old grid, top-15bn: 7.41% and 4.36%); both levels 0.80% (VDD) and 0.74% (VSS) at 1.25x peak (own script on top-17) | slice-11, top-18, top-17 |
+| Antennas | none | slice 0; top 0 after the antenna rounds on the routed top (sign-off's antenna check passes) | slice-11, top-18 |
 | Decap | half the free row area | slice 50.2%, top 50.0% (own script) | slice-12, top-17 |
 | Spares | within 150 um of any cell | slice 139.9 um farthest; top 120 groups, 131.9 um farthest (own script) | slice-12, top-17 |
-| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC (the kit's deck, 0 violations) and LVS pass with the new grid, router 0 markers | slice-12, top-17a, top-17 |
+| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC (the kit's deck, 0 violations) and LVS passes, router 0 markers | slice-12, top-18 |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-17a |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
-| Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row), 19 of 20 control | `make check` |
+| Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row, unchanged under signoff 1.6d), 19 of 20 control | `make check`, mut-18 |
 
 ## Status
 
 The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-11 ends in SIGNOFF
 PASS, its figures are recorded in `runs/signoff.csv`, and slice-12 (slice-11 filled again, clear of the top's new
-supply fingers) passes with the same figures. The top's latest sign-off run is that of run top-17a
-(`signoff run signoff/swp_group.toml -D build=build/top17a --record`, SIGNOFF OPEN: 27 checks pass, DRC, LVS,
-routing, antennas and IR among them; open are setup and hold, slew and capacitance, and the mutants' `tool:` row).
-Top-17a is the flow of this commit from synthesis to detailed route against slice-12's views with the new power grid
-(run top-17, whose global route and detailed route ran on the scripts of commit 14fbd8e), then one antenna round of
-`flow/swp_group/drt_antennas.tcl`, finished without an ECO stage (the finish steps of `flow/flow.mk` run by hand,
-since make would rebuild the slice for the changed fill script), with slice-12 inside. Its figures are in
-`runs/signoff.csv`. Top-17's own run (SIGNOFF FAIL) differed by its 299 antenna nets and by rows of earlier misses
-that it no longer had.
+supply fingers) passes with the same figures. The top's latest sign-off run is that of run top-18
+(`signoff run signoff/swp_group.toml -D build=build/top18 --record`, SIGNOFF FAIL: 27 checks pass, DRC (1 h 36 min), LVS, routing, antennas and IR among them; failed slack, with its removal miss not yet on the pending list (a row now); open setup, hold, slew and capacitance, and the mutants' `tool:` row). Top-18 is top-17's placement and
+clock tree (commit 38ad246's flow) taken through the global route stage of commit 7f15bc6, which gives the router
+sign-off's layer capacitance (`flow/swp_group/layer_rc.tcl`) and repairs slew, setup and hold there, then the
+committed detailed route and antenna round, finished without an ECO stage (the finish steps of `flow/flow.mk` run by
+hand, since make would rebuild the slice for the changed fill script), with slice-12 inside. Its figures are in
+`runs/signoff.csv`. This commit's flow differs from top-18's in the top's clock tree (commit a6d356f) and routing
+adjustments (65b658f); that flow, from top-17's placement, is run top-20, whose figures are the flow's at global route
+(its detailed route was still running when this commit was written); it has not been signed off.
 Closed so far:
 
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
@@ -75,11 +76,14 @@ Closed so far:
 - the top's power grid (runs/top_power.rst): TopMetal2 buses through the five taps of each rail and north-south
   TopMetal2 fingers over every slice supply pin; the routed top-17 drops 0.63% (VDD) and 0.59% (VSS) against 1.0%
   (the old grid 7.41% and 4.36%), and both levels together 0.80% and 0.74% at 1.25 times peak against 2%;
-- the top's routing: 12 global route overflows, no marker after the detailed route (1 h 2 min on 7 threads), and no
-  antenna violation after one round of 546 diodes (`flow/swp_group/drt_antennas.tcl`); routing and LVS pass;
-- top sign-off checks that pass on top-17a: lock, design, bench, size, placement, structure, antennas, grid,
-  equivalence, crossings, parasitics, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation,
-  macros, power, routing, IR, LVS, RTL, DRC (1 h 26 min), levels and goals;
+- the top's routing: global route on sign-off's layer capacitance (Metal5 0.221 fF per um where the kit gives
+  0.086), which reads within 0.2 ns of sign-off before repair (top-18: -3.04 ns against top-17a's -3.25), with
+  repair of slew, setup and hold there; top-18's detailed route ends with no marker (1 h 45 min on 9 threads) and no
+  antenna violation after its antenna rounds; with this commit's adjustments global route has no overflow (top-20);
+- the top's third clock tree (runs/top_clock.rst): trunk and H-tree of `sg13g2_buf_16` every 600 um estimated on
+  the global route's layer values, and taps in the channel so that no tree below a tap crosses bank row M; at global
+  route it meets the clock budget (slice pins 2.005 to 2.043 ns, latest sink 3.548 ns, skew 0.577 ns; clock-B);
+- top sign-off checks that pass on top-18: lock, design, bench, size, placement, structure, antennas, grid, equivalence, crossings, parasitics, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power (264.7 mW), routing, IR (0.63% / 0.60%), LVS, RTL, DRC (1 h 36 min), levels and goals;
 - the top's fill: `flow/common/fill.py` fills the merged top in about 5 minutes without flattening the slices, and
   snaps the kit's off-grid memory pin box;
 - the netlist simulations of both final netlists (scan shift through all 21 chains, no control output unknown after
@@ -89,32 +93,34 @@ Closed so far:
 
 Open, with the cause (the top's misses are in `signoff/pending`):
 
-- Top setup: -3.253 ns at slow, 1,642 of 21,047 endpoints (top-17a), against -0.02 ns at global route after repair.
-  The worst path runs from a packer's `hit_last` to bank 0's address register; on it an `a21o_1` below bank row M
-  drives an inverter above the row through 2,031 um of wire for 386 um between them (476.7 fF, over 2 ns). The SRAMs
-  of row M block Metal1 to Metal4, so nets that cross the row take its gaps or TopMetal1. The global route already
-  took that net the long way; repair there read -0.02 ns largely because the kit's layer values give Metal5 0.086 fF per um,
-  where a fit to sign-off's extraction gives 0.20 (`scripts/layer_caps.py`, runs/top_timing.rst), and the router
-  puts the least-slack nets on Metal4 and above. The flow's Metal5 value has not been corrected yet.
-- Top hold: -0.507 ns at slow, -0.415 ns at fast (100 to 255 endpoints, scan inputs fed from registers nearby); the
-  flow repairs hold after the tree but not at global route, where top-17 read -0.29 ns.
-- Top slew and capacitance: 35 slew and 76 capacitance misses at slow, the detoured net above and SRAM outputs
-  driving long nets unbuffered (bank 5's A_DOUT[29] at 113 fF against 64).
+- Top setup: -1.177 ns at slow, 603 of 21,047 endpoints, TNS -185.7 ns (top-18; top-17a: -3.253 ns). The misses are
+  the crossbar's paths into the packers' pending bytes, the engines' slot words and the banks, on nets that cross
+  bank row M and turn back in the channel, where Metal3 and Metal5 bind (runs/top_timing.rst). Top-18's global route
+  read -1.05 ns after repair; the project's timing of its routed database with sign-off's extraction rules reads
+  -1.18 ns, as sign-off does. This commit's adjustments and tree (top-20) read -0.41 ns, TNS -18.2 ns at global
+  route; its detailed route was still running (1,498 markers after 1 h 40 min on 11 threads), so it has no routed figure yet.
+- Top hold: -0.456 ns at slow, -0.412 ns at fast (22 to 151 endpoints, top-18): slice outputs into `u_config`, whose
+  registers hang from top-17's tree leaves that the router lengthened across bank row M (one leaf net 520 fF); removal
+  misses by 0.098 ns at fast on four bridge registers behind the same leaves. The third tree keeps its trees off the
+  row (top-20: +0.10 ns hold at global route).
+- Top slew and capacitance (top-18): one slew miss (2.558 ns against 2.507) and the descriptor SRAM's A_DOUT[31]
+  at 139.4 fF against 64; top-17a had 35 and 76.
 - The top has no working ECO: one round on top-15b changed 13,560 nets, whose route was a whole detailed route, and
   routing them without their neighbours left 108,783 markers after one pass (eco-15). Its rounds are off
   (`group_eco_rounds = 0`), so the misses above must close before detailed routing.
-- Top clock, routed (own script on top-17, slow): the slice pins are reached 2.92 to 3.20 ns after the block pin
-  (budget 2.5) and 0.281 ns apart (0.15), the latest sink at 5.739 ns (limit 5.1), 2.128 ns block-wide skew (0.7);
-  sign-off's own clock checks pass (port skew, clock-pin slew).
+- Top clock, routed: the third tree has been judged only at global route (above); the routed tree of top-17 missed
+  the budget (own script: slice pins 2.92 to 3.20 ns against 2.5, latest sink 5.739 ns, skew 2.128 ns); sign-off's
+  own clock checks pass on top-18.
 - Top port buffers (a `tool:` row): the 152 link ports meet their slice pins with no buffer at the top
   (`flow/swp_group/link_ports.tcl` keeps them straight: no row stands within 800 um of them), and sign-off reads each
   slice as its Liberty cell without looking behind its pins. Each port is buffered inside the slice, whose own check
   of port buffers passes. The own script `make -f scripts/signoff.mk own-ports` stands in: every top port meets a
   buffer at the top (168) or behind the one slice pin it goes to (152), none without (top-17); it fails on a slice
-  whose rx_a_valid pin loses its buffer.
+  whose rx_a_valid pin loses its buffer. Tried again with signoff 1.6d on top-17a: the same 152.
 - The top's mutant check catches 24 of 30 (a `tool:` row). Survivors 19, 21 and 25 are kinds that the command sets
   aside once its proof has decided, but every proof runs under a 20 s CPU limit at patience 4 and at patience 40,
-  while the same proofs take 48 s by hand and decide. No own check stands in, since it would repeat the command's
+  while the same proofs take 48 s by hand and decide; signoff 1.6d adds a second proof of each (pdr, 40 s of CPU),
+  which is cut off too (run mut-18, the same 24 of 30). No own check stands in, since it would repeat the command's
   proof. The other three survivors change nothing that the ports show (doc/verification.rst).
 - Top-16's detailed route stopped twice at its 24th pass with one worker busy and no output (runs/top_timing.rst).
 
