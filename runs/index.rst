@@ -383,10 +383,28 @@ slice-6, the kit's deck as sign-off runs it.
      - top_timing.rst
    * - top-20
      - swp_group
-     - clock-B's tree (a6d356f) through global route with wall-E2's adjustments (65b658f), 5 threads; detailed route on 11
-     - -1.63 before repair, -0.41 after (global route)
-     - -18.2 (global route)
-     - +0.10 (global route)
+     - clock-B's tree (a6d356f) through global route with wall-E2's adjustments (65b658f), 5 threads; detailed route, antenna round, finish without ECO
+     - -1.63 before repair, -0.41 after (global route); -0.478 (sign-off)
+     - -18.2 (global route); -11.66 (sign-off, 103 endpoints)
+     - +0.10 (global route); met at every corner (sign-off)
      - 0
-     - detailed route still running at 1,498 markers after 1 h 40 min
+     - detailed route 0 markers in 4 h 24 min (restarted on 13 threads); 400 antenna diodes in three rounds, one net left over; own timing of the routed database -0.50 ns setup, TNS -9.84 ns, +0.01 ns hold
+     - top_timing.rst
+   * - eco-21
+     - swp_group
+     - ECO round on top-18's routed database (this commit's eco.tcl: sign-off's capacitance scaling, the Liberty's slew limits, sizing only for setup, neighbours of edited cells only)
+     - -1.177 before, -0.807 after the sizing (flow's timing on the extraction)
+     - 
+     - -0.456 before; 357 delay buffers
+     - 
+     - 1,830 cells edited, 7,310 nets routed again with 13,677 neighbours (45,724 with neighbours along whole nets); the router's first pass took 26 min on 12 threads to 112,735 markers, 37,399 after the second; stopped
+     - top_timing.rst
+   * - eco-22
+     - swp_group
+     - the same ECO round on top-20's routed database (6 threads)
+     - -0.478 before, -0.065 after the sizing (flow's timing on the extraction), 118 endpoints then 10
+     - 
+     - +0.026 before; 9 delay buffers
+     - 
+     - 736 cells edited, 568 nets routed again with 7,830 neighbours; the route was running at this commit
      - top_timing.rst

@@ -685,9 +685,79 @@ adjustments are wall-E2's.
 Top-20 is the third clock tree (clock-B, runs/top_clock.rst) through global
 route with wall-E2's adjustments (5 threads): no overflow at the first route,
 -1.63 ns before repair, and -0.41 ns setup, +0.10 ns hold and TNS -18.2 ns
-after it. Its detailed route (11 threads) converged more slowly than
-top-18's: 72,303 markers after the first pass, 1,498 after 1 h 40 min, still
-running when this was written.
+after it. Its detailed route converged far more slowly than top-18's: 72,303
+markers after the first pass as before, but 5,030 after the fourth (top-18:
+1,744), and its last passes ran on one worker; restarted on 13 threads, it
+took 4 h 24 min to no marker. The three antenna rounds put in 393, 5 and 2
+diodes (235 nets, then 4, then 1) and left one net over. The project's own timing of the routed database (as for top-18 above,
+``build/top20/ana``) read:
+
+.. list-table:: Top-20 routed, own timing (OpenRCX, sign-off's scaling)
+   :header-rows: 1
+
+   * - Figure
+     - Top-18
+     - Top-20
+   * - Setup WNS / TNS (ns)
+     - -1.18 / -185.8
+     - -0.50 / -9.84
+   * - Hold WNS (ns)
+     - -0.46
+     - +0.01
+
+The setup misses are now the banks' own input registers (``address``,
+``enable``, ``write_data`` and ``read_data`` of ``u_fabric.g_bank[*]``,
+-0.50 ns at bank 3's ``address[7]``) and two queue clock gates, the 20
+worst of the core clock; the packers' pending bytes, top-18's worst, are not
+among them. Hold is met by 0.01 ns, where top-18's misses lay behind the old
+tree's lengthened leaves.
+
+Sign-off of top-20 (``signoff run signoff/swp_group.toml -D build=build/top20
+--record``, 8 jobs) read, in the checks that had ended when this was written:
+setup -0.478 ns at slow in func and mbist, 103 of 21,047 endpoints, 11.66 ns
+in all, the worst from packer 3's ``hit_last`` to bank 3's ``address[7]``;
+hold and removal met at every corner and mode; slew met; capacitance over at
+two cells' outputs (``_44363_/X`` 345.7 fF, ``_69241_/X`` 330 fF, against
+300); one antenna net over (net17372 on Metal4, ratio 374.45 against 200).
+
+The ECO on the routed top (``flow/common/eco.tcl``) had been off since
+top-15b, where one round edited so much that routing it again was a whole
+detailed route. It now reads the extraction with sign-off's capacitance
+scaling per corner, holds nets to the Liberty's slew limits in place of the
+flow SDC's 1.0 ns, repairs setup by sizing and pin swaps only, buffers a net
+that repair leaves over a limit at its driver, and routes again only the
+edited nets and the nets with Metal1 or Metal2 guides in the routing cells of
+an edited cell or a router marker:
+
+.. list-table:: ECO rounds on routed tops
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Setup before / after sizing (ns)
+     - Endpoints
+     - Edits
+     - Nets routed again
+   * - eco-21
+     - top-18
+     - -1.177 / -0.807
+     - 606
+     - 559 resized, 141 pin swaps, 357 hold buffers, 48 slew and macro-input
+       buffers
+     - 7,310 edited and 13,677 neighbours (45,724 with every net along the
+       edited nets' guides)
+   * - eco-22
+     - top-20
+     - -0.478 / -0.065
+     - 118, then 10
+     - 98 resized, 37 pin swaps, 9 hold buffers, 34 slew, fanout and
+       capacitance buffers, 9 macro-input buffers
+     - 568 edited and 7,830 neighbours
+
+Eco-21's detailed route ran like a whole one (first pass 26 min on 12
+threads, 112,735 markers, 37,399 after the second) and was stopped. The
+capacitance misses of top-20 (2 pins) were repaired by repair_design itself,
+so the driver buffers did not act there.
 
 Top-19 took clock-B's global route (14 overflows, the previous adjustments) to
 the detailed route on 6 threads; it was stopped after 1 h 30 min with 31

@@ -6,6 +6,12 @@ read_guides $::env(RESULTS_DIR)/route.guide
 set ::clock_tree_built 1
 source $::env(SWP_SDC)
 set_propagated_clock [all_clocks]
+# The flow's SDC holds every net to a tighter slew than the Liberty's, for the
+# repair before routing. With SWP_ECO_MAX_TRANSITION the ECO holds nets to that
+# limit instead (the Liberty's own limits still apply where tighter).
+if {[env_var_exists_and_non_empty SWP_ECO_MAX_TRANSITION]} {
+  set_max_transition $::env(SWP_ECO_MAX_TRANSITION) [current_design]
+}
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -14,9 +20,17 @@ foreach {layer adjustment} $::env(SWP_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# the input's parasitics, extracted in a session of its own
+# the input's parasitics, extracted in a session of its own, with each
+# corner's scaled copy where eco_extract.tcl wrote one (SWP_ECO_CAP_SCALES)
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(SWP_ECO_SPEF)
+  set spef $::env(RESULTS_DIR)/$::env(SWP_ECO_SPEF)
+  if {[env_var_exists_and_non_empty SWP_ECO_CAP_SCALES]} {
+    if {![dict exists $::env(SWP_ECO_CAP_SCALES) $corner]} {
+      error "eco: SWP_ECO_CAP_SCALES has no factor for corner $corner"
+    }
+    set spef [file rootname $spef]_$corner.spef
+  }
+  read_spef -corner $corner $spef
 }
 
 set block [ord::get_db_block]
@@ -51,6 +65,38 @@ proc hold_endpoints {margin} {
     lappend pins [get_full_name [$path_end pin]]
   }
   return [lsort -unique $pins]
+}
+
+# master, place and connections of every cell but fillers and decap, to find
+# the cells that the edits added, resized, moved or connected anew
+proc cell_snapshot {block} {
+  set state [dict create]
+  set skipped [concat $::env(FILL_CELLS) [expr {[info exists ::env(SWP_DECAP_CELLS)] ? $::env(SWP_DECAP_CELLS) : ""}]]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $skipped} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set state [$inst getName] [list $master [$inst getOrient] {*}[$inst getLocation] $nets]
+  }
+  return $state
+}
+
+proc edited_boxes {block before after} {
+  set boxes {}
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
 }
 
 # wiring and placement of every signal net, to find what the edits touched
@@ -102,6 +148,7 @@ puts "eco: [llength $misses] hold endpoints below $hold_margin ns, repaired up t
 # has taken its place: on the top the legaliser found no room for 350 cells
 # among the locked cells and decap (top-10).
 set before [snapshot $block]
+set cells_before [cell_snapshot $block]
 set decaps {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -132,8 +179,61 @@ dict for {net pins} $slow_pins {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
     -buffer_name eco$::env(SWP_ECO_ROUND)_slew_$index -net_name eco$::env(SWP_ECO_ROUND)_slew_net_$index
 }
+# Nets that repair_design leaves over a slew or capacitance limit: it buffers
+# along its own estimate of the wire, and a net that the router took round a
+# macro reads far longer once extracted (the descriptor SRAM's A_DOUT[31],
+# 139 fF against 64 at sign-off, top-18). With SWP_ECO_DRIVER_BUFFER, one such
+# buffer next to the driver takes every load.
+proc limit_violators {} {
+  set file [file join $::env(REPORTS_DIR) 6_eco_limits_$::env(SWP_ECO_ROUND).rpt]
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits > $file
+  set pins {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+if {[env_var_exists_and_non_empty SWP_ECO_DRIVER_BUFFER]} {
+  set drivers [dict create]
+  foreach name [limit_violators] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      puts "eco: port $name over its limit, not buffered"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "eco: $name over its limit has no single cell driver, not buffered"
+      continue
+    }
+    dict set drivers [get_full_name $driver] $net
+  }
+  dict for {driver net} $drivers {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {[$box xCenter] / double($unit)}] [expr {[$box yCenter] / double($unit)}]]
+    set index [incr ::eco_cell_index]
+    puts "eco: $driver drives [get_full_name $net] over a limit, buffered at $location"
+    insert_buffer -buffer_cell $::env(SWP_ECO_DRIVER_BUFFER) -net $net -load_pins $loads -location $location \
+      -buffer_name eco$::env(SWP_ECO_ROUND)_drive_$index -net_name eco$::env(SWP_ECO_ROUND)_drive_net_$index
+  }
+}
+
+# SWP_ECO_SETUP_ARGS restricts the setup repair's moves (sizing only on the
+# top: every new buffer is a net to route again through a full channel)
 if {$setup_repair} {
-  repair_timing -setup -setup_margin 0.0 -verbose
+  set setup_args {}
+  if {[env_var_exists_and_non_empty SWP_ECO_SETUP_ARGS]} {
+    set setup_args $::env(SWP_ECO_SETUP_ARGS)
+  }
+  repair_timing -setup -setup_margin 0.0 -verbose {*}$setup_args
   report_state "after setup repair"
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose
@@ -209,6 +309,8 @@ global_connect
 
 # wires of every net whose pins were added, removed, resized or moved
 set after [snapshot $block]
+set edited [edited_boxes $block $cells_before [cell_snapshot $block]]
+puts "eco: [llength $edited] cells added, resized or moved"
 set changed {}
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
@@ -235,7 +337,12 @@ foreach net [$block getNets] {
 # The detailed router routes every net that has guides again, on top of its
 # old wires, and cannot move the wires of the others. So a net is routed
 # again with every net that shares a routing cell and layer with it, and the
-# rest lose their guides for that pass.
+# rest lose their guides for that pass. With SWP_ECO_NEIGHBOURS=local only the
+# nets with a guide on SWP_ECO_NEIGHBOUR_LAYERS within SWP_ECO_NEIGHBOUR_REACH
+# routing cells of an edited cell or a marker are routed again with them: on
+# the top, the neighbours along the whole of each edited net were 45,724 of
+# 66,536 nets for 7,310 edited ones, a full detailed route (eco-21).
+set ::local_neighbours [env_var_equals SWP_ECO_NEIGHBOURS local]
 set grid_x [[$block getGCellGrid] getGridX]
 set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 set tech [[ord::get_db] getTech]
@@ -274,11 +381,30 @@ proc add_guides {net boxes tech} {
   }
 }
 
-proc route_again {block names guides pitch tech route_args} {
+# routing cells within the reach of each box, by column and row
+proc local_cells {boxes pitch} {
+  set reach $::env(SWP_ECO_NEIGHBOUR_REACH)
+  set cells [dict create]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    for {set x [expr {int($left / $pitch) - $reach}]} {$x <= int($right / $pitch) + $reach} {incr x} {
+      for {set y [expr {int($bottom / $pitch) - $reach}]} {$y <= int($top / $pitch) + $reach} {incr y} {
+        dict set cells "$x $y" 1
+      }
+    }
+  }
+  return $cells
+}
+
+proc route_again {block names boxes guides pitch tech route_args} {
   set crowded [dict create]
-  foreach name $names {
-    foreach cell [guide_cells [dict get $guides $name] $pitch] {
-      dict set crowded $cell 1
+  if {$::local_neighbours} {
+    set crowded [local_cells $boxes $pitch]
+  } else {
+    foreach name $names {
+      foreach cell [guide_cells [dict get $guides $name] $pitch] {
+        dict set crowded $cell 1
+      }
     }
   }
   set count 0
@@ -287,10 +413,18 @@ proc route_again {block names guides pitch tech route_args} {
       continue
     }
     set name [$net getName]
-    set boxes [dict get $guides $name]
+    set net_boxes [dict get $guides $name]
     set selected [expr {$name in $names}]
-    if {!$selected} {
-      foreach cell [guide_cells $boxes $pitch] {
+    if {!$selected && $::local_neighbours} {
+      set low_boxes [lsearch -all -inline -index 0 -regexp $net_boxes "^([join $::env(SWP_ECO_NEIGHBOUR_LAYERS) |])\$"]
+      foreach cell [guide_cells $low_boxes $pitch] {
+        if {[dict exists $crowded [lrange $cell 1 2]]} {
+          set selected 1
+          break
+        }
+      }
+    } elseif {!$selected} {
+      foreach cell [guide_cells $net_boxes $pitch] {
         if {[dict exists $crowded $cell]} {
           set selected 1
           break
@@ -301,13 +435,13 @@ proc route_again {block names guides pitch tech route_args} {
     if {!$selected} {
       continue
     }
-    if {[llength $boxes] == 0} {
+    if {[llength $net_boxes] == 0} {
       continue
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    add_guides $net $boxes $tech
+    add_guides $net $net_boxes $tech
     incr count
   }
   puts "eco: [llength $names] nets and their neighbours, $count in all, routed again"
@@ -345,25 +479,40 @@ proc marked_nets {block report} {
   return [lsort -unique $names]
 }
 
+# the markers' boxes in database units
+proc marked_boxes {block report} {
+  set unit [$block getDbUnitsPerMicron]
+  set boxes {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {bbox = \(\s*(\S+),\s*(\S+)\s*\) - \(\s*(\S+),\s*(\S+)\s*\)} $line -> left bottom right top]} {
+      lappend boxes [lmap value [list $left $bottom $right $top] {expr {round($value * $unit)}}]
+    }
+  }
+  close $file
+  return $boxes
+}
+
 foreach name $changed {
   set net [$block findNet $name]
   if {[llength [dict get $guides $name]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     error "eco: net $name has no route guides"
   }
 }
-route_again $block $changed $guides $pitch $tech $route_args
+route_again $block $changed $edited $guides $pitch $tech $route_args
 for {set pass 0} {$pass < 2} {incr pass} {
   set marked [marked_nets $block $::env(REPORTS_DIR)/6_eco_drc.rpt]
   if {[llength $marked] == 0} {
     break
   }
-  route_again $block $marked $guides $pitch $tech $route_args
+  route_again $block $marked [marked_boxes $block $::env(REPORTS_DIR)/6_eco_drc.rpt] $guides $pitch $tech $route_args
 }
 # Diodes, and the nets that they join or whose cells they move, routed again
 # as above. The router alone could not finish them: the other nets had given
 # up their guides, and slice-11's first round left 24 nets open.
 for {set repair 0} {$repair < 3 && [check_antennas]} {incr repair} {
   set before_diodes [snapshot $block]
+  set cells_before_diodes [cell_snapshot $block]
   repair_antennas
   set touched {}
   dict for {name pins} [snapshot $block] {
@@ -377,10 +526,11 @@ for {set repair 0} {$repair < 3 && [check_antennas]} {incr repair} {
       lappend touched [$net getName]
     }
   }
-  route_again $block $touched $guides $pitch $tech $route_args
+  route_again $block $touched [edited_boxes $block $cells_before_diodes [cell_snapshot $block]] $guides $pitch $tech \
+    $route_args
   set marked [marked_nets $block $::env(REPORTS_DIR)/6_eco_drc.rpt]
   if {[llength $marked] > 0} {
-    route_again $block $marked $guides $pitch $tech $route_args
+    route_again $block $marked [marked_boxes $block $::env(REPORTS_DIR)/6_eco_drc.rpt] $guides $pitch $tech $route_args
   }
 }
 # every net keeps its guides for a later round

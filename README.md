@@ -24,14 +24,16 @@ margin (slice-10 is slice-9 finished again with the pin-box snap of the fill ste
 passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are sign-off's on
 run top-18 (`signoff run signoff/swp_group.toml -D build=build/top18 --record` on the routed and filled top, global
 route on sign-off's layer values, slice-12 inside, SIGNOFF FAIL: 27 checks pass, DRC (1 h 36 min), LVS, routing, antennas and IR among them; failed slack, with its removal miss not yet on the pending list (a row now); open setup, hold, slew and capacitance, and the mutants' `tool:` row) or on top-17 and top-17a, the top of the previous
-global route stage, where the row names them; top-20 figures are the flow's at global route or the project's own
-timing of its detailed route, as the row says. See Status for the runs.
+global route stage, where the row names them. Rows naming top-20 (this commit's tree and adjustments, routed, no ECO)
+give sign-off's figures from `signoff run signoff/swp_group.toml -D build=build/top20 --record`, whose timing,
+electrical and antenna checks had ended when this was written (its DRC, LVS and IR were still running), or the flow's
+at global route, as the row says. See Status for the runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -1.177 ns, 603 of 21,047 endpoints, TNS -185.7 ns (open; top-17a -3.253 ns); top-20 -0.41 ns, TNS -18.2 ns at global route on sign-off's layer values; its detailed route had not finished when this was written | slice-11, top-18, top-20 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -0.478 ns, 103 of 21,047 endpoints, 11.66 ns in all (open; top-18 -1.177 ns, 603 endpoints); the ECO round sized top-20 to -0.065 ns on its own extraction before its route (eco-22, route running) | slice-11, top-20, eco-22 |
 | Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.188 ns | slice-4, top-9 |
-| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top -0.456 ns at slow, -0.412 ns at fast, 22 to 151 endpoints, behind the old tree's lengthened leaves (open); top-20 +0.10 ns at global route | slice-11, top-18, top-20 |
+| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top met at every corner and mode (sign-off's hold and removal pass; top-18 -0.456 ns behind the old tree's lengthened leaves) | slice-11, top-20 |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
 | Accept decision after the last FCS byte | 8 cycles | 6, and 7 for a second copy (2,335 decisions, offsets -2 to +2) | swp_slice_tb decision |
 | Cells, slice | 17,000 planned (1.5x locked for synthesis) | 19,940 synthesised (sign-off's count), 22,904 in the routed slice-6 | slice-7, slice-6 |
@@ -42,7 +44,7 @@ timing of its detailed route, as the row says. See Status for the runs.
 | Global route overflow | 0 | slice 0; top 0 with the adjustments of this commit (top-20), 13 with the previous ones (top-18), whose detailed route ends with no marker | slice-7, top-20, top-18 |
 | Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | third tree at global route (slow, layer values of sign-off's extraction): block pin to slice pins 2.005 to 2.043 ns (budget 2.5), 0.038 ns apart (0.15), latest sink 3.548 ns, skew 0.577 ns; not yet routed and extracted (open). The previous tree routed (own script): slice pins 2.92 to 3.20 ns, 0.281 ns apart, latest sink 5.739 ns, skew 2.128 ns. Sign-off's clock checks pass (port skew, clock-pin slew) | clock-B, top-17 |
 | Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail); top VDD 0.63%, VSS 0.60% at peak with the new grid (top-18; old grid, top-15bn: 7.41% and 4.36%); both levels 0.80% (VDD) and 0.74% (VSS) at 1.25x peak (own script on top-17) | slice-11, top-18, top-17 |
-| Antennas | none | slice 0; top 0 after the antenna rounds on the routed top (sign-off's antenna check passes) | slice-11, top-18 |
+| Antennas | none | slice 0; top 1 net (ratio 374 against 200 on Metal4) left by the third antenna round (open; top-18 0) | slice-11, top-20 |
 | Decap | half the free row area | slice 50.2%, top 50.0% (own script) | slice-12, top-17 |
 | Spares | within 150 um of any cell | slice 139.9 um farthest; top 120 groups, 131.9 um farthest (own script) | slice-12, top-17 |
 | DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC (the kit's deck, 0 violations) and LVS passes, router 0 markers | slice-12, top-18 |
@@ -54,15 +56,18 @@ timing of its detailed route, as the row says. See Status for the runs.
 
 The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-11 ends in SIGNOFF
 PASS, its figures are recorded in `runs/signoff.csv`, and slice-12 (slice-11 filled again, clear of the top's new
-supply fingers) passes with the same figures. The top's latest sign-off run is that of run top-18
-(`signoff run signoff/swp_group.toml -D build=build/top18 --record`, SIGNOFF FAIL: 27 checks pass, DRC (1 h 36 min), LVS, routing, antennas and IR among them; failed slack, with its removal miss not yet on the pending list (a row now); open setup, hold, slew and capacitance, and the mutants' `tool:` row). Top-18 is top-17's placement and
-clock tree (commit 38ad246's flow) taken through the global route stage of commit 7f15bc6, which gives the router
-sign-off's layer capacitance (`flow/swp_group/layer_rc.tcl`) and repairs slew, setup and hold there, then the
-committed detailed route and antenna round, finished without an ECO stage (the finish steps of `flow/flow.mk` run by
-hand, since make would rebuild the slice for the changed fill script), with slice-12 inside. Its figures are in
-`runs/signoff.csv`. This commit's flow differs from top-18's in the top's clock tree (commit a6d356f) and routing
-adjustments (65b658f); that flow, from top-17's placement, is run top-20, whose figures are the flow's at global route
-(its detailed route was still running when this commit was written); it has not been signed off.
+supply fingers) passes with the same figures. The top's last completed sign-off run is that of run top-18
+(`signoff run signoff/swp_group.toml -D build=build/top18 --record`, SIGNOFF FAIL: 27 checks pass, DRC (1 h 36 min),
+LVS, routing, antennas and IR among them; failed setup, hold, removal, slew and capacitance, and the mutants' `tool:`
+row). Top-18 is top-17's placement and clock tree taken through the global route stage of commit 7f15bc6. Run top-20
+is this commit's flow without the ECO round, from top-17's placement: the third clock tree (a6d356f), the routing
+adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the antenna rounds and the
+finish (run by hand as `flow/flow.mk` does them, since make would rebuild the slice for its changed ECO script),
+with slice-12 inside. Its sign-off run (`signoff run signoff/swp_group.toml -D build=build/top20 --record`) was
+still running at this commit; its timing, electrical and antenna checks had ended: setup -0.478 ns (103 endpoints),
+hold and removal met at every corner, slew met, two cells 10% and 15% over their 300 fF output capacitance and one
+antenna net over, the rows in `signoff/pending` now. The stale rows for hold, removal and slew failed that run
+("nothing fails under the pending row") and are removed.
 Closed so far:
 
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
@@ -93,21 +98,21 @@ Closed so far:
 
 Open, with the cause (the top's misses are in `signoff/pending`):
 
-- Top setup: -1.177 ns at slow, 603 of 21,047 endpoints, TNS -185.7 ns (top-18; top-17a: -3.253 ns). The misses are
-  the crossbar's paths into the packers' pending bytes, the engines' slot words and the banks, on nets that cross
-  bank row M and turn back in the channel, where Metal3 and Metal5 bind (runs/top_timing.rst). Top-18's global route
-  read -1.05 ns after repair; the project's timing of its routed database with sign-off's extraction rules reads
-  -1.18 ns, as sign-off does. This commit's adjustments and tree (top-20) read -0.41 ns, TNS -18.2 ns at global
-  route; its detailed route was still running (1,498 markers after 1 h 40 min on 11 threads), so it has no routed figure yet.
-- Top hold: -0.456 ns at slow, -0.412 ns at fast (22 to 151 endpoints, top-18): slice outputs into `u_config`, whose
-  registers hang from top-17's tree leaves that the router lengthened across bank row M (one leaf net 520 fF); removal
-  misses by 0.098 ns at fast on four bridge registers behind the same leaves. The third tree keeps its trees off the
-  row (top-20: +0.10 ns hold at global route).
-- Top slew and capacitance (top-18): one slew miss (2.558 ns against 2.507) and the descriptor SRAM's A_DOUT[31]
-  at 139.4 fF against 64; top-17a had 35 and 76.
-- The top has no working ECO: one round on top-15b changed 13,560 nets, whose route was a whole detailed route, and
-  routing them without their neighbours left 108,783 markers after one pass (eco-15). Its rounds are off
-  (`group_eco_rounds = 0`), so the misses above must close before detailed routing.
+- Top setup: -0.478 ns at slow, 103 of 21,047 endpoints, 11.66 ns in all (sign-off of top-20; top-18: -1.177 ns,
+  603 endpoints). The misses are the banks' own input registers (address, enable, write and read data) from the
+  packers and two queue clock gates, on nets that cross bank row M (runs/top_timing.rst). The project's own timing
+  of the routed top-20 database with sign-off's extraction rules read -0.50 ns and TNS -9.84 ns before sign-off.
+- The top's ECO round (`flow/common/eco.tcl`) now reads the extraction with sign-off's capacitance scaling, holds
+  nets to the Liberty's slew limits, sizes for setup without new buffers and routes again only the edited nets and
+  their Metal1 and Metal2 neighbours at the edited cells. On top-20 (eco-22) it sized setup to -0.065 ns (10
+  endpoints) on its own extraction and buffered the two capacitance misses, with 568 edited nets and 7,830
+  neighbours to route again; that route was running at this commit (its first pass left about 34,000 markers),
+  so the top's rounds stay off (`group_eco_rounds = 0`). On top-18 (eco-21, 7,310 edited nets) the route ran like a
+  whole detailed route and was stopped.
+- Top capacitance: `_44363_/X` 345.7 fF and `_69241_/X` 330 fF against 300 at slow (top-20), which global route's
+  repair left over on its own estimate.
+- Top antennas: one net (net17372, ratio 374 against 200 on Metal4) that the third and last antenna round after the
+  detailed route left over (top-20).
 - Top clock, routed: the third tree has been judged only at global route (above); the routed tree of top-17 missed
   the budget (own script: slice pins 2.92 to 3.20 ns against 2.5, latest sink 5.739 ns, skew 2.128 ns); sign-off's
   own clock checks pass on top-18.
