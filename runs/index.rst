@@ -388,7 +388,7 @@ slice-6, the kit's deck as sign-off runs it.
      - -18.2 (global route); -11.66 (sign-off, 103 endpoints)
      - +0.10 (global route); met at every corner (sign-off)
      - 0
-     - detailed route 0 markers in 4 h 24 min (restarted on 13 threads); 400 antenna diodes in three rounds, one net left over; own timing of the routed database -0.50 ns setup, TNS -9.84 ns, +0.01 ns hold
+     - detailed route 0 markers in 4 h 24 min (restarted on 13 threads); 400 antenna diodes in three rounds, one net left over; own timing of the routed database -0.50 ns setup, TNS -9.84 ns, +0.01 ns hold; routed tree within the clock budget (own script: latest sink 3.422 ns, skew 0.579 ns)
      - top_timing.rst
    * - eco-21
      - swp_group

@@ -412,3 +412,38 @@ slices' flops 0.1 to 0.2 ns after slice-12's view. The trunk still routes
 without its non-default rule (``global_route.tcl`` takes the rules off every
 net); keeping it on the trunk alone was not tried. Top-19 is clock-B's global
 route taken on to the detailed route.
+
+Top-20 is the same tree taken through the committed adjustments, detailed
+route and finish (runs/top_timing.rst). The project's clock script on
+sign-off's netlist and extraction of top-20 (``make -f scripts/signoff.mk
+own-timing-func-slow own-clock``, slice-12's netlist and extraction inside)
+reads the routed tree within every limit:
+
+.. list-table:: Top-20 routed clock, slow corner (own script)
+   :header-rows: 1
+
+   * - Figure
+     - Top-20
+     - Limit
+   * - Latest sink, block-wide (ns)
+     - 3.422
+     - 5.1
+   * - Skew, block-wide (ns)
+     - 0.579
+     - 0.7
+   * - Slice pins (ns)
+     - 1.861 to 1.929
+     - 2.5
+   * - Skew between slice pins (ns)
+     - 0.069
+     - 0.15
+   * - Latency inside a slice (ns)
+     - 1.431 to 1.432
+     - 1.8
+   * - Skew between top sinks and slices (ns)
+     - 0.281
+     - 0.3
+
+The latest sink is packer 6's ``odd_byte[4]`` at 3.422 ns, the earliest bank
+7's ``A_CLK`` at 2.843 ns. The same session's setup (-0.478 ns, 103
+endpoints, 11.662 ns) matches sign-off's.

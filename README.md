@@ -42,7 +42,7 @@ at global route, as the row says. See Status for the runs.
 | Channels between slices | 30 um | 29.76 um | top-9 |
 | Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
 | Global route overflow | 0 | slice 0; top 0 with the adjustments of this commit (top-20), 13 with the previous ones (top-18), whose detailed route ends with no marker | slice-7, top-20, top-18 |
-| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | third tree at global route (slow, layer values of sign-off's extraction): block pin to slice pins 2.005 to 2.043 ns (budget 2.5), 0.038 ns apart (0.15), latest sink 3.548 ns, skew 0.577 ns; not yet routed and extracted (open). The previous tree routed (own script): slice pins 2.92 to 3.20 ns, 0.281 ns apart, latest sink 5.739 ns, skew 2.128 ns. Sign-off's clock checks pass (port skew, clock-pin slew) | clock-B, top-17 |
+| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | third tree routed (own script on sign-off's netlist and extraction, slow): latest sink 3.422 ns, skew 0.579 ns, slice pins 1.861 to 1.929 ns (budget 2.5), 0.069 ns apart (0.15), top sinks against slices 0.281 ns (0.3); sign-off's clock checks pass | top-20 |
 | Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail); top VDD 0.63%, VSS 0.60% at peak with the new grid (top-18; old grid, top-15bn: 7.41% and 4.36%); both levels 0.80% (VDD) and 0.74% (VSS) at 1.25x peak (own script on top-17) | slice-11, top-18, top-17 |
 | Antennas | none | slice 0; top 1 net (ratio 374 against 200 on Metal4) left by the third antenna round (open; top-18 0) | slice-11, top-20 |
 | Decap | half the free row area | slice 50.2%, top 50.0% (own script) | slice-12, top-17 |
@@ -86,8 +86,9 @@ Closed so far:
   repair of slew, setup and hold there; top-18's detailed route ends with no marker (1 h 45 min on 9 threads) and no
   antenna violation after its antenna rounds; with this commit's adjustments global route has no overflow (top-20);
 - the top's third clock tree (runs/top_clock.rst): trunk and H-tree of `sg13g2_buf_16` every 600 um estimated on
-  the global route's layer values, and taps in the channel so that no tree below a tap crosses bank row M; at global
-  route it meets the clock budget (slice pins 2.005 to 2.043 ns, latest sink 3.548 ns, skew 0.577 ns; clock-B);
+  the global route's layer values, and taps in the channel so that no tree below a tap crosses bank row M; routed
+  (top-20) it meets the clock budget by the own script `make -f scripts/signoff.mk own-clock` on sign-off's netlist
+  and extraction: slice pins 1.861 to 1.929 ns, latest sink 3.422 ns, skew 0.579 ns;
 - top sign-off checks that pass on top-18: lock, design, bench, size, placement, structure, antennas, grid, equivalence, crossings, parasitics, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power (264.7 mW), routing, IR (0.63% / 0.60%), LVS, RTL, DRC (1 h 36 min), levels and goals;
 - the top's fill: `flow/common/fill.py` fills the merged top in about 5 minutes without flattening the slices, and
   snaps the kit's off-grid memory pin box;
@@ -113,9 +114,6 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   repair left over on its own estimate.
 - Top antennas: one net (net17372, ratio 374 against 200 on Metal4) that the third and last antenna round after the
   detailed route left over (top-20).
-- Top clock, routed: the third tree has been judged only at global route (above); the routed tree of top-17 missed
-  the budget (own script: slice pins 2.92 to 3.20 ns against 2.5, latest sink 5.739 ns, skew 2.128 ns); sign-off's
-  own clock checks pass on top-18.
 - Top port buffers (a `tool:` row): the 152 link ports meet their slice pins with no buffer at the top
   (`flow/swp_group/link_ports.tcl` keeps them straight: no row stands within 800 um of them), and sign-off reads each
   slice as its Liberty cell without looking behind its pins. Each port is buffered inside the slice, whose own check
