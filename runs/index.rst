@@ -388,7 +388,7 @@ slice-6, the kit's deck as sign-off runs it.
      - -18.2 (global route); -11.66 (sign-off, 103 endpoints)
      - +0.10 (global route); met at every corner (sign-off)
      - 0
-     - detailed route 0 markers in 4 h 24 min (restarted on 13 threads); 400 antenna diodes in three rounds, one net left over; own timing of the routed database -0.50 ns setup, TNS -9.84 ns, +0.01 ns hold; routed tree within the clock budget (own script: latest sink 3.422 ns, skew 0.579 ns)
+     - detailed route 0 markers in 4 h 24 min (restarted on 13 threads); 400 antenna diodes in three rounds, one net left over; own timing of the routed database -0.50 ns setup, TNS -9.84 ns, +0.01 ns hold; routed tree within the clock budget (own script: latest sink 3.422 ns, skew 0.579 ns); SIGNOFF FAIL: 26 checks pass (DRC 0, LVS, IR 0.61%, power 256.8 mW); failed slack, electrical, antenna (setup, 2 capacitance pins, 1 antenna net, stale pending rows); open mutants
      - top_timing.rst
    * - eco-21
      - swp_group
@@ -406,5 +406,5 @@ slice-6, the kit's deck as sign-off runs it.
      - 
      - +0.026 before; 9 delay buffers
      - 
-     - 736 cells edited, 568 nets routed again with 7,830 neighbours; the route was running at this commit
+     - 736 cells edited, 568 nets routed again with 7,830 neighbours; the first route left 50,789 markers after its first pass and 685 after its ninth and last; the marked nets' route was running at this commit
      - top_timing.rst

@@ -713,8 +713,11 @@ among them. Hold is met by 0.01 ns, where top-18's misses lay behind the old
 tree's lengthened leaves.
 
 Sign-off of top-20 (``signoff run signoff/swp_group.toml -D build=build/top20
---record``, 8 jobs) read, in the checks that had ended when this was written:
-setup -0.478 ns at slow in func and mbist, 103 of 21,047 endpoints, 11.66 ns
+--record``, 8 jobs, 1 h 50 min) ended SIGNOFF FAIL with 26 checks passing,
+among them DRC (0 violations, 1 h 41 min), LVS, routing, IR (0.61%) and power
+(256.8 mW). Slack, electrical and antenna failed, on the misses below and on
+the pending rows for hold, removal and slew, which nothing failed under any
+more (removed since); mutants stayed open. It read setup -0.478 ns at slow in func and mbist, 103 of 21,047 endpoints, 11.66 ns
 in all, the worst from packer 3's ``hit_last`` to bank 3's ``address[7]``;
 hold and removal met at every corner and mode; slew met; capacitance over at
 two cells' outputs (``_44363_/X`` 345.7 fF, ``_69241_/X`` 330 fF, against
@@ -758,6 +761,10 @@ Eco-21's detailed route ran like a whole one (first pass 26 min on 12
 threads, 112,735 markers, 37,399 after the second) and was stopped. The
 capacitance misses of top-20 (2 pins) were repaired by repair_design itself,
 so the driver buffers did not act there.
+Eco-22's route (6 threads) left 50,789 markers after its first pass, then
+8,167, 6,393, 2,553, 1,698, 1,282, 1,045, 862 and 685, where its passes end
+(``SWP_ECO_ROUTE_ITERATIONS``, 8); the 511 marked nets and 1,488 neighbours
+were being routed again when this was written.
 
 Top-19 took clock-B's global route (14 overflows, the previous adjustments) to
 the detailed route on 6 threads; it was stopped after 1 h 30 min with 31

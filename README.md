@@ -21,13 +21,12 @@ commit 411591a, which is frozen (below). The slice's figures are sign-off's on r
 signoff/swp_slice.toml --record` on the routed, ECO'd and filled slice, SIGNOFF PASS), the slice's flow and
 constraints of this commit; rows naming slice-9 or slice-10 come from the slice before its link ports got their hold
 margin (slice-10 is slice-9 finished again with the pin-box snap of the fill step, with slice-9's figures). Slice-12, the slice of this commit's fill bands, is slice-11 filled again and
-passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are sign-off's on
-run top-18 (`signoff run signoff/swp_group.toml -D build=build/top18 --record` on the routed and filled top, global
-route on sign-off's layer values, slice-12 inside, SIGNOFF FAIL: 27 checks pass, DRC (1 h 36 min), LVS, routing, antennas and IR among them; failed slack, with its removal miss not yet on the pending list (a row now); open setup, hold, slew and capacitance, and the mutants' `tool:` row) or on top-17 and top-17a, the top of the previous
-global route stage, where the row names them. Rows naming top-20 (this commit's tree and adjustments, routed, no ECO)
-give sign-off's figures from `signoff run signoff/swp_group.toml -D build=build/top20 --record`, whose timing,
-electrical and antenna checks had ended when this was written (its DRC, LVS and IR were still running), or the flow's
-at global route, as the row says. See Status for the runs.
+passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are sign-off's
+on run top-20 (this commit's tree and adjustments, routed and filled without the ECO round, slice-12 inside) from `signoff run signoff/swp_group.toml -D build=build/top20 --record` (SIGNOFF FAIL: 26
+checks pass, DRC, LVS and IR among them; failed slack, electrical and antenna, on misses now in `signoff/pending` and
+on three stale pending rows, since removed; open mutants), or the flow's at global route, as the row says. See Status
+for the runs. Rows naming top-18 (the previous tree) or top-17 and top-17a (the previous global route stage) give
+those runs' figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,11 +42,11 @@ at global route, as the row says. See Status for the runs.
 | Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
 | Global route overflow | 0 | slice 0; top 0 with the adjustments of this commit (top-20), 13 with the previous ones (top-18), whose detailed route ends with no marker | slice-7, top-20, top-18 |
 | Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | third tree routed (own script on sign-off's netlist and extraction, slow): latest sink 3.422 ns, skew 0.579 ns, slice pins 1.861 to 1.929 ns (budget 2.5), 0.069 ns apart (0.15), top sinks against slices 0.281 ns (0.3); sign-off's clock checks pass | top-20 |
-| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail); top VDD 0.63%, VSS 0.60% at peak with the new grid (top-18; old grid, top-15bn: 7.41% and 4.36%); both levels 0.80% (VDD) and 0.74% (VSS) at 1.25x peak (own script on top-17) | slice-11, top-18, top-17 |
+| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail); top 0.61% at peak (top-20; top-18 0.63% / 0.60%; old grid, top-15bn: 7.41% and 4.36%); both levels 0.80% (VDD) and 0.74% (VSS) at 1.25x peak (own script on top-17) | slice-11, top-20, top-17 |
 | Antennas | none | slice 0; top 1 net (ratio 374 against 200 on Metal4) left by the third antenna round (open; top-18 0) | slice-11, top-20 |
 | Decap | half the free row area | slice 50.2%, top 50.0% (own script) | slice-12, top-17 |
 | Spares | within 150 um of any cell | slice 139.9 um farthest; top 120 groups, 131.9 um farthest (own script) | slice-12, top-17 |
-| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC (the kit's deck, 0 violations) and LVS passes, router 0 markers | slice-12, top-18 |
+| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC (the kit's deck, 0 violations, 1 h 41 min) and LVS pass, router 0 markers | slice-12, top-20 |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-17a |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row, unchanged under signoff 1.6d), 19 of 20 control | `make check`, mut-18 |
@@ -56,18 +55,16 @@ at global route, as the row says. See Status for the runs.
 
 The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-11 ends in SIGNOFF
 PASS, its figures are recorded in `runs/signoff.csv`, and slice-12 (slice-11 filled again, clear of the top's new
-supply fingers) passes with the same figures. The top's last completed sign-off run is that of run top-18
-(`signoff run signoff/swp_group.toml -D build=build/top18 --record`, SIGNOFF FAIL: 27 checks pass, DRC (1 h 36 min),
-LVS, routing, antennas and IR among them; failed setup, hold, removal, slew and capacitance, and the mutants' `tool:`
-row). Top-18 is top-17's placement and clock tree taken through the global route stage of commit 7f15bc6. Run top-20
-is this commit's flow without the ECO round, from top-17's placement: the third clock tree (a6d356f), the routing
+supply fingers) passes with the same figures. The top's latest sign-off run is that of run top-20, this commit's flow without the ECO round, from top-17's placement: the third clock tree (a6d356f), the routing
 adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the antenna rounds and the
 finish (run by hand as `flow/flow.mk` does them, since make would rebuild the slice for its changed ECO script),
-with slice-12 inside. Its sign-off run (`signoff run signoff/swp_group.toml -D build=build/top20 --record`) was
-still running at this commit; its timing, electrical and antenna checks had ended: setup -0.478 ns (103 endpoints),
-hold and removal met at every corner, slew met, two cells 10% and 15% over their 300 fF output capacitance and one
-antenna net over, the rows in `signoff/pending` now. The stale rows for hold, removal and slew failed that run
-("nothing fails under the pending row") and are removed.
+with slice-12 inside. Its sign-off run (`signoff run signoff/swp_group.toml -D build=build/top20 --record`, 8 jobs,
+1 h 50 min) ended SIGNOFF FAIL with 26 checks passing, DRC (0 violations), LVS, routing, IR (0.61%), power
+(256.8 mW), clocks and gate simulation among them. Setup misses by 0.478 ns (103 endpoints). Hold and removal are met
+at every corner (+0.026 ns at fast), and slew is met. Two cells are 10% and 15% over their 300 fF output
+capacitance, and one antenna net is over; these misses are rows in `signoff/pending` now. The stale rows for hold,
+removal and slew failed that run ("nothing fails under the pending row") and are removed; every other miss of that
+run now has a row. Top-20's figures are in `runs/signoff.csv`.
 Closed so far:
 
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
@@ -89,7 +86,7 @@ Closed so far:
   the global route's layer values, and taps in the channel so that no tree below a tap crosses bank row M; routed
   (top-20) it meets the clock budget by the own script `make -f scripts/signoff.mk own-clock` on sign-off's netlist
   and extraction: slice pins 1.861 to 1.929 ns, latest sink 3.422 ns, skew 0.579 ns;
-- top sign-off checks that pass on top-18: lock, design, bench, size, placement, structure, antennas, grid, equivalence, crossings, parasitics, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power (264.7 mW), routing, IR (0.63% / 0.60%), LVS, RTL, DRC (1 h 36 min), levels and goals;
+- top sign-off checks that pass on top-20: lock, design, bench, size, placement, structure, grid, equivalence, crossings, parasitics, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power (256.8 mW), routing, IR (0.61%), LVS, RTL, DRC (1 h 41 min), levels and goals; hold, removal and slew within slack and electrical pass as items;
 - the top's fill: `flow/common/fill.py` fills the merged top in about 5 minutes without flattening the slices, and
   snaps the kit's off-grid memory pin box;
 - the netlist simulations of both final netlists (scan shift through all 21 chains, no control output unknown after
@@ -107,7 +104,7 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   nets to the Liberty's slew limits, sizes for setup without new buffers and routes again only the edited nets and
   their Metal1 and Metal2 neighbours at the edited cells. On top-20 (eco-22) it sized setup to -0.065 ns (10
   endpoints) on its own extraction and buffered the two capacitance misses, with 568 edited nets and 7,830
-  neighbours to route again; that route was running at this commit (its first pass left about 34,000 markers),
+  neighbours to route again; that route was still running at this commit (its first route ended its nine passes at 685 markers, from 50,789 after the first; the marked nets, 511, and 1,488 neighbours were being routed again),
   so the top's rounds stay off (`group_eco_rounds = 0`). On top-18 (eco-21, 7,310 edited nets) the route ran like a
   whole detailed route and was stopped.
 - Top capacitance: `_44363_/X` 345.7 fF and `_69241_/X` 330 fF against 300 at slow (top-20), which global route's
