@@ -334,15 +334,16 @@ foreach net [$block getNets] {
   }
 }
 
-# The detailed router routes every net that has guides again, on top of its
-# old wires, and cannot move the wires of the others. So a net is routed
-# again with every net that shares a routing cell and layer with it, and the
-# rest lose their guides for that pass. With SWP_ECO_NEIGHBOURS=local only the
+# Without SWP_ECO_NEIGHBOURS=keep (below), a net is routed again with every
+# net that shares a routing cell and layer with it, those lose their wires,
+# and the rest lose their guides for that pass, so that the router cannot move
+# their wires. With SWP_ECO_NEIGHBOURS=local only the
 # nets with a guide on SWP_ECO_NEIGHBOUR_LAYERS within SWP_ECO_NEIGHBOUR_REACH
 # routing cells of an edited cell or a marker are routed again with them: on
 # the top, the neighbours along the whole of each edited net were 45,724 of
 # 66,536 nets for 7,310 edited ones, a full detailed route (eco-21).
 set ::local_neighbours [env_var_equals SWP_ECO_NEIGHBOURS local]
+set ::keep_neighbours [env_var_equals SWP_ECO_NEIGHBOURS keep]
 set grid_x [[$block getGCellGrid] getGridX]
 set pitch [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 set tech [[ord::get_db] getTech]
@@ -396,7 +397,30 @@ proc local_cells {boxes pitch} {
   return $cells
 }
 
+# With SWP_ECO_NEIGHBOURS=keep every net keeps its wires and its guides, and
+# only the named nets lose their wires: the router takes the others' wires as
+# its starting route and may still move them to clear a marker. On the
+# platform's gcd, routed by the stock flow and routed again untouched
+# (scripts/eco_route_probe.tcl), the router read 24 markers in its first three
+# passes and none in the fourth, at 9,168 um of wire against the flow's 9,167;
+# with the wires of 43 of its nets destroyed it ended with none as well.
 proc route_again {block names boxes guides pitch tech route_args} {
+  if {$::keep_neighbours} {
+    set count 0
+    foreach name $names {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[llength [$net getGuides]] == 0 && [llength [dict get $guides $name]] > 0} {
+        add_guides $net [dict get $guides $name] $tech
+      }
+      incr count
+    }
+    puts "eco: $count nets routed again, every other net's wires kept"
+    detailed_route {*}$route_args
+    return
+  }
   set crowded [dict create]
   if {$::local_neighbours} {
     set crowded [local_cells $boxes $pitch]

@@ -93,16 +93,18 @@ export SWP_ECO_HOLD_MARGIN = 0.05
 export SWP_ECO_SLEW_MARGIN = 20
 export SWP_ECO_MACRO_SLEW = 0.45
 export SWP_ECO_DELAY_CELL = sg13g2_dlygate4sd3_1
-export SWP_ECO_ROUTE_ITERATIONS = 8
+export SWP_ECO_ROUTE_ITERATIONS = 20
 export SWP_ECO_DECAP_MOVES = 1
 # Sign-off's capacitance at slow and fast, the Liberty's slew limits in place of
 # the SDC's 1.0 ns (which left 1,470 nets to repair at global route), sizing
-# only for setup, and the neighbours of edited cells on Metal1 and Metal2 only
-# routed again with the edited nets.
+# only for setup; the edited nets lose their wires, and every other net keeps
+# its wires and guides, which the router may move (SWP_ECO_NEIGHBOURS=keep).
+# eco-22 routed the neighbours of edited cells on Metal1 and Metal2 again
+# with the edited nets while the rest could not move: 685 markers were left
+# after 9 passes, and rerouting the marked nets' neighbours the same way
+# raised them to 21,715.
 export SWP_ECO_CAP_SCALES = slow 1.12 fast 0.88
 export SWP_ECO_MAX_TRANSITION = 10
 export SWP_ECO_SETUP_ARGS = -skip_buffering -skip_gate_cloning -skip_buffer_removal
-export SWP_ECO_NEIGHBOURS = local
-export SWP_ECO_NEIGHBOUR_LAYERS = Metal1 Metal2
-export SWP_ECO_NEIGHBOUR_REACH = 0
+export SWP_ECO_NEIGHBOURS = keep
 export SWP_ECO_DRIVER_BUFFER = sg13g2_buf_8
