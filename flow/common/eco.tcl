@@ -167,7 +167,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-repair_design -slew_margin $::env(SWP_ECO_SLEW_MARGIN) -cap_margin $::env(SWP_ECO_SLEW_MARGIN) -verbose
+# The round reads no parasitics for the nets that it makes, so repair_design
+# places its buffers on wire-load estimates (EST-0027). On the top it also
+# counts antenna diodes as fanout, where sign-off does not: eco-24 put in 33
+# buffers for 23 such nets, and once routed one of them, a sg13g2_buf_2,
+# drove 462 fF at a 1.44 ns slew and set the worst path (-1.49 ns against
+# -0.478 before the round). SWP_ECO_REPAIR_DESIGN=0 leaves the limits to the
+# driver buffers below.
+if {![env_var_equals SWP_ECO_REPAIR_DESIGN 0]} {
+  repair_design -slew_margin $::env(SWP_ECO_SLEW_MARGIN) -cap_margin $::env(SWP_ECO_SLEW_MARGIN) -verbose
+}
 # one buffer for the slow macro inputs of each net
 set slow_pins [dict create]
 foreach pin [slow_macro_inputs] {

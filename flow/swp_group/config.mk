@@ -86,14 +86,22 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SWP_DRT_ANTENNA_ROUNDS = 3
 
 # ECO on the routed top, against extracted parasitics: setup, then hold and
-# electrical limits with the slice's margins (its rounds are off for the top:
-# group_eco_rounds in flow/flow.mk)
+# electrical limits (group_eco_rounds in flow/flow.mk). The top's margins are
+# smaller than the slice's: the round reads sign-off's scaled capacitance
+# (below), and on top-20 it read hold +0.026 ns at fast where sign-off read
+# +0.026 ns. Each repair's buffer is a net to route again, and the router's
+# markers gather around bank 5 and the channel north of it (656 of eco-22's
+# 685 within x 1,000-1,800 um and y 1,400-1,800 um). Eco-23, with the slice's
+# margins (hold 0.05 ns, slew and capacitance 20%, macro inputs above
+# 0.45 ns), routed 568 edited nets and still had 604 markers after ten passes;
+# eco-24, with these margins (its macro input bar, 0.6 ns, took the same one
+# input as 0.55), routed 394 and had none after thirteen.
 export SWP_ECO_SETUP = 1
-export SWP_ECO_HOLD_MARGIN = 0.05
-export SWP_ECO_SLEW_MARGIN = 20
-export SWP_ECO_MACRO_SLEW = 0.45
+export SWP_ECO_HOLD_MARGIN = 0.01
+export SWP_ECO_SLEW_MARGIN = 0
+export SWP_ECO_MACRO_SLEW = 0.55
 export SWP_ECO_DELAY_CELL = sg13g2_dlygate4sd3_1
-export SWP_ECO_ROUTE_ITERATIONS = 20
+export SWP_ECO_ROUTE_ITERATIONS = 40
 export SWP_ECO_DECAP_MOVES = 1
 # Sign-off's capacitance at slow and fast, the Liberty's slew limits in place of
 # the SDC's 1.0 ns (which left 1,470 nets to repair at global route), sizing
@@ -108,3 +116,7 @@ export SWP_ECO_MAX_TRANSITION = 10
 export SWP_ECO_SETUP_ARGS = -skip_buffering -skip_gate_cloning -skip_buffer_removal
 export SWP_ECO_NEIGHBOURS = keep
 export SWP_ECO_DRIVER_BUFFER = sg13g2_buf_8
+# no repair_design in the round: it buffers on wire-load estimates and counts
+# diodes as fanout (eco-24, flow/common/eco.tcl); the driver buffers take the
+# capacitance and slew misses
+export SWP_ECO_REPAIR_DESIGN = 0
