@@ -406,5 +406,41 @@ slice-6, the kit's deck as sign-off runs it.
      - 
      - +0.026 before; 9 delay buffers
      - 
-     - 736 cells edited, 568 nets routed again with 7,830 neighbours; the first route left 50,789 markers after its first pass and 685 after its ninth and last; the marked nets' route was running at this commit
+     - 736 cells edited, 568 nets routed again with 7,830 neighbours; the first route left 50,789 markers after its first pass and 685 after its ninth and last; routing the 511 marked nets and 1,488 neighbours again left 21,715 after its first pass; stopped
+     - top_timing.rst
+   * - mut-25, elec-25
+     - swp_group
+     - signoff 1.6d on top-20, ``--only mutants`` and ``--only electrical``
+     - 
+     - 
+     - 
+     - 
+     - mutants 24 of 30 with the same survivors; port buffers 152 as before
+     - top_timing.rst
+   * - eco-23
+     - swp_group
+     - eco-22's round with every other net's wires and guides kept (SWP_ECO_NEIGHBOURS=keep), 12 threads
+     - -0.478 before, -0.065 after the sizing (flow's timing on the extraction)
+     - 
+     - +0.026 before; 9 delay buffers
+     - 
+     - 736 cells edited, 568 nets routed again; markers 11,624 after the first pass (6 min), 2,956, 2,489, 1,753, 1,255, 1,048, 961, 866, 638 and 604 after the tenth; stopped for eco-24
+     - top_timing.rst
+   * - eco-24
+     - swp_group
+     - eco-23 with the top's margins (hold 0.01 ns, no slew or capacitance margin, macro inputs above 0.6 ns), 8 threads; finished
+     - -0.478 before, -0.065 after the sizing; -1.49 routed (own timing, 406 endpoints, TNS -300.6)
+     - 
+     - +0.026 before; +0.01 routed
+     - 
+     - 711 cells edited, 394 nets routed again; 6,774 markers after the first pass, none after the 13th (1 h 10 min); two antenna rounds (21 and 3 diodes) routed clean; routed, 55 slew and 8 capacitance misses: repair_design's 33 fanout buffers, placed on wire-load estimates, drive long nets
+     - top_timing.rst
+   * - eco-25
+     - swp_group
+     - eco-24 without repair_design (driver buffers only), the committed round, 12 threads
+     - -0.478 before, +0.002 after the sizing (flow's timing on the extraction)
+     - 
+     - +0.026 before; no delay buffer
+     - 
+     - 531 cells edited, 352 nets routed again; markers 6,622 after the first pass, then 1,601, 1,189, 631, 456, 300, 265, 201, 50, 47, 30, 18, 17 and 14 after the 14th to the 16th; the 17th pass had run 25 min on one worker at this commit
      - top_timing.rst

@@ -756,6 +756,25 @@ an edited cell or a router marker:
      - 98 resized, 37 pin swaps, 9 hold buffers, 34 slew, fanout and
        capacitance buffers, 9 macro-input buffers
      - 568 edited and 7,830 neighbours
+   * - eco-23
+     - top-20
+     - -0.478 / -0.065
+     - 118, then 10
+     - as eco-22
+     - 568 edited; every other net keeps its wires and guides
+   * - eco-24
+     - top-20
+     - -0.478 / -0.065
+     - 118, then 10
+     - 98 resized, 37 pin swaps, 33 fanout buffers (repair_design), 2
+       driver buffers, 1 macro-input buffer
+     - 394 edited; every other net keeps its wires and guides
+   * - eco-25
+     - top-20
+     - -0.478 / +0.002
+     - 118, then 0
+     - 95 resized, 29 pin swaps, 2 driver buffers, 1 macro-input buffer
+     - 352 edited; every other net keeps its wires and guides
 
 Eco-21's detailed route ran like a whole one (first pass 26 min on 12
 threads, 112,735 markers, 37,399 after the second) and was stopped. The
@@ -763,10 +782,64 @@ capacitance misses of top-20 (2 pins) were repaired by repair_design itself,
 so the driver buffers did not act there.
 Eco-22's route (6 threads) left 50,789 markers after its first pass, then
 8,167, 6,393, 2,553, 1,698, 1,282, 1,045, 862 and 685, where its passes end
-(``SWP_ECO_ROUTE_ITERATIONS``, 8); the 511 marked nets and 1,488 neighbours
-were being routed again when this was written.
+(``SWP_ECO_ROUTE_ITERATIONS``, 8). Routing the 511 marked nets and their
+1,488 neighbours again the same way left 21,715 markers after its first pass,
+and the run was stopped. 656 of the 685 markers lay within x 1,000-1,800 um
+and y 1,400-1,800 um: bank 5 and the channel north of it, up to bank 1.
+
+The router takes a routed net's wires as its starting route and can move
+them while it clears markers, as long as the net keeps its guides. On the
+platform's gcd, routed by the stock flow and routed again untouched
+(``scripts/eco_route_probe.tcl``), it read 24 markers for three passes and
+none after the fourth, with 9,168 um of wire against the flow's 9,167; with
+the wires of 43 nets destroyed first it ended with no marker as well. So the
+round now destroys only the edited nets' wires and leaves every other net
+its wires and guides (``SWP_ECO_NEIGHBOURS=keep``). Eco-23, eco-22's edits
+with that route on 12 threads, left 11,624 markers after its first pass
+(6 min, where eco-22's took 28 min on 6 threads), then 2,956, 2,489, 1,753,
+1,255, 1,048, 961, 866, 638 and 604 after the tenth, the late passes waiting
+on one worker for 10 to 15 minutes each; it was stopped to give eco-24 the
+threads.
+
+Eco-24 took the top's own margins: hold 0.01 ns (the round read +0.026 ns at
+fast where sign-off read +0.026), no slew or capacitance margin, since the
+round reads sign-off's scaled extraction, and macro inputs above 0.6 ns only
+(one, the queue SRAM's BIST enable at 0.72 ns). It edited 711 cells and
+routed 394 nets again on 8 threads: 6,774 markers after the first pass,
+1,375, 1,083, 485, 336, 234, 143, 139, 82, 28, 1, 1 and none after the 13th
+(1 h 10 min). Its first antenna round put in 21 diodes for 11 nets and routed
+181 nets again to no marker in 7 minutes; the second, 3 diodes for 2 nets,
+routed 25 in 4; then no antenna net was left. The finished database read
+worse, though (own timing on the flow's extraction scaled as sign-off scales
+it, ``build/top20eco2/ana``): setup -1.49 ns, TNS -300.6 ns, 406 endpoints,
+hold +0.01 ns, 55 slew and 8 capacitance misses. The worst path runs through
+``fanout20402``, a ``sg13g2_buf_2`` that the round's repair_design put in:
+it drives 462 fF at a 1.44 ns slew. repair_design found 23 fanout misses,
+which sign-off does not see, since the flow's timer counts antenna diodes as
+fanout, and it placed its 33 buffers on wire-load estimates, as the round
+has no parasitics for the nets that it makes (EST-0027). The sizing's own
+reading, -0.065 ns, was blind to the same nets. The round now leaves
+repair_design out on the top (``SWP_ECO_REPAIR_DESIGN = 0``), and the
+driver buffers take the two capacitance misses.
+
+Eco-25 is the committed round: eco-24 without repair_design, on 12
+threads. Its sizing read +0.002 ns (95 cells, 29 pin swaps), with the same
+blindness to the three new nets; it edited 531 cells and routed 352 nets
+again: 6,622 markers after the first pass, then 1,601, 1,189, 631, 456, 300,
+265, 201, 50, 47, 30, 18, 17, and 14 after the 14th, 15th and 16th passes.
+The 17th pass had run 25 minutes on one worker when this was written; the
+round's antenna repair, finish and own timing follow in the same run
+(``build/top20eco3/run.sh``). The top's rounds stay off
+(``group_eco_rounds = 0``) until a routed round is seen to time better than
+top-20.
 
 Top-19 took clock-B's global route (14 overflows, the previous adjustments) to
 the detailed route on 6 threads; it was stopped after 1 h 30 min with 31
 markers left, once top-20 (the same tree with the committed adjustments)
 promised more, to give top-20 the threads.
+
+The two ``tool:`` rows were tried again on top-20 with signoff 1.6d
+(``signoff run signoff/swp_group.toml -D build=build/top20 --only mutants``,
+run mut-25, and ``--only electrical``, run elec-25): mutants caught 24 of 30
+with the same six survivors (19, 21 and 25 still cut off in their proofs),
+and port buffers counted the same 152 link ports.

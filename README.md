@@ -30,7 +30,7 @@ those runs' figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -0.478 ns, 103 of 21,047 endpoints, 11.66 ns in all (open; top-18 -1.177 ns, 603 endpoints); the ECO round sized top-20 to -0.065 ns on its own extraction before its route (eco-22, route running) | slice-11, top-20, eco-22 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -0.478 ns, 103 of 21,047 endpoints, 11.66 ns in all (open; top-18 -1.177 ns, 603 endpoints); the ECO round, routed, read -1.49 ns behind its own fanout buffers (eco-24, own timing); without them it sized to +0.002 ns before its route (eco-25, route running) | slice-11, top-20, eco-24, eco-25 |
 | Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.188 ns | slice-4, top-9 |
 | Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top met at every corner and mode (sign-off's hold and removal pass; top-18 -0.456 ns behind the old tree's lengthened leaves) | slice-11, top-20 |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
@@ -49,7 +49,7 @@ those runs' figures.
 | DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC (the kit's deck, 0 violations, 1 h 41 min) and LVS pass, router 0 markers | slice-12, top-20 |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-17a |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
-| Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row, unchanged under signoff 1.6d), 19 of 20 control | `make check`, mut-18 |
+| Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row, unchanged under signoff 1.6d), 19 of 20 control | `make check`, mut-18, mut-25 |
 
 ## Status
 
@@ -100,13 +100,17 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   603 endpoints). The misses are the banks' own input registers (address, enable, write and read data) from the
   packers and two queue clock gates, on nets that cross bank row M (runs/top_timing.rst). The project's own timing
   of the routed top-20 database with sign-off's extraction rules read -0.50 ns and TNS -9.84 ns before sign-off.
-- The top's ECO round (`flow/common/eco.tcl`) now reads the extraction with sign-off's capacitance scaling, holds
-  nets to the Liberty's slew limits, sizes for setup without new buffers and routes again only the edited nets and
-  their Metal1 and Metal2 neighbours at the edited cells. On top-20 (eco-22) it sized setup to -0.065 ns (10
-  endpoints) on its own extraction and buffered the two capacitance misses, with 568 edited nets and 7,830
-  neighbours to route again; that route was still running at this commit (its first route ended its nine passes at 685 markers, from 50,789 after the first; the marked nets, 511, and 1,488 neighbours were being routed again),
-  so the top's rounds stay off (`group_eco_rounds = 0`). On top-18 (eco-21, 7,310 edited nets) the route ran like a
-  whole detailed route and was stopped.
+- The top's ECO round (`flow/common/eco.tcl`, one round in `flow/flow.mk`) reads the extraction with sign-off's
+  capacitance scaling, holds nets to the Liberty's slew limits, sizes for setup without new buffers, buffers the
+  capacitance misses at their drivers, destroys only the edited nets' wires and lets the router move every other
+  net's wires (runs/top_timing.rst). On top-20: eco-22, which routed 7,830 neighbours again and froze the rest,
+  did not converge (685 markers after nine passes, 21,715 after rerouting the marked nets); eco-24, with the
+  other nets' wires kept, routed 394 nets to no marker in 13 passes (1 h 10 min on 8 threads) and two antenna
+  rounds to no antenna net, but its repair_design had put in 33 fanout buffers on wire-load estimates (the flow's
+  timer counts antenna diodes as fanout), and the routed database read -1.49 ns (own timing, 406 endpoints);
+  eco-25, the committed round (no repair_design), sized setup to +0.002 ns on its own reading with 95 cells and
+  29 pin swaps, and its route of 352 nets was at 14 markers after 16 passes at this commit. The top's rounds stay
+  off (`group_eco_rounds = 0`) until a routed round is seen to time better than top-20.
 - Top capacitance: `_44363_/X` 345.7 fF and `_69241_/X` 330 fF against 300 at slow (top-20), which global route's
   repair left over on its own estimate.
 - Top antennas: one net (net17372, ratio 374 against 200 on Metal4) that the third and last antenna round after the
@@ -116,11 +120,11 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   slice as its Liberty cell without looking behind its pins. Each port is buffered inside the slice, whose own check
   of port buffers passes. The own script `make -f scripts/signoff.mk own-ports` stands in: every top port meets a
   buffer at the top (168) or behind the one slice pin it goes to (152), none without (top-17); it fails on a slice
-  whose rx_a_valid pin loses its buffer. Tried again with signoff 1.6d on top-17a: the same 152.
+  whose rx_a_valid pin loses its buffer. Tried again with signoff 1.6d on top-17a (elec-18) and top-20 (elec-25): the same 152.
 - The top's mutant check catches 24 of 30 (a `tool:` row). Survivors 19, 21 and 25 are kinds that the command sets
   aside once its proof has decided, but every proof runs under a 20 s CPU limit at patience 4 and at patience 40,
   while the same proofs take 48 s by hand and decide; signoff 1.6d adds a second proof of each (pdr, 40 s of CPU),
-  which is cut off too (run mut-18, the same 24 of 30). No own check stands in, since it would repeat the command's
+  which is cut off too (runs mut-18 and mut-25, the same 24 of 30). No own check stands in, since it would repeat the command's
   proof. The other three survivors change nothing that the ports show (doc/verification.rst).
 - Top-16's detailed route stopped twice at its 24th pass with one worker busy and no output (runs/top_timing.rst).
 
