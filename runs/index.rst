@@ -442,5 +442,5 @@ slice-6, the kit's deck as sign-off runs it.
      - 
      - +0.026 before; no delay buffer
      - 
-     - 531 cells edited, 352 nets routed again; markers 6,622 after the first pass, then 1,601, 1,189, 631, 456, 300, 265, 201, 50, 47, 30, 18, 17 and 14 after the 14th to the 16th; the 17th pass had run 25 min on one worker at this commit
+     - 531 cells edited, 352 nets routed again; markers 6,622 after the first pass, then 1,601, 1,189, 631, 456, 300, 265, 201, 50, 47, 30, 18, 17, 14, 14, 14 and none after the 17th (1 h 50 min; the 17th pass alone about 40 min on one worker); the first antenna round put in 8 diodes for 7 nets and routed 82 nets again: 775, 148, 116, 68 and 63 markers after five passes, its fourth and fifth about 30 min each on one worker; running at this commit
      - top_timing.rst

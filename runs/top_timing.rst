@@ -826,10 +826,15 @@ Eco-25 is the committed round: eco-24 without repair_design, on 12
 threads. Its sizing read +0.002 ns (95 cells, 29 pin swaps), with the same
 blindness to the three new nets; it edited 531 cells and routed 352 nets
 again: 6,622 markers after the first pass, then 1,601, 1,189, 631, 456, 300,
-265, 201, 50, 47, 30, 18, 17, and 14 after the 14th, 15th and 16th passes.
-The 17th pass had run 25 minutes on one worker when this was written; the
-round's antenna repair, finish and own timing follow in the same run
-(``build/top20eco3/run.sh``). The top's rounds stay off
+265, 201, 50, 47, 30, 18, 17, 14, 14, 14 and none after the 17th (1 h
+50 min, the 17th pass about 40 minutes on one worker). Its first antenna
+round put in 8 diodes for 7 nets and routed 82 nets again: 775, 148, 116,
+68 and 63 markers after five passes, the fourth and fifth about 30 minutes
+each on one worker, and was still running when this was written; the
+round's finish and own timing follow in the same run
+(``build/top20eco3/run.sh``). Every route of the top, the full one (top-20,
+4 h 24 min) and each ECO's, ends in passes where one worker runs for 10 to
+60 minutes, and the markers of eco-22 lay at bank 5 and north of it. The top's rounds stay off
 (``group_eco_rounds = 0``) until a routed round is seen to time better than
 top-20.
 

@@ -109,7 +109,8 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   rounds to no antenna net, but its repair_design had put in 33 fanout buffers on wire-load estimates (the flow's
   timer counts antenna diodes as fanout), and the routed database read -1.49 ns (own timing, 406 endpoints);
   eco-25, the committed round (no repair_design), sized setup to +0.002 ns on its own reading with 95 cells and
-  29 pin swaps, and its route of 352 nets was at 14 markers after 16 passes at this commit. The top's rounds stay
+  29 pin swaps, and routed 352 nets to no marker in 17 passes (1 h 50 min); its first antenna round (8 diodes) was routing again
+  at this commit, 63 markers after five passes, the late passes on one worker for about 30 minutes each. The top's rounds stay
   off (`group_eco_rounds = 0`) until a routed round is seen to time better than top-20.
 - Top capacitance: `_44363_/X` 345.7 fF and `_69241_/X` 330 fF against 300 at slow (top-20), which global route's
   repair left over on its own estimate.
