@@ -50,7 +50,7 @@ $(group_results)/5_route.odb: $(group_results)/4_cts.odb flow/swp_group/grt.tcl 
 group_eco_rounds = 0
 
 $(group_results)/6_1_eco.odb: $(group_results)/5_route.odb flow/common/eco.tcl flow/common/eco_extract.tcl \
-    flow/swp_group/config.mk
+    flow/swp_group/config.mk flow/swp_group/drt_antennas.tcl
 	cp $(group_results)/5_route.odb $(group_results)/6_1_eco_0.odb
 	for round in $$(seq $(group_eco_rounds)); do \
 	  $(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/common/eco_extract.tcl \
@@ -60,7 +60,13 @@ $(group_results)/6_1_eco.odb: $(group_results)/5_route.odb flow/common/eco.tcl f
 	    SWP_ECO_INPUT=6_1_eco_$$((round - 1)).odb SWP_ECO_SPEF=6_1_eco_$$((round - 1)).spef \
 	    SWP_ECO_OUTPUT=6_1_eco_$$round.odb RUN_LOG_NAME_STEM=6_1_eco_$$round run || exit 1; \
 	done
-	cp $(group_results)/6_1_eco_$(group_eco_rounds).odb $@
+	if [ $(group_eco_rounds) -gt 0 ]; then \
+	  $(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/swp_group/drt_antennas.tcl \
+	    SWP_ANTENNA_INPUT=6_1_eco_$(group_eco_rounds).odb SWP_ANTENNA_SDC=5_route.sdc SWP_ANTENNA_OUTPUT=6_1_eco.odb \
+	    SWP_ANTENNA_FILL=1 RUN_LOG_NAME_STEM=6_1_eco_antennas run; \
+	else \
+	  cp $(group_results)/6_1_eco_0.odb $@; \
+	fi
 
 $(group_results)/6_final.gds: $(group_results)/6_1_eco.odb flow/common/fill.py $(FLOW_BUILD)/swp_slice/results/6_final.gds
 	cp $< $(group_results)/6_1_fill.odb

@@ -543,7 +543,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
 # Diodes, and the nets that they join or whose cells they move, routed again
 # as above. The router alone could not finish them: the other nets had given
 # up their guides, and slice-11's first round left 24 nets open.
-for {set repair 0} {$repair < 3 && [check_antennas]} {incr repair} {
+# SWP_ECO_ANTENNA_ROUNDS (3 if unset) bounds the rounds; with 0 the round
+# ends after its route and the antennas are left to a stage of their own.
+set antenna_rounds 3
+if {[env_var_exists_and_non_empty SWP_ECO_ANTENNA_ROUNDS]} {
+  set antenna_rounds $::env(SWP_ECO_ANTENNA_ROUNDS)
+}
+for {set repair 0} {$repair < $antenna_rounds && [check_antennas]} {incr repair} {
   set before_diodes [snapshot $block]
   set cells_before_diodes [cell_snapshot $block]
   repair_antennas

@@ -120,3 +120,8 @@ export SWP_ECO_DRIVER_BUFFER = sg13g2_buf_8
 # diodes as fanout (eco-24, flow/common/eco.tcl); the driver buffers take the
 # capacitance and slew misses
 export SWP_ECO_REPAIR_DESIGN = 0
+# The round's antennas are the flow's rounds after it (flow/swp_group/drt_antennas.tcl,
+# flow/flow.mk), which keep every wire: eco-25's own round routed the 82 nets of
+# its 8 diodes and the cells they moved again, and its router passes in the
+# hotspot ran 20 to 30 minutes on one worker each (775 markers to 22 in six).
+export SWP_ECO_ANTENNA_ROUNDS = 0

@@ -1,7 +1,24 @@
 # Antenna rounds on the routed top, in a session of their own after detailed
 # routing: a diode round, then the router again, as the flow's own rounds do.
+# The router starts from every net's wires and guides, so a round costs the
+# diodes' connections and the markers around them. The same rounds serve the
+# routed ECO round (flow/flow.mk): SWP_ANTENNA_INPUT, SWP_ANTENNA_SDC and
+# SWP_ANTENNA_OUTPUT name its databases, and SWP_ANTENNA_FILL = 1 takes its
+# filler cells out for the diodes and puts them back after.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set input 5_2_route.odb
+set sdc 5_1_grt.sdc
+set output 5_2_route.odb
+if {[env_var_exists_and_non_empty SWP_ANTENNA_INPUT]} {
+  set input $::env(SWP_ANTENNA_INPUT)
+  set sdc $::env(SWP_ANTENNA_SDC)
+  set output $::env(SWP_ANTENNA_OUTPUT)
+}
+load_design $input $sdc
+set fill [env_var_equals SWP_ANTENNA_FILL 1]
+if {$fill} {
+  remove_fillers
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -drc_report_iter_step 5 -verbose 1]
@@ -17,8 +34,13 @@ for {set round 1} {$round <= $::env(SWP_DRT_ANTENNA_ROUNDS) && [check_antennas]}
   repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {$fill} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+}
+check_antennas -report_file $::env(REPORTS_DIR)/[file rootname $output]_antennas.log
 if {![design_is_routed]} {
   error "drt_antennas: the design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$output
