@@ -44,10 +44,17 @@ $(group_results)/5_route.odb: $(group_results)/4_cts.odb flow/swp_group/grt.tcl 
 	$(call orfs,swp_group,$(group_build)) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The top's ECO repairs setup as well: its long nets only show their delay
-# once routed and extracted. Its rounds are off: one round changed 13,560 nets,
-# and routing them again was a whole detailed route (top-15b, eco-15), so the
-# top is finished from its detailed route (top-17a).
-group_eco_rounds = 0
+# once routed and extracted. A round routes again only the nets that it edits
+# and keeps every other wire (SWP_ECO_NEIGHBOURS=keep in its config.mk); its
+# antennas are the flow's rounds after the last ECO round. On top-20's routed
+# database the first round took setup from -0.478 to -0.855 ns (eco-26: its
+# route lengthened a net that it had edited) and the second to -0.13 ns, with
+# no slew, capacitance or antenna miss (eco-27, own timing).
+group_eco_rounds = 2
+# Each route repeats exactly at a fixed thread count: eco-26 ran its round on
+# 12 threads, eco-27 its round and the antenna rounds on 6.
+group_eco_threads = 12 6
+group_antenna_threads = 6
 
 $(group_results)/6_1_eco.odb: $(group_results)/5_route.odb flow/common/eco.tcl flow/common/eco_extract.tcl \
     flow/swp_group/config.mk flow/swp_group/drt_antennas.tcl
@@ -58,10 +65,12 @@ $(group_results)/6_1_eco.odb: $(group_results)/5_route.odb flow/common/eco.tcl f
 	    RUN_LOG_NAME_STEM=6_1_eco_extract_$$round run || exit 1; \
 	  $(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/common/eco.tcl SWP_ECO_ROUND=$$round \
 	    SWP_ECO_INPUT=6_1_eco_$$((round - 1)).odb SWP_ECO_SPEF=6_1_eco_$$((round - 1)).spef \
+	    NUM_CORES=$$(echo $(group_eco_threads) | cut -d' ' -f$$round) \
 	    SWP_ECO_OUTPUT=6_1_eco_$$round.odb RUN_LOG_NAME_STEM=6_1_eco_$$round run || exit 1; \
 	done
 	if [ $(group_eco_rounds) -gt 0 ]; then \
 	  $(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/swp_group/drt_antennas.tcl \
+	    NUM_CORES=$(group_antenna_threads) \
 	    SWP_ANTENNA_INPUT=6_1_eco_$(group_eco_rounds).odb SWP_ANTENNA_SDC=5_route.sdc SWP_ANTENNA_OUTPUT=6_1_eco.odb \
 	    SWP_ANTENNA_FILL=1 RUN_LOG_NAME_STEM=6_1_eco_antennas run; \
 	else \

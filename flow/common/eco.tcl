@@ -236,13 +236,18 @@ if {[env_var_exists_and_non_empty SWP_ECO_DRIVER_BUFFER]} {
 }
 
 # SWP_ECO_SETUP_ARGS restricts the setup repair's moves (sizing only on the
-# top: every new buffer is a net to route again through a full channel)
+# top: every new buffer is a net to route again through a full channel), and
+# SWP_ECO_SETUP_MARGIN (0 if unset) is the slack that it repairs to
 if {$setup_repair} {
   set setup_args {}
   if {[env_var_exists_and_non_empty SWP_ECO_SETUP_ARGS]} {
     set setup_args $::env(SWP_ECO_SETUP_ARGS)
   }
-  repair_timing -setup -setup_margin 0.0 -verbose {*}$setup_args
+  set setup_margin 0.0
+  if {[env_var_exists_and_non_empty SWP_ECO_SETUP_MARGIN]} {
+    set setup_margin $::env(SWP_ECO_SETUP_MARGIN)
+  }
+  repair_timing -setup -setup_margin $setup_margin -verbose {*}$setup_args
   report_state "after setup repair"
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0 -verbose
