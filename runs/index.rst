@@ -442,5 +442,59 @@ slice-6, the kit's deck as sign-off runs it.
      - 
      - +0.026 before; no delay buffer
      - 
-     - 531 cells edited, 352 nets routed again; markers 6,622 after the first pass, then 1,601, 1,189, 631, 456, 300, 265, 201, 50, 47, 30, 18, 17, 14, 14, 14 and none after the 17th (1 h 50 min; the 17th pass alone about 40 min on one worker); the first antenna round put in 8 diodes for 7 nets and routed 82 nets again: 775, 148, 116, 68 and 63 markers after five passes, its fourth and fifth about 30 min each on one worker; running at this commit
+     - 531 cells edited, 352 nets routed again; markers 6,622 after the first pass, then 1,601, 1,189, 631, 456, 300, 265, 201, 50, 47, 30, 18, 17, 14, 14, 14 and none after the 17th (1 h 50 min; the 17th pass alone about 40 min on one worker); the first antenna round put in 8 diodes for 7 nets and routed 82 nets again: 775, 148, 116, 68 and 63 markers after five passes, its fourth and fifth about 30 min each on one worker; the sixth pass (22 markers) was the last before the session that ran it ended, so the round was not finished
+     - top_timing.rst
+   * - eco-26
+     - swp_group
+     - eco-25 again on 12 threads, its route saved before the antennas (SWP_ECO_ANTENNA_ROUNDS=0); antennas by the flow's rounds (drt_antennas.tcl); finished to GDS
+     - -0.478 before, +0.002 after the sizing; -0.86 routed (own timing, 40 endpoints, TNS -3.92)
+     - 
+     - +0.026 before; +0.01 routed
+     - 
+     - the same edits and markers as eco-25, none after the 17th pass (the round 1 h 58 min in all); one antenna round (8 diodes for 7 nets) routed to no marker in 10 min and left no antenna net; own timing of the routed database: 4 slew and 1 capacitance misses, all on ``_06549_``, which the route took from 97 to 368 fF
+     - top_timing.rst
+   * - ant-26
+     - swp_group
+     - the flow's antenna round (drt_antennas.tcl with the ECO's inputs) on top-20's routed and filled database, 3 threads
+     - 
+     - 
+     - 
+     - 
+     - 1 diode for the one antenna net; the router left no marker after 7 min and no antenna net; probe only, not finished
+     - top_timing.rst
+   * - top-21
+     - swp_group
+     - eco-26 signed off (``signoff run signoff/swp_group.toml -D build=build/top20eco4 -j 8``, without ``--record``)
+     - -0.855 (sign-off)
+     - -3.914 (sign-off, 40 endpoints)
+     - met at every corner (sign-off)
+     - 
+     - SIGNOFF FAIL without ``--record``: setup -0.855 ns (40 endpoints), 1 capacitance pin and 4 slew pins on ``_06549_``, the antenna pending row stale (no antenna net); routing, LVS, IR, power and the other checks run passed; stopped during its DRC for top-22
+     - top_timing.rst
+   * - eco-27
+     - swp_group
+     - second ECO round on eco-26's database before its antennas, 6 threads; antenna round and finish
+     - -0.859 before, -0.472 after the driver buffer, +0.002 after the sizing; -0.13 routed (own timing, 24 endpoints, TNS -1.68)
+     - 
+     - +0.026 before; +0.01 routed
+     - 
+     - 31 cells edited (16 resized, 9 pin swaps, 1 driver and 1 macro-input buffer), 67 nets routed again; markers 1,261 after the first pass, none after the 24th (52 min); 6 diodes for 5 nets routed clean in 17 min, no antenna net; no slew or capacitance miss
+     - top_timing.rst
+   * - top-22
+     - swp_group
+     - eco-27 signed off, this commit's flow (``signoff run signoff/swp_group.toml -D build=build/top20eco5 -j 8 --record``)
+     - -0.126 (sign-off)
+     - -1.684 (sign-off, 24 endpoints)
+     - met at every corner (sign-off)
+     - 
+     - 24 checks pass (LVS, routing, antenna, IR 0.63%, power); slack, electrical and mutants open on their pending rows alone (setup, port buffers, mutants); DRC running at this commit
+     - top_timing.rst
+   * - eco-28
+     - swp_group
+     - third ECO round on eco-27's database before its antennas, sizing to +0.1 ns (SWP_ECO_SETUP_MARGIN=0.1), 6 threads
+     - -0.126 before, +0.100 after the sizing
+     - 
+     - +0.026 before
+     - 
+     - 103 cells edited (78 resized, 25 pin swaps), 208 nets routed again; 3,205 markers after the first pass, none after the 21st; 7 diodes for 6 nets routed clean in 15 min; own timing -0.17 ns, 20 endpoints, TNS -2.21: the worst path unedited and read at least 0.27 ns better by the round's timer; not taken, finish stopped
      - top_timing.rst

@@ -775,6 +775,25 @@ an edited cell or a router marker:
      - 118, then 0
      - 95 resized, 29 pin swaps, 2 driver buffers, 1 macro-input buffer
      - 352 edited; every other net keeps its wires and guides
+   * - eco-26
+     - top-20
+     - -0.478 / +0.002
+     - 118, then 0
+     - as eco-25; routed -0.855 ns
+     - 352 edited, as eco-25
+   * - eco-27
+     - eco-26
+     - -0.859 / +0.002
+     - 43, then 0
+     - 1 driver buffer (-0.472 ns after it), 16 resized, 9 pin swaps, 1
+       macro-input buffer; routed -0.126 ns
+     - 67 edited
+   * - eco-28
+     - eco-27
+     - -0.126 / +0.100 (target +0.1)
+     - 24, then 0
+     - 78 resized, 25 pin swaps
+     - 208 edited
 
 Eco-21's detailed route ran like a whole one (first pass 26 min on 12
 threads, 112,735 markers, 37,399 after the second) and was stopped. The
@@ -830,13 +849,95 @@ again: 6,622 markers after the first pass, then 1,601, 1,189, 631, 456, 300,
 50 min, the 17th pass about 40 minutes on one worker). Its first antenna
 round put in 8 diodes for 7 nets and routed 82 nets again: 775, 148, 116,
 68 and 63 markers after five passes, the fourth and fifth about 30 minutes
-each on one worker, and was still running when this was written; the
-round's finish and own timing follow in the same run
-(``build/top20eco3/run.sh``). Every route of the top, the full one (top-20,
+each on one worker; the session that ran it ended during the sixth pass (22
+markers), so eco-25 was not finished. Every route of the top, the full one (top-20,
 4 h 24 min) and each ECO's, ends in passes where one worker runs for 10 to
-60 minutes, and the markers of eco-22 lay at bank 5 and north of it. The top's rounds stay off
-(``group_eco_rounds = 0``) until a routed round is seen to time better than
-top-20.
+60 minutes, and the markers of eco-22 lay at bank 5 and north of it.
+
+The round's own antenna rounds route again every net that a diode joins or
+whose cell it moves, with every wire removed: at the hotspot that costs the
+long passes above. The top's ECO now ends after its route
+(``SWP_ECO_ANTENNA_ROUNDS = 0``) and saves its database, and the flow's own
+antenna rounds (``flow/swp_group/drt_antennas.tcl``, the same script as after
+the full route) follow on it, with the filler cells taken out for the diodes
+and put back after. Those keep every wire: ``repair_antennas`` puts in the
+diodes, and the router starts from the routed database. On top-20's routed
+and filled database (ant-26, 3 threads) one such round put in a diode for the
+one antenna net that top-20's sign-off found, left no marker after 7 minutes
+and no antenna net.
+
+Eco-26 is eco-25 again, on the same 12 threads, with its route saved before
+the antennas. Its sizing and route repeated eco-25's figures pass for pass
+(6,622 markers after the first pass, none after the 17th; 1 h 58 min for the
+round). One antenna round followed: 8 diodes for 7 nets, no marker after
+10 minutes, no antenna net. The finished database timed at -0.86 ns
+(own timing, 40 endpoints, TNS -3.92 ns), and sign-off (top-21, below) read
+the same. The worst path runs through ``_43953_`` (``sg13g2_a21o_1``), whose
+net ``_06549_`` the route took from 97 fF to 368 fF: 421 fF at the pin with
+sign-off's scaling, a 2.66 ns slew and 1.9 ns of delay, and 1.75 ns more in
+the inverter behind it. The net's wire was routed again since one of its
+cells was edited, and the router took it round the crowded channel. It is
+the round's one capacitance miss and its four slew misses. Of the 65,517
+nets in both extractions, 20 grew by more than 20 fF, and six by more than
+90 fF. The sizing cannot see this before the route: it reads the old
+wires.
+
+Top-21 is eco-26's sign-off (``signoff run signoff/swp_group.toml -D
+build=build/top20eco4 -j 8 --out build/signoff_eco26``, without
+``--record``, with top-20's pending rows): setup -0.855 ns, 40 of 21,047
+endpoints, 3.914 ns in all; hold met; no antenna net (the antenna row failed
+as stale); capacitance 1 pin (``_43953_/X``, 421 fF at slow, 377.3 at typ,
+333.7 at fast, against 300); slew 4 pins (``_43955_/A`` 2.819 ns against
+2.507 and the other loads of ``_06549_``). Routing, LVS, IR, power, gate simulation
+and the other checks that had run by then passed; mutants stayed open. The
+run was stopped during its DRC, once eco-27 was ready, to give its threads to
+eco-27's sign-off.
+
+Eco-27 is a second round on eco-26's routed database before its antennas
+(``build/top20eco5``, 6 threads): it read -0.859 ns, buffered ``_43953_``
+with the driver buffer (-0.472 ns), and its sizing read +0.002 ns (16 cells
+resized, 9 pin swaps); it edited 31 cells and routed 67 nets again.
+Its route left 1,261 markers after the first pass, then 234, 193, 127, 81,
+65, 65, 7, 2 and one for fourteen passes, and none after the 24th (52 min;
+57 min for the round). The antenna round put in 6 diodes for 5 nets and
+routed to no marker in 17 minutes, with no antenna net left. Own timing of
+the finished database: setup -0.13 ns, 24 endpoints, TNS -1.68 ns, hold
++0.01 ns, no slew or capacitance miss. No net grew by more than 30 fF in
+the route (``bank_5.bist_enable``, the macro-input buffer's net, by 29.6),
+so the 0.13 ns between the sizing's reading and the routed one is not
+explained by detours; the sizing's pin swaps, whose old parasitics no
+longer fit the swapped pins, are one cause not yet checked. The worst path
+runs from packer 1's ``cell_waiting`` through the crossbar to packer 0's
+``odd_pending[6]``, 30 cells with no slow stage.
+
+Top-22 is eco-27's sign-off, the flow of this commit
+(``group_eco_rounds = 2``): ``signoff run signoff/swp_group.toml -D
+build=build/top20eco5 -j 8 --record``. Setup -0.126 ns at slow in func and mbist, 24 of 21,047
+endpoints, 1.684 ns in all, the worst from packer 1's ``cell_waiting`` to
+packer 0's ``odd_pending[6]``; hold and removal met; no slew, capacitance or
+antenna miss; IR 0.63% (VSS) and 0.60% (VDD); LVS passes. Of the checks that
+had ended when this was written, 24 passed, and slack, electrical and
+mutants were open on their pending rows alone (setup, port buffers,
+mutants); its DRC was still running.
+
+Eco-28 is a third round on eco-27's database before its antennas
+(``build/top20eco6``, 6 threads), with the sizing's target at +0.1 ns
+(``SWP_ECO_SETUP_MARGIN=0.1``, read by ``eco.tcl`` and not set in the
+config): it read -0.126 ns before and +0.100 ns after its sizing (78 cells
+resized, 25 pin swaps), edited 103 cells and routed 208 nets again (3,205 markers after the first pass).
+Its route left 3,205 markers after the first pass and none after the 21st;
+the antenna round put in 7 diodes for 6 nets and routed clean in 15
+minutes. Own timing of that database: setup -0.17 ns, 20 endpoints, TNS
+-2.21 ns, no slew or capacitance miss: worse than eco-27, though the sizing
+had read +0.100 ns. The worst path is eco-27's (packer 1's ``cell_waiting``
+to packer 0's ``odd_pending[6]``), with the same cells at the same sizes
+and within 0.03 ns of the same delays, the two ``sg13g2_nand3_1`` stages
+(0.76 and 0.6 ns) among them; so the round's timer read that path at least 0.27 ns
+better than the routed database without any edit on it. A likely cause,
+not yet checked: repair_timing estimates again the parasitics of the nets
+at each cell it resizes or swaps, from placement, so side loads of long
+routed nets read shorter than they are. Eco-28 is not taken: the flow stays
+at two rounds, and its finish was stopped.
 
 Top-19 took clock-B's global route (14 overflows, the previous adjustments) to
 the detailed route on 6 threads; it was stopped after 1 h 30 min with 31

@@ -9,9 +9,9 @@ free-cell list, the time-synchronisation compression master, the register port a
 The specification is [doc/specification.rst](doc/specification.rst); ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![swp_group routed (run top-17a): four slices along the south edge, the two bank rows and the two-port SRAMs as outlines, the top's logic cells in the channel and the queue region, and the TopMetal2 supply buses and fingers (VDD red, VSS green)](doc/swp_group_placed.png)
+![swp_group routed (run top-22): four slices along the south edge, the two bank rows and the two-port SRAMs as outlines, the top's logic cells in the channel and the queue region, and the TopMetal2 supply buses and fingers (VDD red, VSS green)](doc/swp_group_placed.png)
 
-The picture is drawn by `scripts/render_layout.py` (`-rd supply=TopMetal2`) from the final DEF of run top-17a,
+The picture is drawn by `scripts/render_layout.py` (`-rd supply=TopMetal2`) from the final DEF of run top-22,
 without fill and decap cells.
 
 ## Targets and results
@@ -22,17 +22,17 @@ signoff/swp_slice.toml --record` on the routed, ECO'd and filled slice, SIGNOFF 
 constraints of this commit; rows naming slice-9 or slice-10 come from the slice before its link ports got their hold
 margin (slice-10 is slice-9 finished again with the pin-box snap of the fill step, with slice-9's figures). Slice-12, the slice of this commit's fill bands, is slice-11 filled again and
 passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are sign-off's
-on run top-20 (this commit's tree and adjustments, routed and filled without the ECO round, slice-12 inside) from `signoff run signoff/swp_group.toml -D build=build/top20 --record` (SIGNOFF FAIL: 26
-checks pass, DRC, LVS and IR among them; failed slack, electrical and antenna, on misses now in `signoff/pending` and
-on three stale pending rows, since removed; open mutants), or the flow's at global route, as the row says. See Status
-for the runs. Rows naming top-18 (the previous tree) or top-17 and top-17a (the previous global route stage) give
-those runs' figures.
+on run top-22 (this commit's flow: top-20's routed database, the third tree and the routing adjustments, slice-12
+inside, then two ECO rounds, eco-26 and eco-27, the antenna round and the finish) from `signoff run
+signoff/swp_group.toml -D build=build/top20eco5 --record` (its DRC was still running at this commit; of the checks that had ended, 24 pass, and slack, electrical and mutants are open on their pending rows alone), or the flow's at global route, as the row
+says. See Status for the runs. Rows naming top-20 (no ECO round), top-18 (the previous tree) or top-17 and top-17a
+(the previous global route stage) give those runs' figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -0.478 ns, 103 of 21,047 endpoints, 11.66 ns in all (open; top-18 -1.177 ns, 603 endpoints); the ECO round, routed, read -1.49 ns behind its own fanout buffers (eco-24, own timing); without them it sized to +0.002 ns before its route (eco-25, route running) | slice-11, top-20, eco-24, eco-25 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top -0.126 ns, 24 of 21,047 endpoints, 1.684 ns in all (open; one ECO round -0.855 ns, 40 endpoints; none -0.478 ns, 103 endpoints) | slice-11, top-22, top-21, top-20 |
 | Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.188 ns | slice-4, top-9 |
-| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top met at every corner and mode (sign-off's hold and removal pass; top-18 -0.456 ns behind the old tree's lengthened leaves) | slice-11, top-20 |
+| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top met at every corner and mode (sign-off's hold and removal pass; top-18 -0.456 ns behind the old tree's lengthened leaves) | slice-11, top-22 |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
 | Accept decision after the last FCS byte | 8 cycles | 6, and 7 for a second copy (2,335 decisions, offsets -2 to +2) | swp_slice_tb decision |
 | Cells, slice | 17,000 planned (1.5x locked for synthesis) | 19,940 synthesised (sign-off's count), 22,904 in the routed slice-6 | slice-7, slice-6 |
@@ -42,11 +42,11 @@ those runs' figures.
 | Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
 | Global route overflow | 0 | slice 0; top 0 with the adjustments of this commit (top-20), 13 with the previous ones (top-18), whose detailed route ends with no marker | slice-7, top-20, top-18 |
 | Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | third tree routed (own script on sign-off's netlist and extraction, slow): latest sink 3.422 ns, skew 0.579 ns, slice pins 1.861 to 1.929 ns (budget 2.5), 0.069 ns apart (0.15), top sinks against slices 0.281 ns (0.3); sign-off's clock checks pass | top-20 |
-| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail); top 0.61% at peak (top-20; top-18 0.63% / 0.60%; old grid, top-15bn: 7.41% and 4.36%); both levels 0.80% (VDD) and 0.74% (VSS) at 1.25x peak (own script on top-17) | slice-11, top-20, top-17 |
-| Antennas | none | slice 0; top 1 net (ratio 374 against 200 on Metal4) left by the third antenna round (open; top-18 0) | slice-11, top-20 |
+| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail); top 0.63% at peak (VSS; VDD 0.60%; top-22; top-20 0.61%; top-18 0.63% / 0.60%; old grid, top-15bn: 7.41% and 4.36%); both levels 0.80% (VDD) and 0.74% (VSS) at 1.25x peak (own script on top-17) | slice-11, top-22, top-17 |
+| Antennas | none | slice 0; top 0 (top-20 without the ECO rounds: 1 net) | slice-11, top-22 |
 | Decap | half the free row area | slice 50.2%, top 50.0% (own script) | slice-12, top-17 |
 | Spares | within 150 um of any cell | slice 139.9 um farthest; top 120 groups, 131.9 um farthest (own script) | slice-12, top-17 |
-| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC (the kit's deck, 0 violations, 1 h 41 min) and LVS pass, router 0 markers | slice-12, top-20 |
+| DRC, LVS | clean | slice clean (SIGNOFF PASS); top LVS passes and the router ends with 0 markers (top-22, its DRC running at this commit); top-20's DRC (the kit's deck, 0 violations, 1 h 41 min) passed | slice-12, top-22, top-20 |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-17a |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row, unchanged under signoff 1.6d), 19 of 20 control | `make check`, mut-18, mut-25 |
@@ -55,16 +55,14 @@ those runs' figures.
 
 The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-11 ends in SIGNOFF
 PASS, its figures are recorded in `runs/signoff.csv`, and slice-12 (slice-11 filled again, clear of the top's new
-supply fingers) passes with the same figures. The top's latest sign-off run is that of run top-20, this commit's flow without the ECO round, from top-17's placement: the third clock tree (a6d356f), the routing
-adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the antenna rounds and the
-finish (run by hand as `flow/flow.mk` does them, since make would rebuild the slice for its changed ECO script),
-with slice-12 inside. Its sign-off run (`signoff run signoff/swp_group.toml -D build=build/top20 --record`, 8 jobs,
-1 h 50 min) ended SIGNOFF FAIL with 26 checks passing, DRC (0 violations), LVS, routing, IR (0.61%), power
-(256.8 mW), clocks and gate simulation among them. Setup misses by 0.478 ns (103 endpoints). Hold and removal are met
-at every corner (+0.026 ns at fast), and slew is met. Two cells are 10% and 15% over their 300 fF output
-capacitance, and one antenna net is over; these misses are rows in `signoff/pending` now. The stale rows for hold,
-removal and slew failed that run ("nothing fails under the pending row") and are removed; every other miss of that
-run now has a row. Top-20's figures are in `runs/signoff.csv`.
+supply fingers) passes with the same figures. The top's latest sign-off run is that of run top-22, this commit's flow: top-20's routed database (the third clock
+tree of a6d356f, the routing adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the
+antenna rounds; slice-12 inside), then two ECO rounds on the routed database (eco-26 on 12 threads, eco-27 on 6), one
+antenna round and the finish, run by hand as `flow/flow.mk` does them. Its sign-off run (`signoff run
+signoff/swp_group.toml -D build=build/top20eco5 -j 8 --record`) was still in its DRC (the kit's deck, 1 h 41 min on top-20) at this commit; of the checks that had ended, 24 passed, LVS, routing, antenna, IR (0.63%, VSS) and power among them, and slack, electrical and mutants were open on their pending rows alone. Setup misses by 0.126 ns (24
+endpoints, 1.684 ns in all), where top-20 without the ECO rounds missed by 0.478 ns (103 endpoints). Hold and
+removal are met at every corner, and slew, capacitance and antennas are met; the two `tool:` rows (port buffers,
+mutants) stay open. Top-22's figures are in `runs/signoff.csv`.
 Closed so far:
 
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
@@ -86,7 +84,15 @@ Closed so far:
   the global route's layer values, and taps in the channel so that no tree below a tap crosses bank row M; routed
   (top-20) it meets the clock budget by the own script `make -f scripts/signoff.mk own-clock` on sign-off's netlist
   and extraction: slice pins 1.861 to 1.929 ns, latest sink 3.422 ns, skew 0.579 ns;
-- top sign-off checks that pass on top-20: lock, design, bench, size, placement, structure, grid, equivalence, crossings, parasitics, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power (256.8 mW), routing, IR (0.61%), LVS, RTL, DRC (1 h 41 min), levels and goals; hold, removal and slew within slack and electrical pass as items;
+- top sign-off checks that pass on top-22: lock, design, bench, size, placement, structure, grid, equivalence, crossings, antenna, parasitics, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power, routing, IR (0.63%), LVS and RTL (its DRC was running at this commit; top-20's DRC passed, 0 violations); hold, removal, slew and capacitance within slack and electrical pass as items;
+- the top's ECO (`flow/common/eco.tcl`, two rounds in `flow/flow.mk`): each round reads the extraction with
+  sign-off's capacitance scaling, sizes for setup without new buffers, buffers capacitance misses at their drivers,
+  destroys only the edited nets' wires and lets the router move every other net's wires; the flow's antenna round
+  (`flow/swp_group/drt_antennas.tcl`) follows the last round and keeps every wire (runs/top_timing.rst). On
+  top-20: eco-26 (352 nets routed again, no marker after 17 passes, 1 h 58 min for the round on 12 threads) took
+  setup to -0.855 ns, since its route took one edited net from 97 to 368 fF; eco-27 buffered that net, sized again
+  and routed 67 nets to no marker in 24 passes (57 min for the round on 6 threads): -0.126 ns, with no slew,
+  capacitance or antenna miss;
 - the top's fill: `flow/common/fill.py` fills the merged top in about 5 minutes without flattening the slices, and
   snaps the kit's off-grid memory pin box;
 - the netlist simulations of both final netlists (scan shift through all 21 chains, no control output unknown after
@@ -96,36 +102,26 @@ Closed so far:
 
 Open, with the cause (the top's misses are in `signoff/pending`):
 
-- Top setup: -0.478 ns at slow, 103 of 21,047 endpoints, 11.66 ns in all (sign-off of top-20; top-18: -1.177 ns,
-  603 endpoints). The misses are the banks' own input registers (address, enable, write and read data) from the
-  packers and two queue clock gates, on nets that cross bank row M (runs/top_timing.rst). The project's own timing
-  of the routed top-20 database with sign-off's extraction rules read -0.50 ns and TNS -9.84 ns before sign-off.
-- The top's ECO round (`flow/common/eco.tcl`, one round in `flow/flow.mk`) reads the extraction with sign-off's
-  capacitance scaling, holds nets to the Liberty's slew limits, sizes for setup without new buffers, buffers the
-  capacitance misses at their drivers, destroys only the edited nets' wires and lets the router move every other
-  net's wires (runs/top_timing.rst). On top-20: eco-22, which routed 7,830 neighbours again and froze the rest,
-  did not converge (685 markers after nine passes, 21,715 after rerouting the marked nets); eco-24, with the
-  other nets' wires kept, routed 394 nets to no marker in 13 passes (1 h 10 min on 8 threads) and two antenna
-  rounds to no antenna net, but its repair_design had put in 33 fanout buffers on wire-load estimates (the flow's
-  timer counts antenna diodes as fanout), and the routed database read -1.49 ns (own timing, 406 endpoints);
-  eco-25, the committed round (no repair_design), sized setup to +0.002 ns on its own reading with 95 cells and
-  29 pin swaps, and routed 352 nets to no marker in 17 passes (1 h 50 min); its first antenna round (8 diodes) was routing again
-  at this commit, 63 markers after five passes, the late passes on one worker for about 30 minutes each. The top's rounds stay
-  off (`group_eco_rounds = 0`) until a routed round is seen to time better than top-20.
-- Top capacitance: `_44363_/X` 345.7 fF and `_69241_/X` 330 fF against 300 at slow (top-20), which global route's
-  repair left over on its own estimate.
-- Top antennas: one net (net17372, ratio 374 against 200 on Metal4) that the third and last antenna round after the
-  detailed route left over (top-20).
+- Top setup: -0.126 ns at slow in func and mbist, 24 of 21,047 endpoints, 1.684 ns in all (sign-off of top-22), on
+  the packers' pending bytes behind packer 1's `cell_waiting` and the crossbar. Eco-27's sizing read +0.002 ns on the
+  previous extraction before its route, and no net grew by more than 30 fF in that route, so the 0.128 ns between
+  the two readings is not yet explained. A third round with the sizing's target at +0.1 ns
+  (`SWP_ECO_SETUP_MARGIN=0.1`, eco-28, 103 cells edited, 208 nets routed again) read -0.17 ns once routed (own
+  timing): its sizing had read the same unedited worst path at least 0.27 ns better than the routed database, likely since
+  repair_timing estimates the nets at each cell it changes again from placement (not yet checked). The flow stays at
+  two rounds.
+- The top's routing hotspot: every route of the top ends with passes in which one worker runs for 10 to 60 minutes
+  at bank 5 and the channel north of it (runs/top_timing.rst).
 - Top port buffers (a `tool:` row): the 152 link ports meet their slice pins with no buffer at the top
   (`flow/swp_group/link_ports.tcl` keeps them straight: no row stands within 800 um of them), and sign-off reads each
   slice as its Liberty cell without looking behind its pins. Each port is buffered inside the slice, whose own check
   of port buffers passes. The own script `make -f scripts/signoff.mk own-ports` stands in: every top port meets a
   buffer at the top (168) or behind the one slice pin it goes to (152), none without (top-17); it fails on a slice
-  whose rx_a_valid pin loses its buffer. Tried again with signoff 1.6d on top-17a (elec-18) and top-20 (elec-25): the same 152.
+  whose rx_a_valid pin loses its buffer. Tried again with signoff 1.6d on top-17a (elec-18), top-20 (elec-25) and top-22: the same 152.
 - The top's mutant check catches 24 of 30 (a `tool:` row). Survivors 19, 21 and 25 are kinds that the command sets
   aside once its proof has decided, but every proof runs under a 20 s CPU limit at patience 4 and at patience 40,
   while the same proofs take 48 s by hand and decide; signoff 1.6d adds a second proof of each (pdr, 40 s of CPU),
-  which is cut off too (runs mut-18 and mut-25, the same 24 of 30). No own check stands in, since it would repeat the command's
+  which is cut off too (runs mut-18 and mut-25 and top-22's sign-off, the same 24 of 30). No own check stands in, since it would repeat the command's
   proof. The other three survivors change nothing that the ports show (doc/verification.rst).
 - Top-16's detailed route stopped twice at its 24th pass with one worker busy and no output (runs/top_timing.rst).
 
