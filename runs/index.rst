@@ -487,7 +487,7 @@ slice-6, the kit's deck as sign-off runs it.
      - -1.684 (sign-off, 24 endpoints)
      - met at every corner (sign-off)
      - 
-     - 24 checks pass (LVS, routing, antenna, IR 0.63%, power); slack, electrical and mutants open on their pending rows alone (setup, port buffers, mutants); DRC running at this commit
+     - SIGNOFF OPEN: 27 checks pass (DRC 0, LVS, routing, antenna, IR 0.63%, power 256.8 mW); slack, electrical and mutants open on their pending rows alone (setup, port buffers, mutants); no check fails; 2 h 29 min
      - top_timing.rst
    * - eco-28
      - swp_group

@@ -915,10 +915,11 @@ Top-22 is eco-27's sign-off, the flow of this commit
 build=build/top20eco5 -j 8 --record``. Setup -0.126 ns at slow in func and mbist, 24 of 21,047
 endpoints, 1.684 ns in all, the worst from packer 1's ``cell_waiting`` to
 packer 0's ``odd_pending[6]``; hold and removal met; no slew, capacitance or
-antenna miss; IR 0.63% (VSS) and 0.60% (VDD); LVS passes. Of the checks that
-had ended when this was written, 24 passed, and slack, electrical and
-mutants were open on their pending rows alone (setup, port buffers,
-mutants); its DRC was still running.
+antenna miss; IR 0.63% (VSS) and 0.60% (VDD); LVS passes. The run ended SIGNOFF OPEN (not signed off) after
+2 h 29 min: 27 checks pass, DRC among them (0 violations; its longest deck
+took about 2 h beside eco-28's route, against 50 min on top-20), and slack,
+electrical and mutants are open on their pending rows alone (setup, port
+buffers, mutants); no check fails.
 
 Eco-28 is a third round on eco-27's database before its antennas
 (``build/top20eco6``, 6 threads), with the sizing's target at +0.1 ns
@@ -933,10 +934,12 @@ had read +0.100 ns. The worst path is eco-27's (packer 1's ``cell_waiting``
 to packer 0's ``odd_pending[6]``), with the same cells at the same sizes
 and within 0.03 ns of the same delays, the two ``sg13g2_nand3_1`` stages
 (0.76 and 0.6 ns) among them; so the round's timer read that path at least 0.27 ns
-better than the routed database without any edit on it. A likely cause,
-not yet checked: repair_timing estimates again the parasitics of the nets
-at each cell it resizes or swaps, from placement, so side loads of long
-routed nets read shorter than they are. Eco-28 is not taken: the flow stays
+better than the routed database without any edit on it. Eco-28's log
+warns of missing routes to 68 pins on 22 nets while the sizing runs
+(EST-0026), so the round's timer estimates some nets again from incomplete
+global routes once their cells change; eco-26's and eco-27's logs have no
+such warning, so this does not account for eco-27's gap, whose cause is not
+found yet. Eco-28 is not taken: the flow stays
 at two rounds, and its finish was stopped.
 
 Top-19 took clock-B's global route (14 overflows, the previous adjustments) to

@@ -24,7 +24,7 @@ margin (slice-10 is slice-9 finished again with the pin-box snap of the fill ste
 passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are sign-off's
 on run top-22 (this commit's flow: top-20's routed database, the third tree and the routing adjustments, slice-12
 inside, then two ECO rounds, eco-26 and eco-27, the antenna round and the finish) from `signoff run
-signoff/swp_group.toml -D build=build/top20eco5 --record` (its DRC was still running at this commit; of the checks that had ended, 24 pass, and slack, electrical and mutants are open on their pending rows alone), or the flow's at global route, as the row
+signoff/swp_group.toml -D build=build/top20eco5 --record` (SIGNOFF OPEN: 27 checks pass, DRC, LVS and IR among them; slack, electrical and mutants are open on their pending rows alone, the setup miss and the two `tool:` rows), or the flow's at global route, as the row
 says. See Status for the runs. Rows naming top-20 (no ECO round), top-18 (the previous tree) or top-17 and top-17a
 (the previous global route stage) give those runs' figures.
 
@@ -46,7 +46,7 @@ says. See Status for the runs. Rows naming top-20 (no ECO round), top-18 (the pr
 | Antennas | none | slice 0; top 0 (top-20 without the ECO rounds: 1 net) | slice-11, top-22 |
 | Decap | half the free row area | slice 50.2%, top 50.0% (own script) | slice-12, top-17 |
 | Spares | within 150 um of any cell | slice 139.9 um farthest; top 120 groups, 131.9 um farthest (own script) | slice-12, top-17 |
-| DRC, LVS | clean | slice clean (SIGNOFF PASS); top LVS passes and the router ends with 0 markers (top-22, its DRC running at this commit); top-20's DRC (the kit's deck, 0 violations, 1 h 41 min) passed | slice-12, top-22, top-20 |
+| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC (the kit's deck, 0 violations) and LVS pass, router 0 markers | slice-12, top-22 |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-17a |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row, unchanged under signoff 1.6d), 19 of 20 control | `make check`, mut-18, mut-25 |
@@ -59,7 +59,7 @@ supply fingers) passes with the same figures. The top's latest sign-off run is t
 tree of a6d356f, the routing adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the
 antenna rounds; slice-12 inside), then two ECO rounds on the routed database (eco-26 on 12 threads, eco-27 on 6), one
 antenna round and the finish, run by hand as `flow/flow.mk` does them. Its sign-off run (`signoff run
-signoff/swp_group.toml -D build=build/top20eco5 -j 8 --record`) was still in its DRC (the kit's deck, 1 h 41 min on top-20) at this commit; of the checks that had ended, 24 passed, LVS, routing, antenna, IR (0.63%, VSS) and power among them, and slack, electrical and mutants were open on their pending rows alone. Setup misses by 0.126 ns (24
+signoff/swp_group.toml -D build=build/top20eco5 -j 8 --record`) ended SIGNOFF OPEN (not signed off) after 2 h 29 min: 27 checks pass, DRC (0 violations), LVS, routing, antenna, IR (0.63%, VSS) and power (256.8 mW) among them, and no check fails; slack, electrical and mutants are open on their pending rows alone. Setup misses by 0.126 ns (24
 endpoints, 1.684 ns in all), where top-20 without the ECO rounds missed by 0.478 ns (103 endpoints). Hold and
 removal are met at every corner, and slew, capacitance and antennas are met; the two `tool:` rows (port buffers,
 mutants) stay open. Top-22's figures are in `runs/signoff.csv`.
@@ -84,7 +84,7 @@ Closed so far:
   the global route's layer values, and taps in the channel so that no tree below a tap crosses bank row M; routed
   (top-20) it meets the clock budget by the own script `make -f scripts/signoff.mk own-clock` on sign-off's netlist
   and extraction: slice pins 1.861 to 1.929 ns, latest sink 3.422 ns, skew 0.579 ns;
-- top sign-off checks that pass on top-22: lock, design, bench, size, placement, structure, grid, equivalence, crossings, antenna, parasitics, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power, routing, IR (0.63%), LVS and RTL (its DRC was running at this commit; top-20's DRC passed, 0 violations); hold, removal, slew and capacitance within slack and electrical pass as items;
+- top sign-off checks that pass on top-22: lock, design, bench, size, placement, structure, grid, equivalence, crossings, antenna, parasitics, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power, routing, IR (0.63%), LVS, RTL, DRC (2 h 29 min into the run, beside an ECO route), levels and goals; hold, removal, slew and capacitance within slack and electrical pass as items;
 - the top's ECO (`flow/common/eco.tcl`, two rounds in `flow/flow.mk`): each round reads the extraction with
   sign-off's capacitance scaling, sizes for setup without new buffers, buffers capacitance misses at their drivers,
   destroys only the edited nets' wires and lets the router move every other net's wires; the flow's antenna round
@@ -107,9 +107,9 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   previous extraction before its route, and no net grew by more than 30 fF in that route, so the 0.128 ns between
   the two readings is not yet explained. A third round with the sizing's target at +0.1 ns
   (`SWP_ECO_SETUP_MARGIN=0.1`, eco-28, 103 cells edited, 208 nets routed again) read -0.17 ns once routed (own
-  timing): its sizing had read the same unedited worst path at least 0.27 ns better than the routed database, likely since
-  repair_timing estimates the nets at each cell it changes again from placement (not yet checked). The flow stays at
-  two rounds.
+  timing): its sizing had read the same unedited worst path at least 0.27 ns better than the routed database; its log
+  warns of missing routes on 22 nets during the sizing (EST-0026), which eco-27's does not, so the cause of both
+  gaps is not found yet. The flow stays at two rounds.
 - The top's routing hotspot: every route of the top ends with passes in which one worker runs for 10 to 60 minutes
   at bank 5 and the channel north of it (runs/top_timing.rst).
 - Top port buffers (a `tool:` row): the 152 link ports meet their slice pins with no buffer at the top
