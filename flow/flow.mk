@@ -50,13 +50,16 @@ $(group_results)/5_route.odb: $(group_results)/4_cts.odb flow/swp_group/grt.tcl 
 # database the first round took setup from -0.478 to -0.855 ns (eco-26: its
 # route lengthened a net that it had edited) and the second to -0.13 ns, with
 # no slew, capacitance or antenna miss (eco-27, own timing).
-group_eco_rounds = 2
+# The third round sizes on the extracted parasitics and buffers two gates that
+# no size helps (SWP_ECO_SIZE_ROUNDS in flow/swp_group/config.mk).
+group_eco_rounds = 3
 # Each route repeats exactly at a fixed thread count: eco-26 ran its round on
-# 12 threads, eco-27 its round and the antenna rounds on 6.
-group_eco_threads = 12 6
+# 12 threads, eco-27 its round and the antenna rounds on 6, eco-29 its round on 8.
+group_eco_threads = 12 6 8
 group_antenna_threads = 6
 
 $(group_results)/6_1_eco.odb: $(group_results)/5_route.odb flow/common/eco.tcl flow/common/eco_extract.tcl \
+    flow/common/eco_size.tcl \
     flow/swp_group/config.mk flow/swp_group/drt_antennas.tcl
 	cp $(group_results)/5_route.odb $(group_results)/6_1_eco_0.odb
 	for round in $$(seq $(group_eco_rounds)); do \

@@ -238,7 +238,20 @@ if {[env_var_exists_and_non_empty SWP_ECO_DRIVER_BUFFER]} {
 # SWP_ECO_SETUP_ARGS restricts the setup repair's moves (sizing only on the
 # top: every new buffer is a net to route again through a full channel), and
 # SWP_ECO_SETUP_MARGIN (0 if unset) is the slack that it repairs to
-if {$setup_repair} {
+# In the rounds of SWP_ECO_SIZE_ROUNDS the setup repair is eco_size.tcl's
+# instead: sizing on the extracted parasitics up to SWP_ECO_SIZE_MARGIN (at
+# most SWP_ECO_SIZE_MOVES moves), then a SWP_ECO_STAGE_BUFFER after each gate
+# that no size can help and that takes more than SWP_ECO_STAGE_DELAY on a path
+# still below that margin.
+set size_round [expr {[env_var_exists_and_non_empty SWP_ECO_SIZE_ROUNDS]
+  && $::env(SWP_ECO_ROUND) in $::env(SWP_ECO_SIZE_ROUNDS)}]
+if {$setup_repair && $size_round} {
+  source [file join [file dirname [info script]] eco_size.tcl]
+  eco_size $::env(SWP_ECO_SIZE_MARGIN) $hold_margin $::env(SWP_ECO_SIZE_MOVES)
+  report_state "after sizing"
+  eco_stage_buffers $::env(SWP_ECO_SIZE_MARGIN) $::env(SWP_ECO_STAGE_DELAY) $::env(SWP_ECO_STAGE_BUFFER) \
+    $::env(SWP_ECO_ROUND)
+} elseif {$setup_repair} {
   set setup_args {}
   if {[env_var_exists_and_non_empty SWP_ECO_SETUP_ARGS]} {
     set setup_args $::env(SWP_ECO_SETUP_ARGS)

@@ -125,3 +125,12 @@ export SWP_ECO_REPAIR_DESIGN = 0
 # its 8 diodes and the cells they moved again, and its router passes in the
 # hotspot ran 20 to 30 minutes on one worker each (775 markers to 22 in six).
 export SWP_ECO_ANTENNA_ROUNDS = 0
+# The third round sizes on the extracted parasitics (flow/common/eco_size.tcl):
+# eco-27's own timing read -0.126 ns on paths that its sizing had read met,
+# and the rest of the misses lie behind two sg13g2_nand3_1 (0.63 and 0.59 ns
+# into 38 fF of wire) that have no larger size, which get a buffer each.
+export SWP_ECO_SIZE_ROUNDS = 3
+export SWP_ECO_SIZE_MARGIN = 0.02
+export SWP_ECO_SIZE_MOVES = 30
+export SWP_ECO_STAGE_DELAY = 0.45
+export SWP_ECO_STAGE_BUFFER = sg13g2_buf_4
