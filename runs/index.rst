@@ -498,3 +498,21 @@ slice-6, the kit's deck as sign-off runs it.
      - 
      - 103 cells edited (78 resized, 25 pin swaps), 208 nets routed again; 3,205 markers after the first pass, none after the 21st; 7 diodes for 6 nets routed clean in 15 min; own timing -0.17 ns, 20 endpoints, TNS -2.21: the worst path unedited and read at least 0.27 ns better by the round's timer; not taken, finish stopped
      - top_timing.rst
+   * - eco-29
+     - swp_group
+     - third ECO round on eco-27's database before its antennas, sizing on the extracted parasitics (``flow/common/eco_size.tcl``, margin +0.02 ns) and a buffer after each slow gate that no size helps, 8 threads; antenna round and finish; this commit's flow
+     - -0.126 before, -0.120 after the sizing (the packers' paths set aside); +0.003 routed (own timing, no endpoint below zero)
+     - 0.000 routed (own timing)
+     - +0.026 before; +0.01 routed
+     - 
+     - 23 cells resized, 2 ``sg13g2_buf_4`` after ``_42100_`` and ``_48246_`` (``sg13g2_nand3_1``), 27 cells edited, 295 nets routed again; markers 2,155 after the first pass, then 337, 216, 78, 33, 32, 32 and none after the 8th (1 h 12 min, the later passes on one worker); 6 diodes for 5 nets routed clean in 9 min, no antenna net; no slew or capacitance miss
+     - top_timing.rst
+   * - top-23
+     - swp_group
+     - eco-29 signed off, this commit's flow (``signoff run signoff/swp_group.toml -D build=build/top20eco7 -j 12 --record``)
+     - met (sign-off's slack check); +0.003 flat (own)
+     - 0 (own, every endpoint met)
+     - met (sign-off); +0.026 at fast flat (own)
+     - 
+     - not ended at landing: one DRC deck (extra4) still running after 2 h 28 min, the other decks 0 violations; every other check run: slack, LVS, routing, antenna, IR 0.63%, power pass; electrical and mutants open on their two ``tool:`` rows alone (port buffers 152, mutants 24 of 30); no check failed; not recorded; own scripts on its netlist and extraction with slice-12's: flat timing +0.003 ns setup, +0.026 ns hold, every mode and corner; clock latest sink 3.420 ns, skew 0.575 ns
+     - top_timing.rst

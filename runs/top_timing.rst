@@ -908,7 +908,9 @@ so the 0.13 ns between the sizing's reading and the routed one is not
 explained by detours; the sizing's pin swaps, whose old parasitics no
 longer fit the swapped pins, are one cause not yet checked. The worst path
 runs from packer 1's ``cell_waiting`` through the crossbar to packer 0's
-``odd_pending[6]``, 30 cells with no slow stage.
+``odd_pending[6]``, 30 cells; two of them, ``_42100_`` and ``_48246_``
+(``sg13g2_nand3_1``, the family's only size), take 0.76 and 0.6 ns each to
+drive about 40 fF of wire (eco-29 below).
 
 Top-22 is eco-27's sign-off, the flow of this commit
 (``group_eco_rounds = 2``): ``signoff run signoff/swp_group.toml -D
@@ -952,3 +954,66 @@ The two ``tool:`` rows were tried again on top-20 with signoff 1.6d
 run mut-25, and ``--only electrical``, run elec-25): mutants caught 24 of 30
 with the same six survivors (19, 21 and 25 still cut off in their proofs),
 and port buffers counted the same 152 link ports.
+
+Eco-29 is a third round on eco-27's database before its antennas
+(``build/top20eco7``, 8 threads), the flow of this commit
+(``group_eco_rounds = 3``, ``SWP_ECO_SIZE_ROUNDS = 3``). Its setup repair
+is ``flow/common/eco_size.tcl`` in place of ``repair_timing``: sizing with
+``replace_cell``, which keeps each net's extracted parasitics (on eco-27's
+database a ``sg13g2_buf_4`` made a ``sg13g2_buf_8`` kept its 0.090 pF of
+wire, and the slack read after it moved by the cell's own change alone),
+each move judged on the worst endpoint below +0.02 ns and kept only if the
+worst slack, the total negative slack, hold (floor 0.01 ns) and the slew and
+capacitance counts do not worsen. Before any edit the round read -0.126 ns,
+as top-22's sign-off did. On eco-27's finished database the same sizing
+(probe, ``build/top20eco5/ana2``) found no size that helps the packers'
+paths past -0.120 ns: ``_42100_`` and ``_48246_`` are ``sg13g2_nand3_1``,
+which has no larger size, and no larger size of any other cell on those
+paths gained them 1 ps. So the round then puts a ``sg13g2_buf_4`` beside the
+output of each gate that no size helps and that takes over 0.45 ns on a
+path still below the margin: those two, taking 0.633 and 0.594 ns. Those
+buffers' nets have no extracted parasitics until the route, so the round
+reads no slack after them.
+
+The round resized 23 cells (wire buffers behind SRAM outputs to
+``sg13g2_buf_16``, and gates on the queue manager's, buffer manager's and
+packer 6's paths) and set aside 17 endpoints, the packers' paths among
+them; it edited 27 cells and routed 295 nets again (not broken down into
+the edited cells' nets and those that the incremental global route left
+without wires; eco-27 routed 67 for 31 cells). Markers 2,155 after the
+first pass, then 337, 216, 78, 33, 32, 32 and none after the 8th (1 h 12
+min; the later passes on one worker, in the hotspot). The antenna round put
+in 6 diodes for 5 nets and routed clean in 9 minutes, with no antenna net
+left. Own timing of the finished database (``build/top20eco7/ana``, the
+extraction scaled as sign-off scales it): setup +0.003 ns, no endpoint below
+zero, hold +0.01 ns, no slew or capacitance miss. The worst path is now
+packer 3's ``cell_end`` to packer 6's ``cell_count[2]``; packer 0's pending
+bytes have moved off the top of the list.
+
+The round's reading before its edits equalled sign-off's, where eco-27's
+``repair_timing`` had read the packers' paths met with no cell on them
+changed; ``repair_timing`` estimates the nets that it edits again, and that
+is the likeliest cause of the earlier gap, though it was not traced net by
+net.
+
+Top-23 is eco-29's sign-off, the flow of this commit: ``signoff run
+signoff/swp_group.toml -D build=build/top20eco7 -j 12 --record``, with the
+setup row taken out of ``signoff/pending``, started at 04:23 UTC. It had not
+ended when this record was written: one DRC deck (extra4) was still running
+after 2 h 28 min (on top-22 the same deck took 2 h 14 min), and the other
+decks read 0 violations. Every other check had run: slack passes (setup and
+hold, every mode and corner), as do LVS, routing, antenna, IR (0.63% VSS,
+0.60% VDD) and power; electrical and mutants are open on their ``tool:`` rows
+alone (152 link ports, 24 of 30 mutants, the same survivors), and no check
+had failed. Its verdict and figures are not recorded. A first attempt from the same database
+stopped its power, IR, DRC, LVS and levels checks with an error, since the
+run folder lacked the link to the slice's sign-off report
+(``build/top20eco7/signoff/swp_slice``); its slack check had passed too.
+
+The project's own scripts on top-23's netlist and extraction with slice-12's
+inside (``make -f scripts/signoff.mk own-timing own-clock``, ``build/own_top23``):
+flat timing meets setup by 0.003 ns (func and mbist at slow) and hold by 0.026 ns
+(fast) in every mode and corner, with no endpoint below zero; the clock meets
+its budget: latest sink 3.420 ns (5.1), skew 0.575 ns (0.7), slice pins 1.862
+to 1.931 ns (2.5), 0.068 ns apart (0.15), top sinks against the slices 0.281 ns
+(0.3).
