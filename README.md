@@ -59,11 +59,11 @@ supply fingers) passes with the same figures. The top's latest sign-off run is t
 tree of a6d356f, the routing adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the
 antenna rounds; slice-12 inside), then three ECO rounds on the routed database (eco-26 on 12 threads, eco-27 on 6,
 eco-29 on 8), one antenna round and the finish, run by hand as `flow/flow.mk` does them. Its sign-off run (`signoff
-run signoff/swp_group.toml -D build=build/top20eco7 -j 12 --record`, started 04:23 UTC) had not ended when this commit
-landed: one DRC deck (extra4) was still running after 2 h 28 min, the other DRC decks read 0 violations, and every
-other check had run: slack (setup and hold, every mode and corner), LVS, routing, antenna, IR (0.63%, VSS), power and
-the rest pass; electrical and mutants are open on their two `tool:` rows alone (port buffers, mutants). Its verdict
-and figures are therefore not in `runs/signoff.csv`, which still holds top-22's. Setup is met at every endpoint, where two ECO rounds left -0.126 ns (24 endpoints, top-22) and
+run signoff/swp_group.toml -D build=build/top20eco7 -j 12 --record`, started 04:23 UTC) ended SIGNOFF OPEN (not signed off)
+after 3 h 0 min: 28 checks pass, slack (setup +0.003 ns, hold +0.026 ns), DRC (0 violations), LVS, routing, antenna,
+IR (0.63%, VSS) and power (256.8 mW) among them, and no check fails; electrical and mutants are open on their two
+`tool:` rows alone (port buffers, mutants). Its figures are in `runs/signoff.csv`; the rows above that say DRC was
+still running were written before the run ended. Setup is met at every endpoint, where two ECO rounds left -0.126 ns (24 endpoints, top-22) and
 top-20 without the ECO rounds -0.478 ns (103 endpoints); flat timing across both levels (own script, both final
 netlists and extractions, every mode and corner) meets setup by 0.003 ns and hold by 0.026 ns.
 Closed so far:
