@@ -510,9 +510,9 @@ slice-6, the kit's deck as sign-off runs it.
    * - top-23
      - swp_group
      - eco-29 signed off, this commit's flow (``signoff run signoff/swp_group.toml -D build=build/top20eco7 -j 12 --record``)
-     - met (sign-off's slack check); +0.003 flat (own)
+     - +0.003 (sign-off's slack check); +0.003 flat (own)
      - 0 (own, every endpoint met)
-     - met (sign-off); +0.026 at fast flat (own)
+     - +0.026 (sign-off); +0.026 at fast flat (own)
      - 
-     - not ended at landing: one DRC deck (extra4) still running after 2 h 28 min, the other decks 0 violations; every other check run: slack, LVS, routing, antenna, IR 0.63%, power pass; electrical and mutants open on their two ``tool:`` rows alone (port buffers 152, mutants 24 of 30); no check failed; not recorded; own scripts on its netlist and extraction with slice-12's: flat timing +0.003 ns setup, +0.026 ns hold, every mode and corner; clock latest sink 3.420 ns, skew 0.575 ns
+     - SIGNOFF OPEN after 3 h 0 min (the DRC deck extra4 about 2 h 40 min): 28 checks pass, slack (setup +0.003426 ns, hold +0.025626 ns), DRC 0 violations, LVS, routing, antenna, IR 0.63%, power 256.83 mW among them; no check fails; electrical and mutants open on their two ``tool:`` rows alone (port buffers 152, mutants 24 of 30); figures recorded in ``runs/signoff.csv``; own scripts on its netlist and extraction with slice-12's: flat timing +0.003 ns setup, +0.026 ns hold, every mode and corner; clock latest sink 3.420 ns, skew 0.575 ns
      - top_timing.rst

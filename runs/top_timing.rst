@@ -998,14 +998,15 @@ net.
 
 Top-23 is eco-29's sign-off, the flow of this commit: ``signoff run
 signoff/swp_group.toml -D build=build/top20eco7 -j 12 --record``, with the
-setup row taken out of ``signoff/pending``, started at 04:23 UTC. It had not
-ended when this record was written: one DRC deck (extra4) was still running
-after 2 h 28 min (on top-22 the same deck took 2 h 14 min), and the other
-decks read 0 violations. Every other check had run: slack passes (setup and
-hold, every mode and corner), as do LVS, routing, antenna, IR (0.63% VSS,
-0.60% VDD) and power; electrical and mutants are open on their ``tool:`` rows
-alone (152 link ports, 24 of 30 mutants, the same survivors), and no check
-had failed. Its verdict and figures are not recorded. A first attempt from the same database
+setup row taken out of ``signoff/pending``, started at 04:23 UTC. It ended
+SIGNOFF OPEN (not signed off) after 3 h 0 min, most of it in one DRC deck
+(extra4, about 2 h 40 min; on top-22 the same deck took 2 h 14 min): 28 checks
+pass, among them slack (setup +0.003426 ns, hold +0.025626 ns, every mode and
+corner), DRC (0 violations; 862 KLayout rules and density), LVS, routing, antenna, IR
+(0.63% VSS, 0.60% VDD) and power (256.83 mW); no check fails; electrical and
+mutants are open on their ``tool:`` rows alone (152 link ports, 24 of 30
+mutants, the same survivors). Its figures are recorded in ``runs/signoff.csv``.
+A first attempt from the same database
 stopped its power, IR, DRC, LVS and levels checks with an error, since the
 run folder lacked the link to the slice's sign-off report
 (``build/top20eco7/signoff/swp_slice``); its slack check had passed too.

@@ -24,7 +24,7 @@ margin (slice-10 is slice-9 finished again with the pin-box snap of the fill ste
 passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are sign-off's
 on run top-23 (this commit's flow: top-20's routed database, the third tree and the routing adjustments, slice-12
 inside, then three ECO rounds, eco-26, eco-27 and eco-29, the antenna round and the finish) from `signoff run
-signoff/swp_group.toml -D build=build/top20eco7 --record`, still in its last DRC deck when this commit landed: every other check has run, slack, LVS and IR pass, electrical and mutants are open on their two `tool:` rows alone; the setup and hold figures marked own are the project's flat timing on top-23's netlist and extraction), or the flow's at global route, as the row
+signoff/swp_group.toml -D build=build/top20eco7 -j 12 --record`, SIGNOFF OPEN after 3 h 0 min: 28 checks pass, slack, DRC, LVS and IR among them, no check fails, and electrical and mutants are open on their two `tool:` rows alone; the setup and hold figures marked own are the project's flat timing on top-23's netlist and extraction), or the flow's at global route, as the row
 says. Rows naming top-22 (two ECO rounds) give that run's figures. See Status for the runs. Rows naming top-20 (no ECO round), top-18 (the previous tree) or top-17 and top-17a
 (the previous global route stage) give those runs' figures.
 
@@ -46,7 +46,7 @@ says. Rows naming top-22 (two ECO rounds) give that run's figures. See Status fo
 | Antennas | none | slice 0; top 0 (top-20 without the ECO rounds: 1 net) | slice-11, top-23 |
 | Decap | half the free row area | slice 50.2%, top 50.0% (own script) | slice-12, top-17 |
 | Spares | within 150 um of any cell | slice 139.9 um farthest; top 120 groups, 131.9 um farthest (own script) | slice-12, top-17 |
-| DRC, LVS | clean | slice clean (SIGNOFF PASS); top LVS passes (top-23), DRC 0 violations on top-22 (top-23's last deck still running at landing), router 0 markers | slice-12, top-23, top-22 |
+| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC 0 violations (862 KLayout rules and density) and LVS passes (top-23; DRC took 3 h 0 min, its extra4 deck about 2 h 40 min), router 0 markers | slice-12, top-23 |
 | MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-17a |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row, unchanged under signoff 1.6d), 19 of 20 control | `make check`, mut-18, mut-25 |
@@ -62,8 +62,7 @@ eco-29 on 8), one antenna round and the finish, run by hand as `flow/flow.mk` do
 run signoff/swp_group.toml -D build=build/top20eco7 -j 12 --record`, started 04:23 UTC) ended SIGNOFF OPEN (not signed off)
 after 3 h 0 min: 28 checks pass, slack (setup +0.003 ns, hold +0.026 ns), DRC (0 violations), LVS, routing, antenna,
 IR (0.63%, VSS) and power (256.8 mW) among them, and no check fails; electrical and mutants are open on their two
-`tool:` rows alone (port buffers, mutants). Its figures are in `runs/signoff.csv`; the rows above that say DRC was
-still running were written before the run ended. Setup is met at every endpoint, where two ECO rounds left -0.126 ns (24 endpoints, top-22) and
+`tool:` rows alone (port buffers, mutants). Its figures are in `runs/signoff.csv`. Setup is met at every endpoint, where two ECO rounds left -0.126 ns (24 endpoints, top-22) and
 top-20 without the ECO rounds -0.478 ns (103 endpoints); flat timing across both levels (own script, both final
 netlists and extractions, every mode and corner) meets setup by 0.003 ns and hold by 0.026 ns.
 Closed so far:
@@ -87,7 +86,7 @@ Closed so far:
   the global route's layer values, and taps in the channel so that no tree below a tap crosses bank row M; routed
   (top-20) it meets the clock budget by the own script `make -f scripts/signoff.mk own-clock` on sign-off's netlist
   and extraction: slice pins 1.861 to 1.929 ns, latest sink 3.422 ns, skew 0.579 ns;
-- top sign-off checks that pass on top-23 (DRC still running at landing; on top-22 it passed with 0 violations): lock, design, bench, size, placement, structure, grid, equivalence, crossings, antenna, parasitics, slack, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power, routing, IR (0.63%), LVS and RTL; slew and capacitance within electrical pass as items;
+- top sign-off checks that pass on top-23 (28): lock, design, bench, size, placement, structure, grid, equivalence, crossings, antenna, parasitics, slack, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power, routing, IR (0.63%), DRC (0 violations), LVS, RTL, levels and goals; slew and capacitance within electrical pass as items;
 - the top's ECO (`flow/common/eco.tcl`, three rounds in `flow/flow.mk`): each round reads the extraction with
   sign-off's capacitance scaling, sizes for setup without new buffers (the third round by `flow/common/eco_size.tcl`
   on the extracted parasitics, with a buffer after each slow gate that no size helps), buffers capacitance misses at their drivers,
