@@ -32,12 +32,13 @@ early floorplan-check: flow-ci
 # fails at the end.
 .PHONY: signoff handoff own-checks $(LEVELS:%=build-%) $(LEVELS:%=handoff-%)
 
+# at the thread counts of the runs signed off (flow/flow.mk)
 build-swp_slice:
-	$(MAKE) --no-print-directory -f flow/flow.mk flow-swp_slice-finish
-	$(MAKE) --no-print-directory -f flow/flow.mk flow-swp_slice-views
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-swp_slice-finish FLOW_CORES=$(slice_threads)
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-swp_slice-views FLOW_CORES=$(slice_threads)
 
 build-swp_group: build-swp_slice
-	$(MAKE) --no-print-directory -f flow/flow.mk flow-swp_group-finish
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-swp_group-finish FLOW_CORES=$(group_threads)
 
 signoff: build-swp_group
 	status=0; \

@@ -1,6 +1,17 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build
 FLOW_CORES ?= 8
+# A stage repeats exactly only at the thread count that it ran at. The layouts
+# signed off were made at these counts, which the Makefile's build targets and
+# the top's route and ECO stages below pin: the slice from synthesis to its
+# ECO at 4 (slice-11), the top from synthesis to its tree at 4 (top-17's
+# placement, the tree of clock-B), its global route at 5 and its detailed
+# route and antenna rounds at 13 (top-20). FLOW_CORES serves the other
+# targets (the CI's placement among them).
+slice_threads = 4
+group_threads = 4
+group_grt_threads = 5
+group_route_threads = 13
 # The top times the slice with its routed tree. A view from placement would carry
 # the unbuilt clock net's delay (8.6 ns) as the slice's clock latency.
 SLICE_ABSTRACT_SOURCE ?= 6_final
@@ -37,11 +48,12 @@ flow-swp_group-finish:
 
 $(group_results)/5_route.odb: $(group_results)/4_cts.odb flow/swp_group/grt.tcl flow/swp_group/global_route.tcl flow/swp_group/layer_rc.tcl \
     flow/swp_group/slice_edges.tcl flow/swp_group/drt_antennas.tcl
-	$(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/swp_group/grt.tcl RUN_LOG_NAME_STEM=5_1_grt run
-	$(call orfs,swp_group,$(group_build)) do-5_2_route
+	$(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/swp_group/grt.tcl RUN_LOG_NAME_STEM=5_1_grt \
+	  NUM_CORES=$(group_grt_threads) run
+	$(call orfs,swp_group,$(group_build)) NUM_CORES=$(group_route_threads) do-5_2_route
 	$(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/swp_group/drt_antennas.tcl \
-	  RUN_LOG_NAME_STEM=5_2_antennas run
-	$(call orfs,swp_group,$(group_build)) do-5_3_fillcell do-5_route do-5_route.sdc
+	  RUN_LOG_NAME_STEM=5_2_antennas NUM_CORES=$(group_route_threads) run
+	$(call orfs,swp_group,$(group_build)) NUM_CORES=$(group_route_threads) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The top's ECO repairs setup as well: its long nets only show their delay
 # once routed and extracted. A round routes again only the nets that it edits
