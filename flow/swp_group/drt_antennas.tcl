@@ -5,6 +5,11 @@
 # routed ECO round (flow/flow.mk): SWP_ANTENNA_INPUT, SWP_ANTENNA_SDC and
 # SWP_ANTENNA_OUTPUT name its databases, and SWP_ANTENNA_FILL = 1 takes its
 # filler cells out for the diodes and puts them back after.
+# Only the cells of FILL_CELLS go: the kit's decap cells are of class CORE
+# SPACER too, and remove_fillers took every one of them out, while
+# filler_placement puts back only FILL_CELLS (top-22 and top-23 ended with no
+# decap, the own script's decap share 0.0%). The round fails if a decap cell
+# is missing at its end.
 source $::env(SCRIPTS_DIR)/load.tcl
 set input 5_2_route.odb
 set sdc 5_1_grt.sdc
@@ -16,8 +21,28 @@ if {[env_var_exists_and_non_empty SWP_ANTENNA_INPUT]} {
 }
 load_design $input $sdc
 set fill [env_var_equals SWP_ANTENNA_FILL 1]
+
+# decap cells: of class CORE SPACER and not in FILL_CELLS
+proc decap_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" && [$master getName] ni $::env(FILL_CELLS)} {
+      incr count
+    }
+  }
+  return $count
+}
+set decaps_before [decap_count]
 if {$fill} {
-  remove_fillers
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "drt_antennas: $removed filler cells taken out, $decaps_before decap cells kept"
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
@@ -40,6 +65,11 @@ if {$fill} {
   global_connect
 }
 check_antennas -report_file $::env(REPORTS_DIR)/[file rootname $output]_antennas.log
+set decaps_after [decap_count]
+puts "drt_antennas: $decaps_after decap cells at the end, $decaps_before at the start"
+if {$decaps_after < $decaps_before} {
+  error "drt_antennas: [expr {$decaps_before - $decaps_after}] decap cells lost"
+}
 if {![design_is_routed]} {
   error "drt_antennas: the design has unrouted nets"
 }
