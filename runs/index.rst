@@ -500,7 +500,7 @@ slice-6, the kit's deck as sign-off runs it.
      - top_timing.rst
    * - eco-29
      - swp_group
-     - third ECO round on eco-27's database before its antennas, sizing on the extracted parasitics (``flow/common/eco_size.tcl``, margin +0.02 ns) and a buffer after each slow gate that no size helps, 8 threads; antenna round and finish; this commit's flow
+     - third ECO round on eco-27's database before its antennas, sizing on the extracted parasitics (``flow/common/eco_size.tcl``, margin +0.02 ns) and a buffer after each slow gate that no size helps, 8 threads; antenna round and finish; the flow of commit 6458039
      - -0.126 before, -0.120 after the sizing (the packers' paths set aside); +0.003 routed (own timing, no endpoint below zero)
      - 0.000 routed (own timing)
      - +0.026 before; +0.01 routed
@@ -509,10 +509,37 @@ slice-6, the kit's deck as sign-off runs it.
      - top_timing.rst
    * - top-23
      - swp_group
-     - eco-29 signed off, this commit's flow (``signoff run signoff/swp_group.toml -D build=build/top20eco7 -j 12 --record``)
+     - eco-29 signed off, the flow of commit 6458039 (``signoff run signoff/swp_group.toml -D build=build/top20eco7 -j 12 --record``)
      - +0.003 (sign-off's slack check); +0.003 flat (own)
      - 0 (own, every endpoint met)
      - +0.026 (sign-off); +0.026 at fast flat (own)
      - 
-     - SIGNOFF OPEN after 3 h 0 min (the DRC deck extra4 about 2 h 40 min): 28 checks pass, slack (setup +0.003426 ns, hold +0.025626 ns), DRC 0 violations, LVS, routing, antenna, IR 0.63%, power 256.83 mW among them; no check fails; electrical and mutants open on their two ``tool:`` rows alone (port buffers 152, mutants 24 of 30); figures recorded in ``runs/signoff.csv``; own scripts on its netlist and extraction with slice-12's: flat timing +0.003 ns setup, +0.026 ns hold, every mode and corner; clock latest sink 3.420 ns, skew 0.575 ns
+     - SIGNOFF OPEN after 3 h 0 min (the DRC deck extra4 about 2 h 40 min): 28 checks pass, slack (setup +0.003426 ns, hold +0.025626 ns), DRC 0 violations, LVS, routing, antenna, IR 0.63%, power 256.83 mW among them; no check fails; electrical and mutants open on their two ``tool:`` rows alone (port buffers 152, mutants 24 of 30); figures recorded in ``runs/signoff.csv``; own scripts on its netlist and extraction with slice-12's: flat timing +0.003 ns setup, +0.026 ns hold, every mode and corner; clock latest sink 3.420 ns, skew 0.575 ns; IR, channels, spares, port buffers and the netlist simulations pass, decap 0.0% of the free row area (its antenna round had taken every decap cell out)
      - top_timing.rst
+   * - ant-32
+     - swp_group
+     - the antenna round of this commit (fillers out, decap kept) on eco-29's routed database before its antennas, 6 threads; finish and fill
+     - 
+     - 
+     - 
+     - 
+     - 5 nets, 6 diodes; markers 139 after the first pass, then 3 and 2, none after the 4th (16 min); 45,897 decap cells kept; finish and fill 11 min
+     - top_timing.rst
+   * - top-24
+     - swp_group
+     - ant-32 signed off, this commit's flow (``signoff run signoff/swp_group.toml -D build=build/top24 -j 8 --record``)
+     - +0.003 (sign-off's slack check); +0.003 flat (own)
+     - 0 (own, every endpoint met)
+     - +0.026 (sign-off); +0.026 at fast flat (own)
+     - 
+     - SIGNOFF OPEN after 1 h 51 min: 28 checks pass, slack (setup +0.003489 ns, hold +0.025626 ns), DRC 0 violations, LVS, routing, antenna, IR 0.61% (VSS; VDD 0.60%), power 256.86 mW among them; no check fails; electrical and mutants open on their two ``tool:`` rows alone; figures recorded in ``runs/signoff.csv``; own scripts: flat timing equal to top-23's, decap 50.0%, spares 133.9 um, both levels' IR 0.79% / 0.73% at 1.25x peak, netlist simulations pass
+     - top_timing.rst
+   * - repro-31
+     - swp_slice
+     - the slice rebuilt by this commit's flow from synthesis in an empty folder, 4 threads, then its views
+     - 
+     - 
+     - 
+     - 
+     - 1 h 17 min to the filled GDS; every database, the netlist, GDS, LEF and the three Liberty views equal to slice-12's (``scripts/compare_builds.py``)
+     - slice_routing.rst

@@ -10,11 +10,11 @@ swp_group,exceptions,12
 swp_group,hold_slack_ns,0.025626
 swp_group,max_delays_ns,7.5
 swp_group,period_ns,7.5
-swp_group,power_mw,256.829
-swp_group,setup_slack_ns,0.003426
+swp_group,power_mw,256.864
+swp_group,setup_slack_ns,0.003489
 swp_group,synth_cells,52174
 swp_group,timed_endpoints,74323
-swp_group,wire_length_um,6.42645e+06
+swp_group,wire_length_um,6.42652e+06
 swp_slice,bench_tx_frame_interval_cycles,89.6
 swp_slice,bench_workload_peak_end_ns,34267.5
 swp_slice,bench_workload_peak_start_ns,7545

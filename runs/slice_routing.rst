@@ -444,3 +444,32 @@ signoff/swp_slice.toml -D build=build/slice11 -j 4``::
 The same command with ``--record`` (``--out build/signoff_slice11r``) wrote
 these figures into ``runs/signoff.csv`` (28 passed). The routed tops so far
 carry slice-10.
+
+Slice rebuilt from an empty build folder (repro-31)
+---------------------------------------------------
+
+Repro-31 is the slice built again by the flow of commit 8c146ce, in an empty
+folder, on 4 threads as slice-11 was (``make -f flow/flow.mk
+FLOW_BUILD=build/repro31 FLOW_CORES=4 flow-swp_slice-finish``, then
+``flow-swp_slice-views``): 1 h 17 min from synthesis to the filled GDS, beside
+other runs, and 30 s for the three views. Its results were compared with
+slice-12's (slice-11 filled again, the slice inside every top since top-17)
+by ``scripts/compare_builds.py``::
+
+    python3 scripts/compare_builds.py build/repro31/swp_slice/results build/slice12/swp_slice/results \
+      1_2_yosys.v 2_floorplan.odb 3_place.odb 4_cts.odb 5_route.odb 6_1_eco_0.spef 6_1_eco_1.spef \
+      6_1_eco.odb 6_final.odb 6_final.v 6_final.def 6_final.sdc 6_final.gds \
+      swp_slice.lef swp_slice_slow.lib swp_slice_typ.lib swp_slice_fast.lib
+
+All 17 files are equal: the databases of every stage, the netlist, DEF, SDC,
+LEF and the three Liberty views byte for byte, the GDS record by record apart
+from the dates in its library and structure headers (3,926,165 records), and
+the ECO's extractions apart from their ``*DATE`` line. The global route's
+database (``5_1_grt.odb``) differs in 128 bytes of its size while the detailed
+route that reads it is equal; what those bytes hold was not looked into. The
+script reports slice-11's GDS (filled before the top's fingers moved the fill
+bands) as different at record 66,879, and a missing file as different.
+
+The Makefile's ``build-swp_slice`` now runs the slice at 4 threads
+(``slice_threads`` in ``flow/flow.mk``); at another count the detailed route
+and the ECO give another layout.

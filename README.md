@@ -9,10 +9,10 @@ free-cell list, the time-synchronisation compression master, the register port a
 The specification is [doc/specification.rst](doc/specification.rst); ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![swp_group routed (run top-23): four slices along the south edge, the two bank rows and the two-port SRAMs as outlines, the top's logic cells in the channel and the queue region, and the TopMetal2 supply buses and fingers (VDD red, VSS green)](doc/swp_group_placed.png)
+![swp_group routed (run top-24): four slices along the south edge, the two bank rows and the two-port SRAMs as outlines, the top's logic cells in the channel and the queue region, and the TopMetal2 supply buses and fingers (VDD red, VSS green)](doc/swp_group_placed.png)
 
-The picture is drawn by `scripts/render_layout.py` (`-rd supply=TopMetal2`) from the final DEF of run top-23 (eco-29),
-without fill and decap cells.
+The picture is drawn by `scripts/render_layout.py` (`-rd supply=TopMetal2`) from the final DEF of run top-24 (eco-29 with
+ant-32's antenna round), without fill and decap cells.
 
 ## Targets and results
 
@@ -22,17 +22,18 @@ signoff/swp_slice.toml --record` on the routed, ECO'd and filled slice, SIGNOFF 
 constraints of this commit; rows naming slice-9 or slice-10 come from the slice before its link ports got their hold
 margin (slice-10 is slice-9 finished again with the pin-box snap of the fill step, with slice-9's figures). Slice-12, the slice of this commit's fill bands, is slice-11 filled again and
 passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are sign-off's
-on run top-23 (this commit's flow: top-20's routed database, the third tree and the routing adjustments, slice-12
-inside, then three ECO rounds, eco-26, eco-27 and eco-29, the antenna round and the finish) from `signoff run
-signoff/swp_group.toml -D build=build/top20eco7 -j 12 --record`, SIGNOFF OPEN after 3 h 0 min: 28 checks pass, slack, DRC, LVS and IR among them, no check fails, and electrical and mutants are open on their two `tool:` rows alone; the setup and hold figures marked own are the project's flat timing on top-23's netlist and extraction), or the flow's at global route, as the row
-says. Rows naming top-22 (two ECO rounds) give that run's figures. See Status for the runs. Rows naming top-20 (no ECO round), top-18 (the previous tree) or top-17 and top-17a
+on run top-24 (this commit's flow: top-20's routed database, the third tree and the routing adjustments, slice-12
+inside, then three ECO rounds, eco-26, eco-27 and eco-29, the antenna round ant-32 and the finish) from `signoff run
+signoff/swp_group.toml -D build=build/top24 -j 8 --record`, SIGNOFF OPEN after 1 h 51 min: 28 checks pass, slack, DRC, LVS and IR among them, no check fails, and electrical and mutants are open on their two `tool:` rows alone; the setup and hold figures marked own are the project's flat timing on top-24's netlist and extraction), or the flow's at global route, as the row
+says. Top-23 is the same database with the previous antenna round, which took every decap cell out; rows naming
+top-22 (two ECO rounds, no decap either) give that run's figures. See Status for the runs. Rows naming top-20 (no ECO round), top-18 (the previous tree) or top-17 and top-17a
 (the previous global route stage) give those runs' figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top met at every endpoint (sign-off's slack check; +0.003 ns own, three ECO rounds; flat across both levels +0.003 ns, own script; two rounds -0.126 ns, 24 endpoints; none -0.478 ns, 103 endpoints) | slice-11, top-23, top-22, top-20 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top met at every endpoint (sign-off's slack check, +0.003 ns; +0.003 ns own, three ECO rounds; flat across both levels +0.003 ns, own script; two rounds -0.126 ns, 24 endpoints; none -0.478 ns, 103 endpoints) | slice-11, top-24, top-22, top-20 |
 | Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.188 ns | slice-4, top-9 |
-| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top met at every corner and mode (sign-off's hold and removal pass; flat across both levels +0.026 ns at fast, own script; top-18 -0.456 ns behind the old tree's lengthened leaves) | slice-11, top-23 |
+| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top met at every corner and mode (sign-off's hold and removal pass; flat across both levels +0.026 ns at fast, own script; top-18 -0.456 ns behind the old tree's lengthened leaves) | slice-11, top-24 |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
 | Accept decision after the last FCS byte | 8 cycles | 6, and 7 for a second copy (2,335 decisions, offsets -2 to +2) | swp_slice_tb decision |
 | Cells, slice | 17,000 planned (1.5x locked for synthesis) | 19,940 synthesised (sign-off's count), 22,904 in the routed slice-6 | slice-7, slice-6 |
@@ -41,13 +42,13 @@ says. Rows naming top-22 (two ECO rounds) give that run's figures. See Status fo
 | Channels between slices | 30 um | 29.76 um | top-9 |
 | Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
 | Global route overflow | 0 | slice 0; top 0 with the adjustments of this commit (top-20), 13 with the previous ones (top-18), whose detailed route ends with no marker | slice-7, top-20, top-18 |
-| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | third tree routed (own script on sign-off's netlist and extraction, slow): latest sink 3.420 ns, skew 0.575 ns, slice pins 1.862 to 1.931 ns (budget 2.5), 0.068 ns apart (0.15), top sinks against slices 0.281 ns (0.3); sign-off's clock checks pass (top-20: 3.422 ns, 0.579 ns) | top-23 |
-| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail); top 0.63% at peak (VSS; VDD 0.60%; top-23; top-22 the same; top-20 0.61%; top-18 0.63% / 0.60%; old grid, top-15bn: 7.41% and 4.36%); both levels 0.80% (VDD) and 0.74% (VSS) at 1.25x peak (own script on top-17) | slice-11, top-23, top-17 |
-| Antennas | none | slice 0; top 0 (top-20 without the ECO rounds: 1 net) | slice-11, top-23 |
-| Decap | half the free row area | slice 50.2%, top 50.0% (own script) | slice-12, top-17 |
-| Spares | within 150 um of any cell | slice 139.9 um farthest; top 120 groups, 131.9 um farthest (own script) | slice-12, top-17 |
-| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC 0 violations (862 KLayout rules and density) and LVS passes (top-23; DRC took 3 h 0 min, its extra4 deck about 2 h 40 min), router 0 markers | slice-12, top-23 |
-| MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-7, top-17a |
+| Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | third tree routed (own script on sign-off's netlist and extraction, slow): latest sink 3.420 ns, skew 0.575 ns, slice pins 1.862 to 1.931 ns (budget 2.5), 0.068 ns apart (0.15), top sinks against slices 0.281 ns (0.3); sign-off's clock checks pass (top-20: 3.422 ns, 0.579 ns) | top-24 |
+| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail); top 0.61% at peak (VSS; VDD 0.60%; top-24; top-23 and top-22 0.63%, without decap; top-20 0.61%; top-18 0.63% / 0.60%; old grid, top-15bn: 7.41% and 4.36%); both levels 0.79% (VDD) and 0.73% (VSS) at 1.25x peak (own script on top-24; top-17 0.80% and 0.74%) | slice-11, top-24 |
+| Antennas | none | slice 0; top 0 (top-20 without the ECO rounds: 1 net) | slice-11, top-24 |
+| Decap | half the free row area | slice 50.2%, top 50.0% (own script; top-22 and top-23 0.0%: their antenna round took the decap out) | slice-12, top-24 |
+| Spares | within 150 um of any cell | slice 139.9 um farthest; top 120 groups, 133.9 um farthest (own script; top-17 131.9 um) | slice-12, top-24 |
+| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC 0 violations (862 KLayout rules and density) and LVS passes (top-24; DRC took 1 h 51 min, top-23's 3 h 0 min), router 0 markers | slice-12, top-24 |
+| MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-12, top-24 |
 | Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
 | Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row, unchanged under signoff 1.6d), 19 of 20 control | `make check`, mut-18, mut-25 |
 
@@ -55,16 +56,19 @@ says. Rows naming top-22 (two ECO rounds) give that run's figures. See Status fo
 
 The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-11 ends in SIGNOFF
 PASS, its figures are recorded in `runs/signoff.csv`, and slice-12 (slice-11 filled again, clear of the top's new
-supply fingers) passes with the same figures. The top's latest sign-off run is that of run top-23, this commit's flow: top-20's routed database (the third clock
+supply fingers) passes with the same figures. The top's latest sign-off run is that of run top-24, this commit's flow: top-20's routed database (the third clock
 tree of a6d356f, the routing adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the
 antenna rounds; slice-12 inside), then three ECO rounds on the routed database (eco-26 on 12 threads, eco-27 on 6,
-eco-29 on 8), one antenna round and the finish, run by hand as `flow/flow.mk` does them. Its sign-off run (`signoff
-run signoff/swp_group.toml -D build=build/top20eco7 -j 12 --record`, started 04:23 UTC) ended SIGNOFF OPEN (not signed off)
-after 3 h 0 min: 28 checks pass, slack (setup +0.003 ns, hold +0.026 ns), DRC (0 violations), LVS, routing, antenna,
-IR (0.63%, VSS) and power (256.8 mW) among them, and no check fails; electrical and mutants are open on their two
-`tool:` rows alone (port buffers, mutants). Its figures are in `runs/signoff.csv`. Setup is met at every endpoint, where two ECO rounds left -0.126 ns (24 endpoints, top-22) and
+eco-29 on 8), the antenna round of this commit (ant-32, which keeps the decap) and the finish, run by hand as
+`flow/flow.mk` does them. Its sign-off run (`signoff run signoff/swp_group.toml -D build=build/top24 -j 8 --record`)
+ended SIGNOFF OPEN (not signed off) after 1 h 51 min: 28 checks pass, slack (setup +0.003 ns, hold +0.026 ns), DRC
+(0 violations), LVS, routing, antenna, IR (0.61%, VSS) and power (256.9 mW) among them, and no check fails;
+electrical and mutants are open on their two `tool:` rows alone (port buffers, mutants). Its figures are in
+`runs/signoff.csv`. Setup is met at every endpoint, where two ECO rounds left -0.126 ns (24 endpoints, top-22) and
 top-20 without the ECO rounds -0.478 ns (103 endpoints); flat timing across both levels (own script, both final
-netlists and extractions, every mode and corner) meets setup by 0.003 ns and hold by 0.026 ns.
+netlists and extractions, every mode and corner) meets setup by 0.003 ns and hold by 0.026 ns. Top-23, the same
+database with the previous antenna round, ended the same way (28 checks pass), but that round had taken every decap
+cell out, which sign-off does not count and the own script found (decap 0.0% of the free row area; top-22 the same).
 Closed so far:
 
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
@@ -86,24 +90,28 @@ Closed so far:
   the global route's layer values, and taps in the channel so that no tree below a tap crosses bank row M; routed
   (top-20) it meets the clock budget by the own script `make -f scripts/signoff.mk own-clock` on sign-off's netlist
   and extraction: slice pins 1.861 to 1.929 ns, latest sink 3.422 ns, skew 0.579 ns;
-- top sign-off checks that pass on top-23 (28): lock, design, bench, size, placement, structure, grid, equivalence, crossings, antenna, parasitics, slack, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power, routing, IR (0.63%), DRC (0 violations), LVS, RTL, levels and goals; slew and capacitance within electrical pass as items;
+- top sign-off checks that pass on top-24 (28, as on top-23): lock, design, bench, size, placement, structure, grid, equivalence, crossings, antenna, parasitics, slack, corners, coverage, constraints, exceptions, SDC, clocks, gate simulation, macros, power, routing, IR (0.61%), DRC (0 violations), LVS, RTL, levels and goals; slew and capacitance within electrical pass as items;
 - the top's ECO (`flow/common/eco.tcl`, three rounds in `flow/flow.mk`): each round reads the extraction with
   sign-off's capacitance scaling, sizes for setup without new buffers (the third round by `flow/common/eco_size.tcl`
   on the extracted parasitics, with a buffer after each slow gate that no size helps), buffers capacitance misses at their drivers,
   destroys only the edited nets' wires and lets the router move every other net's wires; the flow's antenna round
-  (`flow/swp_group/drt_antennas.tcl`) follows the last round and keeps every wire (runs/top_timing.rst). On
+  (`flow/swp_group/drt_antennas.tcl`) follows the last round, keeps every wire and, since this commit, the decap
+  (it takes out only the filler cells, and fails if a decap cell is missing at its end) (runs/top_timing.rst). On
   top-20: eco-26 (352 nets routed again, no marker after 17 passes, 1 h 58 min for the round on 12 threads) took
   setup to -0.855 ns, since its route took one edited net from 97 to 368 fF; eco-27 buffered that net, sized again
   and routed 67 nets to no marker in 24 passes (57 min for the round on 6 threads): -0.126 ns, with no slew,
   capacitance or antenna miss; eco-29 sized 23 cells on the extracted parasitics, put a `sg13g2_buf_4` after the two
   `sg13g2_nand3_1` on the packers' paths (0.633 and 0.594 ns into about 40 fF of wire) and routed 295 nets to no
-  marker in 8 passes (1 h 12 min on 8 threads): setup met, with no slew, capacitance or antenna miss;
+  marker in 8 passes (1 h 12 min on 8 threads): setup met, with no slew, capacitance or antenna miss; ant-32, the
+  antenna round on eco-29's database, put in 6 diodes for 5 nets and routed them to no marker in 16 min, with 45,897
+  decap cells kept;
 - the top's fill: `flow/common/fill.py` fills the merged top in about 5 minutes without flattening the slices, and
   snaps the kit's off-grid memory pin box;
 - the netlist simulations of both final netlists (scan shift through all 21 chains, no control output unknown after
-  reset, MBIST on all 18 macros), on slice-7's and top-17a's;
+  reset, MBIST on all 18 macros), on slice-12's and top-24's (top-23's as well);
 - the project's own scripts, each seen to fail on a planted case (`make own-checks`, run by `make signoff`); on
-  top-17 the level IR sum, channels, spares, decap and port buffers pass.
+  top-24 flat timing, the clock, the level IR sum, channels, spares, decap and port buffers pass (on top-23 all but
+  decap, 0.0%).
 
 Open, with the cause (the top's misses are in `signoff/pending`):
 
