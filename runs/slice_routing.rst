@@ -465,8 +465,9 @@ All 17 files are equal: the databases of every stage, the netlist, DEF, SDC,
 LEF and the three Liberty views byte for byte, the GDS record by record apart
 from the dates in its library and structure headers (3,926,165 records), and
 the ECO's extractions apart from their ``*DATE`` line. The global route's
-database (``5_1_grt.odb``) differs in 128 bytes of its size while the detailed
-route that reads it is equal; what those bytes hold was not looked into. The
+database (``5_1_grt.odb``) differs in its bytes (128 bytes of its size), while
+its guides (``route.guide``), the DEF written from each database and the
+detailed route that reads it are equal; what those bytes hold was not traced. The
 script reports slice-11's GDS (filled before the top's fingers moved the fill
 bands) as different at record 66,879, and a missing file as different.
 

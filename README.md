@@ -122,11 +122,11 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   slice as its Liberty cell without looking behind its pins. Each port is buffered inside the slice, whose own check
   of port buffers passes. The own script `make -f scripts/signoff.mk own-ports` stands in: every top port meets a
   buffer at the top (168) or behind the one slice pin it goes to (152), none without (top-17); it fails on a slice
-  whose rx_a_valid pin loses its buffer. Tried again with signoff 1.6d on top-17a (elec-18), top-20 (elec-25), top-22 and top-23: the same 152.
+  whose rx_a_valid pin loses its buffer. Tried again with signoff 1.6d on top-17a (elec-18), top-20 (elec-25), top-22, top-23 and top-24: the same 152.
 - The top's mutant check catches 24 of 30 (a `tool:` row). Survivors 19, 21 and 25 are kinds that the command sets
   aside once its proof has decided, but every proof runs under a 20 s CPU limit at patience 4 and at patience 40,
   while the same proofs take 48 s by hand and decide; signoff 1.6d adds a second proof of each (pdr, 40 s of CPU),
-  which is cut off too (runs mut-18 and mut-25 and top-22's and top-23's sign-offs, the same 24 of 30). No own check stands in, since it would repeat the command's
+  which is cut off too (runs mut-18 and mut-25 and top-22's, top-23's and top-24's sign-offs, the same 24 of 30). No own check stands in, since it would repeat the command's
   proof. The other three survivors change nothing that the ports show (doc/verification.rst).
 - Top-16's detailed route stopped twice at its 24th pass with one worker busy and no output (runs/top_timing.rst).
 
