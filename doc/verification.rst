@@ -506,35 +506,37 @@ would take its neighbour's new value.
 its scan enable tied low, an output with no driver, an SRAM model with one
 stuck data bit, and a missing netlist.
 
-The slice's simulations ran on its final netlist (run slice-7). The top's
-final netlist does not exist yet, so its simulations ran on netlists written
-from its placed database (top-6) and, for unknown outputs, from its database
-after the tree (top-10):
+The simulations ran on the final netlists signed off: the slice's of run
+slice-12 and the top's of run top-24, with slice-12's netlist inside each of
+the four slices (``make netsim-swp_slice netsim-swp_group`` with
+``NETSIM_SLICE_NETLIST`` and ``NETSIM_GROUP_NETLIST`` set to those netlists).
+Each also failed on its planted faults (``make netsim-swp_slice-bad
+netsim-swp_group-bad``).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - swp_slice (slice-7, final)
-     - swp_group
+     - swp_slice (slice-12)
+     - swp_group (top-24)
    * - Scan shift
      - pass, chains of 701, 694, 705 and 708 flops (2,808 of 2,833 scan
-       flops; the 25 spare flops are in no chain)
-     - pass on top-6, 16 slice chains, four ``clk`` chains of 2,197 to 2,302
-       flops and one ``reg_clk`` chain of 87
+       flops; the 25 spare flops are in no chain), 804 cycles
+     - pass, 21 chains in 2,394 cycles: the 16 slice chains, four ``clk``
+       chains of 2,202 to 2,298 flops and one ``reg_clk`` chain of 87
+       (9,095 of the top's 9,215 scan flops)
    * - Unknown outputs
-     - pass, 20 control bits
-     - pass on top-10, 33 control bits. On top-6, ``scan_out[18]`` and
-       ``scan_out[19]`` were unknown for 18 and 6 cycles after reset,
-       because their chains ended on flops without a reset; the stitcher now
-       ends each chain on a segment whose last flop has one.
+     - pass, 20 control bits in 475 samples
+     - pass, 33 control bits in 636 samples
    * - MBIST
      - pass, both macros, 2,567 cycles
-     - pass on top-6, all 18 macros, 5,132 cycles
+     - pass, all 18 macros, 5,132 cycles
 
-On the top's final netlist (run top-10, with the slice of slice-7) all three
-pass: 21 chains shifted in 2,394 cycles, no control output unknown after
-reset, and MBIST done and passed on all 18 macros after 5,132 cycles.
+Earlier netlists passed as well: the slice's of slice-7 and the top's
+of top-10, top-17a and top-23. On top-6, written from the placed database,
+``scan_out[18]`` and ``scan_out[19]`` were unknown for 18 and 6 cycles after
+reset, because their chains ended on flops without a reset; the stitcher now
+ends each chain on a segment whose last flop has one.
 
 The synchroniser-end rule has not yet been seen
 to fail on a planted case.
