@@ -114,8 +114,11 @@ version of the RTL, not in the plan.
        slice's tree took 165 hold cells (runs/slice_placement.rst), and the
        top's first tree 1,378 (runs/top_clock.rst), with SRAM clocks 0.25 ns
        early, and the top-10 tree 1,092. After its ECO stage the routed slice
-       (slice-7) misses hold by 0.013 ns at fast on one SRAM address input;
-       open.
+       (slice-7) missed hold by 0.013 ns at fast on one SRAM address input;
+       with the ECO's buffer for slow macro inputs the slice meets hold at
+       every corner (slice-11: +0.035 ns at fast, SIGNOFF PASS), and the
+       top after its ECO rounds too (top-24: +0.026 ns, sign-off's slack
+       check and flat timing across both levels).
    * - DR-12
      - A slice's current flows down its own TopMetal1 from the north edge, and
        neither level's IR run counts that drop.
@@ -127,7 +130,9 @@ version of the RTL, not in the plan.
      - IR at both levels and their sum (``make own-ir``). The routed slice
        drops 0.244% (slice-11); the top with its north-south TopMetal2
        fingers 0.65% on VDD and 0.68% on VSS on top-15bn's routed database
-       with the grid replaced; no top has been routed with this grid yet.
+       with the grid replaced. Routed with this grid, the top drops 0.60% on
+       VDD and 0.61% on VSS (top-24), and both levels together 0.79% and
+       0.73% at 1.25 times peak against 2% (own script on top-24).
    * - R2-1
      - The voted correction never reaches the slices, so at 50 ppm a 20 us
        TT window drifts its own width in 0.4 s.

@@ -770,7 +770,10 @@ VDD bus, 4.5 mV at the fingers' south ends, 4.3 to 4.8 mV at the slice pins and
 nearest strap. The earlier grid, with TopMetal2 straps east-west and 4 um
 TopMetal1 straps that stopped at the slices, took the slices' current down two
 4 um straps in each channel and dropped 7.41% on VDD and 4.36% on VSS
-(top-15bn), 41 mV of it down the channel straps through the strip.
+(top-15bn), 41 mV of it down the channel straps through the strip. Routed with
+this grid, the signed-off top (run top-24) drops 0.60% on VDD and 0.61% on VSS
+at peak, and both levels added per rail 0.63% and 0.58%, or 0.79% and 0.73% at
+1.25 times peak (``make -f scripts/signoff.mk own-ir``).
 
 Any two fill shapes keep the fill raster's spacing: 1.6 um on Activ and
 GatPoly, 0.42 um on Metal1 to Metal4, 1.2 um on Metal5 and 3.0 um on the top
