@@ -543,3 +543,21 @@ slice-6, the kit's deck as sign-off runs it.
      - 
      - 1 h 17 min to the filled GDS; every database, the netlist, GDS, LEF and the three Liberty views equal to slice-12's (``scripts/compare_builds.py``)
      - slice_routing.rst
+   * - repro-33
+     - swp_group
+     - the top rebuilt by this commit's flow from synthesis through its tree (4 threads) and global route (5 threads), slice-12's views
+     - 
+     - 
+     - 
+     - 
+     - 32 min to the tree, 28 min for the global route; netlist, floorplan and placement equal to top-17's, the tree's database to clock-B's, the guides to top-20's (``scripts/compare_builds.py``)
+     - top_timing.rst
+   * - repro-30
+     - swp_group
+     - the top's ECO stage by ``make`` (three rounds on 12, 6 and 8 threads, the antenna round, the finish) on top-20's routed database
+     - 
+     - 
+     - 
+     - 
+     - first round equal to eco-26 (2 h 25 min), second to eco-27 (1 h 25 min); third round with eco-29's edits and router markers through its seventh pass, still routing at this record
+     - top_timing.rst

@@ -78,7 +78,8 @@ Closed so far:
   hold margin with its own buffer for every slow macro input and its antenna diodes routed as its own edits, fill of
   every layer without spacing markers, pin boxes snapped to the drawing grid, 0.3 ns of hold margin on the link
   ports, and its abstract written one corner at a time and without the SDC's driving cells, rebuilt by
-  `make -f flow/flow.mk flow-swp_slice-finish`;
+  `make -f flow/flow.mk flow-swp_slice-finish` (from an empty folder on 4 threads, every result equal to slice-12's,
+  run repro-31);
 - the top's power grid (runs/top_power.rst): TopMetal2 buses through the five taps of each rail and north-south
   TopMetal2 fingers over every slice supply pin; the routed top-17 drops 0.63% (VDD) and 0.59% (VSS) against 1.0%
   (the old grid 7.41% and 4.36%), and both levels together 0.80% and 0.74% at 1.25 times peak against 2%;
@@ -129,6 +130,15 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   which is cut off too (runs mut-18 and mut-25 and top-22's, top-23's and top-24's sign-offs, the same 24 of 30). No own check stands in, since it would repeat the command's
   proof. The other three survivors change nothing that the ports show (doc/verification.rst).
 - Top-16's detailed route stopped twice at its 24th pass with one worker busy and no output (runs/top_timing.rst).
+- `make signoff` has not been run from an empty build folder in one go (about 12 hours, more than a working session
+  here). Its stages were rebuilt by this commit's flow and compared with the databases signed off instead
+  (`scripts/compare_builds.py`, runs/slice_routing.rst and runs/top_timing.rst): the slice from synthesis to its GDS
+  and views (repro-31) and the top from synthesis to its global route (repro-33) are equal to them; of the top's ECO
+  stage from top-20's routed database (repro-30), the first two rounds' databases equal eco-26's and eco-27's, and the third round
+  was still routing at landing, with eco-29's router markers through its seventh pass. The top's detailed route and its antenna rounds
+  (top-20, 4 h 24 min on 13 threads) were not run again.
+- The top's setup margin is 0.003 ns (sign-off and flat timing): any later edit of the top needs the sizing round
+  of `flow/common/eco_size.tcl` again.
 
 RTL freeze: the RTL of commit 411591a is frozen (the RTL has not changed since). An RTL change from now on needs a
 reason from a report, a review or a failing test.
@@ -144,9 +154,17 @@ placement and holds the placed database to its constraints in every mode (`make 
 on both levels (`make early`), and holds the placed slice to the floorplan and scan targets (`make floorplan-check`).
 
 The whole build and sign-off, from RTL to GDS on both levels, then `signoff run` on each and the project's own
-scripts (`make own-checks`); it takes several hours:
+scripts (`make own-checks`):
 
     make signoff
+
+By the stage times of the runs it takes about 12 hours on this machine: the slice 1 h 17 min to its filled GDS
+(repro-31), the top 1 h to its global route (repro-33), its detailed route and antenna rounds about 4 h 30 min (top-20),
+its three ECO rounds about 4 h 30 min (eco-26, eco-27, eco-29), the finish 11 min (ant-32) and the top's sign-off
+about 2 to 3 hours. Each stage runs at the thread count of the run signed off, which `flow/flow.mk` pins
+(`slice_threads`, `group_threads`, `group_grt_threads`, `group_route_threads`, `group_eco_threads`), since a stage
+repeats exactly only at its own count; `python3 scripts/compare_builds.py A/results B/results FILE...` compares two
+builds' results.
 
 `make handoff` then gathers each level's GDS, netlist, SPEF, SDC and, for the slice, its LEF and Liberty views into
 `build/handoff/`.
