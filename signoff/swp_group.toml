@@ -107,7 +107,7 @@ reason = "held in clk once the access ends; taken into reg_clk when the synchron
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func", "mbist"]
-reason = "asynchronous resets, released through a synchroniser in each domain"
+reason = "asynchronous resets, released through a synchroniser in each domain. Each is asserted at once, and no register that a reset clears is sampled by one that the same reset leaves alone, except through a synchroniser: reg_rst_n clears only the bridge's reg_clk half, whose held words have no reset, and the bridge's clk half and every register that samples it are cleared by rst_n alone"
 
 [[crossing]]
 scheme = "static"

@@ -77,6 +77,8 @@ module swp_slice (
   wire [15:0] tick_divider;
   wire        police_load;
   wire [25:0] police_value;
+  wire        period_load;
+  wire [23:0] period_value;
   wire [23:0] sync_period;
   wire [23:0] tt_offset;
   wire [23:0] tt_length;
@@ -216,6 +218,8 @@ module swp_slice (
     .police_load    (police_load),
     .police_value   (police_value),
     .sync_period    (sync_period),
+    .period_load    (period_load),
+    .period_value   (period_value),
     .pcf_corr_valid (pcf_corr_valid),
     .pcf_corr       (pcf_corr),
     .police_time    (police_time),
@@ -509,6 +513,8 @@ module swp_slice (
     .police_value    (police_value),
     .police_time     (police_time),
     .sync_period     (sync_period),
+    .period_load     (period_load),
+    .period_value    (period_value),
     .sync_phase      (sync_phase[39:16]),
     .tt_offset       (tt_offset),
     .tt_length       (tt_length),

@@ -14,6 +14,8 @@ module swp_slice_config (
   output wire [25:0] police_value,
   input  wire [25:0] police_time,
   output reg  [23:0] sync_period,
+  output wire        period_load,
+  output wire [23:0] period_value,
   input  wire [23:0] sync_phase,
   output reg  [23:0] tt_offset,
   output reg  [23:0] tt_length,
@@ -108,6 +110,8 @@ module swp_slice_config (
   assign vl_prefix    = {prefix_high_q, prefix_low_q};
   assign police_load  = register_write & (address_q == ADDRESS_POLICE_TIME);
   assign police_value = data_q[25:0];
+  assign period_value = data_q[23:0];
+  assign period_load  = register_write & (address_q == ADDRESS_SYNC_PERIOD) & (period_value != sync_period);
 
   // event counters
   genvar counter;

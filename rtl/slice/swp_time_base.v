@@ -5,6 +5,8 @@ module swp_time_base (
   input  wire        police_load,
   input  wire [25:0] police_value,
   input  wire [23:0] sync_period,
+  input  wire        period_load,
+  input  wire [23:0] period_value,
   input  wire        pcf_corr_valid,
   input  wire [31:0] pcf_corr,
   output reg  [25:0] police_time,
@@ -40,14 +42,16 @@ module swp_time_base (
       correction_q <= pcf_corr_valid ? pcf_corr : 32'd0;
   end
 
-  // negated period for the wrap, a cycle behind the register
+  // negated period for the wrap, registered for timing
+  // It is loaded with the written value in the write's own cycle, so the period
+  // it subtracts never lags the register.
   reg [25:0] period_negated_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       period_negated_q <= 26'd0;
     else
-      period_negated_q <= 26'd0 - {2'b00, sync_period};
+      period_negated_q <= 26'd0 - {2'b00, period_load ? period_value : sync_period};
   end
 
   // synchronised phase
@@ -82,7 +86,7 @@ module swp_time_base (
     if (!rst_n) begin
       phase_integer_q  <= 24'd0;
       phase_fraction_q <= 16'd0;
-    end else if (sync_period == 24'd0) begin
+    end else if (period_load || sync_period == 24'd0) begin
       phase_integer_q  <= 24'd0;
       phase_fraction_q <= 16'd0;
     end else begin

@@ -29,6 +29,7 @@ module swp_register_bridge (
   wire        request_end;
 
   reg         busy;
+  reg         abandoned;
   reg         ack_level;
   reg         start;
   reg         captured_write;
@@ -52,16 +53,10 @@ module swp_register_bridge (
     if (!reg_rst_n) begin
       request_level <= 1'b0;
       ack_out <= 1'b0;
-      held_write <= 1'b0;
-      held_address <= 16'd0;
-      held_write_data <= 32'd0;
       read_data_out <= 32'd0;
     end else begin
       if (request_begin) begin
         request_level <= 1'b1;
-        held_write <= reg_write;
-        held_address <= reg_addr;
-        held_write_data <= reg_wdata;
       end
       if (request_end) begin
         request_level <= 1'b0;
@@ -72,6 +67,16 @@ module swp_register_bridge (
       end else if (!reg_req) begin
         ack_out <= 1'b0;
       end
+    end
+  end
+
+  // The held words have no reset. The clk half may be capturing them when
+  // reg_rst_n is asserted, and they change only when a request begins.
+  always @(posedge reg_clk) begin
+    if (request_begin) begin
+      held_write <= reg_write;
+      held_address <= reg_addr;
+      held_write_data <= reg_wdata;
     end
   end
 
@@ -91,6 +96,7 @@ module swp_register_bridge (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
+      abandoned <= 1'b0;
       ack_level <= 1'b0;
       start <= 1'b0;
       captured_write <= 1'b0;
@@ -106,7 +112,10 @@ module swp_register_bridge (
       end else if (access_done) begin
         busy <= 1'b0;
       end
-      if (busy && access_done) begin
+      // A request that falls while its access runs was abandoned by reg_rst_n.
+      // Its access ends unacknowledged, so a later request is never answered by it.
+      abandoned <= busy & ~access_done & (abandoned | ~request_seen);
+      if (busy && access_done && request_seen && !abandoned) begin
         ack_level <= 1'b1;
       end else if (!request_seen) begin
         ack_level <= 1'b0;

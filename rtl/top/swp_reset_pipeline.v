@@ -46,8 +46,10 @@ module swp_reset_pipeline (
   assign fabric_rst_n = scan_mode ? rst_n : fabric_stage;
   assign control_rst_n = scan_mode ? rst_n : control_stage;
 
-  // Each bridge half is held by either reset, and the clk half is released after the control units.
-  assign bridge_clk_source_n = control_rst_n & reg_rst_n;
+  // The clk half is held by rst_n alone and released after the control units.
+  // Clearing it from reg_rst_n would change the words that the configuration
+  // master is reading at any point of a clk cycle.
+  assign bridge_clk_source_n = control_rst_n;
   assign bridge_reg_source_n = rst_n & reg_rst_n;
 
   swp_reset_sync u_bridge_clk_sync (
