@@ -66,8 +66,10 @@ version of the RTL, not in the plan.
      - ``rst_n`` alone clears one side of the toggle bridge, which then
        replays the last write. ``reg_rst_n`` alone gives a phantom read.
      - high
-     - Reset each bridge half by both resets, each synchronised. Minimum
-       reset length covers the crossing.
+     - Reset the ``reg_clk`` half by both resets and the ``clk`` half by
+       ``rst_n``, each synchronised, and let an access abandoned by
+       ``reg_rst_n`` end unacknowledged. Minimum reset length covers the
+       crossing.
      - Block bench run resets.
    * - DR-7
      - ``rst_n`` does not reach the macros, so after MBIST or a reset in
@@ -166,8 +168,9 @@ version of the RTL, not in the plan.
      - After an odd number of accesses a reset of one domain alone makes the
        toggle bridge run an access that nobody asked for.
      - high
-     - Level handshake idling at 0 on both sides, each half reset by both
-       resets, a request started only while the returned acknowledge is low.
+     - Level handshake idling at 0 on both sides, the ``reg_clk`` half reset
+       by both resets and the ``clk`` half by ``rst_n``, a request started
+       only while the returned acknowledge is low.
      - Block bench run resets.
    * - R2-6
      - The sweep reads a VL in the idle cycle between a frame's read and

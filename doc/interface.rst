@@ -22,7 +22,8 @@ Clocks and modes
        the register port and scan chain 20 is timed to it.
    * - ``reg_clk``
      - Register port clock, 40 ns (25 MHz), 50 ns in scan shift,
-       asynchronous to ``clk``.
+       asynchronous to ``clk``. It may stop between accesses, and only the
+       register port depends on it.
 
 .. list-table::
    :header-rows: 1
@@ -276,12 +277,13 @@ has started.
 
 Sync frames
    A frame with EtherType 0x891D is a sync frame. It needs a correct CRC, a
-   length of 64 to 1518 bytes, a matching prefix and an enabled VL like any
-   other frame, but it is never forwarded, policed or checked for
-   redundancy, and its cells are always freed. Each valid sync frame counts in
-   SYNC_FRAMES, whether or not its cells were refused. An integration frame
-   (payload byte 14, low four bits = 2) also produces a permanence time for
-   the compression master. An invalid sync frame counts as above.
+   length of 64 to 1518 bytes and at most the VL's largest length, a matching
+   prefix and an enabled VL like any other frame, but it is never forwarded,
+   policed or checked for redundancy, and its cells are always freed. Each
+   valid sync frame counts in SYNC_FRAMES, whether or not its cells were
+   refused. An integration frame (payload byte 14, low four bits = 2) also
+   produces a permanence time for the compression master. An invalid sync
+   frame counts as above.
 
 .. list-table::
    :header-rows: 1
@@ -325,10 +327,11 @@ Policing
 
 Each slice has a free-running 26-bit policing counter (POLICE_TIME). It
 advances by one every TICK_DIV+1 cycles, and it starts from 0 at reset
-release. A write to POLICE_TIME loads it and restarts the tick divider. The
-arrival time a of a copy is the counter's value in the cycle after its last
-FCS byte is on the pins (the cycle in which that byte is in the slice's input
-register).
+release. A write to POLICE_TIME loads it and restarts the tick divider. A
+TICK_DIV write applies to the tick in progress, which ends once it has lasted
+the new TICK_DIV+1 cycles, at once if it already has. The arrival time a of a
+copy is the counter's value in the cycle after its last FCS byte is on the
+pins (the cycle in which that byte is in the slice's input register).
 
 Each VL and plane keeps a next-due time T (26 bits) and a valid bit. Let J be
 the VL's jitter bound and BAG = 2^BAG_EXP ticks. A copy that is valid in every
@@ -368,19 +371,22 @@ requested when byte 64k of it arrives (k = 0, 1, ...), so at most ceil(L/64)
 cells are requested. At another ``NUM_BANKS`` the cell size of
 8 x ``NUM_BANKS`` bytes takes the place of 64. A request is granted if a cell
 is free, except that requests for cells 1 and on of a BE frame are granted
-only while more than CELL_SHARE cells are free. Cell 0 of any frame may use
-the share, because its class is not yet known, so CELL_SHARE should be set 8
-above what TT and RC traffic needs. A refused request stops the copy from
-being stored, and the copy is invalid (NOT_STORED). FREE_CELLS counts the free
-list and the buffer manager's prefetch pool of 16 cells, less the grants of the
-current cycle.
+only while more than CELL_SHARE cells are free before the grant. Cell 0 of any
+frame may use the share, because its class is not yet known, so CELL_SHARE
+should be set 8 above what TT and RC traffic needs. A refused request stops
+the copy from being stored, and the copy is invalid (NOT_STORED). FREE_CELLS
+counts the free list and the buffer manager's prefetch pool of 16 cells, less
+the grants of the current cycle.
 
-Two further refusals protect the buffer's accounting, and neither occurs at
-line rate with frames of 64 bytes or more. A request is refused while
-FREE_CELLS is above 0 if the prefetch pool has no ungranted cell left, which
-takes more than 16 grants within about 13 cycles. A copy whose first byte
-arrives while its packer still holds an untaken record of the frame before the
-previous one is refused at cell 0 and counts in NOT_STORED.
+Two further refusals protect the buffer's accounting. A request is refused
+while FREE_CELLS is above 0 if the prefetch pool has no ungranted cell left,
+which takes more than 16 grants within about 13 cycles and does not occur at
+line rate with frames of 64 bytes or more. A copy whose first byte arrives
+while its packer still holds an untaken record of the frame before the
+previous one is refused at cell 0 and counts in NOT_STORED. The queue manager
+takes a frame's record within 120 cycles of its decision, so this refusal can
+occur only for a copy whose first byte is on the pins within 118 cycles of the
+decision for the frame before the previous one on its plane.
 
 For a forwarded copy the queue manager enqueues one descriptor for each
 destination slice in the VL's destination mask, in the queue of that slice and
@@ -392,8 +398,9 @@ DROP_COUNT. Dropped frames still count in FORWARDED, since redundancy
 management accepted them.
 
 A kept frame's cells are read once by each destination, and each cell returns
-to the free list as soon as its last reader has passed it. When traffic stops
-and every queue has drained, FREE_CELLS and FREE_DESCS read 256.
+to the free list as soon as its last reader has passed it. A descriptor
+returns to FREE_DESCS when its destination dequeues the frame. When traffic
+stops and every queue has drained, FREE_CELLS and FREE_DESCS read 256.
 
 Egress
 ~~~~~~
@@ -412,10 +419,16 @@ B + (B >> 3) + 20 while a frame or its gap is in progress, where B is the
 number of bytes held in the transmit FIFO, and 0 otherwise. The constant covers
 the 20-cycle gap, the read engine's first bytes and the window logic, which
 sees the phase three cycles late. A frame sent outside a window therefore ends
-before the window opens.
-When the RC head frame does not fit in this way, a BE frame that fits may go
-first. A frame that has started is sent whole. TT frames never start outside
-the window.
+before the window opens. When the RC head frame does not fit in this way, a BE
+frame that fits may go first. A frame that never fits waits, with the frames
+behind it in its queue, until the settings change, so SYNC_PERIOD - TT_LENGTH
+must be at least L + (L >> 3) + 44 + W at the largest W (65 cycles), for the
+largest length L of every RC and BE VL. A frame that has started is sent
+whole.
+
+TT frames are asked for only inside the window, as the window logic sees it,
+so a TT frame asked for at its end reaches the pins up to W + 48 cycles after
+the window's last cycle.
 
 .. list-table::
    :header-rows: 1
@@ -449,9 +462,13 @@ Time synchronisation and time output
 Each slice keeps a synchronised phase, an integer from 0 to SYNC_PERIOD-1 with
 a 16-bit fraction. It starts at 0 in the first cycle after reset release, the
 same cycle in every slice, and advances by 1.0 per cycle, wrapping at
-SYNC_PERIOD. SYNC_PERIOD = 0 holds it at 0. Each correction is added to it,
-modulo SYNC_PERIOD, in the same cycle in every slice. SYNC_PHASE reads its
-integer part.
+SYNC_PERIOD. SYNC_PERIOD = 0 holds it at 0. SYNC_PHASE reads its integer part.
+Each correction is added to it in the same cycle in every slice, and the sum
+is reduced by at most one period, so the phase stays in 0 to SYNC_PERIOD-1
+while every correction is at most SYNC_PERIOD - 1 cycles in magnitude. The
+compression master's wrap (step 1 below) keeps each correction within half of
+the top's SYNC_PERIOD, which meets this while the top's SYNC_PERIOD and every
+slice's are equal and at least 2.
 
 For each valid integration frame the slice computes a permanence time in
 cycles with a 16-bit fraction:
@@ -463,6 +480,9 @@ byte is in the input register. TC is the transparent clock field converted to
 cycles, TC[47:16] x 8738 in units of 2^-16 cycle (whole nanoseconds times 2/15
 cycle per nanosecond). A field of 30 us gives 262,140,000, or 3,999.9 cycles.
 With SYNC_PERIOD = 0 the result is not reduced and keeps its low 40 bits.
+Each slice computes one permanence time at a time, in 38 cycles, so a second
+integration frame that ends on the same slice while the first is computed
+reaches the master 38 cycles after the first.
 
 The compression master opens an acceptance window at the first permanence time
 from any slice while it is idle, and the window stays open for CM_WINDOW
@@ -474,7 +494,8 @@ Values that arrive in the same cycle are taken in slice order 0 to 3. When the
 window closes with n values:
 
 1. each deviation is d_i = permanence_i - CM_SCHED, wrapped into
-   [-SYNC_PERIOD/2, SYNC_PERIOD/2)
+   [-SYNC_PERIOD/2, SYNC_PERIOD/2). With SYNC_PERIOD = 0 the deviations are
+   not wrapped.
 2. the k largest and k smallest are dropped, k = 0 for n of 1 or 2, 1 for n of
    3 or 4, 2 for n of 5 to 8
 3. the rest are averaged, rounded toward minus infinity in 2^-16 cycle, giving
@@ -577,7 +598,8 @@ Top registers
      - RW
      - 0
      - [31:0] low word of the scheduled receive point, a phase of 24
-       integer and 16 fraction bits in cycles
+       integer and 16 fraction bits in cycles. The point must lie below
+       SYNC_PERIOD, because the master adds or subtracts one period at most.
    * - 0x0012
      - SYNC_PERIOD
      - RW
@@ -598,7 +620,7 @@ Top registers
      - RW
      - 0
      - [7:0] bits 39:32 of the scheduled receive point (its integer bits
-       23:16)
+       23:16), which lies below SYNC_PERIOD
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -763,9 +785,6 @@ Counts of plane A and plane B add in one counter.
    * - [63]
      - 0
 
-An access to PARAM or STATE waits until the slice's initialisation pass has
-ended.
-
 Resets
 ------
 
@@ -773,14 +792,17 @@ Both resets are active low, asserted asynchronously and released
 synchronously. ``rst_n`` is released through a two-flop synchroniser on
 ``clk`` and a two-stage register pipeline, so every partition leaves reset in
 the same cycle, about four ``clk`` cycles after the pin rises. ``reg_rst_n`` is
-released through a two-flop synchroniser on ``reg_clk``. Each half of the
-register bridge is held in reset by either reset, each synchronised into that
-half's clock.
+released through a two-flop synchroniser on ``reg_clk``. The register
+bridge's ``reg_clk`` half (request level, acknowledge and read data) is held
+in reset by either reset, synchronised into ``reg_clk``, and its ``clk`` half
+by ``rst_n`` alone.
 
 Each reset must be held low for at least 5 ``reg_clk`` periods (200 ns, 27
 ``clk`` cycles) with both clocks running. That covers the two-flop
-synchronisation of each reset into the other clock, the return of both
-handshake levels to 0, and the end of any slice access that was in flight.
+synchronisation of ``rst_n`` into ``reg_clk`` and of the request level into
+``clk``, and the return of both handshake levels to 0. During the
+initialisation pass an abandoned slice access can outlast the reset, and the
+next access waits for it.
 
 .. list-table::
    :header-rows: 1
@@ -799,11 +821,15 @@ handshake levels to 0, and the end of any slice access that was in flight.
        disabled and never seen. Because every slice's ``CONTROL.enable``
        resets to 0, no frame is taken until software sets it.
    * - ``reg_rst_n`` alone
-     - Both bridge halves are reset and ``reg_ack`` drops. An access that had
-       reached a slice runs to its end there and its answer is discarded. The
-       registers behind the bridge keep their values, and traffic, the time
-       output and MBIST go on undisturbed. A ``reg_req`` still high after
-       release is served as a new request, once.
+     - Only the bridge's ``reg_clk`` half is reset, and ``reg_ack`` drops.
+       The ``clk`` half stays out of reset, so an access that has reached
+       ``clk`` runs to its end with the words it captured. A write during
+       which ``reg_rst_n`` is asserted has either taken effect whole or not at
+       all, and its acknowledge is never given to a later request. The next
+       access waits for the abandoned one. The registers behind the bridge
+       keep their values, and traffic, the time output and MBIST go on
+       undisturbed. A ``reg_req`` still high after release is served as a new
+       request, once.
    * - Both
      - As ``rst_n`` alone.
 
@@ -823,10 +849,13 @@ MBIST and scan
 --------------
 
 To test the memories, stop traffic, set ``mbist_mode`` to 1, pulse ``rst_n``
-and wait at least 300 ``clk`` cycles, then raise ``mbist_start``. Until
-``mbist_start`` rises the block behaves as in ``func`` mode, so PARAM and STATE
-answer as usual and ``mbist_done`` stays 0. Every
-engine runs March C- (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; r0) with
+and wait at least 300 ``clk`` cycles, then raise ``mbist_start`` and hold it
+high until ``mbist_done`` rises. Port B of the two-port macros starts only
+while it is high, so a pulse leaves ``mbist_done`` at 0. Until
+``mbist_start`` rises, PARAM and STATE answer as in ``func`` mode and
+``mbist_done`` stays 0. The top's initialisation pass waits for the ``rst_n``
+that leaves ``mbist`` mode, so STATUS.init_done stays 0. Every engine runs
+March C- (w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0; r0) with
 all-zero and all-one words through the macros' BIST ports, all macros at once,
 port A before port B on the two-port macros. ``mbist_done`` rises within
 12,000 cycles and stays high, ``mbist_fail`` is the OR of the per-macro fail
@@ -850,7 +879,8 @@ The block has 21 scan chains of one clock domain each:
      - top, ``reg_clk`` chain
 
 In ``shift`` both clocks run at 50 ns and ``scan_en`` and ``scan_mode`` are 1.
-``scan_mode`` also forces every clock gate open.
+``scan_mode`` also forces every clock gate open. Outside shift, ``scan_out``
+is free.
 
 Where requests meet
 -------------------
@@ -888,10 +918,19 @@ Where requests meet
        write or the count after it, counting on from the written value. The
        stored T values are not adjusted.
    * - Write of SYNC_PERIOD, TT_OFFSET or TT_LENGTH and the scheduler
-     - The new value holds from the cycle after the write. A frame that has
-       started is sent whole.
+     - The new value holds from the cycle after the write. A SYNC_PERIOD write
+       that changes the period restarts the slice's synchronised phase at 0
+       in that cycle, and from then on the phase lies in 0 to SYNC_PERIOD-1.
+       A write of the value already held leaves the phase alone. Each slice
+       restarts on its own write, and a correction due in the write's cycle
+       is lost. A frame that has started is sent whole.
    * - Write of a counter or DROP_COUNT and an increment in one cycle
      - The written value is loaded and that cycle's increment is lost.
+   * - Write of CM_WINDOW, CM_SCHED, CM_SCHED_HI or SYNC_PERIOD and the
+       compression master
+     - CM_WINDOW is read when a window opens, the others as each value is
+       taken in, so a write while a window is open or its correction is
+       computed may apply to part of that correction.
    * - Concurrent cell requests
      - Requests for cell 0 and those of TT and RC frames are judged first,
        then those of BE frames, each group in packer order (slice 0 plane A,
@@ -906,8 +945,10 @@ Where requests meet
        from the eight packers round-robin, each judged against the free count
        left by those before it. Frames of one source slice are enqueued in
        decision order, plane A first when both planes decide in one cycle.
-       Frames from different slices may change places within one round of
-       eight.
+       Frames from different slices are enqueued in the order in which their
+       records are taken, from 10 to 120 cycles after their decisions, so
+       two whose decisions lie 110 cycles or more apart are enqueued in
+       decision order, and closer ones may change places.
    * - Cell freeing and allocation
      - A cell freed and a cell allocated in the same cycle never collide. No
        cell is lost or given twice, and FREE_CELLS returns to 256.
@@ -920,17 +961,20 @@ Where requests meet
        slice's value counts. Within a slice, the order of two sync frames that
        end in the same cycle is free.
    * - A reset during a register access
-     - The access is abandoned without an acknowledge. A write may or may not
-       have taken effect, and after ``rst_n`` the registers hold their reset
-       values anyway. A request still raised afterwards is served once, in
-       full. A write done twice leaves the same state, except that
-       POLICE_TIME then counts on from the second load.
+     - The access is abandoned without an acknowledge. After ``rst_n`` the
+       registers hold their reset values. After ``reg_rst_n`` alone the
+       access runs to its end with the words it captured, so a write has
+       either taken effect whole or not at all, its acknowledge is never
+       given to a later request, and the next access waits for it. A request
+       still raised afterwards is served once, in full. A write done twice
+       leaves the same state, except that POLICE_TIME then counts on from the
+       second load.
    * - A reset during a frame
      - After ``rst_n`` the frame is lost. A frame still arriving at release
        is ignored entirely. ``reg_rst_n`` does not touch frames.
    * - A register access during the initialisation pass
-     - Accesses to PARAM and STATE wait until the pass has ended. All other
-       registers are served at once.
+     - Accesses to the slices' registers wait until the pass has ended. The
+       top's registers are served at once.
 
 Slice interface
 ---------------
@@ -1082,9 +1126,9 @@ Permanence times
 
 Correction
    When ``pcf_corr_valid`` is 1, the slice registers ``pcf_corr`` (signed,
-   cycles with a 16-bit fraction) and adds it to its synchronised phase,
-   modulo SYNC_PERIOD, in the next cycle. The top drives ``time_corr`` and all
-   four ``pcf_corr`` from the same registers.
+   cycles with a 16-bit fraction) and adds it to its synchronised phase in
+   the next cycle, as the section Time synchronisation describes. The top
+   drives ``time_corr`` and all four ``pcf_corr`` from the same registers.
 
 Configuration
    ``cfg_req`` is a one-cycle pulse with ``cfg_write``, ``cfg_addr`` and

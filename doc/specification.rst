@@ -35,9 +35,10 @@ levels:
 
 Every figure of size, delay and drop in this document is a plan derived from
 the estimates stated with it, unless it is marked as measured. Measured
-figures come from the placement runs recorded in ``runs/``; no layout has been
-routed yet. Where a measurement differs from the plan, the section Cell budget
-gives both.
+figures come from the runs recorded in ``runs/`` and name their run. The
+routed and filled block is run top-24, built from the RTL of commit 411591a.
+Where a measurement differs from the plan, the section Cell budget gives
+both.
 
 Line rate and throughput
 ------------------------
@@ -148,8 +149,9 @@ Register bridge
    through a two-flop synchroniser, runs the access, holds the read data and
    raises its acknowledge level, which returns through a two-flop synchroniser
    and becomes ``reg_ack``. Both levels idle at 0. A request is started only
-   while the returned acknowledge is low. Each half is reset by both resets,
-   each synchronised into the half's own clock.
+   while the returned acknowledge is low. The ``reg_clk`` half is reset by
+   either reset, synchronised into ``reg_clk``, and the ``clk`` half by
+   ``rst_n`` alone.
 
 Configuration master
    It decodes ``reg_addr[15:12]``, serves the top's own registers and passes
@@ -336,8 +338,8 @@ The buffer has ``NUM_BANKS`` banks, 256 cells of ``NUM_BANKS`` words of
 
 Cells are taken one at a time as the frame arrives. A packer requests cell k
 when byte 64k arrives. A request is granted if a cell is free, and a BE frame's
-requests for cells 1 and on are granted only while more than CELL_SHARE free
-cells remain. Cell 0 of every frame may use the share, because the class is
+requests for cells 1 and on are granted only while more than CELL_SHARE cells
+are free before the grant. Cell 0 of every frame may use the share, because the class is
 not known yet when it is asked for, so the share is set 8 cells above what TT
 and RC traffic needs. A copy is marked not stored only when one of its
 requests is refused. It then stores nothing more, and the decision treats it as
@@ -414,7 +416,8 @@ Initialisation pass
    accepted: the free-cell list and links, the descriptor free list, every
    state word with all valid bits 0, and every parameter word as 0 (VL
    disabled). The pass takes about 260 cycles, one word per cycle per macro,
-   and ``STATUS.init_done`` rises when every partition has finished. Leaving
+   and in ``func`` mode ``STATUS.init_done`` rises when every partition has
+   finished. Leaving
    ``mbist`` mode requires ``rst_n``, so the pass always follows MBIST.
 
 Time synchronisation
@@ -771,7 +774,7 @@ nearest strap. The earlier grid, with TopMetal2 straps east-west and 4 um
 TopMetal1 straps that stopped at the slices, took the slices' current down two
 4 um straps in each channel and dropped 7.41% on VDD and 4.36% on VSS
 (top-15bn), 41 mV of it down the channel straps through the strip. Routed with
-this grid, the signed-off top (run top-24) drops 0.60% on VDD and 0.61% on VSS
+this grid, the top of run top-24 drops 0.60% on VDD and 0.61% on VSS
 at peak, and both levels added per rail 0.63% and 0.58%, or 0.79% and 0.73% at
 1.25 times peak (``make -f scripts/signoff.mk own-ir``).
 
@@ -933,8 +936,11 @@ left them open:
 * Permanence times from several slices in one cycle are taken in slice order
   0 to 3.
 * Once its initialisation pass has ended, a slice answers every access
-  within 16 cycles, so an access abandoned by ``reg_rst_n`` has ended before
-  the bridge leaves reset.
+  within 16 cycles. An access abandoned by ``reg_rst_n`` runs to its end with
+  the words it captured, so a write has either taken effect whole or not at
+  all, and its acknowledge is never given to a later request. During the pass
+  an abandoned slice access can outlast the reset, and the next access waits
+  for it.
 * A copy with several faults is counted once, in the first counter that
   applies in the order INVALID (CRC, ``rx_error``, length outside 64 to 1518),
   UNKNOWN_VL, INVALID (longer than the VL's largest length), NOT_STORED,
