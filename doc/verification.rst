@@ -243,8 +243,27 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
        again, with a STATE read of a VL that carried traffic as the first
        access, which is answered only after the initialisation pass and
        reads 0.
+       Then, with the links idle, ``reg_rst_n`` alone at every quarter of a
+       ``clk`` cycle across a DROP_COUNT write (128 points from the rise of
+       ``reg_req`` to a ``reg_clk`` cycle after ``reg_ack`` falls, counted
+       from the ``clk`` edge that first samples the request, with ``reg_req``
+       dropped with the reset or held to the release, in turn), after which
+       DROP_COUNT holds the old or the written value, and the written one if
+       the write was acknowledged, ``reg_ack`` is 0 just after the fall at the
+       points that find it high, and the first access after the release
+       (CELL_SHARE or a slice's MAX_DELAY, written and read back or only read)
+       is answered with that register's value; the same once per ``clk``
+       cycle, at a quarter that turns with each point, with ``reg_req`` held
+       until the write is served again after the release (DROP_COUNT then
+       holds the written value), and across a TT_OFFSET write of slice 2,
+       whose CONTROL and TT_LENGTH stay as they were; ``rst_n`` alone 5 ns
+       after ``reg_ack`` rises, with ``reg_ack`` 0 just after the fall and the
+       write still raised served once after the release; ``reg_rst_n`` alone
+       while a PARAM read waits for the initialisation pass, after which an ID
+       read and a CELL_SHARE write, raised while the abandoned read still
+       waits, each get their own answer.
      - DR-4, DR-6, DR-7, R2-5
-     - 79,100
+     - 116,100
    * - sync
      - Calibration of the four slices' phases, then rounds of 1 to 9
        masters on both planes and all slices with MAX_DELAY and transparent
@@ -258,9 +277,24 @@ runs at 40 ns. ``+trace=S`` prints slice S's transmit stream and
        every phase, so each wraps below 0, then SYNC_PHASE of all slices and
        a round with a master on each; seven masters whose kept three sum to
        a value with bit 1 set; seven masters 40,000 cycles late and three
-       40,000 cycles early, both saturating.
+       40,000 cycles early, both saturating. Then writes of slice 1's
+       SYNC_PERIOD, each followed by SYNC_PHASE reads: the same period
+       again, after which the phase counts on as the model has it; 10,000
+       with the phase above 2,500 down to 2, then 1, 0, 1, 2, 3 and 849;
+       4,070,305 with the phase corrected forward to about 79,400, down to
+       849 and back. Every read lies below the period and, after a change,
+       equals a count from 0 that starts within the write's access. The
+       slice bench's pcf run makes the changes 0 to 1, 1 to 2, 2 to 1,
+       40,000 to 2, 2 to 3, 3 to 2, 40,000 to 849, 4,070,305 to 849, 849 to
+       849, 849 to 4,070,305 and 4,070,305 to 0 with SYNC_PHASE read back to
+       back, each change three times with the reads started 0, 1 and 2
+       cycles later, so that a read is requested in every cycle from the
+       third after the write's request to 48, 120 or 900 cycles after it.
+       Each read must equal the phase counted from 0 a fixed number of
+       cycles after the request of the last write that changed the period,
+       measured once on a change to 40,000.
      - R2-2
-     - 22,300
+     - 29,400
    * - mbist
      - Traffic, then ``mbist_mode`` with ``rst_n``. Before ``mbist_start``,
        for 3,000 cycles after the reset, ``mbist_done`` stays 0 and each

@@ -2496,6 +2496,131 @@ module swp_slice_tb;
                          phase_fx(q, pcf_base, pcf_correction_now, pcf_period) >>> 16, phase_fx(r, pcf_base, pcf_correction_now, pcf_period) >>> 16));
   endtask
 
+  // After a change of SYNC_PERIOD the phase is predicted as 0 a fixed number of cycles after the write's request.
+  // That count is measured once, on a change to a long period.
+  longint restart_lag = 0;
+  longint restart_cycle = 0;
+  longint period_now = 0;
+  int     read_interval = 0;
+  int     read_length = 0;
+
+  task automatic period_write(input longint period);
+    longint q;
+    longint r;
+    cfg_wr_t(REG_SYNC_PERIOD, 32'(period), q, r);
+    if (period != period_now) restart_cycle = q;
+    period_now = period;
+  endtask
+
+  // near target by corrections smaller than the period, each read back first
+  task automatic phase_move(input longint target);
+    bit [31:0] v;
+    longint q;
+    longint r;
+    longint c;
+    longint step;
+    for (int i = 0; i < 6; i++) begin
+      cfg_rd_t(REG_SYNC_PHASE, v, q, r);
+      c = cycle + 3;
+      step = mod_floor(target - longint'(v[23:0]) - (c - q), period_now);
+      if (step > period_now / 2) step -= period_now;
+      if (step > 30000) step = 30000;
+      if (step < -30000) step = -30000;
+      if (step > -20 && step < 20) return;
+      correction_schedule[c] = 32'(step << 16);
+      wait_until(c + 4);
+    end
+  endtask
+
+  // one change, repeated with the reads started 0 to read_interval-1 cycles later, so that the reads together see
+  // every cycle from the earliest one a read can reach to window cycles after the write
+  task automatic period_trial(input longint from_period, input longint from_phase, input longint to_period, input int window);
+    bit [31:0] v;
+    longint q;
+    longint r;
+    longint w;
+    longint expected;
+    bit seen [];
+    int earliest;
+    int reads;
+    int gaps;
+    int errors_before;
+    string what;
+    what = $sformatf("SYNC_PERIOD %0d to %0d", from_period, to_period);
+    errors_before = errors;
+    seen = new[window + 1];
+    earliest = window;
+    reads = 0;
+    for (int d = 0; d < read_interval; d++) begin
+      if (period_now != from_period) period_write(from_period);
+      if (from_phase >= 0) phase_move(from_phase);
+      period_write(to_period);
+      w = cfg_req_cycle;
+      wait_cycles(d);
+      while (cycle - w <= window) begin
+        cfg_rd_t(REG_SYNC_PHASE, v, q, r);
+        reads++;
+        if (q - w <= window) seen[q - w] = 1;
+        if (q - w < earliest) earliest = int'(q - w);
+        if (r - q != read_length) fail($sformatf("%s: SYNC_PHASE read took %0d cycles, not %0d", what, r - q, read_length));
+        expected = (to_period == 0) ? 0 : mod_floor(q - restart_cycle - restart_lag, to_period);
+        if (to_period == 0 && v != 0)
+          fail($sformatf("%s: SYNC_PHASE reads %0d %0d cycles after the write, with SYNC_PERIOD 0", what, v, q - w));
+        else if (to_period != 0 && longint'(v) >= to_period)
+          fail($sformatf("%s: SYNC_PHASE reads %0d %0d cycles after the write, outside 0 to %0d", what, v, q - w, to_period - 1));
+        else if (longint'(v) != expected)
+          fail($sformatf("%s: SYNC_PHASE reads %0d %0d cycles after the write, expected %0d, counted from 0 at the last change",
+                         what, v, q - w, expected));
+        checks++;
+      end
+    end
+    gaps = 0;
+    for (int k = earliest; k <= window; k++) if (!seen[k]) gaps++;
+    if (gaps != 0) fail($sformatf("bench: %s: %0d cycles of %0d to %0d after the write were never read", what, gaps, earliest, window));
+    $display("pcf: %s, %0d reads, every cycle from %0d to %0d after the write's request read, %0d failed", what, reads, earliest, window,
+             errors - errors_before);
+  endtask
+
+  task automatic period_changes();
+    localparam longint LONG_PERIOD = 4070305;
+    bit [31:0] v;
+    longint q;
+    longint r;
+    longint q_next;
+    longint r_next;
+    longint lags [$];
+
+    // the read's length and spacing, and the count from a change to phase 0
+    period_now = pcf_period;
+    period_write(0);
+    period_write(40000);
+    for (int i = 0; i < 3; i++) begin
+      cfg_rd_t(REG_SYNC_PHASE, v, q, r);
+      cfg_rd_t(REG_SYNC_PHASE, v, q_next, r_next);
+      lags.push_back(q_next - restart_cycle - longint'(v));
+      wait_cycles(i * 7);
+    end
+    read_interval = int'(q_next - q);
+    read_length = int'(r_next - q_next);
+    restart_lag = lags[0];
+    foreach (lags[i]) if (lags[i] != restart_lag) fail($sformatf("SYNC_PHASE after a change to 40000 does not count one a cycle from 0: lags %p", lags));
+    $display("pcf: SYNC_PHASE reads take %0d cycles, one every %0d; phase 0 %0d cycles after a changing write's request",
+             read_length, read_interval, restart_lag);
+
+    // periods 1, 2 and 3 from 0 and from each other, from a high phase down, then 849 and the long period
+    period_trial(0, -1, 1, 48);
+    period_trial(1, -1, 2, 48);
+    period_trial(2, -1, 1, 48);
+    period_trial(40000, 30000, 2, 48);
+    period_trial(2, -1, 3, 48);
+    period_trial(3, -1, 2, 48);
+    period_trial(40000, 30000, 849, 120);
+    period_trial(LONG_PERIOD, 79750, 849, 900);
+    period_trial(849, -1, 849, 120);
+    period_trial(849, -1, LONG_PERIOD, 120);
+    period_trial(LONG_PERIOD, -1, 0, 48);
+  endtask
+
   task automatic run_pcf();
     bit [31:0] corrections [5] = '{32'h0005_4000, 32'hFF9B_4000, 32'h7530_0000, 32'h8ACF_8000, 32'h0000_0001};
     bit [31:0] v;
@@ -2611,6 +2736,7 @@ module swp_slice_tb;
     $display("pcf: %0d pulses checked, %0d exact, %0d matched the whole-cycle transparent clock, %0d only the fractional one",
              pcf_checked, pcf_exact_checked, pcf_mode_c, pcf_mode_b);
     check(pcf_exact_checked >= 25, "too few pcf_time values checked");
+    period_changes();
   endtask
 
   // every piece of bench state starts defined, whatever a gate-level run fills in

@@ -359,6 +359,8 @@ class swp_bench;
   function void reset_fell(bit core);
     reset_fall_checks++;
     if (reg_ack !== 1'b0) fail($sformatf("reg_ack %b just after %s fell", reg_ack, core ? "rst_n" : "reg_rst_n"));
+    if (reset_ack_high && core) core_ack_falls++;
+    if (reset_ack_high && !core) reg_ack_falls++;
     if (!core) return;
     if (tx_a_valid !== 4'd0 || tx_b_valid !== 4'd0)
       fail($sformatf("tx_a_valid %b tx_b_valid %b just after rst_n fell", tx_a_valid, tx_b_valid));
@@ -508,8 +510,9 @@ class swp_bench;
       else if (a == S_TICK_DIV) model.tick_div_written(s, data[15:0], t_req, t_ack);
       else if (a == S_POLICE_TIME) model.police_time_written(s, data[25:0], t_req, t_ack);
       else if (a == S_SYNC_PERIOD) begin
+        // a new period restarts the phase at 0 in a cycle known only to within the access, and the same one leaves it counting
+        if (data[23:0] != model.sync_period[s]) model.phase_known[s] = 0;
         model.sync_period[s] = data[23:0];
-        model.phase_known[s] = 0;
       end
       else if (a == S_MAX_DELAY) model.max_delay[s] = data;
       else if (a >= S_COUNTERS && a < S_COUNTERS + NUM_COUNTERS) begin
@@ -591,6 +594,12 @@ class swp_bench;
   real reset_delay_ns;
   real reset_length_ns;
   bit reset_after_request;
+  bit reset_from_anchor;
+  bit reset_after_ack;
+  bit reset_holds_request;
+  bit reset_ack_high;
+  int reg_ack_falls;
+  int core_ack_falls;
   bit reset_active;
   int resets_done;
   real reset_release_ns;
@@ -598,7 +607,7 @@ class swp_bench;
   function void reset_asserted(int kind);
     reset_active = 1;
     if (kind != 1) model.reset_start();
-    if (kind != 0) begin
+    if (kind != 0 && !reset_holds_request) begin
       reg_req = 0;
       host_phase = 0;
     end
@@ -625,7 +634,34 @@ class swp_bench;
     reset_length_ns = length_ns;
     reset_delay_ns = delay_ns;
     reset_after_request = after_request;
+    reset_from_anchor = 0;
+    reset_after_ack = 0;
     reset_request = 1;
+  endfunction
+
+  // the same, with delay_ns counted from the request's clk anchor (may be negative) or from the next rise of reg_ack
+  function void request_reset_anchored(int kind, real length_ns, real delay_ns);
+    request_reset(kind, length_ns, delay_ns, 1);
+    reset_from_anchor = 1;
+  endfunction
+
+  function void request_reset_after_ack(int kind, real length_ns, real delay_ns);
+    request_reset(kind, length_ns, delay_ns, 1);
+    reset_after_ack = 1;
+  endfunction
+
+  // The bridge takes reg_req at the first reg_clk rise after it rises, and its clk half samples that level at the
+  // next clk rise, the anchor. Every clk-side step of the access then lies a fixed number of cycles after it,
+  // whatever the phase between the clocks.
+  function real next_rise(real after_ns, real first_ns, real step_ns);
+    return first_ns + ($floor((after_ns - first_ns) / step_ns) + 1.0) * step_ns;
+  endfunction
+
+  real clk_rise_ns;
+  real reg_rise_ns;
+
+  function real request_anchor_ns(real rise_ns);
+    return next_rise(next_rise(rise_ns, reg_rise_ns, 40.0), clk_rise_ns, period_ns);
   endfunction
 
   task wait_reset(int done_before);
@@ -2178,7 +2214,113 @@ class swp_bench;
     model.phase_known[0] = 0;
     sync_round(masters, slices, planes, offsets, tcs, bad);
     if (time_corr !== 32'h7FFF_FFFF) fail($sformatf("a correction above 32768 cycles gives time_corr %08h, expected 7fffffff", time_corr));
+    sync_period_writes();
     final_checks(3000);
+  endtask
+
+  // SYNC_PERIOD writes on slice 1, lowering and raising, each read back at once
+  task sync_period_writes();
+    localparam longint LONG_PERIOD = 4070305;
+    int masters[$];
+    int slices[$];
+    int planes[$];
+    int offsets[$];
+    longint tcs[$];
+    int bad[$];
+    longint phase;
+    longint step;
+
+    // from phase 0 at the run's period, calibrated
+    reg_wr(A_SYNC_PERIOD, 10000);
+    write_period(1, 0);
+    write_period(1, 10000);
+    calibrate(1);
+
+    // the same period again, which leaves the phase counting
+    phase = model.phase_at(1, cyc) >> 16;
+    if (phase < 2500 || phase > 9000) wait_cycles(int'(pos_mod(2500 - phase, 10000)));
+    write_period(1, 10000);
+    check_phase_register(1);
+    check_phase_register(1);
+
+    // from a phase above 2000 down to 2 and 1, then 0, 1 (from 0), 2, 3 and 849
+    write_period(1, 2);
+    check_restarted_phase(1, 4, "SYNC_PERIOD 10000 to 2");
+    write_period(1, 1);
+    check_restarted_phase(1, 3, "SYNC_PERIOD 2 to 1");
+    write_period(1, 0);
+    check_restarted_phase(1, 2, "SYNC_PERIOD 1 to 0");
+    write_period(1, 1);
+    check_restarted_phase(1, 4, "SYNC_PERIOD 0 to 1");
+    write_period(1, 2);
+    check_restarted_phase(1, 3, "SYNC_PERIOD 1 to 2");
+    write_period(1, 3);
+    check_restarted_phase(1, 3, "SYNC_PERIOD 2 to 3");
+    write_period(1, 849);
+    check_restarted_phase(1, 3, "SYNC_PERIOD 3 to 849");
+
+    // a period of 4,070,305 corrected forward to a phase near 79,750, then 849 and back
+    reg_wr(A_SYNC_PERIOD, 32'(LONG_PERIOD));
+    reg_wr(slice_addr(1, S_MAX_DELAY), 0);
+    write_period(1, LONG_PERIOD);
+    check_restarted_phase(1, 2, "SYNC_PERIOD 849 to 4070305");
+    calibrate(1);
+    masters = '{93};
+    slices = '{1};
+    planes = '{1};
+    offsets = '{0};
+    tcs = '{0};
+    bad = '{0};
+    for (int round = 0; round < 3; round++) begin
+      phase = model.phase_at(1, cyc + 260) >> 16;
+      step = 79000 - phase;
+      if (step > 30000) step = 30000;
+      write_sched(1, cyc + 260, -step, -1);
+      sync_round(masters, slices, planes, offsets, tcs, bad);
+      masters[0]++;
+    end
+    check_phase_register(1);
+    phase = model.phase_at(1, cyc) >> 16;
+    if (phase < 70000 || phase > 90000) fail($sformatf("bench: slice 1 phase %0d is not near 79,750", phase));
+    $display("run %s: slice 1 phase %0d before SYNC_PERIOD 4070305 is lowered to 849", test_name, phase);
+    write_period(1, 849);
+    check_restarted_phase(1, 6, "SYNC_PERIOD 4070305 to 849");
+    write_period(1, LONG_PERIOD);
+    check_restarted_phase(1, 3, "SYNC_PERIOD 849 to 4070305");
+  endtask
+
+  // after a SYNC_PERIOD write the phase lies below the period and, after a change, counts from 0 from a cycle of the
+  // write's access
+  longint period_write_req;
+  longint period_write_ack;
+
+  task write_period(int s, longint period);
+    reg_wr(slice_addr(s, S_SYNC_PERIOD), 32'(period));
+    period_write_req = xfer_req_cyc;
+    period_write_ack = xfer_ack_cyc;
+  endtask
+
+  task check_restarted_phase(int s, int reads, string what);
+    bit [31:0] data;
+    longint period;
+    longint lo;
+    longint hi;
+    period = model.sync_period[s];
+    for (int i = 0; i < reads; i++) begin
+      reg_rd(slice_addr(s, S_SYNC_PHASE), data);
+      lo = xfer_req_cyc - period_write_ack - 2;
+      hi = xfer_ack_cyc - period_write_req + 2;
+      if (i == 0) $display("run %s: %s, SYNC_PHASE reads %0d, %0d cycles after the write's acknowledge", test_name, what, data,
+                           xfer_ack_cyc - period_write_ack);
+      if (period == 0) begin
+        if (data != 0) fail($sformatf("%s: SYNC_PHASE reads %0d with SYNC_PERIOD 0", what, data));
+      end else if (longint'(data) >= period) begin
+        fail($sformatf("%s: SYNC_PHASE reads %0d, outside 0 to %0d", what, data, period - 1));
+      end else if (hi - lo + 1 < period && pos_mod(longint'(data) - lo, period) > hi - lo) begin
+        fail($sformatf("%s: SYNC_PHASE reads %0d, but %0d to %0d cycles after a restart at 0 the phase is %0d to %0d (mod %0d)",
+                       what, data, lo, hi, pos_mod(lo, period), pos_mod(hi, period), period));
+      end
+    end
   endtask
 
   // the third master of a round, copied again later in the round, is taken once; master 0 after three others is taken
@@ -2570,6 +2712,215 @@ class swp_bench;
     end
   endtask
 
+  // reg_rst_n alone at one point of a write. With hold 0 reg_req falls with the reset, with 1 at the first reg_clk
+  // edge after the release, and with 2 once the request has been served again.
+  task anchored_write(input bit [15:0] addr, input bit [31:0] v_old, input bit [31:0] v_new, input real delay_ns,
+                      input int hold, output bit acked);
+    bit [31:0] unused;
+    int done_before;
+    int wait_count;
+    reg_wr(addr, v_old);
+    done_before = resets_done;
+    reset_holds_request = (hold != 0);
+    request_reset_anchored(1, 200.0, delay_ns);
+    reg_xfer(1, addr, v_new, unused, acked);
+    wait_reset(done_before);
+    reset_holds_request = 0;
+    if (!reg_req) return;
+    if (hold == 1) begin
+      @(reg_edge);
+      reg_req = 0;
+      return;
+    end
+
+    // the rest of the handshake for the request still raised
+    host_phase = 1;
+    wait_count = 0;
+    while (!reg_ack) begin
+      @(reg_edge);
+      wait_count++;
+      if (wait_count > 600) begin
+        fail($sformatf("register port: the request still raised after reg_rst_n was never served (%04h)", addr));
+        reg_req = 0;
+        host_phase = 0;
+        return;
+      end
+    end
+    reg_req = 0;
+    host_phase = 2;
+    acked = 1;
+    while (reg_ack) @(reg_edge);
+    host_phase = 0;
+  endtask
+
+  // The first access after the release is one of four, each of which must be answered as if no access had been
+  // abandoned.
+  task first_access_after(int k, string what);
+    bit [31:0] value;
+    bit [15:0] addr;
+    case (k % 4)
+      0: begin
+        value = 32'h100 + (k & 255);
+        reg_wr(A_CELL_SHARE, value);
+        expect_reg(A_CELL_SHARE, value, {what, ": CELL_SHARE written as the first access"});
+        share_written = value;
+      end
+      1: expect_reg(A_CELL_SHARE, share_written, {what, ": CELL_SHARE read as the first access"});
+      2: begin
+        addr = slice_addr(k / 4 % 4, S_MAX_DELAY);
+        value = 32'h3C00_0000 + k;
+        reg_wr(addr, value);
+        expect_reg(addr, value, {what, ": slice MAX_DELAY written as the first access"});
+      end
+      default: begin
+        addr = slice_addr((k - 1) / 4 % 4, S_MAX_DELAY);
+        expect_reg(addr, 32'h3C00_0000 + k - 1, {what, ": slice MAX_DELAY read as the first access"});
+      end
+    endcase
+  endtask
+
+  bit [31:0] share_written;
+
+  string hold_text[3] = '{"dropped with it", "held to the release", "held until served again"};
+
+  // reg_rst_n alone across a DROP_COUNT write, from the request's rise to a reg_clk cycle after reg_ack has fallen. At
+  // every quarter of a clk cycle reg_req falls with the reset or at the release, in turn. With served_again it is held
+  // until served, once per clk cycle at a quarter that turns with each point.
+  task bridge_reset_sweep(bit served_again);
+    bit [31:0] v_old;
+    bit [31:0] v_new;
+    bit [31:0] data;
+    bit [31:0] share_before;
+    bit acked;
+    real step;
+    real anchor_ns;
+    real delay_ns;
+    int first;
+    int last;
+    int hold;
+    int kept;
+    int taken;
+    int falls_before;
+    string what;
+    step = served_again ? period_ns : period_ns / 4.0;
+    reg_rd(A_CELL_SHARE, share_before);
+    share_written = share_before;
+    reg_wr(A_DROP_COUNT, 32'h0BAD_0000);
+    anchor_ns = request_anchor_ns(request_rise_ns);
+    first = -int'($floor((anchor_ns - request_rise_ns) / step));
+    last = int'($floor(($realtime + 40.0 - anchor_ns) / step));
+    $display("run %s: reg_rst_n swept over a DROP_COUNT write at %0d points, %0.3f ns apart", test_name, last - first + 1, step);
+    falls_before = reg_ack_falls;
+    kept = 0;
+    taken = 0;
+    for (int k = first; k <= last; k++) begin
+      if (served_again) begin
+        delay_ns = real'(k) * step + (real'(k & 3) + 0.5) * step / 4.0;
+        hold = 2;
+      end else begin
+        delay_ns = (real'(k) + 0.5) * step;
+        hold = (k - first) % 2;
+      end
+      v_old = 32'hE997_A36F + 32'(k - first);
+      v_new = 32'h56EC_6E53 + 32'(k - first);
+      anchored_write(A_DROP_COUNT, v_old, v_new, delay_ns, hold, acked);
+      what = $sformatf("reg_rst_n %0.3f ns from the anchor of a DROP_COUNT write (reg_req %s)", delay_ns, hold_text[hold]);
+      first_access_after(k - first, what);
+      reg_rd(A_DROP_COUNT, data);
+      if (data == v_old && !acked) kept++;
+      else if (data == v_new) taken++;
+      else if (data == v_old) fail($sformatf("%s: DROP_COUNT reads the old %08h though the write of %08h was acknowledged", what, data, v_new));
+      else fail($sformatf("%s: DROP_COUNT reads %08h, expected %08h or %08h", what, data, v_old, v_new));
+      model_written(A_DROP_COUNT, data, 0, 0);
+    end
+    $display("run %s: DROP_COUNT kept its old value at %0d points and took the written one at %0d; reg_ack high at %0d resets",
+             test_name, kept, taken, reg_ack_falls - falls_before);
+    if (reg_ack_falls == falls_before) fail("bench: no point of the DROP_COUNT sweep found reg_ack high");
+    if (!served_again && (kept == 0 || taken == 0)) fail("bench: the DROP_COUNT sweep did not span the write");
+    if (served_again && kept != 0) fail("bench: a request held until served was left unserved");
+    reg_wr(A_CELL_SHARE, share_before);
+  endtask
+
+  // reg_rst_n alone over a slice write, once per clk cycle at a quarter that turns with each point
+  task slice_reset_sweep();
+    bit [15:0] addr;
+    bit [31:0] v_old;
+    bit [31:0] v_new;
+    bit [31:0] data;
+    bit acked;
+    real anchor_ns;
+    real delay_ns;
+    int first;
+    int last;
+    string what;
+    addr = slice_addr(2, S_TT_OFFSET);
+    reg_wr(slice_addr(2, S_CONTROL), 1);
+    reg_wr(slice_addr(2, S_TT_LENGTH), 0);
+    reg_wr(addr, 0);
+    anchor_ns = request_anchor_ns(request_rise_ns);
+    first = -int'($floor((anchor_ns - request_rise_ns) / period_ns));
+    last = int'($floor(($realtime + 40.0 - anchor_ns) / period_ns));
+    $display("run %s: reg_rst_n swept over a slice TT_OFFSET write at %0d points", test_name, last - first + 1);
+    for (int k = first; k <= last; k++) begin
+      delay_ns = real'(k) * period_ns + (real'(k & 3) + 0.5) * period_ns / 4.0;
+      v_old = 32'h0012_3400 + 32'(k - first);
+      v_new = 32'h00AB_CD00 + 32'(k - first);
+      anchored_write(addr, v_old, v_new, delay_ns, 0, acked);
+      what = $sformatf("reg_rst_n %0.3f ns from the anchor of a slice 2 TT_OFFSET write", delay_ns);
+      reg_rd(addr, data);
+      if (data != v_new && (acked || data != v_old))
+        fail($sformatf("%s: TT_OFFSET reads %08h, expected %s%08h", what, data, acked ? "" : $sformatf("%08h or ", v_old), v_new));
+      expect_reg(slice_addr(2, S_CONTROL), 1, {what, ": CONTROL"});
+      expect_reg(slice_addr(2, S_TT_LENGTH), 0, {what, ": TT_LENGTH"});
+    end
+  endtask
+
+  // rst_n alone while reg_ack is high, with the write still raised
+  task core_reset_at_ack();
+    bit [31:0] data;
+    bit ok;
+    int done_before;
+    int falls_before;
+    falls_before = core_ack_falls;
+    reg_wr(A_CELL_SHARE, 32'h0AB);
+    done_before = resets_done;
+    request_reset_after_ack(0, 200.0, 5.0);
+    reg_xfer(1, A_DROP_COUNT, 32'h5A5A_0001, data, ok);
+    wait_reset(done_before);
+    if (core_ack_falls == falls_before) fail("bench: rst_n was not asserted while reg_ack was high");
+    if (!ok) fail("rst_n while reg_ack was high: the write still raised was not served after the release");
+    else if (xfer_ack_cyc < release_cyc) fail("rst_n while reg_ack was high: the host saw the acknowledge before the reset, so no request was left");
+    else model_written(A_DROP_COUNT, 32'h5A5A_0001, 0, 0);
+    expect_reg(A_DROP_COUNT, 32'h5A5A_0001, "rst_n while reg_ack was high: DROP_COUNT written by the request served after it");
+    expect_reg(A_CELL_SHARE, 16, "rst_n while reg_ack was high: CELL_SHARE after it");
+    wait_init();
+  endtask
+
+  // reg_rst_n alone while a PARAM read waits for the initialisation pass. The accesses after the release are raised
+  // while the abandoned one still waits, and each must get its own answer.
+  task reg_reset_while_waiting();
+    bit [31:0] unused;
+    bit ok;
+    int done_before;
+    longint pass_end;
+    pulse_reset(0, 200.0);
+    pass_end = release_cyc + 250;
+    done_before = resets_done;
+    request_reset(1, 200.0, 300.0, 1);
+    reg_xfer(0, slice_addr(1, S_PARAM + 77), 0, unused, ok);
+    wait_reset(done_before);
+    if (ok) fail("bench: the PARAM read was answered before reg_rst_n");
+    expect_reg(A_ID, ID_VALUE, "reg_rst_n while a PARAM read waits for the initialisation pass: ID read next");
+    if (xfer_req_cyc > pass_end) fail("bench: the ID read after reg_rst_n was raised after the initialisation pass");
+    $display("run %s: ID read raised %0d cycles after rst_n, answered after %0d", test_name, xfer_req_cyc - release_cyc,
+             xfer_ack_cyc - release_cyc);
+    reg_wr(A_CELL_SHARE, 32'h077);
+    expect_reg(A_CELL_SHARE, 32'h077, "reg_rst_n while a PARAM read waits for the initialisation pass: CELL_SHARE written next");
+    expect_reg(slice_addr(1, S_PARAM + 77), 0, "reg_rst_n while a PARAM read waits for the initialisation pass: PARAM read again");
+    reg_wr(A_CELL_SHARE, 16);
+    wait_init();
+  endtask
+
   // rst_n while the packers hold ended copies. On one plane BE copies are refused their second cell, on the other RC
   // copies are stored, and the eight copies end one cycle apart, plane A then B of each slice. Across the rounds the
   // reset finds copies still arriving, copies waiting for their decision, decided copies waiting for their record, and
@@ -2780,6 +3131,15 @@ class swp_bench;
     gen_run = 1;
     wait_cycles(2000);
     stop_traffic();
+    drain(4000);
+
+    // reg_rst_n alone in every quarter cycle of a top and of a slice write, and rst_n while reg_ack is high
+    basic_config();
+    bridge_reset_sweep(0);
+    bridge_reset_sweep(1);
+    slice_reset_sweep();
+    core_reset_at_ack();
+    reg_reset_while_waiting();
     final_checks(4000);
   endtask
 
@@ -2970,6 +3330,12 @@ class swp_bench;
     reset_request = 0;
     reset_active = 0;
     resets_done = 0;
+    reset_from_anchor = 0;
+    reset_after_ack = 0;
+    reset_holds_request = 0;
+    reset_ack_high = 0;
+    reg_ack_falls = 0;
+    core_ack_falls = 0;
   endfunction
 endclass
 
@@ -3140,7 +3506,14 @@ module swp_tb;
   // edge of a net derived from the pin only at its next wake-up, so the wait is split in two.
   longint rising_edges;
 
-  always @(posedge clk) rising_edges++;
+  always @(posedge clk) begin
+    rising_edges++;
+    if (bench != null) bench.clk_rise_ns = $realtime;
+  end
+
+  always @(posedge reg_clk) begin
+    if (bench != null) bench.reg_rise_ns = $realtime;
+  end
 
   task automatic reset_fall_check(bit core);
     longint edges;
@@ -3167,6 +3540,7 @@ module swp_tb;
   // resets asked for by the bench, with exact start and length
   initial begin
     int kind;
+    real start_ns;
     forever begin
       @(negedge clk);
       if (bench != null && bench.reset_request) begin
@@ -3174,14 +3548,21 @@ module swp_tb;
         kind = bench.reset_kind;
         if (bench.reset_after_request) begin
           while (bench.request_rises == bench.reset_rise_base) @(posedge reg_req or negedge clk);
-          if (bench.request_rise_ns + bench.reset_delay_ns > $realtime) #(bench.request_rise_ns + bench.reset_delay_ns - $realtime);
+          start_ns = bench.request_rise_ns;
+          if (bench.reset_from_anchor) start_ns = bench.request_anchor_ns(bench.request_rise_ns);
+          if (bench.reset_after_ack) begin
+            @(posedge reg_ack);
+            start_ns = $realtime;
+          end
+          if (start_ns + bench.reset_delay_ns > $realtime) #(start_ns + bench.reset_delay_ns - $realtime);
         end else begin
           #(bench.reset_delay_ns);
         end
+        bench.reset_ack_high = reg_ack;
         if (kind != 1) rst_n = 0;
         if (kind != 0) begin
           reg_rst_n = 0;
-          reg_req = 0;
+          if (!bench.reset_holds_request) reg_req = 0;
         end
         bench.rst_n = rst_n;
         bench.reg_rst_n = reg_rst_n;
