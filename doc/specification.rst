@@ -959,3 +959,25 @@ RTL freeze
 
 The RTL of commit 411591a is frozen. From then on an RTL change needs a reason
 from a report, a review or a failing test, and is recorded with it here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Commit
+     - Change
+     - Reason
+   * - 1fd7c72
+     - The register bridge's ``clk`` half is reset by ``rst_n`` alone, and
+       its held words have no reset. An access whose request falls while it
+       runs ends unacknowledged.
+     - Test ``resets``: ``reg_rst_n`` asserted in the cycle after a
+       DROP_COUNT write's start left DROP_COUNT at 0, because the
+       asynchronous clear reached the words that the configuration master
+       was loading.
+   * - 1fd7c72
+     - A SYNC_PERIOD write that changes the period restarts the slice's
+       phase at 0 and loads the wrap's period in the same cycle.
+     - Tests ``sync`` and the slice bench's ``pcf``: after a write of 1 to a
+       period of 0 the phase stayed at 1, and after lowering the period to
+       849 it stayed above 848 for thousands of cycles.
