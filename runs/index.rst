@@ -561,3 +561,12 @@ slice-6, the kit's deck as sign-off runs it.
      - 
      - first round equal to eco-26 (2 h 25 min), second to eco-27 (1 h 25 min); third round with eco-29's edits and router markers through its seventh pass, still routing at this record
      - top_timing.rst
+   * - slice-13
+     - swp_slice
+     - the RTL of 1fd7c72 from synthesis in an empty folder by ``make build-swp_slice``, 4 threads, then sign-off (``signoff run signoff/swp_slice.toml -j 6 --record``)
+     - +0.313 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - 0
+     - 20,238 synthesised / 378,270; SIGNOFF PASS, 28 checks; die 881.76 x 994.14 um; 2 h 40 min to the views
+     - slice_routing.rst

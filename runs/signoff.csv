@@ -18,15 +18,15 @@ swp_group,wire_length_um,6.42652e+06
 swp_slice,bench_tx_frame_interval_cycles,89.6
 swp_slice,bench_workload_peak_end_ns,34267.5
 swp_slice,bench_workload_peak_start_ns,7545
-swp_slice,cell_area_um2,379416
-swp_slice,core_area_um2,858561
-swp_slice,die_area_um2,874684
+swp_slice,cell_area_um2,378270
+swp_slice,core_area_um2,860456
+swp_slice,die_area_um2,876593
 swp_slice,excepted_endpoints,0
 swp_slice,exceptions,6
-swp_slice,hold_slack_ns,0.03527
+swp_slice,hold_slack_ns,0.04663
 swp_slice,period_ns,7.5
-swp_slice,power_mw,39.753
-swp_slice,setup_slack_ns,0.325802
-swp_slice,synth_cells,19940
+swp_slice,power_mw,39.7966
+swp_slice,setup_slack_ns,0.313223
+swp_slice,synth_cells,20238
 swp_slice,timed_endpoints,23154
-swp_slice,wire_length_um,1.0517e+06
+swp_slice,wire_length_um,1.05709e+06

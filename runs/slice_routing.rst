@@ -474,3 +474,62 @@ bands) as different at record 66,879, and a missing file as different.
 The Makefile's ``build-swp_slice`` now runs the slice at 4 threads
 (``slice_threads`` in ``flow/flow.mk``); at another count the detailed route
 and the ECO give another layout.
+
+Slice-13: the RTL of 1fd7c72
+----------------------------
+
+Slice-13 is the slice built by the committed flow from synthesis in an empty
+folder on 4 threads (``make build-swp_slice``), on the RTL of commit 1fd7c72,
+whose time base restarts the synchronised phase on a SYNC_PERIOD change. The
+change adds a comparator and a multiplexer to the wrap's period register, and
+synthesis gave 20,238 cells against slice-12's 19,940. The placed area sets
+the die from SWP_UTILIZATION, which came out one column wider: 881.76 x
+994.14 um against 879.84 x 994.14 um.
+
+The run took 2 h 40 min to its views, against repro-31's 1 h 17 min on the
+old RTL. The detailed route ended at 21:47 after 41 min. The first ECO round
+repaired 33 hold endpoints and three slew and capacitance misses and took 1 h
+28 min: its reroutes kept ending its four router passes with 54 to 177
+markers, and three antenna rounds (9, 8 and 1 violations) each routed up to
+399 nets again. The second round repaired one endpoint and ended with 29
+markers, spacing at the clock nets with a non-default rule and their
+neighbours, as slice-11's did.
+
+``signoff run signoff/swp_slice.toml -j 6 --record`` (33 min)::
+
+    SIGNOFF PASS swp_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice-11
+     - Slice-13
+   * - Setup slack, slow (ns)
+     - +0.326
+     - +0.313
+   * - Hold slack, worst corner (ns)
+     - +0.035
+     - +0.047
+   * - IR drop, worst rail (%)
+     - 0.244
+     - 0.301
+   * - DRC violations
+     - 0
+     - 0
+   * - Power (mW)
+     - 39.75
+     - 39.80
+   * - Cells synthesised
+     - 19,940
+     - 20,238
+   * - Cell area (um2)
+     - 379,416
+     - 378,270
+
+The figures are in ``runs/signoff.csv``. The project's own scripts on its
+final database: utilisation 53.9% as sized and 60.5% as placed, a spare group
+within 133.8 um of every cell, decap in 50.1% of the free row area, and the
+netlist simulations (scan through 4 chains in 804 cycles, no control output
+unknown after reset, MBIST on both macros in 2,567 cycles) pass, each planted
+fault failing.
