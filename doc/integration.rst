@@ -221,10 +221,13 @@ Hand-off views
    * - ``<level>.gds``
      - Filled layout, for the block with the slices' layout merged in
    * - ``<level>.v``
-     - Final Verilog netlist with scan chains, spares and hold cells
+     - Final Verilog netlist with scan chains, spares, hold cells and antenna
+       diodes, written from the final database
    * - ``<level>.lef``
-     - Abstract with pins and obstructions on every layer, and for
-       ``swp_group`` the TopMetal2 supply taps
+     - Abstract with pins and obstructions on every layer. The slice's
+       supplies are its TopMetal1 straps, and TopMetal2 is left free for the
+       top's straps. ``swp_group`` obstructs TopMetal2 up to 3.15 um from its
+       north edge, and its supply pins are the ten TopMetal2 taps there
    * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
      - Timing views of the slow, typical and fast corners, each written in a
        session of its own
@@ -232,9 +235,14 @@ Hand-off views
      - Parasitics of each corner from sign-off's extraction
    * - ``<level>_func.sdc``, ``<level>_mbist.sdc``, ``<level>_shift.sdc``
      - Constraints of each mode, each loading on its own, with the port
-       budgets given as numbers
+       budgets given as numbers against the register whose clock arrival is
+       nearest the mean at all three corners
 
-The top's views come from the final layout of the block. Sign-off's reports of
+The top's views come from the final layout of the block. The target checks
+that each view is there and not empty, that no SDC sources another file, and
+that each SDC, read alone on the hand-off netlist and SPEF, gives the
+constraints' slack at every corner (logs in ``build/handoff/checks/<level>/``).
+Sign-off's reports of
 each level stay in ``build/signoff/<level>/``, those of the project's own
 checks in ``build/stasign/`` and the netlist simulations in ``build/netsim/``.
 

@@ -25,7 +25,7 @@ orfs = nice -n 10 $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) RESULTS_DIR=$(2)/results LOG_DIR=$(2)/logs \
   REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects SLICE_VIEWS=$(FLOW_BUILD)/swp_slice/results
 
-.PHONY: flow-swp_slice-views flow-ci floorplan-check early
+.PHONY: flow-swp_slice-views flow-swp_group-views flow-ci floorplan-check early
 
 flow-swp_slice-%:
 	$(call orfs,swp_slice,$(FLOW_BUILD)/swp_slice) $*
@@ -153,6 +153,17 @@ flow-swp_slice-views:
 	for corner in fast typ slow; do \
 	  $(call orfs,swp_slice,$(FLOW_BUILD)/swp_slice) $(checked) CORNERS=$$corner \
 	    SWP_VIEWS_SOURCE=$(SLICE_ABSTRACT_SOURCE) RUN_SCRIPT=flow/swp_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    run || exit 1; \
+	done
+
+# The top's views come from the same script, with the slices' views of the
+# corner that each session loads.
+GROUP_ABSTRACT_SOURCE ?= 6_final
+
+flow-swp_group-views:
+	for corner in fast typ slow; do \
+	  $(call orfs,swp_group,$(group_build)) $(checked) CORNERS=$$corner \
+	    SWP_VIEWS_SOURCE=$(GROUP_ABSTRACT_SOURCE) RUN_SCRIPT=flow/swp_slice/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    run || exit 1; \
 	done
 

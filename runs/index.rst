@@ -559,7 +559,7 @@ slice-6, the kit's deck as sign-off runs it.
      - 
      - 
      - 
-     - first round equal to eco-26 (2 h 25 min), second to eco-27 (1 h 25 min); third round with eco-29's edits and router markers through its seventh pass, still routing at this record
+     - first round equal to eco-26 (2 h 25 min), second to eco-27 (1 h 25 min); third round with eco-29's edits and router markers through its seventh pass, not finished (the machine was replaced)
      - top_timing.rst
    * - slice-13
      - swp_slice
@@ -570,3 +570,12 @@ slice-6, the kit's deck as sign-off runs it.
      - 0
      - 20,238 synthesised / 378,270; SIGNOFF PASS, 28 checks; die 881.76 x 994.14 um; 2 h 40 min to the views
      - slice_routing.rst
+   * - top-25
+     - swp_group
+     - the RTL of 1fd7c72 with slice-13, from synthesis in an empty folder by ``make -f flow/flow.mk flow-swp_group-finish``
+     - -1.72 at global route before repair
+     - 
+     - 
+     - 0
+     - in its global route's repair at this record; detailed route, ECO rounds, finish and sign-off not run
+     - top_timing.rst

@@ -16,13 +16,14 @@ ant-32's antenna round), without fill and decap cells.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; [runs/](runs/) has the records. All runs are on the RTL of
-commit 411591a, which is frozen (below). The slice's figures are sign-off's on run slice-11 (`signoff run
-signoff/swp_slice.toml --record` on the routed, ECO'd and filled slice, SIGNOFF PASS), the slice's flow and
-constraints of this commit; rows naming slice-9 or slice-10 come from the slice before its link ports got their hold
-margin (slice-10 is slice-9 finished again with the pin-box snap of the fill step, with slice-9's figures). Slice-12, the slice of this commit's fill bands, is slice-11 filled again and
-passes sign-off with the same figures (`signoff run signoff/swp_slice.toml -D build=build/slice12`). The top's are sign-off's
-on run top-24 (this commit's flow: top-20's routed database, the third tree and the routing adjustments, slice-12
+Figures come from the runs named in the last column; [runs/](runs/) has the records. The RTL of this commit is that
+of 1fd7c72, which changed the register bridge's reset and the time base's phase after the freeze of 411591a
+(below). The slice's figures are sign-off's on run slice-13, the slice of this RTL built from synthesis by this
+commit's flow (`signoff run signoff/swp_slice.toml --record`, SIGNOFF PASS); rows naming slice-11 or slice-12 come
+from the slice of 411591a (slice-12 is slice-11 filled again, with its figures), and rows naming slice-9 or slice-10
+from that slice before its link ports got their hold margin. The top's figures come from the RTL of 411591a: the top
+of this commit's RTL (run top-25) is not routed yet, so no top figure below is of this commit's RTL. They are
+sign-off's on run top-24 (the flow of commit d137cad: top-20's routed database, the third tree and the routing adjustments, slice-12
 inside, then three ECO rounds, eco-26, eco-27 and eco-29, the antenna round ant-32 and the finish) from `signoff run
 signoff/swp_group.toml -D build=build/top24 -j 8 --record`, SIGNOFF OPEN after 1 h 51 min: 28 checks pass, slack, DRC, LVS and IR among them, no check fails, and electrical and mutants are open on their two `tool:` rows alone; the setup and hold figures marked own are the project's flat timing on top-24's netlist and extraction), or the flow's at global route, as the row
 says. Top-23 is the same database with the previous antenna round, which took every decap cell out; rows naming
@@ -31,32 +32,36 @@ top-22 (two ECO rounds, no decap either) give that run's figures. See Status for
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.326 ns; top met at every endpoint (sign-off's slack check, +0.003 ns; +0.003 ns own, three ECO rounds; flat across both levels +0.003 ns, own script; two rounds -0.126 ns, 24 endpoints; none -0.478 ns, 103 endpoints) | slice-11, top-24, top-22, top-20 |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV, 0.24 ns setup uncertainty | 7.5 ns | slice setup +0.313 ns; top met at every endpoint (sign-off's slack check, +0.003 ns; +0.003 ns own, three ECO rounds; flat across both levels +0.003 ns, own script; two rounds -0.126 ns, 24 endpoints; none -0.478 ns, 103 endpoints) | slice-13, top-24, top-22, top-20 |
 | Placed WNS at the trial netlist | within 5% (-0.375 ns) | slice +0.083 ns; top -0.188 ns | slice-4, top-9 |
-| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.035 ns at fast, with 0.3 ns more on the link ports; top met at every corner and mode (sign-off's hold and removal pass; flat across both levels +0.026 ns at fast, own script; top-18 -0.456 ns behind the old tree's lengthened leaves) | slice-11, top-24 |
+| Hold, every corner | 0 ns, 50 ps uncertainty | slice +0.047 ns at fast, with 0.3 ns more on the link ports; top met at every corner and mode (sign-off's hold and removal pass; flat across both levels +0.026 ns at fast, own script; top-18 -0.456 ns behind the old tree's lengthened leaves) | slice-13, top-24 |
 | Throughput, slowest transmit plane, 64-byte line rate, s to s+1 | 89.7 cycles | 89.60 cycles, no frame lost | swp_tb linerate, sign-off bench figure bench_tx_frame_interval_cycles |
 | Accept decision after the last FCS byte | 8 cycles | 6, and 7 for a second copy (2,335 decisions, offsets -2 to +2) | swp_slice_tb decision |
-| Cells, slice | 17,000 planned (1.5x locked for synthesis) | 19,940 synthesised (sign-off's count), 22,904 in the routed slice-6 | slice-7, slice-6 |
+| Cells, slice | 17,000 planned (1.5x locked for synthesis) | 20,238 synthesised (sign-off's count; 19,940 on the RTL of 411591a), 22,889 placed in the routed slice-13 (without fill and decap) | slice-13 |
 | Cells, top without slices | 14,000 planned, 42,000 locked for synthesis | 41,427 logic cells synthesised (size check passes), 58,179 placed | top-9 |
-| Slice utilisation | 53% | 53.8% as sized, 60.7% as placed (own script); 378,830 um2 of cells routed in a 858,560 um2 core (slice-11: 379,416 um2, 60.8% in sign-off's count) | slice-9, slice-11 |
+| Slice utilisation | 53% | 53.9% as sized, 60.5% as placed (own script); 378,270 um2 of cells routed in an 860,456 um2 core (sign-off's count) | slice-13 |
 | Channels between slices | 30 um | 29.76 um | top-9 |
-| Block outline | about 2:1 | die 3,618.24 x 1,954.26 um (slice die 879.84 x 994.14 um) | top-9, slice-7 |
+| Block outline | about 2:1 | die 3,618.24 x 1,954.26 um with slices of 879.84 x 994.14 um; slice-13's die is 881.76 x 994.14 um, so the top of this RTL will be wider | top-9, slice-7, slice-13 |
 | Global route overflow | 0 | slice 0; top 0 with the adjustments of this commit (top-20), 13 with the previous ones (top-18), whose detailed route ends with no marker | slice-7, top-20, top-18 |
 | Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | third tree routed (own script on sign-off's netlist and extraction, slow): latest sink 3.420 ns, skew 0.575 ns, slice pins 1.862 to 1.931 ns (budget 2.5), 0.068 ns apart (0.15), top sinks against slices 0.281 ns (0.3); sign-off's clock checks pass (top-20: 3.422 ns, 0.579 ns) | top-24 |
-| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.244% at peak (sign-off's worst rail); top 0.61% at peak (VSS; VDD 0.60%; top-24; top-23 and top-22 0.63%, without decap; top-20 0.61%; top-18 0.63% / 0.60%; old grid, top-15bn: 7.41% and 4.36%); both levels 0.79% (VDD) and 0.73% (VSS) at 1.25x peak (own script on top-24; top-17 0.80% and 0.74%) | slice-11, top-24 |
-| Antennas | none | slice 0; top 0 (top-20 without the ECO rounds: 1 net) | slice-11, top-24 |
-| Decap | half the free row area | slice 50.2%, top 50.0% (own script; top-22 and top-23 0.0%: their antenna round took the decap out) | slice-12, top-24 |
-| Spares | within 150 um of any cell | slice 139.9 um farthest; top 120 groups, 133.9 um farthest (own script; top-17 131.9 um) | slice-12, top-24 |
-| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC 0 violations (862 KLayout rules and density) and LVS passes (top-24; DRC took 1 h 51 min, top-23's 3 h 0 min), router 0 markers | slice-12, top-24 |
-| MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (5,132 cycles at the top) | netsim on slice-12, top-24 |
-| Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% | `make check` |
-| Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30); top 24 of 30 (open, `tool:` row, unchanged under signoff 1.6d), 19 of 20 control | `make check`, mut-18, mut-25 |
+| Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.301% at peak (sign-off's worst rail); top 0.61% at peak (VSS; VDD 0.60%; top-24; top-23 and top-22 0.63%, without decap; top-20 0.61%; top-18 0.63% / 0.60%; old grid, top-15bn: 7.41% and 4.36%); both levels 0.79% (VDD) and 0.73% (VSS) at 1.25x peak (own script on top-24; top-17 0.80% and 0.74%) | slice-13, top-24 |
+| Antennas | none | slice 0; top 0 (top-20 without the ECO rounds: 1 net) | slice-13, top-24 |
+| Decap | half the free row area | slice 50.1%, top 50.0% (own script; top-22 and top-23 0.0%: their antenna round took the decap out) | slice-13, top-24 |
+| Spares | within 150 um of any cell | slice 133.8 um farthest; top 120 groups, 133.9 um farthest (own script; top-17 131.9 um) | slice-13, top-24 |
+| DRC, LVS | clean | slice clean (SIGNOFF PASS); top DRC 0 violations (862 KLayout rules and density) and LVS passes (top-24; DRC took 1 h 51 min, top-23's 3 h 0 min), router 0 markers | slice-13, top-24 |
+| MBIST March C- on every macro | passes on the final netlist | passes on both final netlists, all 18 macros (2,567 cycles in the slice, 5,132 at the top) | netsim on slice-13, top-24 |
+| Coverage | 90% of lines and branches | slice 99.8% / 99.0%, top 99.4% / 98.6% (this commit's RTL and bench) | `make check` |
+| Mutants | 26 of 30, 14 of 20 control | slice passes (28 of 30, 17 of 20 control); top 24 of 30 (open, `tool:` row, unchanged under signoff 1.6d and on this commit's RTL), 19 of 20 control | `make check`, slice-13, mut-18, mut-25 |
 
 ## Status
 
-The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-11 ends in SIGNOFF
-PASS, its figures are recorded in `runs/signoff.csv`, and slice-12 (slice-11 filled again, clear of the top's new
-supply fingers) passes with the same figures. The top's latest sign-off run is that of run top-24, this commit's flow: top-20's routed database (the third clock
+The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-13, the slice of this
+commit's RTL built from synthesis in an empty folder by `make build-swp_slice`, ends in SIGNOFF PASS (setup +0.313 ns,
+hold +0.047 ns, IR 0.30%, DRC 0), and its figures are recorded in `runs/signoff.csv`. The top of this commit's RTL
+is not: its run (top-25, `make -f flow/flow.mk flow-swp_group-finish` on slice-13) had passed its tree and was in its
+global route at this commit, and its detailed route (about 4 h 30 min), ECO rounds (about 4 h 30 min) and sign-off
+(about 2 h) are still to run. The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
+the flow of commit d137cad: top-20's routed database (the third clock
 tree of a6d356f, the routing adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the
 antenna rounds; slice-12 inside), then three ECO rounds on the routed database (eco-26 on 12 threads, eco-27 on 6,
 eco-29 on 8), the antenna round of this commit (ant-32, which keeps the decap) and the finish, run by hand as
@@ -74,12 +79,12 @@ Closed so far:
 - the specification, interface and integration documents, the review table, and the Murphi models (`make model`);
 - the full RTL of both levels, the reference model and both benches, with coverage above 90% on both levels in CI;
 - constraints for every mode; both levels placed within 5% of the period at the slow corner;
-- the slice, signed off (runs/slice_routing.rst): clock tree, routing, an ECO stage on the routed block to a 0.06 ns
+- the slice, signed off on this commit's RTL (runs/slice_routing.rst, slice-13): clock tree, routing, an ECO stage on the routed block to a 0.06 ns
   hold margin with its own buffer for every slow macro input and its antenna diodes routed as its own edits, fill of
   every layer without spacing markers, pin boxes snapped to the drawing grid, 0.3 ns of hold margin on the link
   ports, and its abstract written one corner at a time and without the SDC's driving cells, rebuilt by
-  `make -f flow/flow.mk flow-swp_slice-finish` (from an empty folder on 4 threads, every result equal to slice-12's,
-  run repro-31);
+  `make build-swp_slice` (slice-13, from an empty folder on 4 threads in 2 h 40 min; on the RTL of 411591a every
+  result of such a rebuild was equal to slice-12's, run repro-31);
 - the top's power grid (runs/top_power.rst): TopMetal2 buses through the five taps of each rail and north-south
   TopMetal2 fingers over every slice supply pin; the routed top-17 drops 0.63% (VDD) and 0.59% (VSS) against 1.0%
   (the old grid 7.41% and 4.36%), and both levels together 0.80% and 0.74% at 1.25 times peak against 2%;
@@ -116,6 +121,20 @@ Closed so far:
 
 Open, with the cause (the top's misses are in `signoff/pending`):
 
+- The top of this commit's RTL is not routed, so the top is signed off on no RTL: top-24, the latest top sign-off
+  (SIGNOFF OPEN on its two `tool:` rows), is of 411591a with slice-12. Its run, top-25, starts from slice-13 with
+  `make -f flow/flow.mk flow-swp_group-finish` and had passed its tree at this commit (runs/index.rst); its detailed
+  route, ECO rounds, finish and sign-off remain, about 11 hours by the stage times below. The top's setup margin on
+  top-24 was 0.003 ns, so its ECO rounds may need more than the three that closed top-24.
+- The top's hand-off views (its LEF, Liberty views and SDC files) are not built: `make handoff-swp_group` writes
+  them from the top's final layout, and there is none of this commit's RTL yet (`signoff/pending`, key
+  `handoff-swp_group`). The integration notes give top-24's outline, clock and chain figures, and no mean insertion
+  delay, which the top's hand-off SDC will give.
+- A phase correction whose magnitude is a slice's SYNC_PERIOD or more leaves that slice's phase out of range, since
+  the time base takes off at most one period a cycle. The interface requires the top's and every slice's
+  SYNC_PERIOD to be equal and at least 2, which keeps every correction below half a period; the bench's `sync`
+  run makes such corrections (a slice period of 10,000 under a top period of 2^23) and does not check the phase
+  there.
 - The top's routing hotspot: every route of the top ends with passes in which one worker runs for 10 to 60 minutes
   at bank 5 and the channel north of it (runs/top_timing.rst).
 - Top port buffers (a `tool:` row): the 152 link ports meet their slice pins with no buffer at the top
@@ -134,14 +153,18 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   here). Its stages were rebuilt by this commit's flow and compared with the databases signed off instead
   (`scripts/compare_builds.py`, runs/slice_routing.rst and runs/top_timing.rst): the slice from synthesis to its GDS
   and views (repro-31) and the top from synthesis to its global route (repro-33) are equal to them; of the top's ECO
-  stage from top-20's routed database (repro-30), the first two rounds' databases equal eco-26's and eco-27's, and the third round
-  was still routing at landing, with eco-29's router markers through its seventh pass. The top's detailed route and its antenna rounds
+  stage from top-20's routed database (repro-30), the first two rounds' databases equal eco-26's and eco-27's, and the third round,
+  with eco-29's router markers through its seventh pass, did not finish before the machine was replaced. The top's detailed route and its antenna rounds
   (top-20, 4 h 24 min on 13 threads) were not run again.
 - The top's setup margin is 0.003 ns (sign-off and flat timing): any later edit of the top needs the sizing round
   of `flow/common/eco_size.tcl` again.
 
-RTL freeze: the RTL of commit 411591a is frozen (the RTL has not changed since). An RTL change from now on needs a
-reason from a report, a review or a failing test.
+RTL freeze: the RTL of commit 411591a is frozen. Since then one commit (1fd7c72) changed it, for two faults that
+tests `resets`, `sync` and the slice bench's `pcf` show on 411591a (the specification's RTL freeze section): the
+register bridge's `clk` half is reset by `rst_n` alone and its held words have no reset, so that `reg_rst_n` alone
+no longer changes a register behind the bridge, and a SYNC_PERIOD write that changes the period restarts the phase
+at 0, so that it is in range from the cycle after the write. An RTL change from now on needs a reason from a
+report, a review or a failing test.
 
 ## Building and testing
 
@@ -166,8 +189,12 @@ about 2 to 3 hours. Each stage runs at the thread count of the run signed off, w
 repeats exactly only at its own count; `python3 scripts/compare_builds.py A/results B/results FILE...` compares two
 builds' results.
 
-`make handoff` then gathers each level's GDS, netlist, SPEF, SDC and, for the slice, its LEF and Liberty views into
-`build/handoff/`.
+`make handoff` then writes each level's hand-off views from its final layout into `build/handoff/<level>/`: GDS,
+netlist, LEF, Liberty of the slow, typical and fast corners (one session a corner, as the slice's), sign-off's SPEF of
+each corner and an SDC for each mode that loads on its own with its port budgets as numbers (integration notes,
+Hand-off views). It checks them and is seen to fail on a missing and an empty view, an SDC that sources another
+file, and a slack that differs. On slice-13 `make handoff-swp_slice` passes (about 5 minutes); the top's views
+are not built (Open).
 
 Other targets: `make model` runs the two Murphi models (about three minutes), `make docs` checks that the documents
 render, and `make -f flow/flow.mk flow-swp_slice-place` (or `-cts`, `-views`, `flow-swp_group-place`) runs a level of
