@@ -573,9 +573,9 @@ slice-6, the kit's deck as sign-off runs it.
    * - top-25
      - swp_group
      - the RTL of 1fd7c72 with slice-13, from synthesis in an empty folder by ``make -f flow/flow.mk flow-swp_group-finish``
-     - -1.72 at global route before repair
-     - 
-     - 
+     - -1.07 at global route after repair (-1.72 before)
+     - -20.14
+     - +0.10
      - 0
-     - in its global route's repair at this record; detailed route, ECO rounds, finish and sign-off not run
+     - in its detailed route at this record (started 01:09 UTC, 13 threads); ECO rounds, finish and sign-off not run
      - top_timing.rst
