@@ -42,7 +42,7 @@ top-22 (two ECO rounds, no decap either) give that run's figures. See Status for
 | Slice utilisation | 53% | 53.9% as sized, 60.5% as placed (own script); 378,270 um2 of cells routed in an 860,456 um2 core (sign-off's count) | slice-13 |
 | Channels between slices | 30 um | 29.76 um | top-9 |
 | Block outline | about 2:1 | die 3,618.24 x 1,954.26 um with slices of 879.84 x 994.14 um; slice-13's die is 881.76 x 994.14 um, so the top of this RTL will be wider | top-9, slice-7, slice-13 |
-| Global route overflow | 0 | slice 0; top 0 with the adjustments of this commit (top-20), 13 with the previous ones (top-18), whose detailed route ends with no marker | slice-7, top-20, top-18 |
+| Global route overflow | 0 | slice 0; top 0 with the adjustments of commit 65b658f (top-20, top-25), 13 with the previous ones (top-18), whose detailed route ends with no marker | slice-7, top-20, top-18 |
 | Clock insertion and skew, block-wide | 5.1 ns, 0.7 ns | third tree routed (own script on sign-off's netlist and extraction, slow): latest sink 3.420 ns, skew 0.575 ns, slice pins 1.862 to 1.931 ns (budget 2.5), 0.068 ns apart (0.15), top sinks against slices 0.281 ns (0.3); sign-off's clock checks pass (top-20: 3.422 ns, 0.579 ns) | top-24 |
 | Static IR drop per rail at 1.25x peak | 2% (top 1.0%, slice 0.6% at peak) | slice 0.301% at peak (sign-off's worst rail); top 0.61% at peak (VSS; VDD 0.60%; top-24; top-23 and top-22 0.63%, without decap; top-20 0.61%; top-18 0.63% / 0.60%; old grid, top-15bn: 7.41% and 4.36%); both levels 0.79% (VDD) and 0.73% (VSS) at 1.25x peak (own script on top-24; top-17 0.80% and 0.74%) | slice-13, top-24 |
 | Antennas | none | slice 0; top 0 (top-20 without the ECO rounds: 1 net) | slice-13, top-24 |
@@ -64,7 +64,7 @@ setup -1.07 ns and hold +0.10 ns after its repair) and was in its detailed route
 the flow of commit d137cad: top-20's routed database (the third clock
 tree of a6d356f, the routing adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the
 antenna rounds; slice-12 inside), then three ECO rounds on the routed database (eco-26 on 12 threads, eco-27 on 6,
-eco-29 on 8), the antenna round of this commit (ant-32, which keeps the decap) and the finish, run by hand as
+eco-29 on 8), the antenna round of commit bfe999e (ant-32, which keeps the decap) and the finish, run by hand as
 `flow/flow.mk` does them. Its sign-off run (`signoff run signoff/swp_group.toml -D build=build/top24 -j 8 --record`)
 ended SIGNOFF OPEN (not signed off) after 1 h 51 min: 28 checks pass, slack (setup +0.003 ns, hold +0.026 ns), DRC
 (0 violations), LVS, routing, antenna, IR (0.61%, VSS) and power (256.9 mW) among them, and no check fails;
@@ -91,7 +91,7 @@ Closed so far:
 - the top's routing: global route on sign-off's layer capacitance (Metal5 0.221 fF per um where the kit gives
   0.086), which reads within 0.2 ns of sign-off before repair (top-18: -3.04 ns against top-17a's -3.25), with
   repair of slew, setup and hold there; top-18's detailed route ends with no marker (1 h 45 min on 9 threads) and no
-  antenna violation after its antenna rounds; with this commit's adjustments global route has no overflow (top-20);
+  antenna violation after its antenna rounds; with the adjustments of commit 65b658f global route has no overflow (top-20, and top-25 on this commit's RTL);
 - the top's third clock tree (runs/top_clock.rst): trunk and H-tree of `sg13g2_buf_16` every 600 um estimated on
   the global route's layer values, and taps in the channel so that no tree below a tap crosses bank row M; routed
   (top-20) it meets the clock budget by the own script `make -f scripts/signoff.mk own-clock` on sign-off's netlist
@@ -101,7 +101,7 @@ Closed so far:
   sign-off's capacitance scaling, sizes for setup without new buffers (the third round by `flow/common/eco_size.tcl`
   on the extracted parasitics, with a buffer after each slow gate that no size helps), buffers capacitance misses at their drivers,
   destroys only the edited nets' wires and lets the router move every other net's wires; the flow's antenna round
-  (`flow/swp_group/drt_antennas.tcl`) follows the last round, keeps every wire and, since this commit, the decap
+  (`flow/swp_group/drt_antennas.tcl`) follows the last round, keeps every wire and, since commit bfe999e, the decap
   (it takes out only the filler cells, and fails if a decap cell is missing at its end) (runs/top_timing.rst). On
   top-20: eco-26 (352 nets routed again, no marker after 17 passes, 1 h 58 min for the round on 12 threads) took
   setup to -0.855 ns, since its route took one edited net from 97 to 368 fF; eco-27 buffered that net, sized again
@@ -114,7 +114,7 @@ Closed so far:
 - the top's fill: `flow/common/fill.py` fills the merged top in about 5 minutes without flattening the slices, and
   snaps the kit's off-grid memory pin box;
 - the netlist simulations of both final netlists (scan shift through all 21 chains, no control output unknown after
-  reset, MBIST on all 18 macros), on slice-12's and top-24's (top-23's as well);
+  reset, MBIST on all 18 macros), on slice-13's and top-24's (slice-12's and top-23's as well);
 - the project's own scripts, each seen to fail on a planted case (`make own-checks`, run by `make signoff`); on
   top-24 flat timing, the clock, the level IR sum, channels, spares, decap and port buffers pass (on top-23 all but
   decap, 0.0%).
@@ -150,7 +150,7 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   proof. The other three survivors change nothing that the ports show (doc/verification.rst).
 - Top-16's detailed route stopped twice at its 24th pass with one worker busy and no output (runs/top_timing.rst).
 - `make signoff` has not been run from an empty build folder in one go (about 12 hours, more than a working session
-  here). Its stages were rebuilt by this commit's flow and compared with the databases signed off instead
+  here). Before the RTL change of 1fd7c72 its stages were rebuilt on the RTL of 411591a and compared with the databases signed off
   (`scripts/compare_builds.py`, runs/slice_routing.rst and runs/top_timing.rst): the slice from synthesis to its GDS
   and views (repro-31) and the top from synthesis to its global route (repro-33) are equal to them; of the top's ECO
   stage from top-20's routed database (repro-30), the first two rounds' databases equal eco-26's and eco-27's, and the third round,
