@@ -599,7 +599,8 @@ Top registers
      - 0
      - [31:0] low word of the scheduled receive point, a phase of 24
        integer and 16 fraction bits in cycles. The point must lie below
-       SYNC_PERIOD, because the master adds or subtracts one period at most.
+       SYNC_PERIOD unless SYNC_PERIOD is 0, because the master adds or
+       subtracts one period at most.
    * - 0x0012
      - SYNC_PERIOD
      - RW
@@ -620,7 +621,7 @@ Top registers
      - RW
      - 0
      - [7:0] bits 39:32 of the scheduled receive point (its integer bits
-       23:16), which lies below SYNC_PERIOD
+       23:16), which lies below SYNC_PERIOD unless that is 0
 
 Slice registers
 ~~~~~~~~~~~~~~~
