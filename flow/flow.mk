@@ -70,27 +70,31 @@ group_eco_rounds = 3
 group_eco_threads = 12 6 8
 group_antenna_threads = 6
 
-$(group_results)/6_1_eco.odb: $(group_results)/5_route.odb flow/common/eco.tcl flow/common/eco_extract.tcl \
-    flow/common/eco_size.tcl \
-    flow/swp_group/config.mk flow/swp_group/drt_antennas.tcl
-	cp $(group_results)/5_route.odb $(group_results)/6_1_eco_0.odb
-	for round in $$(seq $(group_eco_rounds)); do \
-	  $(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/common/eco_extract.tcl \
-	    SWP_ECO_INPUT=6_1_eco_$$((round - 1)).odb SWP_ECO_SPEF=6_1_eco_$$((round - 1)).spef \
-	    RUN_LOG_NAME_STEM=6_1_eco_extract_$$round run || exit 1; \
-	  $(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/common/eco.tcl SWP_ECO_ROUND=$$round \
-	    SWP_ECO_INPUT=6_1_eco_$$((round - 1)).odb SWP_ECO_SPEF=6_1_eco_$$((round - 1)).spef \
-	    NUM_CORES=$$(echo $(group_eco_threads) | cut -d' ' -f$$round) \
-	    SWP_ECO_OUTPUT=6_1_eco_$$round.odb RUN_LOG_NAME_STEM=6_1_eco_$$round run || exit 1; \
-	done
-	if [ $(group_eco_rounds) -gt 0 ]; then \
-	  $(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/swp_group/drt_antennas.tcl \
-	    NUM_CORES=$(group_antenna_threads) \
-	    SWP_ANTENNA_INPUT=6_1_eco_$(group_eco_rounds).odb SWP_ANTENNA_SDC=5_route.sdc SWP_ANTENNA_OUTPUT=6_1_eco.odb \
-	    SWP_ANTENNA_FILL=1 RUN_LOG_NAME_STEM=6_1_eco_antennas run; \
-	else \
-	  cp $(group_results)/6_1_eco_0.odb $@; \
-	fi
+# One target a round, so that a build stopped between rounds goes on from the
+# last round's database.
+group_eco_scripts = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_size.tcl flow/swp_group/config.mk
+
+$(group_results)/6_1_eco_0.odb: $(group_results)/5_route.odb
+	cp $< $@
+
+define group_eco_round
+$$(group_results)/6_1_eco_$(1).odb: $$(group_results)/6_1_eco_$(2).odb $$(group_eco_scripts)
+	$$(call orfs,swp_group,$$(group_build)) $$(checked) RUN_SCRIPT=flow/common/eco_extract.tcl \
+	  SWP_ECO_INPUT=6_1_eco_$(2).odb SWP_ECO_SPEF=6_1_eco_$(2).spef \
+	  RUN_LOG_NAME_STEM=6_1_eco_extract_$(1) run
+	$$(call orfs,swp_group,$$(group_build)) $$(checked) RUN_SCRIPT=flow/common/eco.tcl SWP_ECO_ROUND=$(1) \
+	  SWP_ECO_INPUT=6_1_eco_$(2).odb SWP_ECO_SPEF=6_1_eco_$(2).spef \
+	  NUM_CORES=$$(word $(1),$$(group_eco_threads)) \
+	  SWP_ECO_OUTPUT=6_1_eco_$(1).odb RUN_LOG_NAME_STEM=6_1_eco_$(1) run
+	test -f $$@
+endef
+$(foreach round,$(shell seq $(group_eco_rounds)),$(eval $(call group_eco_round,$(round),$(shell expr $(round) - 1))))
+
+$(group_results)/6_1_eco.odb: $(group_results)/6_1_eco_$(group_eco_rounds).odb flow/swp_group/drt_antennas.tcl
+	$(call orfs,swp_group,$(group_build)) $(checked) RUN_SCRIPT=flow/swp_group/drt_antennas.tcl \
+	  NUM_CORES=$(group_antenna_threads) \
+	  SWP_ANTENNA_INPUT=6_1_eco_$(group_eco_rounds).odb SWP_ANTENNA_SDC=5_route.sdc SWP_ANTENNA_OUTPUT=6_1_eco.odb \
+	  SWP_ANTENNA_FILL=1 RUN_LOG_NAME_STEM=6_1_eco_antennas run
 
 $(group_results)/6_final.gds: $(group_results)/6_1_eco.odb flow/common/fill.py $(FLOW_BUILD)/swp_slice/results/6_final.gds
 	cp $< $(group_results)/6_1_fill.odb
