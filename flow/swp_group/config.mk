@@ -130,6 +130,12 @@ export SWP_ECO_ANTENNA_ROUNDS = 0
 # and the rest of the misses lie behind two sg13g2_nand3_1 (0.63 and 0.59 ns
 # into 38 fF of wire) that have no larger size, which get a buffer each.
 export SWP_ECO_SIZE_ROUNDS = 3
+# The first round removes the runs of single-load rebuffer* buffers left by the
+# repair at global route: on top-25's, 98 buffers in 12 runs of 3 to 26, whose
+# removal took the placement estimate's TNS from -2.69 to -1.13 ns and a bank
+# fetch path from -0.97 ns to met.
+export SWP_ECO_CHAIN_ROUNDS = 1
+export SWP_ECO_CHAIN_LENGTH = 3
 export SWP_ECO_SIZE_MARGIN = 0.02
 export SWP_ECO_SIZE_MOVES = 30
 export SWP_ECO_STAGE_DELAY = 0.45
