@@ -86,6 +86,8 @@ def main():
     top_against_slices = max(abs(max(top_sinks)[0] - max(slice_sinks)[0]), abs(min(top_sinks)[0] - min(slice_sinks)[0]))
     line("skew between top sinks and slices", top_against_slices, BUDGET["skew between top sinks and slices"], False)
     print(f"latest sink {latest[1]} at {latest[0]:.3f} ns, earliest {earliest[1]} at {earliest[0]:.3f} ns")
+    mean = sum(latency for latency, _ in everything) / len(everything)
+    print(f"mean insertion {mean:.3f} ns over {len(everything)} sinks")
 
     if failures:
         print(f"FAIL clock_tree: {failures} of the specification's clock limits missed")
