@@ -386,7 +386,11 @@ while its packer still holds an untaken record of the frame before the
 previous one is refused at cell 0 and counts in NOT_STORED. The queue manager
 takes a frame's record within 120 cycles of its decision, so this refusal can
 occur only for a copy whose first byte is on the pins within 118 cycles of the
-decision for the frame before the previous one on its plane.
+decision for the frame before the previous one on its plane. It does not occur
+at line rate with frames of 64 bytes or more, whatever their destinations and
+classes: at that load the queue manager takes a record within 95 cycles of its
+decision, while the copy after next starts on the plane at least 103 cycles
+after it.
 
 For a forwarded copy the queue manager enqueues one descriptor for each
 destination slice in the VL's destination mask, in the queue of that slice and
