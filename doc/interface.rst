@@ -379,9 +379,12 @@ counts the free list and the buffer manager's prefetch pool of 16 cells, less
 the grants of the current cycle.
 
 Two further refusals protect the buffer's accounting. A request is refused
-while FREE_CELLS is above 0 if the prefetch pool has no ungranted cell left,
-which takes more than 16 grants within about 13 cycles and does not occur at
-line rate with frames of 64 bytes or more. A copy whose first byte arrives
+while FREE_CELLS is above 0 if the prefetch pool has no ungranted cell left.
+That takes more than 16 grants within about 13 cycles, or requests in the
+first 14 cycles or so after the free list has run empty, because the pool then
+refills one cell every three cycles. At line rate with frames of 64 bytes or
+more only the second case occurs, so this refusal needs a buffer that has run
+out of cells. A copy whose first byte arrives
 while its packer still holds an untaken record of the frame before the
 previous one is refused at cell 0 and counts in NOT_STORED. The queue manager
 takes a frame's record within 120 cycles of its decision, so this refusal can
