@@ -135,6 +135,12 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   SYNC_PERIOD to be equal and at least 2, which keeps every correction below half a period; the bench's `sync`
   run makes such corrections (a slice period of 10,000 under a top period of 2^23) and does not check the phase
   there.
+- The block bench's lossy model (used where frames may be lost, as in `workload`) takes every copy as stored, so a run
+  in which cell requests are refused by the CELL_SHARE rule or for want of cells reads those copies as forwarded and
+  their frames as drop-rule drops. No run of the bench refuses a cell request (the `workload` run keeps 216 cells or
+  more free); a copy of the bench with 512- to 1518-byte or 128-byte frames at CELL_SHARE 200 multicast on every link
+  failed on FORWARDED, DUPLICATES, NOT_STORED and DROP_COUNT that way, and passed once its model took each copy's
+  outcome from the slice's refusal output, with every refusal checked against the grant rule by a probe.
 - The top's routing hotspot: every route of the top ends with passes in which one worker runs for 10 to 60 minutes
   at bank 5 and the channel north of it (runs/top_timing.rst).
 - Top port buffers (a `tool:` row): the 152 link ports meet their slice pins with no buffer at the top
