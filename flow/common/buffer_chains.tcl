@@ -1,6 +1,8 @@
 # Chains of buffers that repair_timing names rebuffer*, each driving one
 # input only, as ORFS's setup repair strings them on a side path and then
-# fails on it. Returns the names of the buffers in runs of $length or more.
+# fails on it. The first buffer of a run keeps its load off the driver's net;
+# the rest only add delay. Returns the names of the buffers after the first in
+# runs of $length or more.
 proc rebuffer_chains {block length} {
   set buffers [dict create]
   foreach inst [$block getInsts] {
@@ -46,7 +48,7 @@ proc rebuffer_chains {block length} {
       set current $next
     }
     if {[llength $chain] >= $length} {
-      lappend names {*}$chain
+      lappend names {*}[lrange $chain 1 end]
     }
   }
   return $names
@@ -64,7 +66,7 @@ proc rebuffer_masters {} {
   return $masters
 }
 
-# removes the chains' buffers and checks that exactly those went
+# removes the runs' buffers after the first and checks that exactly those went
 proc remove_rebuffer_chains {block length} {
   set names [rebuffer_chains $block $length]
   if {[llength $names] == 0} {
@@ -77,6 +79,6 @@ proc remove_rebuffer_chains {block length} {
   if {$removed != [llength $names]} {
     error "buffer chains: $removed cells removed for [llength $names] chained buffers"
   }
-  puts "buffer chains: removed [llength $names] buffers in runs of $length or more"
+  puts "buffer chains: removed [llength $names] buffers after the first of runs of $length or more"
   return $names
 }

@@ -131,9 +131,11 @@ export SWP_ECO_ANTENNA_ROUNDS = 0
 # into 38 fF of wire) that have no larger size, which get a buffer each.
 export SWP_ECO_SIZE_ROUNDS = 3
 # The first round removes the runs of single-load rebuffer* buffers left by the
-# repair at global route: on top-25's, 98 buffers in 12 runs of 3 to 26, whose
-# removal took the placement estimate's TNS from -2.69 to -1.13 ns and a bank
-# fetch path from -0.97 ns to met.
+# repair at global route, all but each run's first buffer (flow/common/buffer_chains.tcl).
+# Top-25's global route holds 98 in 12 runs of 3 to 26. Routed again on its
+# guides, it read -0.98 ns (TNS -17.0 ns); removing every buffer of the runs
+# read -2.88 ns, since a run's first buffer keeps a far load off a critical
+# net, and removing the other 86 read -0.86 ns (TNS -12.3 ns).
 export SWP_ECO_CHAIN_ROUNDS = 1
 export SWP_ECO_CHAIN_LENGTH = 3
 export SWP_ECO_SIZE_MARGIN = 0.02
