@@ -577,5 +577,5 @@ slice-6, the kit's deck as sign-off runs it.
      - -20.14
      - +0.10
      - 0
-     - detailed route restarted 02:47 UTC on 13 threads, 373 markers in its twelfth pass at 07:02 UTC; probes at global route: -0.98 ns routed again, -0.86 ns with its buffer runs cut to their first buffer (the first ECO round's edit); ECO rounds, finish and sign-off not run
+     - detailed route restarted 02:47 UTC on 13 threads, 139 markers after its 13th optimisation pass, 14th running at 08:21 UTC; probes at global route: -0.98 ns routed again, -0.86 ns with its buffer runs cut to their first buffer (the first ECO round's edit); ECO rounds, finish and sign-off not run
      - top_timing.rst

@@ -59,8 +59,8 @@ The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml`
 commit's RTL built from synthesis in an empty folder by `make build-swp_slice`, ends in SIGNOFF PASS (setup +0.313 ns,
 hold +0.047 ns, IR 0.30%, DRC 0), and its figures are recorded in `runs/signoff.csv`. The top of this commit's RTL
 is not: its run (top-25, `make -f flow/flow.mk flow-swp_group-finish` on slice-13) had passed its global route (no overflow,
-setup -1.07 ns and hold +0.10 ns after its repair) and was in its detailed route at this commit (373 markers in its
-twelfth pass after 4 h 15 min); the ECO rounds (about 4 h 30 min) and sign-off (about 2 h) are still to run. The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
+setup -1.07 ns and hold +0.10 ns after its repair) and was in its detailed route at this commit (139 markers after
+its 13th optimisation pass, 5 h 34 min in); the ECO rounds (about 4 h 30 min) and sign-off (about 2 h) are still to run. The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
 the flow of commit d137cad: top-20's routed database (the third clock
 tree of a6d356f, the routing adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the
 antenna rounds; slice-12 inside), then three ECO rounds on the routed database (eco-26 on 12 threads, eco-27 on 6,
