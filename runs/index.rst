@@ -577,5 +577,5 @@ slice-6, the kit's deck as sign-off runs it.
      - -20.14
      - +0.10
      - 0
-     - detailed route restarted 02:47 UTC on 13 threads, 139 markers after its 13th optimisation pass, 14th running at 08:21 UTC; probes at global route: -0.98 ns routed again, -0.86 ns with its buffer runs cut to their first buffer (the first ECO round's edit); ECO rounds, finish and sign-off not run
+     - detailed route cut off twice by the machine's session (last in its 14th pass, 129 markers), restarted at 09:30 UTC on 13 threads with the same pass counts, 349 markers after its 11th pass at 14:40 UTC; probes at global route: -0.98 ns routed again, -0.86 ns with its buffer runs cut to their first buffer (the first ECO round's edit), -0.77 ns after sizing, -0.41 ns after a repair with buffering; ECO rounds, finish and sign-off not run
      - top_timing.rst

@@ -59,8 +59,8 @@ The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml`
 commit's RTL built from synthesis in an empty folder by `make build-swp_slice`, ends in SIGNOFF PASS (setup +0.313 ns,
 hold +0.047 ns, IR 0.30%, DRC 0), and its figures are recorded in `runs/signoff.csv`. The top of this commit's RTL
 is not: its run (top-25, `make -f flow/flow.mk flow-swp_group-finish` on slice-13) had passed its global route (no overflow,
-setup -1.07 ns and hold +0.10 ns after its repair) and was in its detailed route at this commit (139 markers after
-its 13th optimisation pass, 5 h 34 min in); the ECO rounds (about 4 h 30 min) and sign-off (about 2 h) are still to run. The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
+setup -1.07 ns and hold +0.10 ns after its repair) and was in its detailed route at this commit (restarted at 09:30 UTC
+after the machine's session cut off the previous one in its 14th pass; 349 markers after its 11th pass at 14:40); the ECO rounds (about 4 h 30 min) and sign-off (about 2 h) are still to run. The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
 the flow of commit d137cad: top-20's routed database (the third clock
 tree of a6d356f, the routing adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the
 antenna rounds; slice-12 inside), then three ECO rounds on the routed database (eco-26 on 12 threads, eco-27 on 6,
@@ -128,8 +128,10 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   route's guides it reads -0.98 ns, and -0.86 ns (TNS -12.3 ns) with the repair's runs of single-load buffers cut
   to their first buffer, which the first ECO round does; top-24's ECO rounds started from -0.48 ns. The misses left
   are the buffer manager's grant cone, where `pool_free` also starts missing paths, and the read data registers of
-  banks 0 and 4, which have 3.8 ns or more of slack on the paths they start. Three ECO rounds of sizing may not close
-  this.
+  banks 0 and 4, which have 3.8 ns or more of slack on the paths they start. On the global route, the ECO's sizing
+  takes it to -0.77 ns and a repair with buffering to -0.41 ns, both left in the grant cone, so three ECO rounds of
+  sizing will likely not close it. Three of the five `pool_free` registers were placed 600 to 700 um east of the
+  gates that compute and read them (runs/top_timing.rst, Top-25).
 - The top's hand-off views (its LEF, Liberty views and SDC files) are not built: `make handoff-swp_group` writes
   them from the top's final layout, and there is none of this commit's RTL yet (`signoff/pending`, key
   `handoff-swp_group`). The integration notes give top-24's outline, clock and chain figures, and no mean insertion
