@@ -4,7 +4,7 @@ LEVELS := swp_slice swp_group
 .PHONY: check function $(LEVELS:%=function-%) model docs
 
 # landing checks, as run by .ci/run (make -j3 check)
-check: function early floorplan-check
+check: function early floorplan-check eco-check
 
 function: $(LEVELS:%=function-%)
 

@@ -72,7 +72,8 @@ group_antenna_threads = 6
 
 # One target a round, so that a build stopped between rounds goes on from the
 # last round's database.
-group_eco_scripts = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_size.tcl flow/swp_group/config.mk
+group_eco_scripts = flow/common/eco.tcl flow/common/eco_extract.tcl flow/common/eco_size.tcl \
+  flow/common/buffer_chains.tcl flow/swp_group/config.mk
 
 $(group_results)/6_1_eco_0.odb: $(group_results)/5_route.odb
 	cp $< $@
@@ -198,6 +199,27 @@ floorplan-check:
 	! $(call orfs,swp_slice,$(ci_build)) $(checked) RUN_SCRIPT=scripts/check_floorplan.tcl \
 	  SWP_CHECK_ODB=$(ci_build)/results/missing.odb RUN_LOG_NAME_STEM=check_floorplan_missing run
 	grep -q "does not name a readable database" $(ci_build)/logs/check_floorplan_missing.log
+
+# The top ECO's cut of buffer runs (flow/common/buffer_chains.tcl) on a routed
+# database in the global router's incremental mode, as flow/common/eco.tcl runs
+# it: planted runs on the platform's gcd, taken through clock tree synthesis by
+# the stock flow (scripts/eco_chain_check.tcl). The check is seen to fail with
+# the tool's remove_buffers in place of the cut: the global router stops on
+# the merged nets' routes.
+.PHONY: eco-check
+eco_check_build = $(FLOW_BUILD)/eco-check
+eco_check_logs = $(eco_check_build)/logs/ihp-sg13g2/gcd/base
+eco_check_orfs = nice -n 10 $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4 \
+  DESIGN_CONFIG=$(FLOW_HOME)/designs/ihp-sg13g2/gcd/config.mk WORK_HOME=$(eco_check_build) $(checked)
+
+eco-check:
+	$(eco_check_orfs) cts
+	$(eco_check_orfs) RUN_SCRIPT=scripts/eco_chain_check.tcl RUN_LOG_NAME_STEM=eco_chain run
+	grep -q "^eco chain check: pass" $(eco_check_logs)/eco_chain.log
+	! $(eco_check_orfs) RUN_SCRIPT=scripts/eco_chain_check.tcl SWP_CASE=remove_buffers \
+	  RUN_LOG_NAME_STEM=eco_chain_remove_buffers run
+	grep -q "^\[ERROR GRT-" $(eco_check_logs)/eco_chain_remove_buffers.log
+	! grep -q "^eco chain check: pass" $(eco_check_logs)/eco_chain_remove_buffers.log
 
 # sign-off's early checks: the slice on the CI database, the top on its netlist,
 # synthesised against views of the CI slice (early judges no slack)

@@ -171,6 +171,8 @@ global_route -start_incremental
 # single-load rebuffer* buffers are cut to their first buffer. The repair
 # before routing strings them on a path and adds their delay for nothing: on
 # top-25's global route, ten sg13g2_buf_1 in a row took 1.1 ns of a fetch path.
+# The cut moves pins between nets (buffer_chains.tcl), so that the global
+# router routes the edited nets again at the end of its incremental mode.
 if {[env_var_exists_and_non_empty SWP_ECO_CHAIN_ROUNDS] && $::env(SWP_ECO_ROUND) in $::env(SWP_ECO_CHAIN_ROUNDS)} {
   source [file join [file dirname [info script]] buffer_chains.tcl]
   remove_rebuffer_chains $block $::env(SWP_ECO_CHAIN_LENGTH)

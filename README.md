@@ -186,7 +186,10 @@ The landing checks, which CI runs from a clean checkout:
 
 This runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, takes the slice through global and detailed
 placement and holds the placed database to its constraints in every mode (`make flow-ci`), runs sign-off's early checks
-on both levels (`make early`), and holds the placed slice to the floorplan and scan targets (`make floorplan-check`).
+on both levels (`make early`), holds the placed slice to the floorplan and scan targets (`make floorplan-check`), and
+runs the top ECO's cut of buffer runs on a routed block in the global router's incremental mode (`make eco-check`:
+runs of three buffers planted on the platform's gcd, routed, cut to their first buffer by `flow/common/buffer_chains.tcl`
+and routed again; seen to fail when the tool's `remove_buffers` makes the cut, on which the global router stops).
 
 The whole build and sign-off, from RTL to GDS on both levels, then `signoff run` on each and the project's own
 scripts (`make own-checks`):
