@@ -85,6 +85,7 @@ $$(group_results)/6_1_eco_$(1).odb: $$(group_results)/6_1_eco_$(2).odb $$(group_
 	  RUN_LOG_NAME_STEM=6_1_eco_extract_$(1) run
 	$$(call orfs,swp_group,$$(group_build)) $$(checked) RUN_SCRIPT=flow/common/eco.tcl SWP_ECO_ROUND=$(1) \
 	  SWP_ECO_INPUT=6_1_eco_$(2).odb SWP_ECO_SPEF=6_1_eco_$(2).spef \
+	  SWP_ECO_GUIDES=$(if $(filter 1,$(1)),route.guide,6_1_eco_$(2).guide) \
 	  NUM_CORES=$$(word $(1),$$(group_eco_threads)) \
 	  SWP_ECO_OUTPUT=6_1_eco_$(1).odb RUN_LOG_NAME_STEM=6_1_eco_$(1) run
 	test -f $$@
@@ -127,8 +128,9 @@ $(slice_results)/6_1_eco.odb: $(slice_results)/5_route.odb flow/common/eco.tcl f
 	  $(call orfs,swp_slice,$(slice_build)) $(checked) RUN_SCRIPT=flow/common/eco_extract.tcl \
 	    SWP_ECO_INPUT=6_1_eco_$$((round - 1)).odb SWP_ECO_SPEF=6_1_eco_$$((round - 1)).spef \
 	    RUN_LOG_NAME_STEM=6_1_eco_extract_$$round run || exit 1; \
+	  guides=6_1_eco_$$((round - 1)).guide; [ $$round -gt 1 ] || guides=route.guide; \
 	  $(call orfs,swp_slice,$(slice_build)) $(checked) RUN_SCRIPT=flow/common/eco.tcl SWP_ECO_ROUND=$$round \
-	    SWP_ECO_INPUT=6_1_eco_$$((round - 1)).odb SWP_ECO_SPEF=6_1_eco_$$((round - 1)).spef \
+	    SWP_ECO_INPUT=6_1_eco_$$((round - 1)).odb SWP_ECO_SPEF=6_1_eco_$$((round - 1)).spef SWP_ECO_GUIDES=$$guides \
 	    SWP_ECO_OUTPUT=6_1_eco_$$round.odb RUN_LOG_NAME_STEM=6_1_eco_$$round run || exit 1; \
 	done
 	cp $(slice_results)/6_1_eco_$(slice_eco_rounds).odb $@
@@ -204,8 +206,9 @@ floorplan-check:
 # database in the global router's incremental mode, as flow/common/eco.tcl runs
 # it: planted runs on the platform's gcd, taken through clock tree synthesis by
 # the stock flow (scripts/eco_chain_check.tcl). The check is seen to fail with
-# the tool's remove_buffers in place of the cut: the global router stops on
-# the merged nets' routes.
+# the tool's remove_buffers in place of the cut (the global router stops on
+# the merged nets' routes) and when the guides written before the cut are
+# loaded after it (GRT-0234, as a later ECO round reading them would).
 .PHONY: eco-check
 eco_check_build = $(FLOW_BUILD)/eco-check
 eco_check_logs = $(eco_check_build)/logs/ihp-sg13g2/gcd/base
@@ -220,6 +223,9 @@ eco-check:
 	  RUN_LOG_NAME_STEM=eco_chain_remove_buffers run
 	grep -q "^\[ERROR GRT-" $(eco_check_logs)/eco_chain_remove_buffers.log
 	! grep -q "^eco chain check: pass" $(eco_check_logs)/eco_chain_remove_buffers.log
+	! $(eco_check_orfs) RUN_SCRIPT=scripts/eco_chain_check.tcl SWP_CASE=stale_guides \
+	  RUN_LOG_NAME_STEM=eco_chain_stale_guides run
+	grep -q "^\[ERROR GRT-0234\]" $(eco_check_logs)/eco_chain_stale_guides.log
 
 # sign-off's early checks: the slice on the CI database, the top on its netlist,
 # synthesised against views of the CI slice (early judges no slack)

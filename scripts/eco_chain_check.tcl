@@ -6,8 +6,10 @@
 # and in an incremental global route each run is cut to its first buffer; the
 # router then routes the edited nets again. It passes when the incremental
 # global route ends, the block is routed again with no marker, each run's
-# first buffer drives its net's load directly and timing reads.
-# SWP_CASE=remove_buffers cuts the run with the tool's remove_buffers instead.
+# first buffer drives its net's load directly, the guides written after the
+# cut load again and timing reads.
+# SWP_CASE=remove_buffers cuts the run with the tool's remove_buffers instead,
+# and SWP_CASE=stale_guides loads the guides written before the cut.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source [file join [file dirname [info script]] .. flow common buffer_chains.tcl]
@@ -94,6 +96,7 @@ if {$run ne $planted} {
 }
 
 # the cut, in the incremental mode, and the edited nets routed again
+write_guides $::env(REPORTS_DIR)/eco_chain_route.guide
 global_route -start_incremental
 if {[env_var_equals SWP_CASE remove_buffers]} {
   remove_buffers {*}$run
@@ -129,6 +132,15 @@ foreach chain $chains load_name $loads {
   if {$driven ne $load_name} {
     check_fail "[lindex $chain 0] drives '$driven', not $load_name"
   }
+}
+# A later ECO round reads the guides that this one writes (SWP_ECO_GUIDES in
+# flow/common/eco.tcl). SWP_CASE=stale_guides reads the first route's, which
+# name the nets that the cut destroyed.
+write_guides $::env(REPORTS_DIR)/eco_chain_cut.guide
+if {[env_var_equals SWP_CASE stale_guides]} {
+  read_guides $::env(REPORTS_DIR)/eco_chain_route.guide
+} else {
+  read_guides $::env(REPORTS_DIR)/eco_chain_cut.guide
 }
 estimate_parasitics -placement
 report_worst_slack -max

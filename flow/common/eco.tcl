@@ -1,6 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(SWP_ECO_INPUT) 5_route.sdc
-read_guides $::env(RESULTS_DIR)/route.guide
+# SWP_ECO_GUIDES: the global route's guides for the first round, the previous
+# round's after it, since a round can destroy nets (the cut of buffer runs)
+# whose guides read_guides then cannot place (GRT-0234). Each round writes its
+# own guides beside its database.
+read_guides $::env(RESULTS_DIR)/$::env(SWP_ECO_GUIDES)
+set guides_out $::env(RESULTS_DIR)/[file rootname $::env(SWP_ECO_OUTPUT)].guide
 
 # port budgets follow the built tree, as after clock tree synthesis
 set ::clock_tree_built 1
@@ -138,6 +143,7 @@ set setup_repair [env_var_equals SWP_ECO_SETUP 1]
 if {$::env(SWP_ECO_ROUND) > 1 && [llength $misses] == 0 && [sta::max_slew_violation_count] == 0
     && [llength [slow_macro_inputs]] == 0 && !($setup_repair && [sta::worst_slack_cmd max] < 0)} {
   puts "eco: nothing to repair"
+  write_guides $guides_out
   orfs_write_db $::env(RESULTS_DIR)/$::env(SWP_ECO_OUTPUT)
   exit
 }
@@ -614,6 +620,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/6_1_eco_antennas.log
+write_guides $guides_out
 orfs_write_db $::env(RESULTS_DIR)/$::env(SWP_ECO_OUTPUT)
 if {![design_is_routed -verbose]} {
   error "eco: the design has unrouted nets"

@@ -22,7 +22,8 @@ of 1fd7c72, which changed the register bridge's reset and the time base's phase 
 commit's flow (`signoff run signoff/swp_slice.toml --record`, SIGNOFF PASS); rows naming slice-11 or slice-12 come
 from the slice of 411591a (slice-12 is slice-11 filled again, with its figures), and rows naming slice-9 or slice-10
 from that slice before its link ports got their hold margin. The top's figures come from the RTL of 411591a: the top
-of this commit's RTL (run top-25) is not routed yet, so no top figure below is of this commit's RTL. They are
+of this commit's RTL has no routed database now (run top-25's detailed route ended, but its databases were lost with
+the machine before its ECO rounds ran), so no top figure below is of this commit's RTL. They are
 sign-off's on run top-24 (the flow of commit d137cad: top-20's routed database, the third tree and the routing adjustments, slice-12
 inside, then three ECO rounds, eco-26, eco-27 and eco-29, the antenna round ant-32 and the finish) from `signoff run
 signoff/swp_group.toml -D build=build/top24 -j 8 --record`, SIGNOFF OPEN after 1 h 51 min: 28 checks pass, slack, DRC, LVS and IR among them, no check fails, and electrical and mutants are open on their two `tool:` rows alone; the setup and hold figures marked own are the project's flat timing on top-24's netlist and extraction), or the flow's at global route, as the row
@@ -58,9 +59,12 @@ top-22 (two ECO rounds, no decap either) give that run's figures. See Status for
 The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-13, the slice of this
 commit's RTL built from synthesis in an empty folder by `make build-swp_slice`, ends in SIGNOFF PASS (setup +0.313 ns,
 hold +0.047 ns, IR 0.30%, DRC 0), and its figures are recorded in `runs/signoff.csv`. The top of this commit's RTL
-is not: its run (top-25, `make -f flow/flow.mk flow-swp_group-finish` on slice-13) had passed its global route (no overflow,
-setup -1.07 ns and hold +0.10 ns after its repair) and was in its detailed route at this commit (restarted at 09:30 UTC
-after the machine's session cut off the previous one in its 14th pass; 349 markers after its 11th pass at 14:40); the ECO rounds (about 4 h 30 min) and sign-off (about 2 h) are still to run. The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
+is not: its run (top-25, `make -f flow/flow.mk flow-swp_group-finish` on slice-13) passed its global route (no overflow,
+setup -1.07 ns and hold +0.10 ns after its repair), and its detailed route ended after 57 passes with 2 markers (7 h 43 min
+on 13 threads); its databases were lost when the machine was replaced, before its antenna step and ECO rounds ran. The
+first ECO round's cut of buffer runs is that of commit ef5aeec (pin moves between nets, held by `make eco-check`), which
+no top has run yet: on a routed slice with planted runs (probe31) the previous cut by `remove_buffers` stopped the
+round at the end of its incremental global route (GRT-0264). The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
 the flow of commit d137cad: top-20's routed database (the third clock
 tree of a6d356f, the routing adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the
 antenna rounds; slice-12 inside), then three ECO rounds on the routed database (eco-26 on 12 threads, eco-27 on 6,
@@ -123,8 +127,9 @@ Open, with the cause (the top's misses are in `signoff/pending`):
 
 - The top of this commit's RTL is not signed off, so the top is signed off on no RTL: top-24, the latest top sign-off
   (SIGNOFF OPEN on its two `tool:` rows), is of 411591a with slice-12. Its run, top-25 (`make -f flow/flow.mk
-  flow-swp_group-finish` on slice-13), was in its detailed route at this commit (runs/index.rst, runs/top_timing.rst);
-  its ECO rounds, finish and sign-off remain, about 7 hours by the stage times below. Routed again on its global
+  flow-swp_group-finish` on slice-13), ended its detailed route with 2 markers, and its databases were lost with the
+  machine before its antenna step and ECO rounds (runs/index.rst, runs/top_timing.rst); the top is to be built again,
+  about 10 hours to its ECO rounds by top-25's stage times, then the ECO rounds, finish and sign-off, about 7 hours. Routed again on its global
   route's guides it reads -0.98 ns, and -0.86 ns (TNS -12.3 ns) with the repair's runs of single-load buffers cut
   to their first buffer, which the first ECO round does; top-24's ECO rounds started from -0.48 ns. The misses left
   are the buffer manager's grant cone, where `pool_free` also starts missing paths, and the read data registers of
@@ -161,7 +166,7 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   which is cut off too (runs mut-18 and mut-25 and top-22's, top-23's and top-24's sign-offs, the same 24 of 30). No own check stands in, since it would repeat the command's
   proof. The other three survivors change nothing that the ports show (doc/verification.rst).
 - Top-16's detailed route stopped twice at its 24th pass with one worker busy and no output (runs/top_timing.rst).
-- `make signoff` has not been run from an empty build folder in one go (about 12 hours, more than a working session
+- `make signoff` has not been run to its end from an empty build folder (about 18 hours, more than a working session
   here). Before the RTL change of 1fd7c72 its stages were rebuilt on the RTL of 411591a and compared with the databases signed off
   (`scripts/compare_builds.py`, runs/slice_routing.rst and runs/top_timing.rst): the slice from synthesis to its GDS
   and views (repro-31) and the top from synthesis to its global route (repro-33) are equal to them; of the top's ECO
@@ -189,15 +194,17 @@ placement and holds the placed database to its constraints in every mode (`make 
 on both levels (`make early`), holds the placed slice to the floorplan and scan targets (`make floorplan-check`), and
 runs the top ECO's cut of buffer runs on a routed block in the global router's incremental mode (`make eco-check`:
 runs of three buffers planted on the platform's gcd, routed, cut to their first buffer by `flow/common/buffer_chains.tcl`
-and routed again; seen to fail when the tool's `remove_buffers` makes the cut, on which the global router stops).
+and routed again, and the guides written after the cut loaded again, as a later ECO round loads them; seen to fail
+when the tool's `remove_buffers` makes the cut, on which the global router stops, and when the guides written before
+the cut are loaded after it).
 
 The whole build and sign-off, from RTL to GDS on both levels, then `signoff run` on each and the project's own
 scripts (`make own-checks`):
 
     make signoff
 
-By the stage times of the runs it takes about 12 hours on this machine: the slice 1 h 17 min to its filled GDS
-(repro-31), the top 1 h to its global route (repro-33), its detailed route and antenna rounds about 4 h 30 min (top-20),
+By the stage times of the runs it takes about 18 hours on this machine: the slice 1 h 17 min to its filled GDS
+(repro-31), the top 1 h 40 min to its global route and 7 h 43 min for its detailed route (top-25; top-20's took 4 h 24 min),
 its three ECO rounds about 4 h 30 min (eco-26, eco-27, eco-29), the finish 11 min (ant-32) and the top's sign-off
 about 2 to 3 hours. Each stage runs at the thread count of the run signed off, which `flow/flow.mk` pins
 (`slice_threads`, `group_threads`, `group_grt_threads`, `group_route_threads`, `group_eco_threads`), since a stage
