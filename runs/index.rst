@@ -577,5 +577,23 @@ slice-6, the kit's deck as sign-off runs it.
      - -20.14
      - +0.10
      - 0
-     - detailed route cut off twice by the machine's session (last in its 14th pass, 129 markers), restarted at 09:30 UTC on 13 threads with the same pass counts, 349 markers after its 11th pass at 14:40 UTC; probes at global route: -0.98 ns routed again, -0.86 ns with its buffer runs cut to their first buffer (the first ECO round's edit), -0.77 ns after sizing, -0.41 ns after a repair with buffering; ECO rounds, finish and sign-off not run
+     - detailed route cut off twice by the machine's session (last in its 14th pass, 129 markers), restarted at 09:30 UTC on 13 threads with the same pass counts, ended at 17:13 UTC after 57 passes with 2 markers (6,400,113 um of wire, 7 h 43 min); probes at global route: -0.98 ns routed again, -0.86 ns with its buffer runs cut to their first buffer (the first ECO round's edit), -0.77 ns after sizing, -0.41 ns after a repair with buffering; its databases were lost with the machine before its antenna step, so no ECO round, finish or sign-off ran
+     - top_timing.rst
+   * - slice-14
+     - swp_slice
+     - the RTL of 1fd7c72 from synthesis in an empty folder by ``make build-swp_slice`` (the flow of ef5aeec), 4 threads, on a new machine, then sign-off (``signoff run signoff/swp_slice.toml -j 6``)
+     - +0.313 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - 0
+     - 1 h 9 min to the views; SIGNOFF PASS, 29 checks; every figure of sign-off's report that ``runs/signoff.csv`` holds for slice-13 equal, and setup, hold, cells (22,889 placed), utilisation, IR 0.30% and DRC 0 as slice-13's; a first build of the same stages stopped at the end of its ECO round, whose script had been edited under it, and is not counted
+     - slice_routing.rst
+   * - probe31
+     - swp_slice
+     - the slice's global route from the first build of slice-14's stages, with eight runs of three ``sg13g2_buf_1`` planted (``scripts/eco_chain_plant.tcl``), the flow's detailed route, then the slice's ECO rounds with ``SWP_ECO_CHAIN_ROUNDS=1``, ``SWP_ECO_CHAIN_LENGTH=3``, 4 threads
+     - 
+     - 
+     - 
+     - 
+     - the flow of a921cb8 (cut by ``remove_buffers``) stops in round 1 at the end of its incremental global route (GRT-0264); that of ef5aeec (cut by pin moves) routes round 1 and stops at round 2's ``read_guides`` (GRT-0234, a net the cut destroyed); that of 0c4452b runs both rounds to the end (48 and 28 min), the design routed
      - top_timing.rst

@@ -533,3 +533,27 @@ within 133.8 um of every cell, decap in 50.1% of the free row area, and the
 netlist simulations (scan through 4 chains in 804 cycles, no control output
 unknown after reset, MBIST on both macros in 2,567 cycles) pass, each planted
 fault failing.
+
+Slice-14: slice-13 built again on a new machine
+-----------------------------------------------
+
+Slice-14 is the same RTL built by the committed flow from synthesis in an
+empty folder on 4 threads (``make build-swp_slice``, the flow of ef5aeec,
+whose slice stages are those of slice-13), on the machine that replaced
+slice-13's. It took 1 h 9 min to its views (15:58 to 17:07 UTC). Its first
+ECO round began at setup +0.443 ns and hold -0.116 ns, and its second at
++0.431 and +0.054 ns with one hold endpoint below the 0.06 ns margin.
+
+``signoff run signoff/swp_slice.toml -j 6`` (without ``--record``)::
+
+    SIGNOFF PASS swp_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+Setup +0.313 ns, hold +0.047 ns, IR 0.301%, DRC 0, power 39.80 mW, 20,238
+cells synthesised and 378,270 um2 of cells, as slice-13; each of the figures
+that ``runs/signoff.csv`` holds for the slice is equal. The results of the two
+builds were not compared file by file: slice-13's were lost with the machine.
+
+A first build of the same stages, started at 14:34 UTC, stopped at the end
+of its first ECO round with ``invalid command name "nnas.log"`` at line 619
+of ``flow/common/eco.tcl``: the script had been edited while the round ran,
+and the tool reads its script as it goes. It is not counted.

@@ -62,9 +62,12 @@ hold +0.047 ns, IR 0.30%, DRC 0), and its figures are recorded in `runs/signoff.
 is not: its run (top-25, `make -f flow/flow.mk flow-swp_group-finish` on slice-13) passed its global route (no overflow,
 setup -1.07 ns and hold +0.10 ns after its repair), and its detailed route ended after 57 passes with 2 markers (7 h 43 min
 on 13 threads); its databases were lost when the machine was replaced, before its antenna step and ECO rounds ran. The
-first ECO round's cut of buffer runs is that of commit ef5aeec (pin moves between nets, held by `make eco-check`), which
-no top has run yet: on a routed slice with planted runs (probe31) the previous cut by `remove_buffers` stopped the
-round at the end of its incremental global route (GRT-0264). The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
+first ECO round cuts buffer runs by moving pins between nets (commit ef5aeec), and each ECO round reads the guides
+that the previous round wrote (0c4452b), both held by `make eco-check`; no top has run them yet. On a routed slice with
+planted runs (probe31) the previous cut by `remove_buffers` stopped the first round at the end of its incremental
+global route (GRT-0264), the pin-move cut with the global route's guides stopped the second round at `read_guides`
+(GRT-0234), and with both changes the slice's two rounds ran to their end. The slice built again on a new machine
+(slice-14) ends in SIGNOFF PASS with slice-13's figures. The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
 the flow of commit d137cad: top-20's routed database (the third clock
 tree of a6d356f, the routing adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the
 antenna rounds; slice-12 inside), then three ECO rounds on the routed database (eco-26 on 12 threads, eco-27 on 6,
