@@ -597,3 +597,12 @@ slice-6, the kit's deck as sign-off runs it.
      - 
      - the flow of a921cb8 (cut by ``remove_buffers``) stops in round 1 at the end of its incremental global route (GRT-0264); that of ef5aeec (cut by pin moves) routes round 1 and stops at round 2's ``read_guides`` (GRT-0234, a net the cut destroyed); that of 0c4452b runs both rounds to the end (48 and 28 min), the design routed
      - top_timing.rst
+   * - slice-15
+     - swp_slice
+     - slice-14's databases through its detailed route, then the ECO rounds, finish and views by the flow of 0c4452b (each round on the previous round's guides), 4 threads; sign-off (``signoff run signoff/swp_slice.toml -D build=build/slice15 -j 6 --record``)
+     - +0.314 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - 0
+     - SIGNOFF PASS, 29 checks; first ECO round's database equal to slice-14's, second round 236 nets with neighbours routed again (slice-14 235); LEF equal to slice-14's, database, GDS and Liberty views differ; figures recorded in ``runs/signoff.csv``
+     - slice_routing.rst

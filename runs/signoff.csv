@@ -23,10 +23,10 @@ swp_slice,core_area_um2,860456
 swp_slice,die_area_um2,876593
 swp_slice,excepted_endpoints,0
 swp_slice,exceptions,6
-swp_slice,hold_slack_ns,0.04663
+swp_slice,hold_slack_ns,0.04662
 swp_slice,period_ns,7.5
-swp_slice,power_mw,39.7966
-swp_slice,setup_slack_ns,0.313223
+swp_slice,power_mw,39.797
+swp_slice,setup_slack_ns,0.313942
 swp_slice,synth_cells,20238
 swp_slice,timed_endpoints,23154
-swp_slice,wire_length_um,1.05709e+06
+swp_slice,wire_length_um,1.0571e+06

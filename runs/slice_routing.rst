@@ -557,3 +557,52 @@ A first build of the same stages, started at 14:34 UTC, stopped at the end
 of its first ECO round with ``invalid command name "nnas.log"`` at line 619
 of ``flow/common/eco.tcl``: the script had been edited while the round ran,
 and the tool reads its script as it goes. It is not counted.
+
+Slice-15: the ECO's second round on the first round's guides
+------------------------------------------------------------
+
+With commit 0c4452b each ECO round reads the guides that the previous round
+wrote, so the slice's second round no longer reads the global route's guides
+for the nets that the first round edited. Slice-15 is slice-14's databases
+through its detailed route, then the ECO rounds, finish and views by the
+flow of 0c4452b (``make -f flow/flow.mk`` on a copy, ``-o`` on
+``5_route.odb``, 4 threads; 18:24 to 19:14 UTC). Its first round's database
+is equal to slice-14's (``scripts/compare_builds.py``). Its second round
+repaired the same endpoint and routed 236 nets with their neighbours again,
+where slice-14's routed 235 (460 markers after the first pass against 453,
+29 after the last in both, spacing at the clock nets with a non-default
+rule). Its LEF is equal to slice-14's; its database, GDS and the three
+Liberty views differ.
+
+``signoff run signoff/swp_slice.toml -D build=build/slice15 -j 6`` (about 20
+min), then again with ``--record``::
+
+    SIGNOFF PASS swp_slice: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice-14
+     - Slice-15
+   * - Setup slack, slow (ns)
+     - +0.313223
+     - +0.313942
+   * - Hold slack, worst corner (ns)
+     - +0.04663
+     - +0.04662
+   * - IR drop, worst rail (%)
+     - 0.301
+     - 0.301
+   * - DRC violations
+     - 0
+     - 0
+   * - Power (mW)
+     - 39.7966
+     - 39.7970
+   * - Wire (um)
+     - 1,057,090
+     - 1,057,100
+   * - Vias
+     - 158,887
+     - 158,863

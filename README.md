@@ -18,8 +18,10 @@ ant-32's antenna round), without fill and decap cells.
 
 Figures come from the runs named in the last column; [runs/](runs/) has the records. The RTL of this commit is that
 of 1fd7c72, which changed the register bridge's reset and the time base's phase after the freeze of 411591a
-(below). The slice's figures are sign-off's on run slice-13, the slice of this RTL built from synthesis by this
-commit's flow (`signoff run signoff/swp_slice.toml --record`, SIGNOFF PASS); rows naming slice-11 or slice-12 come
+(below). The slice's figures are sign-off's on run slice-13, the slice of this RTL built from synthesis by the flow
+of a921cb8 (`signoff run signoff/swp_slice.toml --record`, SIGNOFF PASS); slice-15, the same slice with its second ECO
+round on the guides of its first as this commit's flow runs it, ends in SIGNOFF PASS within 0.001 ns of those figures
+(setup +0.314 ns, hold +0.047 ns, IR 0.301%, DRC 0) and is the run that `runs/signoff.csv` records; rows naming slice-11 or slice-12 come
 from the slice of 411591a (slice-12 is slice-11 filled again, with its figures), and rows naming slice-9 or slice-10
 from that slice before its link ports got their hold margin. The top's figures come from the RTL of 411591a: the top
 of this commit's RTL has no routed database now (run top-25's detailed route ended, but its databases were lost with
@@ -56,9 +58,11 @@ top-22 (two ECO rounds, no decap either) give that run's figures. See Status for
 
 ## Status
 
-The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-13, the slice of this
-commit's RTL built from synthesis in an empty folder by `make build-swp_slice`, ends in SIGNOFF PASS (setup +0.313 ns,
-hold +0.047 ns, IR 0.30%, DRC 0), and its figures are recorded in `runs/signoff.csv`. The top of this commit's RTL
+The design is not signed off. The slice is: `signoff run signoff/swp_slice.toml` on run slice-15, the slice of this
+commit's RTL and flow (slice-14's stages through its route, built from synthesis in an empty folder by `make
+build-swp_slice`, then this flow's ECO rounds, finish and views), ends in SIGNOFF PASS (setup +0.314 ns, hold
++0.047 ns, IR 0.30%, DRC 0), and its figures are recorded in `runs/signoff.csv`; slice-13 and slice-14, whose second
+ECO round read the global route's guides, passed with setup +0.313 ns and the same hold, IR and DRC. The top of this commit's RTL
 is not: its run (top-25, `make -f flow/flow.mk flow-swp_group-finish` on slice-13) passed its global route (no overflow,
 setup -1.07 ns and hold +0.10 ns after its repair), and its detailed route ended after 57 passes with 2 markers (7 h 43 min
 on 13 threads); its databases were lost when the machine was replaced, before its antenna step and ECO rounds ran. The
@@ -66,8 +70,7 @@ first ECO round cuts buffer runs by moving pins between nets (commit ef5aeec), a
 that the previous round wrote (0c4452b), both held by `make eco-check`; no top has run them yet. On a routed slice with
 planted runs (probe31) the previous cut by `remove_buffers` stopped the first round at the end of its incremental
 global route (GRT-0264), the pin-move cut with the global route's guides stopped the second round at `read_guides`
-(GRT-0234), and with both changes the slice's two rounds ran to their end. The slice built again on a new machine
-(slice-14) ends in SIGNOFF PASS with slice-13's figures. The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
+(GRT-0234), and with both changes the slice's two rounds ran to their end. The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
 the flow of commit d137cad: top-20's routed database (the third clock
 tree of a6d356f, the routing adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the
 antenna rounds; slice-12 inside), then three ECO rounds on the routed database (eco-26 on 12 threads, eco-27 on 6,
@@ -239,6 +242,6 @@ macros, Verilator, Icarus Verilog, KLayout, and rumur for `make model`.
 | `constraints/` | SDC for each level and mode (`func`, `mbist`, `shift`) and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, macro, pin, power-grid, scan and repair hooks |
 | `designs/`, `signoff/` | sign-off designs and configurations; `signoff/*.limits.toml` are the locked limits |
-| `scripts/`, `tests/cases/` | the floorplan and scan-target check, the own sign-off scripts and netlist simulations with their planted bad inputs, the layout renderer, the layer capacitance fit |
+| `scripts/`, `tests/cases/` | the floorplan and scan-target check, the own sign-off scripts and netlist simulations with their planted bad inputs, the layout renderer, the layer capacitance fit, the check of the ECO's cut of buffer runs and its probe's planting script |
 | `doc/` | specification, interface, integration notes, design review, models, verification plan |
 | `runs/` | the table of runs and a record of each run that decided something |
