@@ -597,6 +597,15 @@ slice-6, the kit's deck as sign-off runs it.
      - 
      - the flow of a921cb8 (cut by ``remove_buffers``) stops in round 1 at the end of its incremental global route (GRT-0264); that of ef5aeec (cut by pin moves) routes round 1 and stops at round 2's ``read_guides`` (GRT-0234, a net the cut destroyed); that of 0c4452b runs both rounds to the end (48 and 28 min), the design routed
      - top_timing.rst
+   * - top-26
+     - swp_group
+     - the RTL of 1fd7c72 with slice-14's views, from synthesis in an empty folder by the flow of ef5aeec (``make -f flow/flow.mk flow-swp_group-finish``; its stages through the detailed route are this commit's), 4 threads to the tree, 5 for the global route, 13 for the detailed route
+     - -1.07 at global route after repair, as top-25
+     - -20.14
+     - +0.10
+     - 0
+     - synthesis to global route in 49 min, 57,359 markers after the first pass as top-25; the detailed route was cut off by the machine's session in its 10th pass; started again from the global route's database and guides at 20:45 UTC on 2026-12-29 on 13 threads, with slice-15's views in place of slice-14's (LEF and netlist equal), and its passes repeat top-25's counts (57,359, 3,406, 2,533, 1,966 after the 1st and 5th to 7th; 545 after the 11th, 103 after the 15th at 4 h 13 min); still routing when this record was written
+     - top_timing.rst
    * - slice-15
      - swp_slice
      - slice-14's databases through its detailed route, then the ECO rounds, finish and views by the flow of 0c4452b (each round on the previous round's guides), 4 threads; sign-off (``signoff run signoff/swp_slice.toml -D build=build/slice15 -j 6 --record``)

@@ -65,12 +65,12 @@ build-swp_slice`, then this flow's ECO rounds, finish and views), ends in SIGNOF
 ECO round read the global route's guides, passed with setup +0.313 ns and the same hold, IR and DRC. The top of this commit's RTL
 is not: its run (top-25, `make -f flow/flow.mk flow-swp_group-finish` on slice-13) passed its global route (no overflow,
 setup -1.07 ns and hold +0.10 ns after its repair), and its detailed route ended after 57 passes with 2 markers (7 h 43 min
-on 13 threads); its databases were lost when the machine was replaced, before its antenna step and ECO rounds ran. The
-first ECO round cuts buffer runs by moving pins between nets (commit ef5aeec), and each ECO round reads the guides
-that the previous round wrote (0c4452b), both held by `make eco-check`; no top has run them yet. On a routed slice with
-planted runs (probe31) the previous cut by `remove_buffers` stopped the first round at the end of its incremental
-global route (GRT-0264), the pin-move cut with the global route's guides stopped the second round at `read_guides`
-(GRT-0234), and with both changes the slice's two rounds ran to their end. The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
+on 13 threads); its databases were lost when the machine was replaced, before its antenna step and ECO rounds ran.
+Its build again, top-26 (the same stages, slice-15's views), was in its detailed route when this commit was made: 103
+markers after 15 passes, in 4 h 13 min on 13 threads, each pass's count equal to top-25's. The
+top's first ECO round cuts runs of single-load buffers to their first buffer by moving pins between nets, and each
+ECO round reads the guides that the round before it wrote; `make eco-check` holds both on a routed block, and no top
+has run these rounds yet. The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
 the flow of commit d137cad: top-20's routed database (the third clock
 tree of a6d356f, the routing adjustments of 65b658f, a detailed route of 4 h 24 min on 13 threads to no marker, the
 antenna rounds; slice-12 inside), then three ECO rounds on the routed database (eco-26 on 12 threads, eco-27 on 6,
@@ -134,8 +134,9 @@ Open, with the cause (the top's misses are in `signoff/pending`):
 - The top of this commit's RTL is not signed off, so the top is signed off on no RTL: top-24, the latest top sign-off
   (SIGNOFF OPEN on its two `tool:` rows), is of 411591a with slice-12. Its run, top-25 (`make -f flow/flow.mk
   flow-swp_group-finish` on slice-13), ended its detailed route with 2 markers, and its databases were lost with the
-  machine before its antenna step and ECO rounds (runs/index.rst, runs/top_timing.rst); the top is to be built again,
-  about 10 hours to its ECO rounds by top-25's stage times, then the ECO rounds, finish and sign-off, about 7 hours. Routed again on its global
+  machine before its antenna step and ECO rounds (runs/index.rst, runs/top_timing.rst). Top-26, its build again, was
+  in its detailed route at this commit; its antenna step, ECO rounds, finish and sign-off, about 7 hours by the
+  earlier runs' stage times, have not run. Routed again on its global
   route's guides it reads -0.98 ns, and -0.86 ns (TNS -12.3 ns) with the repair's runs of single-load buffers cut
   to their first buffer, which the first ECO round does; top-24's ECO rounds started from -0.48 ns. The misses left
   are the buffer manager's grant cone, where `pool_free` also starts missing paths, and the read data registers of
@@ -159,7 +160,9 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   failed on FORWARDED, DUPLICATES, NOT_STORED and DROP_COUNT that way, and passed once its model took each copy's
   outcome from the slice's refusal output, with every refusal checked against the grant rule by a probe.
 - The top's routing hotspot: every route of the top ends with passes in which one worker runs for 10 to 60 minutes
-  at bank 5 and the channel north of it (runs/top_timing.rst).
+  at bank 5 and the channel north of it. After top-26's 11th pass, 404 of the 545 markers lay over banks 5 and 6 and
+  the queue manager's SRAM or at their edges, on Metal4 against the SRAMs' supply stripes, on Metal5 and on TopMetal1
+  (runs/top_timing.rst, Top-26); no change has been tried.
 - Top port buffers (a `tool:` row): the 152 link ports meet their slice pins with no buffer at the top
   (`flow/swp_group/link_ports.tcl` keeps them straight: no row stands within 800 um of them), and sign-off reads each
   slice as its Liberty cell without looking behind its pins. Each port is buffered inside the slice, whose own check
