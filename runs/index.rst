@@ -604,7 +604,7 @@ slice-6, the kit's deck as sign-off runs it.
      - -20.14
      - +0.10
      - 0
-     - synthesis to global route in 49 min, 57,359 markers after the first pass as top-25; the detailed route was cut off by the machine's session in its 10th pass; started again from the global route's database and guides at 20:45 UTC on 2026-12-29 on 13 threads, with slice-15's views in place of slice-14's (LEF and netlist equal), and its passes repeat top-25's counts (57,359, 3,406, 2,533, 1,966 after the 1st and 5th to 7th; 545 after the 11th, 103 after the 15th at 4 h 13 min); still routing when this record was written
+     - synthesis to global route in 49 min, 57,359 markers after the first pass as top-25; the detailed route was cut off by the machine's session in its 10th pass; started again from the global route's database and guides at 20:45 UTC on 2026-12-29 on 13 threads, with slice-15's views in place of slice-14's (LEF and netlist equal), and its passes repeat top-25's counts (57,359, 3,406, 2,533, 1,966 after the 1st and 5th to 7th; 545 after the 11th, 103 after the 15th); ended at 01:37 UTC on 2026-12-30 as top-25's did, 2 markers after 58 passes and 6,400,113 um of wire, in 4 h 52 min; the antenna step (218 antenna nets, 404 diodes) and then the ECO rounds, finish and fill by ``make -f flow/flow.mk`` were running when this record was written
      - top_timing.rst
    * - slice-15
      - swp_slice

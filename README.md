@@ -66,8 +66,9 @@ ECO round read the global route's guides, passed with setup +0.313 ns and the sa
 is not: its run (top-25, `make -f flow/flow.mk flow-swp_group-finish` on slice-13) passed its global route (no overflow,
 setup -1.07 ns and hold +0.10 ns after its repair), and its detailed route ended after 57 passes with 2 markers (7 h 43 min
 on 13 threads); its databases were lost when the machine was replaced, before its antenna step and ECO rounds ran.
-Its build again, top-26 (the same stages, slice-15's views), was in its detailed route when this commit was made: 103
-markers after 15 passes, in 4 h 13 min on 13 threads, each pass's count equal to top-25's. The
+Its build again, top-26 (the same stages, slice-15's views), ended its detailed route as top-25 did, pass for pass (2
+markers after 58 passes, in 4 h 52 min on 13 threads), and was in its antenna step, before its ECO rounds, when this
+commit was made. The
 top's first ECO round cuts runs of single-load buffers to their first buffer by moving pins between nets, and each
 ECO round reads the guides that the round before it wrote; `make eco-check` holds both on a routed block, and no top
 has run these rounds yet. The top's latest sign-off run is that of run top-24, on the RTL of 411591a and slice-12,
@@ -134,9 +135,9 @@ Open, with the cause (the top's misses are in `signoff/pending`):
 - The top of this commit's RTL is not signed off, so the top is signed off on no RTL: top-24, the latest top sign-off
   (SIGNOFF OPEN on its two `tool:` rows), is of 411591a with slice-12. Its run, top-25 (`make -f flow/flow.mk
   flow-swp_group-finish` on slice-13), ended its detailed route with 2 markers, and its databases were lost with the
-  machine before its antenna step and ECO rounds (runs/index.rst, runs/top_timing.rst). Top-26, its build again, was
-  in its detailed route at this commit; its antenna step, ECO rounds, finish and sign-off, about 7 hours by the
-  earlier runs' stage times, have not run. Routed again on its global
+  machine before its antenna step and ECO rounds (runs/index.rst, runs/top_timing.rst). Top-26, its build again, is
+  routed (2 markers, as top-25) and was in its antenna step at this commit; its ECO rounds, finish and sign-off,
+  about 7 hours by the earlier runs' stage times, have not run. Routed again on its global
   route's guides it reads -0.98 ns, and -0.86 ns (TNS -12.3 ns) with the repair's runs of single-load buffers cut
   to their first buffer, which the first ECO round does; top-24's ECO rounds started from -0.48 ns. The misses left
   are the buffer manager's grant cone, where `pool_free` also starts missing paths, and the read data registers of
@@ -175,7 +176,7 @@ Open, with the cause (the top's misses are in `signoff/pending`):
   which is cut off too (runs mut-18 and mut-25 and top-22's, top-23's and top-24's sign-offs, the same 24 of 30). No own check stands in, since it would repeat the command's
   proof. The other three survivors change nothing that the ports show (doc/verification.rst).
 - Top-16's detailed route stopped twice at its 24th pass with one worker busy and no output (runs/top_timing.rst).
-- `make signoff` has not been run to its end from an empty build folder (about 18 hours, more than a working session
+- `make signoff` has not been run to its end from an empty build folder (about 15 hours, more than a working session
   here). Before the RTL change of 1fd7c72 its stages were rebuilt on the RTL of 411591a and compared with the databases signed off
   (`scripts/compare_builds.py`, runs/slice_routing.rst and runs/top_timing.rst): the slice from synthesis to its GDS
   and views (repro-31) and the top from synthesis to its global route (repro-33) are equal to them; of the top's ECO
@@ -212,8 +213,8 @@ scripts (`make own-checks`):
 
     make signoff
 
-By the stage times of the runs it takes about 18 hours on this machine: the slice 1 h 17 min to its filled GDS
-(repro-31), the top 1 h 40 min to its global route and 7 h 43 min for its detailed route (top-25; top-20's took 4 h 24 min),
+By the stage times of the runs it takes about 15 hours on this machine: the slice 1 h 17 min to its filled GDS
+(repro-31), the top 1 h 40 min to its global route and 4 h 52 min for its detailed route (top-26; top-25's took 7 h 43 min on the previous machine, with probes beside it),
 its three ECO rounds about 4 h 30 min (eco-26, eco-27, eco-29), the finish 11 min (ant-32) and the top's sign-off
 about 2 to 3 hours. Each stage runs at the thread count of the run signed off, which `flow/flow.mk` pins
 (`slice_threads`, `group_threads`, `group_grt_threads`, `group_route_threads`, `group_eco_threads`), since a stage
