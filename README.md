@@ -66,7 +66,8 @@ ECO round read the global route's guides, passed with setup +0.313 ns and the sa
 is not: its run (top-25, `make -f flow/flow.mk flow-swp_group-finish` on slice-13) passed its global route (no overflow,
 setup -1.07 ns and hold +0.10 ns after its repair), and its detailed route ended after 57 passes with 2 markers (7 h 43 min
 on 13 threads); its databases were lost when the machine was replaced, before its antenna step and ECO rounds ran.
-Its build again, top-26 (the same stages, slice-15's views), ended its detailed route as top-25 did, pass for pass (2
+Its build again, top-26 (the same stages on slice-14's views, and on slice-15's, whose LEF and netlist are equal, from
+its detailed route on), ended its detailed route as top-25 did, pass for pass (2
 markers after 58 passes, in 4 h 52 min on 13 threads), and was in its antenna step, before its ECO rounds, when this
 commit was made. The
 top's first ECO round cuts runs of single-load buffers to their first buffer by moving pins between nets, and each
@@ -163,7 +164,7 @@ Open, with the cause (the top's misses are in `signoff/pending`):
 - The top's routing hotspot: every route of the top ends with passes in which one worker runs for 10 to 60 minutes
   at bank 5 and the channel north of it. After top-26's 11th pass, 404 of the 545 markers lay over banks 5 and 6 and
   the queue manager's SRAM or at their edges, on Metal4 against the SRAMs' supply stripes, on Metal5 and on TopMetal1
-  (runs/top_timing.rst, Top-26); no change has been tried.
+  (runs/top_timing.rst, Top-26); no change has been judged.
 - Top port buffers (a `tool:` row): the 152 link ports meet their slice pins with no buffer at the top
   (`flow/swp_group/link_ports.tcl` keeps them straight: no row stands within 800 um of them), and sign-off reads each
   slice as its Liberty cell without looking behind its pins. Each port is buffered inside the slice, whose own check
